@@ -92,9 +92,12 @@ Request issue
 
 One request a cycle, chosen among pointer reads, line reads (in planner order) and x
 reads (in view order), in that priority, each to the channel of its line and only while
-that partition's ``req_ready`` is high. Each request takes the lowest free tag. The tag
-table entry is written in the same cycle, and the tag is free again when beat 3 of its
-line has been handled by the reassembly.
+that partition's ``req_ready`` is high. Tags ``32c`` to ``32c + 31`` belong to channel
+``c``, and each request takes the lowest free tag of its channel. The tag table is four
+banks of 32 entries, and the reassembly of channel ``c`` reads only bank ``c``, because a
+tag returns on the channel that it was sent to. The entry is written in the same cycle as
+the request, and the tag is free again when beat 3 of its line has been handled by the
+reassembly.
 
 Unit ports
 ----------
