@@ -266,7 +266,10 @@ PHY lane
 
 The PHY drives ``valid``, ``dq`` and ``ecc`` of a lane valid from 60 ps to 450 ps after
 each rising edge of that lane's ``rd_clk`` at the pin, and the partition captures them on
-the next rising edge. Outside the window they are unknown. A beat is one cycle with
+the next rising edge, whose clock insertion ``L`` inside the partition (250 to 320 ps at
+SS) falls inside the window. Outside the window they are unknown. A zero-delay simulation
+has no clock tree, so there the window is referred to the capture flops: valid from
+``L - 60`` ps before to ``450 - L`` ps after the capturing edge. A beat is one cycle with
 ``valid`` high. Both lanes of a channel carry the same beats in the same order, with a
 phase between them below one read-clock period.
 
