@@ -41,7 +41,9 @@ channel ``c``           ``L[1:0] ^ L[9:8]``
 channel line ``A``      ``L[27:2]`` (26 bits, ``ctl_req_addr``)
 ======================= ======================================
 
-Every read is one full line. The controller never merges two reads, so two nonzeros that
+Every read is one full line. The unit also reads the next row-pointer line of a region
+ahead of need (only lines that hold a pointer of a row below ``num_rows``), so a
+controller can see a read that no host read needs yet. The controller never merges two reads, so two nonzeros that
 gather from one x line cause two reads of that line, and their order is free.
 
 Byte order across the lanes

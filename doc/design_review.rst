@@ -1,0 +1,153 @@
+Design review
+=============
+
+Each row is a fault found in the plan, with the case that shows it, its fix and the run that
+covers it. O, L and B come from the first review of the plan (ordinary operation, limits and
+errors, budgets), R from a second review. Runs are named as in ``tb/chan/runs.txt`` (partition
+bench) and ``tb/top/runs.txt`` (top bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A gather row needs its index lines and then its x lines, about 263 cycles for 16
+       nonzeros. An AR queue of 4 and 4 rows in flight then give 10.7 to 13.3 cycles a beat on
+       rows of 16 to 64 nonzeros against 12.
+     - high
+     - AR queue of 16, 12 rows in flight, pointer and index requests ahead of x reads, the
+       next pointer line read ahead, index lines counted in the channel budget.
+     - top ``rates``, ``workload``
+   * - O2
+     - Random gather columns put 2.6 reads on the busiest bank on average, and columns 3, 19,
+       35 and so on all fall in bank 1, whose beat takes 8 cycles to read.
+     - high
+     - Each gather element is written at fill time into its output lane with a 32-bit mask, each
+       bank has its own read address, and index lines are stored four banks over.
+     - top ``filled``
+   * - O3
+     - Concatenating the two lane words builds element 0 from memory bytes 0, 2, 4 and 6,
+       because lane 0 carries the even byte of each transfer.
+     - high
+     - SEC-DED on each lane word, then byte interleave, as tabled in the Interface manual.
+     - top ``directed``, every partition run
+   * - O4
+     - A line steered by any hash other than the expander's interleave returns another line's
+       data.
+     - high
+     - The channel is ``L[1:0] ^ L[9:8]``, the expander's interleave, an integration
+       requirement.
+     - top ``directed``
+   * - O5
+     - A controller that posts tags when it picks a request runs about 25 tags ahead and
+       overflows the queue, and a tag posted after its line's first beat reaches tag match
+       mis-tags the line.
+     - medium
+     - The controller posts no later than the first beat at the pins with at most 16 tags
+       posted and not returned, and a beat without a tag is dropped and counted.
+     - partition ``tags``, top ``stress``
+   * - O6
+     - Smaller points: element destinations, pointer-cache clearing and read-ahead, columns
+       out of order, row pitch and row ends, capture width, several slots freed in a cycle,
+       merged reads, Gray codes for other depths, WRAP, FIXED and narrow bursts.
+     - low
+     - Each is settled in the Interface manual or in Units of the top.
+     - top ``directed``, ``axi``, partition ``offsets``
+   * - L1
+     - A controller outside the reset accepts tag 5 before a 16-cycle ``core_rst_n`` and returns
+       it after slot 5 was reused, so a new read returns old data with OKAY.
+     - high
+     - ``core_rst_n`` also resets the controllers and lasts at least 256 core cycles, longer
+       than their 200-cycle longest return, and the partition drops tags and beats in reset.
+     - partition ``resets``, top ``resets``
+   * - L2
+     - With lane 1 lagging 0.6 cycle, separate releases let lane 0 store beat j and lane 1 beat
+       j + 1, and every later beat pairs wrongly while each half passes its check.
+     - high
+     - Both lanes open through one enable from the core side, raised while the PHY is idle,
+       and an underflow stops the partition.
+     - partition ``resets`` (release swept across a read-clock period), ``faults``
+   * - L3
+     - A double error turns column 20 into 200 and its beat returns zeros with OKAY. A
+       poisoned pointer line is also cached without its poison.
+     - high
+     - A poisoned index or pointer line makes the rest of the row's burst SLVERR and issues
+       no requests, and the pointer cache never keeps a poisoned line.
+     - top ``ecc``
+   * - L4
+     - Reprogramming takes about 128 core cycles while a gather burst of ``arlen`` 255 takes
+       3,072. One burst then mixes two matrices, and stale pointer lines hit.
+     - medium
+     - The core takes its copy only when the region has no work in flight, each burst keeps
+       its copy, and the region's cache lines are cleared with the copy.
+     - top ``descriptors``
+   * - L5
+     - With lane 1 lagging 0.95 cycle and a late synchronizer resolution the writer sees 6
+       entries in use, a false overflow at a depth of 6.
+     - medium
+     - The floor is derived (9 entries) and the depth is 12.
+     - partition ``offsets``, ``workload``, top ``wander`` (``eb_peak``). Late resolution is
+       covered by the derivation only
+   * - B1
+     - Capturing on the falling edge at 468.5 ps plus the tree samples 218 to 318 ps after the
+       PHY's window has closed.
+     - high
+     - Rising-edge capture with a lane insertion of 250 to 320 ps at SS, the window written
+       from the previous edge.
+     - STA of the PHY ports against the pin at SS and FF, partition ``garbage``
+   * - B2
+     - Two SEC-DED stages, 2 cycles of lane lag and a late capture give 12.5 cycles against
+       12.
+     - medium
+     - SEC-DED in one stage, 6 cycles and 8 at worst.
+     - every partition run (``chan_latency_cycles``)
+   * - B3
+     - A stuck DQ bit gives a corrected word on every beat, 10.7 per apb_clk cycle, and a pulse
+       synchronizer passes one in 2 to 3 apb_clk cycles.
+     - medium
+     - Counters on core_clk, saturating, read through a request and acknowledge handshake.
+     - partition ``ecc``, top ``ecc``
+   * - R1
+     - Sixteen posted tags plus the lines between the pins and tag match exceed a queue of
+       16, and the next posted tag is lost.
+     - high
+     - The queue holds 20.
+     - partition ``tags``, message model
+   * - R2
+     - A burst that crosses a multiple of the row pitch keeps reading past the end of its row.
+     - high
+     - Bursts are cut at row-pitch boundaries and continue with the next row at beat 0.
+     - top ``directed``
+   * - R3
+     - Pointer reads of the old descriptor return after the re-enabled region's lines were
+       cleared, and refill the cache with old pointers.
+     - high
+     - The copy is taken and the region's lines cleared only when no work of the region,
+       pointer reads included, is in flight, and new ARs of the region wait for the copy.
+     - top ``descriptors``
+   * - R4
+     - Index lines of many rows take every slot, no x read has an output slot, and gather
+       mode hangs.
+     - high
+     - Slots are allocated per work record in order and a record goes on only with all its
+       slots, so the oldest record always finishes. A gather record holds at most 5 index
+       and 4 output slots.
+     - top ``stress`` (12 rows of 256 nonzeros)
+   * - R5
+     - One in-order staging queue per channel drains mixed index and value lines at two
+       thirds of their arrival rate, and overflows.
+     - high
+     - Staging by bank pair, depth 2. Each write waits only for its own pair.
+     - pipeline model, top ``stress``
+   * - R6
+     - Dense mode cannot read the values and indices of one beat per cycle.
+     - medium
+     - Value and index words are read as two in-order streams into register FIFOs, four banks
+       apart, up to four words each a cycle, and the beat former takes up to eight nonzeros
+       a cycle.
+     - top ``filled``

@@ -1,0 +1,606 @@
+Plan
+====
+
+The shadow view unit answers host reads in a window of the expander's address space with a
+view of a CSR matrix held in DRAM. A dense read returns one row of the matrix with its zeros
+filled in. A gather read returns ``x[col[k]]`` for the nonzeros of one row, packed in nonzero
+order. The unit walks the row-pointer and column-index arrays itself, through four LPDDR5X
+x16 channels at 8533 MT/s. Its ports, registers and view are specified in the Interface
+manual, and the units of the top in Units of the top.
+
+The design is signed off in ASAP7 at 1,067 MHz (core_clk period 0.937 ns) on two levels.
+
+===================== ====================================================================
+level                 contents
+===================== ====================================================================
+``svu_chan`` (x4)     one channel: capture of its two byte lanes on their read clocks, one
+                      elastic buffer per lane, deskew, SEC-DED, tag match and the return
+                      port, and the request queue of 16 to the channel's controller.
+                      Hardened once and placed four times (``u_chan0`` to ``u_chan3``)
+``svu_top``           AXI4 read subordinate, register file, row-pointer walker and pointer
+                      cache, slot planner, tag table and request issue, reassembly, the line
+                      buffer, the view readers and beat former, and all SRAMs
+===================== ====================================================================
+
+Clocks and modes
+----------------
+
+SDC clock names equal the source ports at each level. The partition's read clocks are
+``rd_clk0`` and ``rd_clk1``.
+
+===================== ========= ================================================ ================
+clock                 period    registers                                        relation
+===================== ========= ================================================ ================
+``core_clk``          0.937 ns  all other registers                              main clock
+``ch<c>_rd_clk<l>``   0.937 ns  capture and buffer write of lane ``l``           asynchronous
+``apb_clk``           10 ns     register file                                    asynchronous
+``scan_clk``          10 ns     all registers, in scan shift                     shift mode only
+===================== ========= ================================================ ================
+
+The read clocks come from the same source as core_clk with an unknown, drifting phase, and
+are treated as asynchronous. Uncertainty is 28 ps for setup and 8 ps for hold on all
+clocks. There are two modes. In ``func`` each clock root passes its functional clock. In
+``shift`` (``test_mode`` = 1) a clock multiplexer behind ``svu_clk_mux`` at each root selects
+``scan_clk``, which each level takes from its ``scan_clk`` pin.
+
+Normal operation
+----------------
+
+Partition data path
+^^^^^^^^^^^^^^^^^^^
+
+=================== ========== =============================================================
+stage               clock      function
+=================== ========== =============================================================
+capture             rd_clk     73-bit register per lane (valid, 64 DQ bits, 8 check bits)
+buffer write        rd_clk     12 entries of 72 bits, write pointer in a cyclic Gray code of
+                               24 states, sticky overflow, writer-seen peak
+synchronizers       both       two stages for each Gray pointer, in both directions
+pop and deskew      core_clk   pops both lanes in the same cycle once both hold a beat
+SEC-DED             core_clk   one stage: syndrome, correction and detection per lane word,
+                               byte interleave into one 128-bit beat
+tag match           core_clk   head of the posted-tag queue (20) and beat index 0 to 3
+return register     core_clk   drives ``ret_*``, which has no ready
+=================== ========== =============================================================
+
+The write sides of both lanes open through one enable from the core side, raised 8 core
+cycles after reset while the PHY is idle. Both lanes therefore start on the same beat.
+
+PHY capture window
+^^^^^^^^^^^^^^^^^^
+
+The PHY holds a lane's data valid from 60 ps to 450 ps after the rising edge of its read
+clock at the partition pin. The capture flops take it on the rising edge that reaches them
+after the lane's clock insertion ``L``, which must fall inside the window. In the SDC the
+window is written from the previous edge (``-max 0.997`` = 0.937 + 0.060, ``-min 0.450``),
+so the capture is an ordinary single-cycle check and needs no exception. Until the trees are
+built the lane registers carry an ideal latency of 280 ps.
+
+At SS, with about 30 ps of input path and the flop's setup and hold times of about 22 ps and
+12 ps:
+
+::
+
+  setup margin = L - (60 + 30 + 22 + 28)  = L - 140 ps
+  hold margin  = (450 + 30) - (L + 12 + 8) = 460 ps - L
+
+=============================== ============ ============ ============
+L at SS                         250 ps       320 ps       350 ps
+=============================== ============ ============ ============
+setup margin, SS                110 ps       180 ps       210 ps
+hold margin, SS                 210 ps       140 ps       110 ps
+L at FF (estimate, 0.6 of SS)   150 ps       190 ps       210 ps
+setup margin, FF (estimate)     40 ps        80 ps        100 ps
+=============================== ============ ============ ============
+
+The FF tree is shorter while the window stays where the PHY quotes it. The FF setup margin
+(about ``L_FF`` - 110 ps, with a shorter input path and setup time) therefore sets the lower
+end. The SS hold margin shrinks as ``L`` grows. The plan aims at ``L`` of 250 to 320 ps at
+SS, under the limit of 350 ps. The FF figures are estimates from the ratio of buffer delays
+between the corners.
+
+Beat latency
+^^^^^^^^^^^^
+
+A beat must reach ``ret_valid`` at most 12 core cycles after the rising edge of ``rd_clk``
+that captures it on the later lane. The count from that edge, register by register:
+
+=========================================== ======================== ======
+step                                        register                 cycles
+=========================================== ======================== ======
+buffer write, next rd_clk edge              buffer entry, pointer    1
+first synchronizer stage, next core edge    ``u_write_sync``         up to 1
+second synchronizer stage                   ``u_write_sync``         1
+pop                                         ``pop_words``            1
+SEC-DED                                     ``check_data``           1
+tag match                                   return register          1
+total                                                                6
+late resolution of a synchronizer                                    +1 = 7
+lane lag or wander                                                   +1 = 8
+bound                                                                12
+=========================================== ======================== ======
+
+The row for lane lag covers a beat that waits for the pointer of the other lane, or whose
+read-clock period was stretched by wander. The partition bench checks each beat against 12
+and prints the largest count as ``chan_latency_cycles``. Its runs gave 6 in the offsets run,
+which has no wander, and at most 8 in the workload run.
+
+Elastic-buffer depth
+^^^^^^^^^^^^^^^^^^^^
+
+The writer frees an entry only when the read pointer that popped it has come back through its
+synchronizers. With one beat a cycle, the entries that the writer sees in use are the cycles
+of that round trip, plus the terms that stretch it. The phases of the two crossings add up to
+one cycle, because both clocks run at the same rate.
+
+=============================================== ========= =======
+term                                            cycles    entries
+=============================================== ========= =======
+write to the first core_clk stage (phase ``p``) ``p``
+second stage, then pop                          2
+back to the first rd_clk stage                  ``1 - p``
+second stage, then full check at the next write 2
+round trip                                      5         5
+lag of the later lane, which holds the pop      1         6
+wander across an edge                           1         7
+late resolution, one in each direction          2         9
+=============================================== ========= =======
+
+The floor is 9. The buffer depth ``D`` is accepted from 6 to 12, and throughput does not
+depend on it. Because the partition stays under the plan's 20,000 cells even at the top of
+that range, ``D`` = 12, which leaves three entries above the floor. The first yosys synthesis
+gives these generic counts:
+
+======= ============ =======
+``D``   cells        flops
+======= ============ =======
+6       6,122        2,291
+9       8,075        2,727
+12      8,871        3,159
+======= ============ =======
+
+Mapped to ASAP7 cells by the flow the partition has 19,441 cells at ``D`` = 12. No logic is
+added to reach the estimate. The pointers step through the reflected Gray codes of the
+indices 4 to 27, whose first and last codes differ in one bit, and the writer-seen peak is a
+4-bit Gray count. The partition bench prints the largest ``stat_peak`` as ``eb_peak``. It was
+6 in the offsets run (lane lag up to 0.99 cycle) and 7 in the workload run with wander. The
+benches' synchronizers always resolve in time, and the last row of the table rests on the
+derivation alone.
+
+Posted tags
+^^^^^^^^^^^
+
+The controller keeps at most 16 tags posted and not returned, a line counting as returned
+when its last beat has crossed the pins. A returned line still holds its tag until its beat 3
+passes tag match. Between the pins and tag match there are at most 15 beats (capture, 12
+buffer entries, pop and SEC-DED registers), and 15 beats in order hold the beat 3 of at most
+4 lines.
+
+::
+
+  tag queue = 16 posted + 4 lines inside the partition = 20
+
+A queue sized for the posted limit alone overflows, which the message model shows (see
+Protocol models).
+
+Top data path
+^^^^^^^^^^^^^
+
+An AR passes the AR queue (16) to the splitter, which checks it and cuts it into row jobs at
+row-pitch boundaries and, in gather mode, at 8 beats. A burst that crosses a multiple of the
+row pitch continues with the next row at beat 0. The walker looks up ``row_ptr[r]`` and
+``row_ptr[r+1]`` in the pointer cache (64 lines of 16 pointers in two single-port macros
+interleaved by word), reads a missing line, and also reads the next line when the row lies
+in the upper half of its line. The planner turns each job into work records and allocates
+their slots one a cycle in record order. A record goes on only when it holds all its slots,
+which lets the oldest record always finish. A dense record holds at most 4 index and 4 value
+lines. A gather record covers at most 8 beats, or 64 nonzeros, and so holds at most 5 index
+slots and 4 output slots.
+
+Request issue sends one request a cycle, pointer reads first, then line reads in planner order,
+then x reads in view order, each only while its partition's ``req_ready`` is high. Each
+channel owns 32 tags (``32c`` to ``32c + 31``). A tag is free again only after beat 3 of its
+line has been looked up in the tag table.
+
+Bank writes and staging
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In core cycle ``t`` channel ``c`` may write only bank pair ``(t + c) mod 4``, so the four
+channels never meet on a bank. Value lines store word ``w`` in bank ``w``, index lines in bank
+``(w + 4) mod 8``, and a gather element is written with a 32-bit mask into the word of its
+output lane. Each channel stages its writes in four queues, one per bank pair, each of depth 2.
+
+The depth of 2 follows from three facts. Each pair gets at most one write per line, because a
+value or index line writes each pair once and an x line writes only the beat that holds its
+element. Lines never interleave on a channel. A pair drains once every four cycles. A write
+therefore waits behind at most the write of the previous line to the same pair. The pipeline
+model confirms depth 2 and shows that depth 1 loses a beat. Its traces start with a value
+line whose beats each arrive just after their pair's turn, followed on the same channel by an
+index line whose beat 0 goes to pair 2, or by an x line whose element lies in beat 0 on
+pair 1.
+
+The queues of a channel keep their writes in one store of four entries. An assertion in
+``svu_stage`` checks in each bench run that a write always finds a free entry. The pipeline
+model keeps separate queues and does not cover the shared store.
+
+Line-buffer reads
+^^^^^^^^^^^^^^^^^
+
+A slot is read only in a cycle after its registered fill state shows it written, and a read
+never meets the write of its word. From filled lines the view delivers one 256-bit beat a
+cycle in both modes.
+
+* Gather. Output lane ``e`` lies in bank ``e / 2``, and an output beat (half a slot) is four
+  banks read in one cycle.
+* Dense. The value and index words of the same nonzeros lie four banks apart. Each of the two
+  readers reads up to four words a cycle in order into its register FIFO, and stops at the
+  first word whose bank is taken. The two streams therefore settle into step, each reading
+  four words (eight nonzeros) a cycle from its four banks. The beat former takes up to
+  eight nonzeros a cycle, and a beat without nonzeros costs no read.
+
+Bank reads go to the gather output reader first, then the value reader, then the index reader.
+
+Throughput
+^^^^^^^^^^
+
+All figures in this section are estimates from the arithmetic below, until the workload run
+measures them.
+
+A gather row needs its index lines and then its x lines, two DRAM round trips in series. A
+round trip is the controller's latency of up to 100 core cycles plus about 25 cycles in the
+unit (issue, request queue, the partition's return path and the staging). A row takes about
+250 cycles plus one cycle per nonzero for issuing its x reads. The goal must also hold where a
+row gives few beats with data. For rows of 16 nonzeros with only their 2 data beats counted:
+
+::
+
+  rows in flight = (250 + 16) / (12 cycles x 2 beats) = 11.1, so 12
+  slots          = 12 rows x (5 + 4) = 108 of 128
+  tags a channel = request rate x latency = 0.25 a cycle x 125 cycles = 31 of 32
+
+Twelve rows also fit the AR queue of 16. In the workload below each row is a burst of 8
+beats, and the limit is request issue instead. A row of ``n`` nonzeros costs ``n`` x reads
+and about ``(n + 15) / 16`` index lines, and the four channels return one line a cycle
+between them, the same rate as issue.
+
+::
+
+  gather, mean n = 40:  (40 + 3.4) requests / 8 beats = 5.4 cycles a beat  (goal 12.0)
+
+A dense row of 128 beats needs about 7 line reads, and a dense record holds at most 8 slots,
+so 16 records fit the line buffer. Later rows fill while earlier ones stream, and only the
+first row's two round trips are exposed.
+
+::
+
+  tags a channel = 7 reads / 128 cycles x 125 cycles / 4 channels = 1.7 of 32
+  dense          = (4,096 beats + about 300 cycles) / 4,096 beats = 1.07 cycles a beat  (goal 2.0)
+
+Workload
+^^^^^^^^
+
+The throughput workload is fixed here, before its first measurement.
+
+==================== =====================================================================
+item                 setting
+==================== =====================================================================
+matrix               256 rows, 1,024 columns, row lengths uniform from 16 to 64 nonzeros,
+                     columns random and strictly increasing in each row
+dense                region 0, pitch 4 KiB (128 beats a row), one AR per row with
+                     ``arlen`` 127, rows 0 to 31
+gather               region 1, pitch 256 B (8 beats a row), one AR per row with ``arlen``
+                     7, rows 0 to 255
+host                 up to 16 ARs outstanding, ``rready`` high
+controllers          ``ctl_req_ready`` high, latency uniform from 60 to 100 core cycles,
+                     lines returned out of order
+figure               core cycles from the first AR handshake to the last R beat, over the
+                     number of R beats (``dense_cycles_per_beat``, ``gather_cycles_per_beat``)
+goal                 at most 2.0 (dense) and 12.0 (gather)
+==================== =====================================================================
+
+Clocking
+--------
+
+core_clk
+^^^^^^^^
+
+core_clk is balanced through the hierarchy. The figures are budgets for the trees still to be
+built.
+
+=============================================== ===============================
+segment                                         budget
+=============================================== ===============================
+top tree, root mux to the partitions' pins      at most 250 ps
+partition tree, pin to flops                    about 200 ps
+top flops and SRAM clock pins                   balanced to the partitions' flops
+insertion at each flop and SRAM                 below 550 ps (limit 600 ps)
+skew, flat across both levels                   below 100 ps (limit 100 ps)
+=============================================== ===============================
+
+core_clk enters the top on the south edge, in the channel between ``u_chan1`` and
+``u_chan2``, and each partition on the middle of its north edge.
+
+Read clocks
+^^^^^^^^^^^
+
+Each read clock enters its partition in the middle of its lane on the south edge, with the
+top's port directly below, so the top adds no tree. The lane's tree serves its capture and
+buffer-write registers, its reset synchronizer and the synchronizers of the read pointer and
+the enable.
+
+=============================================== ===============================
+figure                                          budget
+=============================================== ===============================
+insertion from the partition pin                250 to 320 ps at SS (limit 350 ps)
+skew within a lane                              plan 60 ps (limit 80 ps)
+=============================================== ===============================
+
+Crossings
+^^^^^^^^^
+
+Only the signals below cross between clocks. Paths between core_clk and the read clocks, and
+between core_clk and apb_clk, get one core period with ``set_max_delay -ignore_clock_latency``
+and no hold check, except the Gray pointers, which get 150 ps.
+
+=========================================== ============== ========= ================================
+signal                                      direction      width     bound
+=========================================== ============== ========= ================================
+write pointer, per lane                     rd to core     5, Gray   150 ps a bit, two stages
+read pointer, per lane                      core to rd     5, Gray   150 ps a bit, two stages
+writer-seen peak, per lane                  rd to core     4, Gray   150 ps a bit, two stages
+write enable, per lane                      core to rd     1         937 ps, two stages
+enable acknowledge (``open``), per lane     rd to core     1         937 ps, two stages
+overflow flag, per lane                     rd to core     1         937 ps, two stages
+buffer entries, read under the pointers     rd to core     72 x 12   937 ps, read only after the
+                                                                     write pointer has crossed
+APB request and address                     apb to core    1 + 5     937 ps, two stages on the
+                                                                     request
+acknowledge and read data                   core to apb    1 + 32    937 ps, two stages on the
+                                                                     acknowledge, data held
+core-up flag                                core to apb    1         937 ps, two stages
+region enables                              apb to core    4         937 ps, two stages
+descriptor fields                           apb to core    per field 937 ps, taken only under the
+                                                                     synchronized enable
+``core_rst_n``                              to core, rd    1         reset synchronizers, 937 ps
+``apb_rst_n``                               to apb, core   1         reset synchronizers, 937 ps
+=========================================== ============== ========= ================================
+
+The descriptor fields need no synchronizer of their own, because a descriptor can be written
+only while its region is disabled and the core copies it only while the synchronized enable is
+high.
+
+Gray pointers
+^^^^^^^^^^^^^
+
+The bits of a Gray pointer must reach their first synchronizer flop at most 250 ps apart,
+from launch, at both corners.
+
+::
+
+  bit-to-bit skew <= path limit + launching tree skew
+                   = 150 ps (set_max_delay on each bit) + 100 ps (core_clk) = 250 ps
+  read clock side:   150 ps + 80 ps = 230 ps
+
+The synchronizers are placed beside the pointer registers that they sample, above the lane's
+write side.
+
+Floorplan and power
+-------------------
+
+Partition
+^^^^^^^^^
+
+The partition is a rectangle of about 1:2 at 58% utilization, counted as standard cells over
+the core area, on M1 to M6. The south edge carries lane 0 on the west, the controller ports in
+the middle and lane 1 on the east, each lane in the PHY's bit order with its ``rd_clk`` pin in
+the middle. Each lane's capture and buffer-write flops sit above its pins, with the core-side
+read, deskew, SEC-DED and tag match above them. The request queue takes the middle column
+between the lanes. The north edge carries core_clk in its middle, the top's request port, the
+status and return ports, resets and scan.
+
+Top
+^^^
+
+The four partitions stand in a row on the south edge, ``u_chan0`` to ``u_chan3`` from west to
+east, with channels of 10.8 um (at most 12 um) that take repeaters only. A band of 21.6 um
+above them holds each channel's staging over its partition and the bank write registers.
+Above the band the eight line-buffer banks stand in one row, mirrored in pairs so that each
+pair shares a pin channel, with the pointer-cache pair at the west end beside the walker. No
+macro is rotated. The tag table, request issue and view logic lie north of the macros, the
+AXI ports on the north edge and APB, resets and scan on the west edge. Utilization counts
+standard cells, SRAMs and partitions over the core area, at 52%. The top routes on M2 to M7,
+and 56 of every 168 M7 tracks lie under obstructions, keeping a third free for the chip's
+routes.
+
+Sizes
+^^^^^
+
+============================ ======================= ===================================
+figure                       ``svu_chan``            ``svu_top``
+============================ ======================= ===================================
+plan estimate                20,000 cells            18,000 cells
+first synthesis, mapped      19,441 cells            151,239 cells (26,135 flops),
+                             (3,159 flops)           plus 4 partitions and 10 SRAMs
+die                          49.68 x 97.20 um        231.12 x 371.52 um (estimate)
+core                         47.52 x 95.04 um        228.96 x 369.36 um (estimate)
+utilization                  57.4% at floorplan,     51.9% at floorplan (estimate)
+                             52% after placement
+SLVT, first synthesis        26.6% (limit 35%)       10.6% (limit 35%)
+============================ ======================= ===================================
+
+The partition's figures come from the flow's placement of the partition (``make chan-place``
+in the build tree). Its core was sized for 58% from the synthesized netlist, and global
+placement then removed 4,185 of the buffers that synthesis had inserted. The top has not been
+placed. Its die is the sizing of the first top floorplan run from its first synthesis, with
+the width set by four partitions and three channels (4 x 49.68 + 3 x 10.8 = 231.12 um), and
+is an estimate. The top's synthesis is far above the plan's estimate of 18,000 cells, and its
+height follows from that.
+
+============== ======================= ===== ================ ========================
+role           macro                   count size (um)        wrapper
+============== ======================= ===== ================ ========================
+line buffer    ``fakeregfile_128x64``  8     8.36 x 33.6      ``svu_sram_2p128x64``
+pointer cache  ``fakeram_256x64``      2     16.72 x 42.0     ``svu_sram_1p256x64``
+============== ======================= ===== ================ ========================
+
+Both macros have a typical view only. Their timing arcs carry a 10% derate, and all figures
+that rest on them are estimates.
+
+Power
+^^^^^
+
+Static IR drop is shared out between the levels, because their drops add: 1% in the
+partition and 2% at the top, 3% in all. SLVT cells are used only where a path needs them, at
+most 35% of the cells at each level. For IR analysis each 128x64 macro takes 2.0 mW and each
+256x64 macro 2.5 mW.
+
+======== ================================================================================
+level    grid
+======== ================================================================================
+chan     M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, supply pins on the M6 straps
+top      the same rails and straps, M7 straps in the free two thirds of the M7 tracks
+         joining the partitions' M6 pins, M5 straps at 2.16 um over the SRAMs' M4 pins
+======== ================================================================================
+
+Port budgets, drivers and loads
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each port's driver and load model what lies outside it. Timing views of the partition are
+written without drivers, because the view writer would fold the clock driver into each arc.
+
+================================================== ========== ======= =====
+top ports                                          budget     driver  load
+================================================== ========== ======= =====
+``axi_ar*``, ``axi_rready``                        470 ps     BUFx4
+``axi_arready``, ``axi_r*`` outputs                470 ps             6 fF
+``apb_*`` inputs                                   4.0 ns     BUFx2
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``    4.0 ns             4 fF
+``ch*_ctl_req_ready``, ``ch*_ctl_tag*``            380 ps     BUFx4
+``ch*_ctl_req_*`` outputs                          380 ps             2 fF
+``ch*_phy*``                                       window     BUFx4
+clocks                                                        BUFx8
+resets, ``test_mode``, ``scan_en``, ``scan_in``               BUFx2
+``scan_out``                                       468.5 ps           2 fF
+================================================== ========== ======= =====
+
+================================================== ========== ======= =====
+partition ports                                    budget     driver  load
+================================================== ========== ======= =====
+``ctl_req_ready``, ``ctl_tag*``                    420 ps     BUFx4
+``ctl_req_*`` outputs                              420 ps             2 fF
+``req_valid``, ``req_addr``, ``req_tag``           468.5 ps   BUFx4
+``req_ready``, ``ret_*``, ``stat_*``               468.5 ps           4 fF
+``phy*``                                           window     BUFx4
+clocks                                                        BUFx8
+resets, ``test_mode``, ``scan_en``, ``scan_in``               BUFx2
+``scan_out``                                       468.5 ps           2 fF
+================================================== ========== ======= =====
+
+BUFx4 stands for the output stages of the PHY and the controller, which abut the south
+edges, for the host's repeaters at the end of the chip spine and for the top's request issue
+registers. BUFx8 stands for the clock trees above each level and BUFx2 for the slow control
+and register nets. A load of 2 fF is an input stage next to the pin, 4 fF the top's wire to
+the staging band and its register (or the register bus), and 6 fF the spine's repeater. The
+partition's controller budget is the top's 380 ps plus 40 ps for the top's port buffer and
+wire. The request and return ports between the levels split the period in half, and the PHY
+ports are held to the window derived in PHY capture window.
+
+Special cases
+-------------
+
+Resets
+^^^^^^
+
+Each domain has a reset synchronizer behind ``svu_rst_sync``, asserted asynchronously and
+released on the domain's clock. Each partition synchronizes ``core_rst_n`` itself, on core_clk
+and on each read clock. All other flops reset synchronously. No port accepts a transfer while
+the logic behind it is in reset, as the Interface manual states in its section Reset.
+
+======================= ========================================== ================================
+reset                   clears                                     afterwards
+======================= ========================================== ================================
+``core_rst_n`` alone    all core_clk and rd_clk registers at both  the unit takes its first AR at
+                        levels, the controllers, counters, flags,  most 32 core cycles after
+                        peaks, descriptor copies and the pointer   release (ready in the 16th cycle
+                        cache. Descriptors and enables are kept    after the synchronized release),
+                                                                   and each enabled region takes
+                                                                   its copy again
+``apb_rst_n`` alone     all apb_clk registers. All regions are     the core sees all regions
+                        disabled and all descriptor fields read 0  disabled within 4 core cycles,
+                                                                   through a synchronizer of
+                                                                   ``apb_rst_n``. Bursts already
+                                                                   started keep their copy
+both                    all of the above                           the unit comes up with all
+                                                                   regions disabled
+======================= ========================================== ================================
+
+While the core is in reset an APB read of a core register completes with ``apb_pslverr``,
+because the core-up flag crosses to apb_clk through a synchronizer that keeps running through
+an APB reset. The partitions raise their buffer enable 8 core cycles after release and take
+requests once both lanes have acknowledged it, about 14 cycles after release and within the 32.
+
+=============== ===================== ======================================================
+reset           minimum length        reason
+=============== ===================== ======================================================
+``core_rst_n``  256 core_clk cycles   longer than the 200 core cycles in which a controller
+                                      returns every read that it accepted, so each return of
+                                      a read accepted before the reset arrives while the
+                                      partition is still in reset and is dropped. It also
+                                      covers the two-stage synchronizers on core_clk and
+                                      the read clocks, and the APB handshake, whose core side
+                                      returns to idle within 3 core cycles
+``apb_rst_n``   8 apb_clk cycles      covers the two-stage synchronizers on apb_clk and
+                                      core_clk and the return of the APB handshake to idle,
+                                      about 3 apb_clk cycles
+=============== ===================== ======================================================
+
+Faults and errors
+^^^^^^^^^^^^^^^^^
+
+An overflow or underflow of an elastic buffer closes the partition's write sides and makes it
+drop every beat and tag until ``core_rst_n``. A beat with no tag queued is dropped and a tag
+posted to a full queue is lost, each with its pulse. The outcomes seen at the ports, and the
+handling of poisoned lines and descriptor changes, are given in the Interface manual, sections
+Elastic buffers, Controller, The view and Descriptor changes.
+
+Protocol models
+---------------
+
+The tag and return protocol and the reassembly pipeline were model-checked in Murphi before the
+reassembly RTL was written. ``formal/murphi/run.sh`` builds and runs both models and the
+reduced variants that must fail. An unexpected message or state is an assertion, and the
+checker also reports deadlock.
+
+============== ========================================= ============================= =========================
+model          checks                                    size                          result
+============== ========================================= ============================= =========================
+messages.m     tag ownership (no tag reused while in     one channel, 4 tags, 3 slots, passes, 255,565 states.
+               use, no return for a free tag), data      4 host reads, posted limit 2, With the tag queue at
+               (a beat carries its own line), beat       tag queue 4, 4 beats between  the posted limit (2) a
+               order at tag match, no untagged beat, no  the pins and tag match        posted tag is lost
+               lost tag, no line filled twice, deadlock
+pipeline.m     no staging overflow, no write to a free   two channels, two slots,      passes, 19.3 million
+               slot, a line pair written once, element   staging depth 2 per pair,     states. At depth 1 a
+               counts, no slot reused or read with       one step per core cycle       beat is lost
+               writes pending, deadlock
+============== ========================================= ============================= =========================
+
+What the models leave out:
+
+* messages.m has one channel, no resets, no poison and no x elements, and abstracts the beats
+  to the identity of their line.
+* pipeline.m has two channels and two slots rather than four and 128, no reader timing beyond
+  a read in some cycle after the fill, no tags, and separate pair queues rather than the
+  shared store of four.
+
+What had to be decided to write them, and now holds in the design:
+
+* An output slot may be reused while the x lines that filled it still pass their later beats,
+  because those beats write nothing and only their tags stay held.
+* A tag is free only after beat 3 of its line.
+* The staging depth is 2 per bank pair.
+* The posted-tag queue holds 20.
+
+Each counterexample became a test. The lost posted tag is the partition bench's tag run with
+16 tags posted ahead and lines back to back, and the lost staged beat is the top bench's
+stress run of dense rows with index and value lines back to back.

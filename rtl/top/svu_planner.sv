@@ -1,0 +1,349 @@
+module svu_planner
+  import svu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+
+  input  logic                         walk_valid,
+  output logic                         walk_ready,
+  input  job_kind_e                    walk_kind,
+  input  logic [1:0]                   walk_region,
+  input  logic                         walk_gather,
+  input  logic [10:0]                  walk_first_beat,
+  input  logic [8:0]                   walk_num_beats,
+  input  logic [31:0]                  walk_start,
+  input  logic [31:0]                  walk_end,
+  input  logic [NUM_REGIONS-1:0][27:0] idx_base,
+  input  logic [NUM_REGIONS-1:0][27:0] val_base,
+
+  input  logic [NUM_SLOTS-1:0]         slot_free,
+  output logic                         slot_alloc_valid,
+  output logic [6:0]                   slot_alloc,
+
+  output logic                         line_valid,
+  output tag_kind_e                    line_kind,
+  output logic [6:0]                   line_slot,
+  output logic [27:0]                  line_address,
+  input  logic                         line_pop,
+
+  output logic                         work_valid,
+  input  logic                         work_ready,
+  output work_t                        work
+);
+
+  typedef enum logic [2:0] {
+    BOUND_IDLE,
+    BOUND_LOW_CLAMP,
+    BOUND_HIGH,
+    BOUND_HIGH_CLAMP,
+    BOUND_COUNT
+  } bound_state_e;
+
+  // chunk bounds of the walked job
+  bound_state_e bound_state;
+  job_kind_e    row_kind;
+  logic [1:0]   row_region;
+  logic         row_gather;
+  logic [10:0]  row_first_beat;
+  logic [8:0]   row_num_beats;
+  logic [32:0]  row_end;
+  logic [32:0]  chunk_low;
+  logic [32:0]  chunk_high;
+  logic         chunk_first;
+  logic         chunk_last;
+  logic         row_dense;
+  logic         continuing;
+  logic         accept;
+  logic [6:0]   chunk_span;
+  logic [2:0]   chunk_last_line;
+  logic [2:0]   chunk_line_count;
+  logic [2:0]   chunk_output_count;
+  work_kind_e   chunk_kind;
+
+  // chunk ready for allocation
+  logic         chunk_valid;
+  work_t        chunk_work;
+  logic [2:0]   chunk_index_count;
+  logic [2:0]   chunk_data_count;
+  logic [27:0]  chunk_index_line;
+  logic [27:0]  chunk_value_line;
+
+  // record under allocation
+  logic         building;
+  work_t        record;
+  logic [2:0]   index_count;
+  logic [2:0]   data_count;
+  logic [2:0]   index_done;
+  logic [2:0]   data_done;
+  logic [27:0]  index_line;
+  logic [27:0]  value_line;
+  logic         record_dense;
+  logic         steps_done;
+  logic         index_step;
+  logic         line_step;
+  logic         slot_valid;
+  logic [6:0]   slot_index;
+  logic         allocate;
+  logic         last_step;
+  logic         work_free;
+  logic         hand_over;
+  logic         finish;
+  logic         load_record;
+  logic         line_queue_full;
+
+  // record passed on, valid a cycle later
+  logic         work_staged;
+
+  // bounds
+  assign row_dense = row_kind == JOB_NORMAL && !row_gather;
+  assign continuing = row_dense && !chunk_last;
+  assign walk_ready = bound_state == BOUND_IDLE || (bound_state == BOUND_COUNT && !chunk_valid && !continuing);
+  assign accept = walk_valid && walk_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bound_state <= BOUND_IDLE;
+    end else if (accept) begin
+      if (walk_kind != JOB_NORMAL) begin
+        bound_state <= BOUND_COUNT;
+      end else if (walk_gather) begin
+        bound_state <= BOUND_LOW_CLAMP;
+      end else begin
+        bound_state <= BOUND_HIGH_CLAMP;
+      end
+    end else begin
+      case (bound_state)
+        BOUND_LOW_CLAMP: begin
+          bound_state <= BOUND_HIGH;
+        end
+        BOUND_HIGH: begin
+          bound_state <= BOUND_HIGH_CLAMP;
+        end
+        BOUND_HIGH_CLAMP: begin
+          bound_state <= BOUND_COUNT;
+        end
+        BOUND_COUNT: begin
+          if (!chunk_valid) begin
+            bound_state <= continuing ? BOUND_HIGH : BOUND_IDLE;
+          end
+        end
+        default: begin
+          bound_state <= BOUND_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // a gather record starts 8 elements a beat into the row and ends 8 elements a beat
+  // later. A dense record ends with the fourth index line that it touches. Both stop at
+  // the row's end, and a row that ends before its start is empty
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      row_kind <= walk_kind;
+      row_region <= walk_region;
+      row_gather <= walk_gather;
+      row_first_beat <= walk_first_beat;
+      row_num_beats <= walk_num_beats;
+      row_end <= {1'b0, walk_end};
+      chunk_first <= 1'b1;
+      if (walk_kind != JOB_NORMAL) begin
+        chunk_low <= '0;
+        chunk_high <= '0;
+      end else if (walk_gather) begin
+        chunk_low <= {1'b0, walk_start} + {19'b0, walk_first_beat, 3'b0};
+      end else begin
+        chunk_low <= {1'b0, walk_start};
+        chunk_high <= {{1'b0, walk_start[31:4]} + 29'd4, 4'b0};
+      end
+    end else begin
+      case (bound_state)
+        BOUND_LOW_CLAMP: begin
+          if (row_end < chunk_low) begin
+            chunk_low <= row_end;
+          end
+        end
+        BOUND_HIGH: begin
+          if (row_gather) begin
+            chunk_high <= chunk_low + {21'b0, row_num_beats, 3'b0};
+          end else begin
+            chunk_high <= {chunk_low[32:4] + 29'd4, 4'b0};
+          end
+        end
+        BOUND_HIGH_CLAMP: begin
+          chunk_last <= row_gather || row_end <= chunk_high;
+          if (row_end <= chunk_low) begin
+            chunk_high <= chunk_low;
+          end else if (row_end < chunk_high) begin
+            chunk_high <= row_end;
+          end
+        end
+        BOUND_COUNT: begin
+          if (!chunk_valid) begin
+            chunk_low <= chunk_high;
+            chunk_first <= 1'b0;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // line and slot counts, at most 64 elements apart
+  assign chunk_span = chunk_high[6:0] - chunk_low[6:0];
+  assign chunk_last_line = chunk_high[6:4] - {2'b0, chunk_high[3:0] == 4'd0};
+  assign chunk_line_count = chunk_span == 7'd0 ? 3'd0 : chunk_last_line - chunk_low[6:4] + 3'd1;
+  assign chunk_output_count = chunk_span[6:4] + {2'b0, chunk_span[3:0] != 4'd0};
+
+  always_comb begin
+    case (row_kind)
+      JOB_ERROR: chunk_kind = WORK_ERROR;
+      JOB_ZERO: chunk_kind = WORK_ZERO;
+      default: chunk_kind = row_gather ? WORK_GATHER : WORK_DENSE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk_valid <= 1'b0;
+    end else if (bound_state == BOUND_COUNT && !chunk_valid) begin
+      chunk_valid <= 1'b1;
+    end else if (load_record) begin
+      chunk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bound_state == BOUND_COUNT && !chunk_valid) begin
+      chunk_work <= '0;
+      chunk_work.kind <= chunk_kind;
+      chunk_work.region <= row_region;
+      chunk_work.first_beat <= row_first_beat;
+      chunk_work.num_beats <= row_num_beats;
+      chunk_work.elem_lo <= chunk_low[31:0];
+      chunk_work.elem_hi <= chunk_high[31:0];
+      chunk_work.first_chunk <= chunk_first || !row_dense;
+      chunk_work.last_chunk <= chunk_last || !row_dense;
+      chunk_index_count <= chunk_line_count;
+      chunk_data_count <= row_gather ? chunk_output_count : chunk_line_count;
+      chunk_index_line <= idx_base[row_region] + chunk_low[31:4];
+      chunk_value_line <= val_base[row_region] + chunk_low[31:4];
+    end
+  end
+
+  // slot allocation, one a cycle in record order
+  svu_req_free_list #(
+    .INDEX_BITS(7)
+  ) u_slot_free (
+    .clk(clk),
+    .rst(rst),
+    .release_mask(slot_free),
+    .take(allocate),
+    .head_valid(slot_valid),
+    .head_index(slot_index)
+  );
+
+  // a dense record takes index and value line i in turn. A gather record takes its index
+  // lines, then its output slots, which are filled by x reads and need no line read
+  assign record_dense = record.kind == WORK_DENSE;
+  assign steps_done = index_done == index_count && data_done == data_count;
+  assign index_step = record_dense ? index_done == data_done : index_done != index_count;
+  assign line_step = index_step || record_dense;
+  assign allocate = building && !steps_done && slot_valid && !(line_step && line_queue_full);
+
+  // the last step of a record with slots is always a data slot
+  assign last_step = !index_step && data_done + 3'd1 == data_count;
+
+  // a record is passed on with its last allocation, so that the next record allocates in
+  // the following cycle. A record that finds the work register taken waits complete and
+  // is passed on later
+  assign work_free = !work_staged && (!work_valid || work_ready);
+  assign hand_over = allocate && last_step && work_free;
+  assign finish = building && steps_done && work_free;
+  assign load_record = chunk_valid && (!building || finish || hand_over);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      building <= 1'b0;
+    end else if (load_record) begin
+      building <= 1'b1;
+    end else if (finish || hand_over) begin
+      building <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_record) begin
+      record <= chunk_work;
+      index_count <= chunk_index_count;
+      data_count <= chunk_data_count;
+      index_line <= chunk_index_line;
+      value_line <= chunk_value_line;
+      index_done <= '0;
+      data_done <= '0;
+    end else if (allocate) begin
+      if (index_step) begin
+        record.idx_slot[index_done] <= slot_index;
+        index_line <= index_line + 28'd1;
+        index_done <= index_done + 3'd1;
+      end else begin
+        record.data_slot[data_done[1:0]] <= slot_index;
+        value_line <= value_line + 28'd1;
+        data_done <= data_done + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_alloc_valid <= 1'b0;
+    end else begin
+      slot_alloc_valid <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_alloc <= slot_index;
+  end
+
+  // line reads for the issue stage
+  svu_req_fifo #(
+    .WIDTH(37),
+    .ADDRESS_BITS(2)
+  ) u_line_queue (
+    .clk(clk),
+    .rst(rst),
+    .push(allocate && line_step),
+    .push_data({index_step ? TAG_IDX : TAG_LINE, slot_index, index_step ? index_line : value_line}),
+    .pop(line_pop),
+    .valid(line_valid),
+    .full(line_queue_full),
+    .head({line_kind, line_slot, line_address})
+  );
+
+  // finished records. A record handed over with its last slot shows valid a cycle later,
+  // so that slot_alloc reaches the reassembly before the view can look at the slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      work_staged <= 1'b0;
+      work_valid <= 1'b0;
+    end else begin
+      work_staged <= hand_over;
+      if (work_staged || finish) begin
+        work_valid <= 1'b1;
+      end else if (work_ready) begin
+        work_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_over) begin
+      work <= record;
+      work.data_slot[data_done[1:0]] <= slot_index;
+    end else if (finish) begin
+      work <= record;
+    end
+  end
+
+endmodule
