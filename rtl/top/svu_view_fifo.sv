@@ -1,0 +1,57 @@
+module svu_view_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  localparam int COUNT_W = $clog2(DEPTH + 1)
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic [COUNT_W-1:0] count,
+
+  output logic             pop_valid,
+  input  logic             pop,
+  output logic [WIDTH-1:0] pop_data
+);
+
+  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [PTR_W-1:0]            write_ptr;
+  logic [PTR_W-1:0]            read_ptr;
+
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
+    if (ptr == PTR_W'(DEPTH - 1)) begin
+      advance = '0;
+    end else begin
+      advance = ptr + 1'b1;
+    end
+  endfunction
+
+  assign pop_valid = (count != '0);
+  assign pop_data = entry[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= advance(write_ptr);
+      end
+      if (pop) begin
+        read_ptr <= advance(read_ptr);
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+module svu_view_word_fifo #(
+  parameter int LANE_W = 65,
+  parameter int DEPTH = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic [3:0]             write_lane,
+  input  logic [3:0][LANE_W-1:0] write_data,
+  input  logic                   write_close,
+
+  output logic                   read_valid,
+  output logic [3:0][LANE_W-1:0] read_data,
+  input  logic                   read_pop
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0][3:0][LANE_W-1:0] row;
+  logic [PTR_W-1:0]                  write_ptr;
+  logic [PTR_W-1:0]                  read_ptr;
+  logic [COUNT_W-1:0]                  closed;
+
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
+    if (ptr == PTR_W'(DEPTH - 1)) begin
+      advance = '0;
+    end else begin
+      advance = ptr + 1'b1;
+    end
+  endfunction
+
+  assign read_valid = (closed != '0);
+  assign read_data = row[read_ptr];
+
+  // lanes of one row arrive over one or more cycles, in lane order
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (write_lane[lane]) begin
+        row[write_ptr][lane] <= write_data[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      closed <= '0;
+    end else begin
+      if (write_close) begin
+        write_ptr <= advance(write_ptr);
+      end
+      if (read_pop) begin
+        read_ptr <= advance(read_ptr);
+      end
+      closed <= closed + COUNT_W'(write_close) - COUNT_W'(read_pop);
+    end
+  end
+
+endmodule
