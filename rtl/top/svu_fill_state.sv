@@ -1,0 +1,56 @@
+module svu_fill_state (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   slot_alloc_valid,
+  input  logic [6:0]             slot_alloc,
+
+  input  logic [3:0][7:0]        write_high,
+  input  logic [3:0][15:0]       write_low,
+  input  logic [3:0]             write_line,
+  input  logic [3:0]             write_poison,
+
+  output logic [127:0][3:0][2:0] fill_count,
+  output logic [127:0][3:0]      fill_poison
+);
+
+  // one-hot slot decode
+  logic [15:0]       alloc_low;
+  logic [7:0]        alloc_high;
+  logic [127:0]      clear;
+  logic [3:0][127:0] hit;
+
+  assign alloc_low = 16'(1) << slot_alloc[3:0];
+  assign alloc_high = 8'(slot_alloc_valid) << slot_alloc[6:4];
+
+  for (genvar s = 0; s < 128; s++) begin : g_decode
+    assign clear[s] = alloc_high[s / 16] & alloc_low[s % 16];
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      assign hit[p][s] = write_high[p][s / 16] & write_low[p][s % 16];
+    end
+  end
+
+  // count and poison per slot and pair
+  for (genvar s = 0; s < 128; s++) begin : g_slot
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (rst || clear[s]) begin
+          fill_count[s][p] <= '0;
+          fill_poison[s][p] <= 1'b0;
+        end else if (hit[p][s]) begin
+          fill_count[s][p] <= write_line[p] ? 3'd4 : fill_count[s][p] + 3'd1;
+          fill_poison[s][p] <= fill_poison[s][p] | write_poison[p];
+        end
+      end
+
+      // a line pair is written once, and a pair holds four lanes
+      fill_order: assert property (@(posedge clk) disable iff (rst)
+        !(hit[p][s] && (write_line[p] ? fill_count[s][p] != 3'd0 : fill_count[s][p] == 3'd4)));
+    end
+  end
+
+  // the planner allocates only slots without pending writes
+  alloc_write: assert property (@(posedge clk) disable iff (rst)
+    !(|(clear & (hit[0] | hit[1] | hit[2] | hit[3]))));
+
+endmodule
