@@ -1845,8 +1845,9 @@ module svu_top_tb;
       if (!finished) begin
         finished = 1'b1;
         if (fail_count == 0) begin
-          $display("BENCH PASS %s: %0d reads, %0d beats, %0d lines served", test_name, reads_completed,
+          $display("%s: %0d reads, %0d beats, %0d lines served", test_name, reads_completed,
                    beats_received, lines_served);
+          $display("BENCH PASS");
         end else begin
           $display("BENCH FAIL %s: %0d failures", test_name, fail_count);
         end
