@@ -121,3 +121,9 @@ early-top: top-synth
 
 test: signoff-design check-chan check-fails check-flow-fails early-chan early-top
 	@echo "test: 6 passed, 0 failed"
+
+# protocol models, outside CI
+.PHONY: model
+
+model:
+	formal/murphi/run.sh build/model
