@@ -41,6 +41,8 @@ module svu_beat_former
     logic             last;
     logic [11:0]      row_first_beat;
     logic [11:0]      row_last_beat;
+    logic             row_one_beat;
+    logic             row_two_beats;
     logic [7:0][11:0] beat;
     logic [7:0][2:0]  lane;
     logic [7:0][31:0] val;
@@ -108,8 +110,17 @@ module svu_beat_former
     end
   end
 
-  // the word row stages below move together
+  // a word row stage loads when the next stage loads or when it is empty, and empty
+  // stages close up while the assembly stalls. The enables are registers, found from
+  // the next state, because each drives a whole stage.
   logic advance;
+  logic compare_load;
+  logic rank_load;
+  logic place_load;
+  logic advance_next;
+  logic compare_valid_next;
+  logic rank_valid_next;
+  logic place_valid_next;
 
   // take one word row of indices and values a cycle
   logic        row_open;
@@ -131,8 +142,8 @@ module svu_beat_former
   assign current_num_cols = row_open ? open_num_cols : next_num_cols;
   assign words_last = col_data[0][67] || col_data[1][67] || col_data[2][67] || col_data[3][67];
 
-  assign take_empty = advance && !row_open && next_valid && next_empty;
-  assign take_words = advance && current_valid && !(!row_open && next_empty) && col_valid && val_valid;
+  assign take_empty = compare_load && !row_open && next_valid && next_empty;
+  assign take_words = compare_load && current_valid && !(!row_open && next_empty) && col_valid && val_valid;
   assign take = take_empty || take_words;
   assign col_pop = take_words;
   assign val_pop = take_words;
@@ -181,13 +192,13 @@ module svu_beat_former
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid <= 1'b0;
-    end else if (advance) begin
-      compare_valid <= take;
+    end else begin
+      compare_valid <= compare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (compare_load) begin
       compare_info.first <= !row_open;
       compare_info.last <= take_empty || words_last;
       compare_info.first_beat <= current_first_beat;
@@ -284,13 +295,13 @@ module svu_beat_former
   always_ff @(posedge clk) begin
     if (rst) begin
       rank_valid <= 1'b0;
-    end else if (advance) begin
-      rank_valid <= compare_valid;
+    end else begin
+      rank_valid <= rank_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (rank_load) begin
       rank_info <= compare_info;
       rank_beat <= compare_beat;
       rank_lane <= compare_lane;
@@ -328,7 +339,7 @@ module svu_beat_former
     if (rst) begin
       cursor <= '0;
       stopped <= 1'b0;
-    end else if (advance && rank_valid) begin
+    end else if (place_load && rank_valid) begin
       cursor <= cursor_out;
       stopped <= stopped_in || rank_any_stop;
     end
@@ -353,13 +364,13 @@ module svu_beat_former
   always_ff @(posedge clk) begin
     if (rst) begin
       place_valid <= 1'b0;
-    end else if (advance) begin
-      place_valid <= rank_valid;
+    end else begin
+      place_valid <= place_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (place_load) begin
       place_first <= rank_info.first;
       place_last <= rank_info.last;
       place_first_beat <= rank_info.first_beat;
@@ -393,6 +404,8 @@ module svu_beat_former
     formed.last = place_last;
     formed.row_first_beat = place_first_beat;
     formed.row_last_beat = place_last_beat;
+    formed.row_one_beat = (place_first_beat == place_last_beat);
+    formed.row_two_beats = (place_first_beat + 12'd1 == place_last_beat);
     formed.beat = place_beat;
     formed.lane = place_lane;
     formed.val = place_val;
@@ -452,7 +465,7 @@ module svu_beat_former
   end
 
   // two word rows wait for the assembly in a small queue. Its write side depends only on
-  // registers, so the stages above move on a registered enable.
+  // registers, so the stages above move on registered enables.
   group_t [1:0] waiting;
   logic         write_slot;
   logic         read_slot;
@@ -468,15 +481,26 @@ module svu_beat_former
   assign group = waiting[read_slot];
   assign waiting_next = waiting_count + 2'(incoming) - 2'(consume);
 
+  assign advance_next = (waiting_next != 2'd2);
+  assign place_valid_next = place_load ? rank_valid : place_valid;
+  assign rank_valid_next = rank_load ? compare_valid : rank_valid;
+  assign compare_valid_next = compare_load ? take : compare_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_count <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       advance <= 1'b0;
+      place_load <= 1'b1;
+      rank_load <= 1'b1;
+      compare_load <= 1'b1;
     end else begin
       waiting_count <= waiting_next;
-      advance <= (waiting_next != 2'd2);
+      advance <= advance_next;
+      place_load <= advance_next || !place_valid_next;
+      rank_load <= advance_next || !place_valid_next || !rank_valid_next;
+      compare_load <= advance_next || !place_valid_next || !rank_valid_next || !compare_valid_next;
       if (incoming) begin
         write_slot <= !write_slot;
       end
@@ -499,6 +523,7 @@ module svu_beat_former
   logic             row_ended;
   logic [11:0]      next_beat;
   logic [11:0]      last_beat;
+  logic             at_last;
   logic             open;
   logic [11:0]      open_beat;
   logic             gap;
@@ -509,6 +534,7 @@ module svu_beat_former
   logic [11:0]      error_from;
   logic [3:0]       segment_ptr;
 
+  logic             handoff;
   logic             start;
   logic [11:0]      next_beat_now;
   logic             open_now;
@@ -530,7 +556,12 @@ module svu_beat_former
   logic [1:0]       beat_count;
 
   assign can_emit = (beat_count != 2'd2);
-  assign start = group_valid && !busy;
+
+  // the next row's first word row opens its beat in the cycle that sends the last beat of
+  // the row before, unless it would send a beat itself. start looks only at registers,
+  // because once row_ended is set the head word row begins a row.
+  assign handoff = flushing && row_ended && at_last && can_emit && group_valid && !group.tail_first;
+  assign start = group_valid && (!busy || row_ended);
   assign next_beat_now = start ? group.row_first_beat : next_beat;
   assign open_now = !start && open;
   assign segment_now = start ? 4'd0 : segment_ptr;
@@ -582,14 +613,16 @@ module svu_beat_former
   logic [3:0]  segment_after;
   logic        close;
   logic        tail;
-  logic [11:0] last_beat_now;
   logic        tail_last;
   logic        tail_error;
-  logic        flush_last;
+  logic        flush_only;
   logic        flush_hit;
   logic        flush_error;
+  logic        next_is_last;
+  logic        open_is_last;
 
   assign act_flush = flushing;
+  assign flush_only = act_flush && !handoff;
   assign act_gap = group_valid && !act_flush && open_now && gap_now;
   assign act_segment = group_valid && !act_flush && !(open_now && gap_now);
   assign segment_merge = first_step && group.merge;
@@ -600,14 +633,16 @@ module svu_beat_former
 
   // the last word row of a row that opens nothing sends the first tail beat at once
   assign tail = first_step && group.tail_first;
-  assign last_beat_now = start ? group.row_last_beat : last_beat;
-  assign tail_last = (next_beat_now == last_beat_now);
+  assign tail_last = start ? group.row_one_beat : at_last;
   assign tail_error = (open_now && (open_error || (segment_merge && first_error)))
                       || (group.index_error && (next_beat_now >= group.error_from));
 
   assign flush_hit = open && (next_beat == open_beat);
   assign flush_error = (error_valid && (next_beat >= error_from)) || (flush_hit && open_error);
-  assign flush_last = (next_beat == last_beat);
+
+  // at_last tracks next_beat == last_beat, so the hand-off needs no beat compare
+  assign next_is_last = (next_beat + 12'd1 == last_beat);
+  assign open_is_last = (open_beat + 12'd1 == last_beat);
 
   always_comb begin
     emit = 1'b0;
@@ -618,7 +653,7 @@ module svu_beat_former
     if (act_flush) begin
       emit = can_emit && !flush_sent;
       consume = group_valid && !row_ended;
-      emitted.last = flush_last;
+      emitted.last = at_last;
       emitted.err = flush_error;
       for (int lane = 0; lane < 8; lane++) begin
         if (flush_hit && !flush_error && open_lanes[lane]) begin
@@ -646,14 +681,17 @@ module svu_beat_former
         consume = segment_done;
       end
     end
+    if (handoff) begin
+      consume = segment_done;
+    end
   end
 
   // the segment step takes effect only when its beat could be written
   logic step;
   logic row_done;
 
-  assign step = act_segment && (!(close || tail) || can_emit);
-  assign row_done = act_flush && (flush_sent || (emit && flush_last)) && (row_ended || (consume && group.last));
+  assign step = (act_segment && (!(close || tail) || can_emit)) || handoff;
+  assign row_done = act_flush && (flush_sent || (emit && at_last)) && (row_ended || (consume && group.last));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -666,7 +704,7 @@ module svu_beat_former
       error_valid <= 1'b0;
       segment_ptr <= '0;
     end else begin
-      if (act_flush) begin
+      if (flush_only) begin
         if (row_done) begin
           busy <= 1'b0;
           flushing <= 1'b0;
@@ -674,7 +712,7 @@ module svu_beat_former
           row_ended <= 1'b0;
           open <= 1'b0;
         end else begin
-          if (emit && flush_last) begin
+          if (emit && at_last) begin
             flush_sent <= 1'b1;
           end
           if (consume && group.last) begin
@@ -686,6 +724,11 @@ module svu_beat_former
           gap <= (next_beat_now + 12'd1 != open_beat);
         end
       end else if (step) begin
+        if (start) begin
+          flushing <= 1'b0;
+          flush_sent <= 1'b0;
+          row_ended <= 1'b0;
+        end
         busy <= !(tail && tail_last && group.last);
         if (tail) begin
           open <= 1'b0;
@@ -715,13 +758,15 @@ module svu_beat_former
   end
 
   always_ff @(posedge clk) begin
-    if (act_flush) begin
+    if (flush_only) begin
       if (emit) begin
         next_beat <= next_beat + 12'd1;
+        at_last <= next_is_last;
       end
     end else if (act_gap) begin
       if (emit) begin
         next_beat <= next_beat_now + 12'd1;
+        at_last <= next_is_last;
       end
     end else if (step) begin
       if (start) begin
@@ -729,10 +774,15 @@ module svu_beat_former
       end
       if (close) begin
         next_beat <= open_beat + 12'd1;
+        at_last <= open_is_last;
       end else if (tail) begin
         next_beat <= next_beat_now + 12'd1;
+        at_last <= start ? group.row_two_beats : next_is_last;
       end else begin
         next_beat <= next_beat_now;
+        if (start) begin
+          at_last <= group.row_one_beat;
+        end
       end
       if (segment_merge) begin
         for (int lane = 0; lane < 8; lane++) begin
