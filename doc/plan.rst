@@ -235,16 +235,21 @@ cycle in both modes.
 * Dense. The value and index words of the same nonzeros lie four banks apart. Each of the two
   readers reads up to four words a cycle in order into its register FIFO, and stops at the
   first word whose bank is taken. The two streams therefore settle into step, each reading
-  four words (eight nonzeros) a cycle from its four banks. The beat former takes up to
-  eight nonzeros a cycle, and a beat without nonzeros costs no read.
+  four words (eight nonzeros) a cycle from its four banks. The beat former takes one
+  half-line (up to eight nonzeros) a cycle, and a beat without nonzeros costs no read. A
+  row whose ``row_ptr[r]`` is not a multiple of 8 spans one half-line more than its beats,
+  so it takes one cycle more than its beats. Rows that start on a multiple of 8 follow each
+  other without a gap. Within one burst the output buffers hide the extra cycle after a
+  stall.
 
 Bank reads go to the gather output reader first, then the value reader, then the index reader.
 
 Throughput
 ^^^^^^^^^^
 
-All figures in this section are estimates from the arithmetic below, until the workload run
-measures them.
+The figures in this section are estimates from the arithmetic below. The workload run
+measures 1.061 cycles a beat in dense mode and 6.086 in gather mode (top bench
+``+test=workload``).
 
 A gather row needs its index lines and then its x lines, two DRAM round trips in series. A
 round trip is the controller's latency of up to 100 core cycles plus about 25 cycles in the
