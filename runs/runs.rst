@@ -10,8 +10,10 @@ run                         level    stage     WNS (ps) TNS (ns)    hold    over
 =========================== ======== ========= ======== =========== ======= ========== ===== ============
 ``trial_placement``         svu_chan placed    0        0           n/a     n/a        n/a   2,360 (synth)
 ``trial_placement``         svu_top  placed    -322     -105.4      n/a     n/a        n/a   19,000 (synth)
+``port_buffers``            svu_top  placed    -104     -60.2       n/a     n/a        n/a   19,000 (synth)
 =========================== ======== ========= ======== =========== ======= ========== ===== ============
 
 Records:
 
-* ``trial_placement.rst``: first synthesis and placement of both levels.
+* ``trial_placement.rst``: first synthesis and placement of both levels, and the second
+  placement of the top with its port buffers kept beside the ports.

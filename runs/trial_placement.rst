@@ -59,6 +59,33 @@ input buffer and wire from its ports to the partition pins. The top's register-t
 paths on core_clk meet (worst +0.6 ps). This diagnosis is from the report lines above and
 was not yet confirmed by a run with the partition's clock tree.
 
+Second placement of the top
+---------------------------
+
+The flow hook ``flow/top/global_place_pre.tcl`` keeps the port buffers at the ports and
+off the wires from the ports to the partition pins, and the partitions' channel ports sit
+1.08 um below their pins. The same RTL, placed again with the flow of commit ``ebff362``:
+
+======================== =============== ===============
+endpoint group           first placement second placement
+======================== =============== ===============
+partition PHY pins       -322 ps         -104 ps
+core_clk register paths  +0.6 ps         -29 ps
+chain-end outputs        met             -41 ps
+TNS                      -105.4 ns       -60.2 ns
+======================== =============== ===============
+
+::
+
+  u_chan0/phy1_ecc[6] (svu_chan)  required 896.27  actual 1000.39  slack -104.11
+  u_chan0/phy0_dq[60] (svu_chan)  required 899.09  actual  999.04  slack  -99.95
+  scan_out[14] (output)           required 440.50  actual  481.33  slack  -40.83
+
+The data now reaches the partition pins 1 to 3 ps after the window's 997 ps, so the rest of
+the PHY miss is the capture edge of a view without its lane trees, as above. The register
+paths and the chain ends, whose order follows location only, are the next pass's work.
+This run placed the RTL from before the beat-former fix of commit ``0d2b209``.
+
 What was not run
 ----------------
 

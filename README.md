@@ -21,7 +21,7 @@ figure is named. Timing is at the slow corner after placement, before clock tree
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, svu_chan (SS, OCV) | >= 0 | 0 ps (worst +0.8 ps), placed | `runs/trial_placement.rst` |
-| setup, svu_top (SS, OCV) | >= 0 | -322 ps, placed, all on partition PHY pins | `runs/trial_placement.rst` |
+| setup, svu_top (SS, OCV) | >= 0 | -104 ps placed (PHY pins of the partitions; register paths -29 ps) | `runs/trial_placement.rst`, second placement |
 | hold, both levels, SS and FF | >= 0 | not run (no clock tree yet) | |
 | dense throughput | <= 2.0 cycles a beat | 1.061 | top bench `+test=workload` |
 | gather throughput | <= 12.0 cycles a beat | 6.086 | top bench `+test=workload` |
@@ -52,8 +52,9 @@ Closed:
   chains, and the floorplan and scan check passing.
 
 Open (each with its figure in `signoff/pending` or above):
-- top setup after placement misses by 322 ps on the partitions' PHY pins, because the
-  partition view has no clock tree yet (`runs/trial_placement.rst`);
+- top setup after placement misses by 104 ps on the partitions' PHY pins, where the
+  partition view has no lane clock trees yet, and by 29 ps on register paths
+  (`runs/trial_placement.rst`);
 - the top is 151,339 cells against a plan of 18,000 and the sign-off bar of 54,000;
 - clock trees, routing, GDS, hand-off views, flat timing, the project's own sign-off
   scripts (clock figures, Gray skew, SLVT share, IR, scan shift simulation, four-state
