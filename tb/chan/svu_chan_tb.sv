@@ -263,6 +263,9 @@ module svu_chan_tb;
   bit          figures_on;
   longint      idle_cycles;
 
+  // test mode, in which the bench drives the partition on scan_clk edges
+  bit          scan_phase;
+
   // time
   function automatic longint now_ps();
     realtime current;
@@ -482,17 +485,19 @@ module svu_chan_tb;
       edge_time = edge_ps[lane][ring(slot)];
       wait_until(edge_time + DRIVE_PS - window_shift_ps[lane]);
       index = ring(slot);
-      if (slot_id[index] == slot) begin
+      if (!scan_phase && slot_id[index] == slot) begin
         phy_valid[lane] = slot_valid[index][lane];
         phy_dq[lane] = slot_dq[index][lane];
         phy_ecc[lane] = slot_ecc[index][lane];
-      end else begin
+      end else if (!scan_phase) begin
         phy_valid[lane] = junk_on && chance(40);
         phy_dq[lane] = random64();
         phy_ecc[lane] = 8'($urandom);
       end
       wait_until(edge_time + HOLD_PS - window_shift_ps[lane]);
-      drive_unknown(lane);
+      if (!scan_phase) begin
+        drive_unknown(lane);
+      end
       slot++;
     end
   endtask
@@ -861,6 +866,10 @@ module svu_chan_tb;
 
   function automatic void drive_cycle(longint cycle);
     extend_edges(core_edge(cycle + 12));
+    if (scan_phase) begin
+      plan_slots(cycle);
+      return;
+    end
     prune_controller(cycle);
     commit_lines(cycle);
     drive_posts(cycle);
@@ -1063,7 +1072,7 @@ module svu_chan_tb;
   function automatic void monitor_cycle(longint index);
     logic [STAT_KINDS-1:0] pulses;
     pulses = {stat_tag_lost, stat_untagged, stat_uncorr[1], stat_uncorr[0], stat_corr[1], stat_corr[0]};
-    if (!judging) begin
+    if (!judging || scan_phase) begin
       return;
     end
     if (reset_low) begin
@@ -1453,6 +1462,16 @@ module svu_chan_tb;
       error_script.push_back(flips);
     end
 
+    // a data bit with check bit 7, a double error whose syndrome names that data bit
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int position = 0; position < 64; position++) begin
+        flips = '0;
+        flips[lane][position] = 1'b1;
+        flips[lane][71] = 1'b1;
+        error_script.push_back(flips);
+      end
+    end
+
     // two flipped bits in one lane word
     for (int i = 0; i < 160; i++) begin
       flips = '0;
@@ -1558,6 +1577,167 @@ module svu_chan_tb;
     cycles(300);
     stop_traffic();
     progress("reset release sweep");
+    test_scan_mode();
+  endtask
+
+  // test_mode takes scan_clk at every clock root, and with scan_en low the partition works on it as on its own
+  // clocks. The bench drives every input at the falling edge of scan_clk and samples the outputs there.
+  task automatic scan_cycles(int count);
+    repeat (count) @(negedge scan_clk);
+  endtask
+
+  task automatic run_scan_clock();
+    while (scan_phase) begin
+      #5.0;
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+    end
+  endtask
+
+  function automatic void scan_idle_inputs();
+    req_valid = 1'b0;
+    req_addr = 26'($urandom);
+    req_tag = 7'($urandom);
+    ctl_req_ready = 1'b0;
+    ctl_tag_valid = 1'b0;
+    ctl_tag = 7'($urandom);
+    for (int lane = 0; lane < 2; lane++) begin
+      phy_valid[lane] = 1'b0;
+      phy_dq[lane] = random64();
+      phy_ecc[lane] = 8'($urandom);
+    end
+  endfunction
+
+  function automatic void scan_check_quiet(string when);
+    if (stat_corr !== 2'b00 || stat_uncorr !== 2'b00 || stat_untagged !== 1'b0 || stat_tag_lost !== 1'b0
+        || stat_overflow !== 2'b00 || stat_underflow !== 1'b0) begin
+      fail($sformatf("test mode, %s: stat_corr %b stat_uncorr %b stat_untagged %b stat_tag_lost %b overflow %b underflow %b",
+                     when, stat_corr, stat_uncorr, stat_untagged, stat_tag_lost, stat_overflow, stat_underflow));
+    end
+  endfunction
+
+  task automatic test_scan_mode();
+    logic [25:0] addr;
+    logic [6:0] tag;
+    logic [1:0][63:0] word [4];
+    expect_t beat_expected [$];
+    int waited;
+    int returned;
+
+    returned = 0;
+
+    // a functional reset hands the partition over to scan_clk
+    reset_assert();
+    cycles(RESET_GRACE + 2);
+    scan_phase = 1'b1;
+    scan_idle_inputs();
+    test_mode = 1'b1;
+    fork
+      run_scan_clock();
+    join_none
+    scan_cycles(RESET_CYCLES);
+    core_rst_n = 1'b1;
+
+    // ready within 32 cycles
+    waited = 0;
+    while (req_ready !== 1'b1) begin
+      if (ctl_req_valid !== 1'b0 || ret_valid !== 1'b0) begin
+        fail($sformatf("test mode, before ready: ctl_req_valid %b ret_valid %b", ctl_req_valid, ret_valid));
+      end
+      scan_check_quiet("before ready");
+      scan_cycles(1);
+      waited++;
+      if (waited > READY_CYCLES) begin
+        fail($sformatf("test mode: req_ready still low %0d scan_clk cycles after the reset", READY_CYCLES));
+        return;
+      end
+    end
+
+    // one request through the queue to the controller
+    addr = 26'($urandom);
+    tag = 7'($urandom);
+    req_valid = 1'b1;
+    req_addr = addr;
+    req_tag = tag;
+    scan_cycles(1);
+    req_valid = 1'b0;
+    waited = 0;
+    while (ctl_req_valid !== 1'b1) begin
+      scan_cycles(1);
+      waited++;
+      if (waited > FORWARD_WINDOW) begin
+        fail("test mode: no controller request for the queued request");
+        return;
+      end
+    end
+    if (ctl_req_addr !== addr || ctl_req_tag !== tag) begin
+      fail($sformatf("test mode: controller request addr %h tag %0d, expected addr %h tag %0d", ctl_req_addr,
+                     ctl_req_tag, addr, tag));
+    end
+    ctl_req_ready = 1'b1;
+    scan_cycles(1);
+    ctl_req_ready = 1'b0;
+
+    // the tag, then four beats on both lanes back to back. Beat b is captured at the end of step b + 1, so
+    // step s sees it s - b - 2 cycles after its capture.
+    for (int step = 0; step < 20; step++) begin
+      if (ctl_req_valid !== 1'b0) begin
+        fail("test mode: a second controller request");
+      end
+      scan_check_quiet("returning a line");
+      if (ret_valid === 1'b1) begin
+        if (beat_expected.size() == 0) begin
+          fail($sformatf("test mode: extra return beat, tag %0d beat %0d", ret_tag, ret_beat));
+        end else begin
+          if (ret_tag !== beat_expected[0].tag || ret_beat !== beat_expected[0].beat || ret_data !== beat_expected[0].data
+              || ret_poison !== 1'b0) begin
+            fail($sformatf("test mode: return tag %0d beat %0d poison %b data %h, expected tag %0d beat %0d data %h", ret_tag,
+                           ret_beat, ret_poison, ret_data, beat_expected[0].tag, beat_expected[0].beat,
+                           beat_expected[0].data));
+          end
+          void'(beat_expected.pop_front());
+          returned++;
+        end
+      end else if (ret_valid !== 1'b0) begin
+        fail("test mode: ret_valid unknown");
+      end
+      if (returned < 4 && step - returned - 2 >= LATENCY_LIMIT) begin
+        fail($sformatf("test mode: beat %0d not returned within %0d cycles of its capture", returned, LATENCY_LIMIT));
+      end
+      scan_idle_inputs();
+      if (step == 0) begin
+        ctl_tag_valid = 1'b1;
+        ctl_tag = tag;
+      end else if (step <= 4) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          word[step - 1][lane] = lane_word(seed, epoch, addr, step - 1, lane);
+          phy_valid[lane] = 1'b1;
+          phy_dq[lane] = word[step - 1][lane];
+          phy_ecc[lane] = ecc_encode(word[step - 1][lane]);
+        end
+        beat_expected.push_back('{tag: tag, beat: 2'(step - 1), data: interleave(word[step - 1][0], word[step - 1][1]),
+                                  poison: 1'b0, capture_ps: 0});
+      end
+      scan_cycles(1);
+    end
+    if (stat_peak0 < 4'd1 || stat_peak0 > 4'd4 || stat_peak1 < 4'd1 || stat_peak1 > 4'd4) begin
+      fail($sformatf("test mode: stat_peak %0d/%0d after one line", stat_peak0, stat_peak1));
+    end
+
+    // back to the functional clocks through a reset
+    reset_assert();
+    scan_cycles(4);
+    test_mode = 1'b0;
+    scan_phase = 1'b0;
+    cycles(RESET_GRACE + 2);
+    junk_on = 1'b1;
+    reset_release(reset_fall_ps + RESET_CYCLES * period_ps);
+    wait_ready();
+    set_traffic(100, 90, 5, 5);
+    cycles(400);
+    stop_traffic();
+    progress("test mode");
   endtask
 
   task automatic test_queue();
@@ -1622,7 +1802,9 @@ module svu_chan_tb;
     end
   endtask
 
-  task automatic fast_clocks(bit both);
+  task automatic fast_clocks(logic [1:0] lanes);
+    string name;
+    name = (lanes == 2'b11) ? "s of lanes 0 and 1" : $sformatf(" of lane %0d", lanes[1]);
     set_traffic(90, 90, 10, 5);
     cycles(400);
     stop_traffic();
@@ -1637,26 +1819,25 @@ module svu_chan_tb;
     top_budget = 20;
     cycles(100);
     ctl_hold = 1'b0;
-    drift_step[0] = -(period_ps / 4);
-    drift_step[1] = both ? -(period_ps / 4) : 0;
+    drift_step[0] = lanes[0] ? -(period_ps / 4) : 0;
+    drift_step[1] = lanes[1] ? -(period_ps / 4) : 0;
     wait_fault(300, "fast read clocks");
     drift_step[0] = 0;
     drift_step[1] = 0;
     wait_controller();
     cycles(STAT_WINDOW);
-    if (fault_flags[1:0] == 2'b00 || (!both && fault_flags != 3'b001)) begin
-      fail($sformatf("read clock%0s fast: first flags overflow %b underflow %b", both ? "s of lanes 0 and 1" : " of lane 0",
-                     fault_flags[1:0], fault_flags[2]));
+    if (fault_flags[1:0] == 2'b00 || (lanes != 2'b11 && fault_flags != {1'b0, lanes})) begin
+      fail($sformatf("read clock%0s fast: first flags overflow %b underflow %b", name, fault_flags[1:0], fault_flags[2]));
     end
     if ((stat_overflow[0] && stat_peak0 != 4'(BUFFER_DEPTH)) || (stat_overflow[1] && stat_peak1 != 4'(BUFFER_DEPTH))) begin
       fail($sformatf("overflow %b with stat_peak %0d/%0d", stat_overflow, stat_peak0, stat_peak1));
     end
-    $display("read clock%0s fast: overflow %b underflow %b stat_peak %0d/%0d", both ? "s of lanes 0 and 1" : " of lane 0",
-             stat_overflow, stat_underflow, stat_peak0, stat_peak1);
+    $display("read clock%0s fast: overflow %b underflow %b stat_peak %0d/%0d", name, stat_overflow, stat_underflow,
+             stat_peak0, stat_peak1);
     default_controller();
     lines_after_fault(TAG_QUEUE_DEPTH + 4);
-    if (!both && stat_overflow != 2'b01) begin
-      fail($sformatf("lines after an overflow of lane 0: overflow %b", stat_overflow));
+    if (lanes != 2'b11 && stat_overflow != lanes) begin
+      fail($sformatf("lines after an overflow of lane %0d: overflow %b", lanes[1], stat_overflow));
     end
     forget_expected();
     // the fast lanes lost whole periods, so their next edges wait until they line up again
@@ -1707,8 +1888,9 @@ module svu_chan_tb;
     progress("underflow");
 
     // read clocks a quarter faster than core_clk while lines stream back to back
-    fast_clocks(1'b1);
-    fast_clocks(1'b0);
+    fast_clocks(2'b11);
+    fast_clocks(2'b01);
+    fast_clocks(2'b10);
 
     set_traffic(90, 90, 10, 5);
     cycles(800);
@@ -1834,6 +2016,7 @@ module svu_chan_tb;
     fault_flags = '0;
     figures_on = 1'b1;
     idle_cycles = 0;
+    scan_phase = 1'b0;
   endfunction
 
   initial begin

@@ -653,7 +653,7 @@ module svu_top_tb;
   longint last_progress_cycle;
   longint beats_received;
   longint reads_completed;
-  int low_occupancy_steps;
+  bit ar_flood;
 
   // reset state
   bit bench_started;
@@ -905,6 +905,7 @@ module svu_top_tb;
 
   function automatic void host_step(bit running);
     svu_ref_beat_t seen;
+    bit room;
 
     // transfers at this edge
     if (running && ar_valid_seen && ar_ready_seen && ar_current != null) begin
@@ -941,18 +942,20 @@ module svu_top_tb;
       fail("first AR after reset not taken within 32 cycles");
     end
 
-    // arready while the host holds few reads
-    if (core_rst_n && core_checks_armed && cycle - core_release_cycle > 40 && read_queue.size() <= MAX_OUTSTANDING - 2) begin
-      low_occupancy_steps++;
-    end else begin
-      low_occupancy_steps = 0;
-    end
-    if (low_occupancy_steps > 3 && axi_arready !== 1'b1) begin
-      fail($sformatf("arready low with %0d reads outstanding", read_queue.size()));
+    // an AR stays in the queue until its last R beat is taken, so arready is low exactly while 16 are outstanding
+    if (core_rst_n && core_checks_armed && cycle - core_release_cycle > 34) begin
+      if (axi_arready !== (read_queue.size() < MAX_OUTSTANDING)) begin
+        fail($sformatf("arready %b with %0d reads outstanding", axi_arready, read_queue.size()));
+      end
     end
 
-    // next AR
-    if (ar_current == null && core_rst_n && ar_queue.size() > 0 && read_queue.size() < MAX_OUTSTANDING) begin
+    // next AR, offered to a full queue too when ar_flood is set. The held AR is tested on its own line, because a
+    // combined condition lost its 'ar_current == null' term in Verilator 5.046 and replaced a waiting AR.
+    room = ar_flood || read_queue.size() < MAX_OUTSTANDING;
+    if (ar_current != null) begin
+      room = 1'b0;
+    end
+    if (room && core_rst_n && ar_queue.size() > 0) begin
       ar_current = ar_queue.pop_front();
     end
     if (ar_current != null) begin
@@ -2035,6 +2038,18 @@ module svu_top_tb;
       svu_ref_desc_t desc;
       int unsigned columns [$];
 
+      progress("directed: CTRL read back after writes to the other registers of its region");
+      for (int n = 0; n < 4; n++) begin
+        for (int mode = 0; mode < 2; mode++) begin
+          apb_write(region_address(n, 0), (32'(rng.below(16)) << 8) | (32'(mode) << 1));
+          for (int f = 1; f < 7; f++) begin
+            apb_write(region_address(n, f), (rng.next32() & ~32'd3) | (32'(1 - mode) << 1) | 32'(rng.below(2)));
+            apb_read(region_address(n, 0));
+          end
+        end
+      end
+      apb_wait();
+
       progress("directed: byte order");
       m = random_matrix(28'h040_0000, 16, 16, 64, 256);
       distinct_bytes(m.val_base, 128);
@@ -2096,6 +2111,39 @@ module svu_top_tb;
         send_row(n, 8, 6, 3);
         send_row(n, 1, 0, 255);
       end
+      wait_idle();
+
+      // element k sits in position k mod 8 of an index word row, and the rows below start on position 0
+      progress("directed: columns 512 apart and repeated columns within one index word row");
+      m = make_matrix(28'h064_0000, 28'h065_0000, 28'h066_0000, 28'h067_0000, 8, 2048, 0);
+      clear_rows();
+      for (int i = 0; i < 2; i++) begin
+        int unsigned low;
+        int unsigned high;
+        low = rng.below(400);
+        high = low + 1 + rng.below(100);
+        columns = '{low, high, low + 512, high + 512, low + 1024, high + 1024, low + 1536, high + 1536};
+        listed_row(columns);
+      end
+      for (int i = 0; i < 2; i++) begin
+        int unsigned repeated;
+        repeated = 512 + 1024 * i + rng.below(500);
+        columns = '{rng.below(64), 64 + rng.below(64), 128 + rng.below(64), 192 + rng.below(64), repeated,
+                    256 + rng.below(256), repeated, repeated + 1 + rng.below(8)};
+        listed_row(columns);
+      end
+      for (int r = 4; r < 8; r++) begin
+        random_row(8, 2048);
+      end
+      void'(write_matrix(m));
+      write_vector(m.x_base, 2048);
+      program_region(0, desc_of(m, 1'b0, 13));
+      program_region(1, desc_of(m, 1'b1, 8));
+      for (int r = 0; r < 8; r++) begin
+        send_row(0, r, 0, 255);
+        send_row(1, r, 0, 0);
+      end
+      send_row(0, 0, 100, 127);
       wait_idle();
 
       progress("directed: empty and reversed row pointers");
@@ -2594,13 +2642,21 @@ module svu_top_tb;
       int channel;
       int peak;
 
-      progress("stress: 12 gather reads of rows with 256 nonzeros");
-      s = random_matrix(28'h0f0_0000, 12, 256, 256, 4096);
+      // with R held the planner runs ahead until its records hold over 100 line-buffer slots, and each row ends in
+      // lane 4 of its last beat, so the highest slots also see output beats filled in part
+      progress("stress: 4 rounds of 16 gather reads of rows with 125 nonzeros behind a held R channel");
+      s = random_matrix(28'h0f0_0000, 64, 125, 125, 4096);
       program_region(1, desc_of(s, 1'b1, 10));
-      for (int r = 0; r < 12; r++) begin
-        send_row(1, r, 0, 31);
+      for (int round = 0; round < 4; round++) begin
+        rready_hold = 1'b1;
+        for (int r = 0; r < 16; r++) begin
+          send_row(1, 16 * round + r, 0, 15);
+        end
+        // R is released a cycle later in each round, so that the output reader meets the fills on either parity
+        cycles(1600 + round);
+        rready_hold = 1'b0;
+        wait_idle();
       end
-      wait_idle();
 
       progress("stress: dense rows with index and value lines back to back");
       latency_min = 60;
@@ -2695,12 +2751,28 @@ module svu_top_tb;
       if (!$value$plusargs("reads=%d", count)) begin
         count = 160;
       end
-      progress("axi: random bursts from arlen 0 to 255 with rready stalls");
       m = random_matrix(28'h130_0000, 512, 0, 64, 128);
       program_region(0, desc_of(m, 1'b0, 9));
       program_region(1, desc_of(m, 1'b1, 8));
       program_region(2, desc_of(m, 1'b0, 6));
       program_region(3, desc_of(m, 1'b1, 11));
+
+      progress("axi: 20 ARs offered while the R channel is held");
+      ar_flood = 1'b1;
+      rready_hold = 1'b1;
+      for (int i = 0; i < 20; i++) begin
+        region = int'(rng.below(4));
+        beats = 1 << (effective_pitch(region_copy[region]) - 5);
+        send_row(region, rng.below(m.num_rows), 0, rng.range(2, beats - 1));
+      end
+      cycles(600);
+      if (read_queue.size() != MAX_OUTSTANDING) begin
+        fail($sformatf("%0d ARs taken with the R channel held, expected %0d", read_queue.size(), MAX_OUTSTANDING));
+      end
+      rready_hold = 1'b0;
+      wait_idle();
+
+      progress("axi: random bursts from arlen 0 to 255 with rready stalls");
       rready_percent = 60;
       for (int n = 0; n < 4; n++) begin
         send_row(n, rng.below(512), 0, 0);
@@ -2792,7 +2864,7 @@ module svu_top_tb;
     beats_received = 0;
     reads_completed = 0;
     last_progress_cycle = 0;
-    low_occupancy_steps = 0;
+    ar_flood = 1'b0;
     ar_current = null;
     for (int c = 0; c < 4; c++) begin
       channel_epoch[c] = 0;
