@@ -19,5 +19,6 @@ if {![string match {[4-6]_*} $::env(SVU_VIEW_SOURCE)]} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $::env(CORNERS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+file mkdir $::env(SVU_VIEW_DIR)
+write_timing_model -scene $::env(CORNERS) $::env(SVU_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+write_abstract_lef -bloat_occupied_layers $::env(SVU_VIEW_DIR)/$::env(DESIGN_NAME).lef

@@ -22,12 +22,12 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# views of the placed partition until it is routed
+# views of the routed partition
 [[macro]]
 name = "svu_chan"
-lef = "build/chan/results/asap7/svu_chan/base/svu_chan.lef"
+lef = "build/chan/views/final/svu_chan.lef"
 gds = "build/chan/results/asap7/svu_chan/base/6_final.gds"
-lib = { slow = "build/chan/results/asap7/svu_chan/base/svu_chan_slow.lib", typical = "build/chan/results/asap7/svu_chan/base/svu_chan_typical.lib", fast = "build/chan/results/asap7/svu_chan/base/svu_chan_fast.lib" }
+lib = { slow = "build/chan/views/final/svu_chan_slow.lib", typical = "build/chan/views/final/svu_chan_typical.lib", fast = "build/chan/views/final/svu_chan_fast.lib" }
 
 # port budgets beyond the specification's: the chain ends in functional mode, and every port in shift mode
 [[timing.port]]

@@ -13,9 +13,10 @@ export SVU_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 937
 
 # macros: the kit's SRAMs and the partition, whose views come from its own flow
-# (from its placed database until it is routed)
+# (synthesis and placement take the placed partition's views, the tree and routing its final ones)
 SRAM_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-CHAN_VIEWS = $(SVU_ROOT)/build/chan/results/asap7/svu_chan/base
+SVU_CHAN_VIEWS ?= $(SVU_ROOT)/build/chan/views/final
+CHAN_VIEWS = $(SVU_CHAN_VIEWS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHAN_VIEWS)/svu_chan.lef
 export ADDITIONAL_LIBS = $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_chan_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
