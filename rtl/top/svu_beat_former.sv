@@ -183,12 +183,6 @@ module svu_beat_former
   logic [7:0]       compare_value_poison;
   logic [7:0][31:0] column;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      column[k] = col_data[k / 2][32 * (k % 2) +: 32];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid <= 1'b0;
@@ -203,7 +197,14 @@ module svu_beat_former
       compare_info.last <= take_empty || words_last;
       compare_info.first_beat <= current_first_beat;
       compare_info.last_beat <= current_last_beat;
-      for (int k = 0; k < 8; k++) begin
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_compare
+    assign column[k] = col_data[k / 2][32 * (k % 2) +: 32];
+
+    always_ff @(posedge clk) begin
+      if (compare_load) begin
         compare_val[k] <= val_data[k / 2][32 * (k % 2) +: 32];
         compare_element[k] <= take_words && col_data[k / 2][65 + k % 2];
         compare_index_poison[k] <= col_data[k / 2][64];
@@ -214,7 +215,12 @@ module svu_beat_former
         compare_range_low_lt[k] <= (column[k][11:0] < current_num_cols[11:0]);
         compare_beat[k] <= column[k][14:3];
         compare_lane[k] <= column[k][2:0];
-        for (int j = 0; j < k; j++) begin
+      end
+    end
+
+    for (genvar j = 0; j < k; j++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (compare_load) begin
           compare_ge[pair(k, j)] <= (column[k][14:3] >= column[j][14:3]);
           compare_eq[pair(k, j)] <= (column[k][14:3] == column[j][14:3]);
           compare_lane_eq[pair(k, j)] <= (column[k][2:0] == column[j][2:0]);
@@ -223,24 +229,25 @@ module svu_beat_former
     end
   end
 
-  // elements before the first stop, and the largest beat among them
-  logic [7:0][7:0] at_least;
-  logic [7:0]      stop;
-  logic [7:0]      active;
-  logic [7:0]      largest;
-  logic [7:0]      candidate;
-  logic [11:0]     active_max;
-  logic            index_stop;
+  // elements before the first stop, and the largest beat among them. at_least is flat,
+  // bit 8k + j for the elements k and j
+  logic [63:0] at_least;
+  logic [7:0]  stop;
+  logic [7:0]  active;
+  logic [7:0]  largest;
+  logic [7:0]  candidate;
+  logic [11:0] active_max;
+  logic        index_stop;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int j = 0; j < 8; j++) begin
         if (k > j) begin
-          at_least[k][j] = compare_ge[pair(k, j)];
+          at_least[8 * k + j] = compare_ge[pair(k, j)];
         end else if (k < j) begin
-          at_least[k][j] = !compare_ge[pair(j, k)] || compare_eq[pair(j, k)];
+          at_least[8 * k + j] = !compare_ge[pair(j, k)] || compare_eq[pair(j, k)];
         end else begin
-          at_least[k][j] = 1'b1;
+          at_least[8 * k + j] = 1'b1;
         end
       end
     end
@@ -262,7 +269,7 @@ module svu_beat_former
       largest[k] = active[k];
       candidate[k] = active[k] && (compare_range_high_lt[k] || (compare_range_high_eq[k] && compare_range_low_lt[k]));
       for (int j = 0; j < 8; j++) begin
-        if (active[j] && !at_least[k][j]) begin
+        if (active[j] && !at_least[8 * k + j]) begin
           largest[k] = 1'b0;
           if (j < k) begin
             candidate[k] = 1'b0;
@@ -389,13 +396,16 @@ module svu_beat_former
   end
 
   // segments of placed elements that share a beat, and the last writer of each lane
-  group_t      formed;
-  logic [3:0]  seen_segments;
-  logic [11:0] first_placed;
-  logic [11:0] last_placed;
-  logic        placed_any;
-  logic [11:0] placed_last;
-  logic        open_before;
+  group_t          formed;
+  logic [7:0]      formed_new_segment;
+  logic [7:0][2:0] formed_index;
+  logic [7:0]      formed_survivor;
+  logic [3:0]      seen_segments;
+  logic [11:0]     first_placed;
+  logic [11:0]     last_placed;
+  logic            placed_any;
+  logic [11:0]     placed_last;
+  logic            open_before;
 
   always_comb begin
     seen_segments = '0;
@@ -414,30 +424,33 @@ module svu_beat_former
     formed.index_error = place_error;
     formed.error_from = place_error_from;
     for (int k = 0; k < 8; k++) begin
-      formed.new_segment[k] = place_mask[k];
+      formed_new_segment[k] = place_mask[k];
       for (int j = 0; j < k; j++) begin
         if (place_mask[j] && place_eq[pair(k, j)]) begin
-          formed.new_segment[k] = 1'b0;
+          formed_new_segment[k] = 1'b0;
         end
       end
-      if (formed.new_segment[k] && (seen_segments == '0)) begin
+      if (formed_new_segment[k] && (seen_segments == '0)) begin
         first_placed = place_beat[k];
       end
       if (place_mask[k]) begin
         last_placed = place_beat[k];
       end
-      seen_segments = seen_segments + 4'(formed.new_segment[k]);
-      formed.index[k] = 3'(seen_segments - 4'd1);
+      seen_segments = seen_segments + 4'(formed_new_segment[k]);
+      formed_index[k] = 3'(seen_segments - 4'd1);
     end
+    formed.new_segment = formed_new_segment;
+    formed.index = formed_index;
     formed.count = seen_segments;
     for (int k = 0; k < 8; k++) begin
-      formed.survivor[k] = place_mask[k];
+      formed_survivor[k] = place_mask[k];
       for (int j = k + 1; j < 8; j++) begin
         if (place_mask[j] && place_eq[pair(j, k)] && place_lane_eq[pair(j, k)]) begin
-          formed.survivor[k] = 1'b0;
+          formed_survivor[k] = 1'b0;
         end
       end
     end
+    formed.survivor = formed_survivor;
 
     // the beat left open by the earlier word rows of the row is the last one placed,
     // so the first step of the assembly is decided here
@@ -476,9 +489,25 @@ module svu_beat_former
   group_t       group;
   logic         consume;
 
+  // fields of the head word row that are read element by element
+  logic [7:0][11:0] group_beat;
+  logic [7:0][2:0]  group_lane;
+  logic [7:0][31:0] group_val;
+  logic [7:0]       group_error;
+  logic [7:0]       group_new_segment;
+  logic [7:0][2:0]  group_index;
+  logic [7:0]       group_survivor;
+
   assign incoming = advance && place_valid;
   assign group_valid = (waiting_count != '0);
   assign group = waiting[read_slot];
+  assign group_beat = group.beat;
+  assign group_lane = group.lane;
+  assign group_val = group.val;
+  assign group_error = group.error;
+  assign group_new_segment = group.new_segment;
+  assign group_index = group.index;
+  assign group_survivor = group.survivor;
   assign waiting_next = waiting_count + 2'(incoming) - 2'(consume);
 
   assign advance_next = (waiting_next != 2'd2);
@@ -553,6 +582,7 @@ module svu_beat_former
   logic             can_emit;
   logic             emit;
   beat_t            emitted;
+  logic [7:0][31:0] emitted_data;
   logic [1:0]       beat_count;
 
   assign can_emit = (beat_count != 2'd2);
@@ -579,24 +609,24 @@ module svu_beat_former
     chosen_error = 1'b0;
     chosen_beat = '0;
     for (int k = 0; k < 8; k++) begin
-      if (group.index[k] == 3'd0) begin
-        first_error = first_error || group.error[k];
+      if (group_index[k] == 3'd0) begin
+        first_error = first_error || group_error[k];
       end
-      if (group.index[k] == choose) begin
-        chosen_error = chosen_error || group.error[k];
-        if (group.new_segment[k]) begin
-          chosen_beat = chosen_beat | group.beat[k];
+      if (group_index[k] == choose) begin
+        chosen_error = chosen_error || group_error[k];
+        if (group_new_segment[k]) begin
+          chosen_beat = chosen_beat | group_beat[k];
         end
       end
       for (int lane = 0; lane < 8; lane++) begin
-        if (group.survivor[k] && (group.lane[k] == 3'(lane))) begin
-          if (group.index[k] == 3'd0) begin
+        if (group_survivor[k] && (group_lane[k] == 3'(lane))) begin
+          if (group_index[k] == 3'd0) begin
             first_hit[lane] = 1'b1;
-            first_data[lane] = first_data[lane] | group.val[k];
+            first_data[lane] = first_data[lane] | group_val[k];
           end
-          if (group.index[k] == choose) begin
+          if (group_index[k] == choose) begin
             chosen_hit[lane] = 1'b1;
-            chosen_data[lane] = chosen_data[lane] | group.val[k];
+            chosen_data[lane] = chosen_data[lane] | group_val[k];
           end
         end
       end
@@ -649,7 +679,7 @@ module svu_beat_former
     consume = 1'b0;
     emitted.last = 1'b0;
     emitted.err = 1'b0;
-    emitted.data = '0;
+    emitted_data = '0;
     if (act_flush) begin
       emit = can_emit && !flush_sent;
       consume = group_valid && !row_ended;
@@ -657,7 +687,7 @@ module svu_beat_former
       emitted.err = flush_error;
       for (int lane = 0; lane < 8; lane++) begin
         if (flush_hit && !flush_error && open_lanes[lane]) begin
-          emitted.data[32 * lane +: 32] = open_data[lane];
+          emitted_data[lane] = open_data[lane];
         end
       end
     end else if (act_gap) begin
@@ -668,9 +698,9 @@ module svu_beat_former
       for (int lane = 0; lane < 8; lane++) begin
         if (!emitted.err && open_now) begin
           if (cont && first_hit[lane]) begin
-            emitted.data[32 * lane +: 32] = first_data[lane];
+            emitted_data[lane] = first_data[lane];
           end else if (open_lanes[lane]) begin
-            emitted.data[32 * lane +: 32] = open_data[lane];
+            emitted_data[lane] = open_data[lane];
           end
         end
       end
@@ -684,6 +714,7 @@ module svu_beat_former
     if (handoff) begin
       consume = segment_done;
     end
+    emitted.data = emitted_data;
   end
 
   // the segment step takes effect only when its beat could be written

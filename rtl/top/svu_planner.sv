@@ -90,9 +90,14 @@ module svu_planner
   logic         finish;
   logic         load_record;
   logic         line_queue_full;
+  tag_kind_e    line_push_kind;
 
   // record passed on, valid a cycle later
   logic         work_staged;
+
+  // slot lists of the record with the new slot
+  logic [4:0][6:0] index_slots;
+  logic [3:0][6:0] data_slots;
 
   // bounds
   assign row_dense = row_kind == JOB_NORMAL && !row_gather;
@@ -124,7 +129,11 @@ module svu_planner
         end
         BOUND_COUNT: begin
           if (!chunk_valid) begin
-            bound_state <= continuing ? BOUND_HIGH : BOUND_IDLE;
+            if (continuing) begin
+              bound_state <= BOUND_HIGH;
+            end else begin
+              bound_state <= BOUND_IDLE;
+            end
           end
         end
         default: begin
@@ -199,7 +208,13 @@ module svu_planner
     case (row_kind)
       JOB_ERROR: chunk_kind = WORK_ERROR;
       JOB_ZERO: chunk_kind = WORK_ZERO;
-      default: chunk_kind = row_gather ? WORK_GATHER : WORK_DENSE;
+      default: begin
+        if (row_gather) begin
+          chunk_kind = WORK_GATHER;
+        end else begin
+          chunk_kind = WORK_DENSE;
+        end
+      end
     endcase
   end
 
@@ -272,6 +287,14 @@ module svu_planner
     end
   end
 
+  // slot lists with the new slot in place
+  always_comb begin
+    index_slots = record.idx_slot;
+    index_slots[index_done] = slot_index;
+    data_slots = record.data_slot;
+    data_slots[data_done[1:0]] = slot_index;
+  end
+
   always_ff @(posedge clk) begin
     if (load_record) begin
       record <= chunk_work;
@@ -283,11 +306,11 @@ module svu_planner
       data_done <= '0;
     end else if (allocate) begin
       if (index_step) begin
-        record.idx_slot[index_done] <= slot_index;
+        record.idx_slot <= index_slots;
         index_line <= index_line + 28'd1;
         index_done <= index_done + 3'd1;
       end else begin
-        record.data_slot[data_done[1:0]] <= slot_index;
+        record.data_slot <= data_slots;
         value_line <= value_line + 28'd1;
         data_done <= data_done + 3'd1;
       end
@@ -307,6 +330,14 @@ module svu_planner
   end
 
   // line reads for the issue stage
+  always_comb begin
+    if (index_step) begin
+      line_push_kind = TAG_IDX;
+    end else begin
+      line_push_kind = TAG_LINE;
+    end
+  end
+
   svu_req_fifo #(
     .WIDTH(37),
     .ADDRESS_BITS(2)
@@ -314,7 +345,7 @@ module svu_planner
     .clk(clk),
     .rst(rst),
     .push(allocate && line_step),
-    .push_data({index_step ? TAG_IDX : TAG_LINE, slot_index, index_step ? index_line : value_line}),
+    .push_data({line_push_kind, slot_index, index_step ? index_line : value_line}),
     .pop(line_pop),
     .valid(line_valid),
     .full(line_queue_full),
@@ -340,7 +371,7 @@ module svu_planner
   always_ff @(posedge clk) begin
     if (hand_over) begin
       work <= record;
-      work.data_slot[data_done[1:0]] <= slot_index;
+      work.data_slot <= data_slots;
     end else if (finish) begin
       work <= record;
     end

@@ -57,6 +57,7 @@ module svu_ptr_cache
   logic [1:0]             beat_arrival;
   logic [1:0][1:0]        arrival_index;
   logic [1:0]             beat_ready;
+  logic [1:0][127:0]      head_data;
   logic                   fetch_entry;
   logic                   write_entry;
   logic                   unused_fetch_queue_full;
@@ -68,6 +69,10 @@ module svu_ptr_cache
   logic [127:0]      write_data;
   logic [1:0]        ram_enable;
   logic [1:0][7:0]   ram_address;
+
+  function automatic logic [1:0] tag_region(input logic [15:0] tag);
+    tag_region = tag[15:14];
+  endfunction
 
   // lookups
   always_comb begin
@@ -91,7 +96,7 @@ module svu_ptr_cache
     for (int region = 0; region < NUM_REGIONS; region++) begin
       ptr_pending[region] = 1'b0;
       for (int entry = 0; entry < 2; entry++) begin
-        if (fetch_active[entry] && fetch_active_tag[entry][15:14] == 2'(region)) begin
+        if (fetch_active[entry] && tag_region(fetch_active_tag[entry]) == 2'(region)) begin
           ptr_pending[region] = 1'b1;
         end
       end
@@ -118,26 +123,19 @@ module svu_ptr_cache
 
   // returned beats have no ready. Each beat goes to the buffer of its read, found by
   // the read's channel and cache line, and is written to the macros in beat order
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      beat_arrival[entry] = fetch_active[entry] && ptr_beat_valid[fetch_active_channel[entry]] && ptr_beat_line[fetch_active_channel[entry]] == fetch_active_line[entry];
-      arrival_index[entry] = ptr_beat_index[fetch_active_channel[entry]];
-      beat_ready[entry] = fetch_active[entry] && beat_arrived[entry][beats_written[entry]];
-    end
-  end
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign beat_arrival[entry] = fetch_active[entry] && ptr_beat_valid[fetch_active_channel[entry]] && ptr_beat_line[fetch_active_channel[entry]] == fetch_active_line[entry];
+    assign arrival_index[entry] = ptr_beat_index[fetch_active_channel[entry]];
+    assign beat_ready[entry] = fetch_active[entry] && beat_arrived[entry][beats_written[entry]];
+    assign head_data[entry] = beat_data[entry][beats_written[entry]];
 
-  assign write_entry = !beat_ready[0];
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
+    always_ff @(posedge clk) begin
       if (beat_arrival[entry]) begin
         beat_data[entry][arrival_index[entry]] <= ptr_beat_data[fetch_active_channel[entry]];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
+    always_ff @(posedge clk) begin
       if (rst || (fetch_valid && fetch_entry == 1'(entry))) begin
         beat_arrived[entry] <= '0;
         beats_written[entry] <= '0;
@@ -157,6 +155,8 @@ module svu_ptr_cache
     end
   end
 
+  assign write_entry = !beat_ready[0];
+
   // fill write register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,7 +171,7 @@ module svu_ptr_cache
       write_from <= write_entry;
       write_line <= fetch_active_line[write_entry];
       write_beat <= beats_written[write_entry];
-      write_data <= beat_data[write_entry][beats_written[write_entry]];
+      write_data <= head_data[write_entry];
     end
   end
 
@@ -240,7 +240,7 @@ module svu_ptr_cache
       line_valid <= '0;
     end else begin
       for (int line = 0; line < 64; line++) begin
-        if (cache_clear[line_tag[line][15:14]]) begin
+        if (cache_clear[tag_region(line_tag[line])]) begin
           line_valid[line] <= 1'b0;
         end
       end

@@ -60,20 +60,22 @@ module svu_view_stream
   assign record_ready = (queued != 2'd2);
 
   // line expansion
-  logic [2:0] line_index;
-  logic       line_last;
-  line_t      next_line;
-  logic       expand_valid;
-  logic       expand_take;
+  logic [2:0]      line_index;
+  logic            line_last;
+  logic [4:0][6:0] line_slot;
+  line_t           next_line;
+  logic            expand_valid;
+  logic            expand_take;
 
   assign line_last = (line_index == head.lines - 3'd1);
   assign expand_valid = head_valid && (head.lines != '0);
   assign head_pop = head_valid && ((head.lines == '0) || (expand_take && line_last));
+  assign line_slot = head.slot;
 
   always_comb begin
     next_line.gather = head.gather;
     next_line.row_last = head.last_chunk && line_last;
-    next_line.slot = head.slot[line_index];
+    next_line.slot = line_slot[line_index];
     next_line.first_word = (line_index == '0) ? head.first_word : 3'd0;
     next_line.last_word = line_last ? head.last_word : 3'd7;
     next_line.low_skip = (line_index == '0) && head.low_skip;
@@ -171,6 +173,12 @@ module svu_view_stream
   logic [1:0] window_first;
   logic [1:0] window_end;
   logic       window_final;
+  logic [3:0] window_pad_low;
+  logic [3:0] window_pad_high;
+  logic [3:0] window_low_valid;
+  logic [3:0] window_high_valid;
+  logic [3:0] window_poison;
+  logic [3:0] window_last;
   window_t    new_window;
 
   assign window_half = hold_second || hold_line.first_word[2];
@@ -192,13 +200,19 @@ module svu_view_stream
       needed = (2'(lane) >= window_first) && (2'(lane) <= window_end);
       word = {window_half, 2'(lane)};
       pair = {window_half ^ INDEX, 1'(lane / 2)};
-      new_window.pad_low[lane] = (2'(lane) < window_first);
-      new_window.pad_high[lane] = (2'(lane) > window_end);
-      new_window.low_valid[lane] = needed && !(hold_line.low_skip && (word == hold_line.first_word));
-      new_window.high_valid[lane] = needed && !(hold_line.high_skip && (word == hold_line.last_word));
-      new_window.poison[lane] = needed && hold_poison[pair];
-      new_window.last[lane] = needed && hold_line.row_last && (word == hold_line.last_word);
+      window_pad_low[lane] = (2'(lane) < window_first);
+      window_pad_high[lane] = (2'(lane) > window_end);
+      window_low_valid[lane] = needed && !(hold_line.low_skip && (word == hold_line.first_word));
+      window_high_valid[lane] = needed && !(hold_line.high_skip && (word == hold_line.last_word));
+      window_poison[lane] = needed && hold_poison[pair];
+      window_last[lane] = needed && hold_line.row_last && (word == hold_line.last_word);
     end
+    new_window.pad_low = window_pad_low;
+    new_window.pad_high = window_pad_high;
+    new_window.low_valid = window_low_valid;
+    new_window.high_valid = window_high_valid;
+    new_window.poison = window_poison;
+    new_window.last = window_last;
   end
 
   // window queue, head first

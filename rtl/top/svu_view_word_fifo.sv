@@ -34,10 +34,12 @@ module svu_view_word_fifo #(
   assign read_data = row[read_ptr];
 
   // lanes of one row arrive over one or more cycles, in lane order
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (write_lane[lane]) begin
-        row[write_ptr][lane] <= write_data[lane];
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_row
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_lane[lane] && write_ptr == PTR_W'(entry)) begin
+          row[entry][lane] <= write_data[lane];
+        end
       end
     end
   end

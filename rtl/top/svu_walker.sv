@@ -260,7 +260,11 @@ module svu_walker
       walk_start <= reading_start_half ? start_word[63:32] : start_word[31:0];
       walk_end <= reading_end_half ? end_word[63:32] : end_word[31:0];
     end else if (emit) begin
-      walk_kind <= normal ? JOB_ERROR : current_kind;
+      if (normal) begin
+        walk_kind <= JOB_ERROR;
+      end else begin
+        walk_kind <= current_kind;
+      end
       walk_region <= current_region;
       walk_gather <= current_gather;
       walk_first_beat <= current_first_beat;
