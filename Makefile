@@ -13,7 +13,7 @@ CHAN_RESULTS = $(CHAN)/results/asap7/svu_chan/base
 CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chan/config.mk WORK_HOME=$(CURDIR)/$(CHAN)
 CHAN_RTL = $(shell python3 scripts/design_files.py designs/svu_chan.json)
 
-.PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-views-placed
+.PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-views-placed chan-cts chan-route chan-final chan-views
 
 chan-synth:
 	scripts/stage $(CHAN)/synth.stamp $(CHAN_RTL) flow/chan/config.mk scripts/design_files.py -- \
@@ -44,6 +44,37 @@ chan-views-placed: chan-place
 	  "$(foreach corner,slow typical fast,$(CHAN_ORFS) run CORNERS=$(corner) SVU_VIEW_SOURCE=3_place SVU_VIEW_DIR=$(CHAN_VIEWS_PLACED) \
 	     RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=3_7_views_$(corner) && ) true"
 
+# each stage after placement reads the settings of its own stage and those before it
+CHAN_ORFS_CTS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chan/cts.mk WORK_HOME=$(CURDIR)/$(CHAN)
+CHAN_ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chan/route.mk WORK_HOME=$(CURDIR)/$(CHAN)
+CHAN_ORFS_FINAL = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chan/final.mk WORK_HOME=$(CURDIR)/$(CHAN)
+
+chan-cts: chan-place
+	scripts/stage $(CHAN)/cts.stamp $(CHAN)/place.stamp flow/chan/cts.mk constraints/svu_chan.flow.sdc \
+	  constraints/svu_chan.func.sdc flow/chan/cts_pre.tcl flow/port_buffers.tcl flow/cts_wires.tcl flow/cts_repair.tcl \
+	  flow/chan/clock_delay.tcl flow/hold_mend.tcl flow/corner_report.tcl -- \
+	  "$(CHAN_ORFS_CTS) do-cts"
+
+chan-route: chan-cts
+	scripts/stage $(CHAN)/route.stamp $(CHAN)/cts.stamp flow/chan/route.mk -- \
+	  "$(CHAN_ORFS_ROUTE) do-route"
+
+chan-final: chan-route
+	scripts/stage $(CHAN)/final.stamp $(CHAN)/route.stamp flow/chan/final.mk flow/final_corners.tcl -- \
+	  "$(CHAN_ORFS_FINAL) do-finish && $(CHAN_ORFS_FINAL) do-gds"
+
+# views of the routed partition, with the netlist, parasitics and constraints that the top's sign-off reads beside them
+CHAN_VIEWS_FINAL = $(CURDIR)/$(CHAN)/views/final
+
+chan-views: chan-final
+	scripts/stage $(CHAN)/views_final.stamp $(CHAN)/final.stamp flow/views_routed.tcl constraints/svu_chan.func.sdc \
+	  constraints/svu_chan.shift.sdc -- \
+	  "$(foreach corner,slow typical fast,$(CHAN_ORFS) run CORNERS=$(corner) SVU_VIEW_DIR=$(CHAN_VIEWS_FINAL) \
+	     RUN_SCRIPT=$(CURDIR)/flow/views_routed.tcl RUN_LOG_NAME_STEM=6_views_$(corner) && \
+	     cp $(CHAN_RESULTS)/6_final_$(corner).spef $(CHAN_VIEWS_FINAL)/svu_chan_$(corner).spef && ) \
+	   cp $(CHAN_RESULTS)/6_final.v $(CHAN_VIEWS_FINAL)/svu_chan.v && \
+	   cp constraints/svu_chan.func.sdc constraints/svu_chan.shift.sdc $(CHAN_VIEWS_FINAL)"
+
 # top
 TOP = build/top
 TOP_RESULTS = $(TOP)/results/asap7/svu_top/base
@@ -51,7 +82,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR
 TOP_ORFS_PLACED = $(TOP_ORFS) SVU_CHAN_VIEWS=$(CHAN_VIEWS_PLACED)
 TOP_RTL = $(shell python3 scripts/design_files.py designs/svu_top.json)
 
-.PHONY: top-synth top-floorplan top-global-place top-place
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final
 
 # synthesis reads the partition's Liberty view for its ports alone, so only the floorplan follows the views
 top-synth: chan-views-placed
@@ -75,6 +106,33 @@ top-place: top-global-place
 	scripts/stage $(TOP)/place.stamp $(TOP)/global_place.stamp -- \
 	  "$(TOP_ORFS_PLACED) do-3_4_place_resized && $(TOP_ORFS_PLACED) do-3_5_place_dp && \
 	   $(TOP_ORFS_PLACED) do-3_place && $(TOP_ORFS_PLACED) do-3_place.sdc"
+
+# the tree and routing take the routed partition's views, and each stage reads the settings of its own stage
+# and those before it
+TOP_ORFS_CTS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/cts.mk WORK_HOME=$(CURDIR)/$(TOP)
+TOP_ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk WORK_HOME=$(CURDIR)/$(TOP)
+TOP_ORFS_FINAL = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/final.mk WORK_HOME=$(CURDIR)/$(TOP)
+
+top-cts: top-place chan-views
+	scripts/stage $(TOP)/cts.stamp $(TOP)/place.stamp $(CHAN)/views_final.stamp flow/top/config.mk flow/top/cts.mk \
+	  constraints/svu_top.flow.sdc constraints/svu_top.func.sdc flow/cts_wires.tcl flow/cts_repair.tcl flow/corner_report.tcl \
+	  flow/top/cts_pre.tcl flow/top/tree.tcl flow/top/clock_figures.tcl -- \
+	  "$(TOP_ORFS_CTS) do-cts"
+
+# detailed routing starts only from a global route that was judged
+top-global-route: top-cts
+	scripts/stage $(TOP)/global_route.stamp $(TOP)/cts.stamp flow/top/route.mk flow/top/route_report.tcl \
+	  flow/corner_report.tcl -- \
+	  "$(TOP_ORFS_ROUTE) do-5_1_grt"
+
+top-route: top-global-route
+	scripts/stage $(TOP)/route.stamp $(TOP)/global_route.stamp -- \
+	  "$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+top-final: top-route
+	scripts/stage $(TOP)/final.stamp $(TOP)/route.stamp $(CHAN)/views_final.stamp flow/top/final.mk \
+	  flow/final_corners.tcl flow/corner_report.tcl flow/top/final_report.tcl flow/top/clock_figures.tcl -- \
+	  "$(TOP_ORFS_FINAL) do-finish && $(TOP_ORFS_FINAL) do-gds"
 
 # floorplan and scan targets
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
@@ -130,3 +188,290 @@ test: signoff-design check-chan check-fails check-flow-fails early-chan early-to
 
 model:
 	formal/murphi/run.sh build/model
+
+# four-state simulation of both levels in Icarus
+XPROP = build/xprop
+IVERILOG = iverilog -g2012 -gsupported-assertions
+XPROP_TOOLS = iverilog -V 2>&1 | grep -q "^Icarus Verilog version 1[3-9]" && command -v vvp > /dev/null
+XPROP_PKG = tb/xprop/svu_xprop_pkg.sv
+XPROP_MODELS = tb/xprop/svu_xprop_channel.sv
+XPROP_FAILS_RTL = $(subst rtl/top/svu_axi_sub.sv,$(XPROP)/fails/svu_axi_sub.sv,$(TOP_RTL))
+
+.PHONY: xprop xprop-fails
+
+xprop:
+	@$(XPROP_TOOLS) || { echo "xprop: needs iverilog and vvp of Icarus Verilog 13"; exit 1; }
+	mkdir -p $(XPROP)
+	$(IVERILOG) -o $(XPROP)/chan.vvp -s svu_chan_xprop_tb $(XPROP_PKG) $(CHAN_RTL) $(XPROP_MODELS) tb/xprop/svu_chan_xprop_tb.sv
+	vvp -n $(XPROP)/chan.vvp > $(XPROP)/chan.log 2>&1; cat $(XPROP)/chan.log
+	$(IVERILOG) -o $(XPROP)/top.vvp -s svu_top_xprop_tb $(XPROP_PKG) $(TOP_RTL) sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+	  $(XPROP_MODELS) tb/xprop/svu_top_xprop_tb.sv
+	vvp -n $(XPROP)/top.vvp > $(XPROP)/top.log 2>&1; cat $(XPROP)/top.log
+	grep -q "^XPROP PASS svu_chan:" $(XPROP)/chan.log || { echo "xprop: svu_chan failed"; exit 1; }
+	grep -q "^XPROP PASS svu_top:" $(XPROP)/top.log || { echo "xprop: svu_top failed"; exit 1; }
+	@echo "xprop: both levels pass"
+
+# the top's bench must reject a copy of svu_axi_sub whose axi_rlast has no reset
+xprop-fails:
+	@$(XPROP_TOOLS) || { echo "xprop-fails: needs iverilog and vvp of Icarus Verilog 13"; exit 1; }
+	mkdir -p $(XPROP)/fails
+	sed -f tests/cases/xprop_rlast_reset.sed rtl/top/svu_axi_sub.sv > $(XPROP)/fails/svu_axi_sub.sv
+	! cmp -s rtl/top/svu_axi_sub.sv $(XPROP)/fails/svu_axi_sub.sv || { echo "xprop-fails: the case changed nothing"; exit 1; }
+	$(IVERILOG) -o $(XPROP)/fails/top.vvp -s svu_top_xprop_tb $(XPROP_PKG) $(XPROP_FAILS_RTL) sim/fakeram_256x64.v \
+	  sim/fakeregfile_128x64.v $(XPROP_MODELS) tb/xprop/svu_top_xprop_tb.sv
+	vvp -n $(XPROP)/fails/top.vvp > $(XPROP)/fails/top.log 2>&1; cat $(XPROP)/fails/top.log
+	grep -q "^XPROP FAIL svu_top: axi_rlast unknown" $(XPROP)/fails/top.log || { echo "xprop-fails: the bench missed the lost reset"; exit 1; }
+	@echo "xprop-fails: the bench rejects axi_rlast without its reset"
+
+# own sign-off scripts
+# each script writes its figures to a results file, and verdict.py prints one line for it. A script that could not
+# run leaves an error line or no figure, and either fails its verdict
+SIGNOFF_SCRIPTS = build/signoff-scripts
+SIGNOFF_OUT = build/signoff
+SIGNOFF_THREADS = 2
+STA = sta -no_init -no_splash -exit -threads $(SIGNOFF_THREADS)
+SIGNOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(SIGNOFF_THREADS)
+LEVEL_SESSION = $(SIGNOFF_OPENROAD) scripts/signoff/level_session.tcl
+VERDICT = python3 scripts/signoff/verdict.py
+
+# the kit's and the SRAMs' Liberty files of a corner (SLOW or FAST), without the partition's view, which the flat
+# sessions replace by its netlist
+KIT_LIBS = $(filter-out %/svu_chan_slow.lib %/svu_chan_fast.lib,$(shell $(TOP_ORFS) print-$(1)_LIB_FILES | sed 's/^[^:]*: //'))
+
+FLAT = $(SIGNOFF_SCRIPTS)/flat
+FLAT_CHECKS_func = timing core_clock read_clocks gray_skew clock_slew
+FLAT_CHECKS_shift = timing clock_slew
+FLAT_SESSION = SVU_CHAN_RESULTS=$(CHAN_RESULTS) SVU_CHAN_SIGNOFF=$(SIGNOFF_OUT)/svu_chan SVU_TOP_RESULTS=$(TOP_RESULTS) \
+  SVU_TOP_SIGNOFF=$(SIGNOFF_OUT)/svu_top SVU_CROSSINGS=signoff/svu_chan.toml $(STA) scripts/signoff/flat_session.tcl
+FLAT_FUNC = $(FLAT)/func_SS/results.txt $(FLAT)/func_FF/results.txt
+FLAT_ALL = $(FLAT_FUNC) $(FLAT)/shift_SS/results.txt $(FLAT)/shift_FF/results.txt
+
+LEVELS = $(SIGNOFF_SCRIPTS)/levels
+BENCHES = $(SIGNOFF_SCRIPTS)/benches
+BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join( \
+  [model for macro in design["macros"] for model in macro.get("model", [])] + design["bench"]["files"]))' $(1))
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIGNOFF_THREADS) \
+  --x-assign unique --x-initial unique
+BENCH_RUN = timeout 1800 $(1)/bench +verilator+seed+1 $$(grep -m1 'test=$(2) ' tb/$(3)/runs.txt) +period_ns=0.937
+
+.PHONY: signoff-flat signoff-levels signoff-benches signoff-scripts signoff-scripts-fail
+.PHONY: signoff-timing signoff-core-clock signoff-read-clocks signoff-gray-skew signoff-clock-slew
+.PHONY: signoff-beats signoff-slvt signoff-utilization signoff-m7
+
+# one sta session for each mode and corner, on both levels' final netlists and parasitics, linked flat
+signoff-flat:
+	@rm -rf $(FLAT)
+	@$(foreach mode,func shift,$(foreach corner,SS FF,mkdir -p $(FLAT)/$(mode)_$(corner) && \
+	  SVU_MODE=$(mode) SVU_CORNER=$(corner) SVU_OUT=$(FLAT)/$(mode)_$(corner) SVU_CHECKS='$(FLAT_CHECKS_$(mode))' \
+	  SVU_LIBS='$(call KIT_LIBS,$(if $(filter SS,$(corner)),SLOW,FAST))' \
+	  SVU_SDC=constraints/svu_top.$(mode).sdc SVU_CHAN_SDC=constraints/svu_chan.$(mode).sdc \
+	  $(FLAT_SESSION) > $(FLAT)/$(mode)_$(corner)/session.log 2>&1 || true;))
+
+# each level's final database
+signoff-levels:
+	@rm -rf $(LEVELS)
+	@mkdir -p $(LEVELS)
+	@SVU_LEVEL=svu_chan SVU_DB=$(CHAN_RESULTS)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_chan.txt \
+	  SVU_CHECKS='slvt_share utilization' $(LEVEL_SESSION) > $(LEVELS)/svu_chan.log 2>&1 || true
+	@SVU_LEVEL=svu_top SVU_DB=$(TOP_RESULTS)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_top.txt \
+	  SVU_CHECKS='slvt_share utilization m7_reserve' $(LEVEL_SESSION) > $(LEVELS)/svu_top.log 2>&1 || true
+
+# the partition bench's offsets and workload runs (the workload run has wander) and the top bench's wander run
+signoff-benches:
+	@rm -rf $(BENCHES)/*.log $(BENCHES)/results.txt
+	@mkdir -p $(BENCHES)
+	-@scripts/stage $(BENCHES)/chan/build.stamp $(CHAN_RTL) $(call BENCH_FILES,designs/svu_chan.json) -- \
+	  "$(VERILATE) --top-module svu_chan_tb --Mdir $(BENCHES)/chan -o bench \
+	   $(CHAN_RTL) $(call BENCH_FILES,designs/svu_chan.json) > $(BENCHES)/chan_build.log 2>&1" > /dev/null
+	-@$(call BENCH_RUN,$(BENCHES)/chan,offsets,chan) > $(BENCHES)/chan_offsets.log 2>&1
+	-@$(call BENCH_RUN,$(BENCHES)/chan,workload,chan) > $(BENCHES)/chan_workload.log 2>&1
+	-@scripts/stage $(BENCHES)/top/build.stamp $(TOP_RTL) $(call BENCH_FILES,designs/svu_top.json) -- \
+	  "$(VERILATE) --top-module svu_top_tb --Mdir $(BENCHES)/top -o bench \
+	   $(TOP_RTL) $(call BENCH_FILES,designs/svu_top.json) > $(BENCHES)/top_build.log 2>&1" > /dev/null
+	-@$(call BENCH_RUN,$(BENCHES)/top,wander,top) > $(BENCHES)/top_wander.log 2>&1
+	@python3 scripts/signoff/bench_figures.py $(BENCHES)/results.txt chan/offsets=$(BENCHES)/chan_offsets.log \
+	  chan/workload=$(BENCHES)/chan_workload.log top/wander=$(BENCHES)/top_wander.log
+
+VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
+VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
+VERDICT_READ_CLOCKS = $(VERDICT) read_clock --scopes func/SS,func/FF $(FLAT_FUNC)
+VERDICT_GRAY_SKEW = $(VERDICT) gray_skew --scopes func/SS,func/FF $(FLAT_FUNC)
+VERDICT_BEATS = $(VERDICT) beats --scopes chan/offsets,chan/workload,top/wander $(BENCHES)/results.txt
+VERDICT_SLVT = $(VERDICT) slvt_share --scopes svu_chan,svu_top $(LEVELS)/svu_chan.txt $(LEVELS)/svu_top.txt
+VERDICT_UTILIZATION = $(VERDICT) utilization --scopes svu_chan,svu_top $(LEVELS)/svu_chan.txt $(LEVELS)/svu_top.txt
+VERDICT_M7 = $(VERDICT) m7_reserve --scopes svu_top $(LEVELS)/svu_top.txt
+VERDICT_CLOCK_SLEW = $(VERDICT) clock_slew --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
+
+signoff-timing: signoff-flat
+	@$(VERDICT_TIMING)
+
+signoff-core-clock: signoff-flat
+	@$(VERDICT_CORE_CLOCK)
+
+signoff-read-clocks: signoff-flat
+	@$(VERDICT_READ_CLOCKS)
+
+signoff-gray-skew: signoff-flat
+	@$(VERDICT_GRAY_SKEW)
+
+signoff-beats: signoff-benches
+	@$(VERDICT_BEATS)
+
+signoff-slvt: signoff-levels
+	@$(VERDICT_SLVT)
+
+signoff-utilization: signoff-levels
+	@$(VERDICT_UTILIZATION)
+
+signoff-m7: signoff-levels
+	@$(VERDICT_M7)
+
+signoff-clock-slew: signoff-flat
+	@$(VERDICT_CLOCK_SLEW)
+
+signoff-scripts: signoff-flat signoff-benches signoff-levels
+	@status=0; \
+	$(VERDICT_TIMING) || status=1; \
+	$(VERDICT_CORE_CLOCK) || status=1; \
+	$(VERDICT_READ_CLOCKS) || status=1; \
+	$(VERDICT_GRAY_SKEW) || status=1; \
+	$(VERDICT_BEATS) || status=1; \
+	$(VERDICT_SLVT) || status=1; \
+	$(VERDICT_UTILIZATION) || status=1; \
+	$(VERDICT_M7) || status=1; \
+	$(VERDICT_CLOCK_SLEW) || status=1; \
+	exit $$status
+
+# every script must fail on its bad input, with the message that names the fault
+FAILS = $(SIGNOFF_SCRIPTS)/fails
+FAIL_CHAN_RESULTS = $(CHAN_RESULTS)
+FAIL_CHAN_DB = $(CHAN_RESULTS)/6_final.odb
+FAIL_TOP_DB = $(TOP_RESULTS)/6_final.odb
+CHAN_ALONE = SVU_MODE=func SVU_CORNER=SS SVU_LIBS='$(call KIT_LIBS,SLOW)' SVU_CHAN_RESULTS=$(FAILS)/chan_slow \
+  SVU_CHAN_SIGNOFF=$(FAILS)/none SVU_CROSSINGS=signoff/svu_chan.toml SVU_CHAN_SDC=constraints/svu_chan.func.sdc
+
+signoff-scripts-fail:
+	rm -rf $(FAILS)
+	mkdir -p $(FAILS)
+	SVU_LIBS='$(call KIT_LIBS,SLOW)' SVU_CASE_IN=$(FAIL_CHAN_RESULTS) SVU_CASE_OUT=$(FAILS)/chan_slow \
+	  $(STA) tests/cases/chan_slow_nets.tcl > $(FAILS)/chan_slow.log 2>&1
+	! $(CHAN_ALONE) SVU_OUT=$(FAILS)/missing SVU_CHAN_RESULTS=$(FAILS)/none SVU_SDC=constraints/svu_chan.func.sdc \
+	  SVU_CHECKS=timing $(STA) scripts/signoff/flat_session.tcl > $(FAILS)/missing.log 2>&1
+	! $(VERDICT) timing --scopes func/SS $(FAILS)/missing/results.txt > $(FAILS)/missing.verdict
+	grep -q "^FAIL timing: func/SS did not run: missing $(FAILS)/none/6_final.v" $(FAILS)/missing.verdict
+	$(CHAN_ALONE) SVU_OUT=$(FAILS)/slow SVU_SDC=constraints/svu_chan.func.sdc \
+	  SVU_CHECKS='timing core_clock read_clocks gray_skew' $(STA) scripts/signoff/flat_session.tcl > $(FAILS)/slow.log 2>&1
+	! $(VERDICT) timing --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/timing.verdict
+	grep -q "^FAIL timing: setup_wns -[0-9.]* ps at func/SS .*, limit 0 ps" $(FAILS)/timing.verdict
+	! $(VERDICT) core_clock --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/core_clock.verdict
+	grep -q "^FAIL core_clock: .*skew [0-9.]* ps at func/SS .*, limit 100 ps" $(FAILS)/core_clock.verdict
+	! $(VERDICT) read_clock --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/read_clock.verdict
+	grep -q "^FAIL read_clock: insertion [0-9.]* ps at func/SS lane0, limit 350 ps; skew" $(FAILS)/read_clock.verdict
+	! $(VERDICT) gray_skew --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/gray_skew.verdict
+	grep -q "^FAIL gray_skew: spread [0-9.]* ps at func/SS lane1/u_write_sync, limit 250 ps" $(FAILS)/gray_skew.verdict
+	$(CHAN_ALONE) SVU_OUT=$(FAILS)/slew SVU_SDC=tests/cases/chan_clock_slew.sdc \
+	  SVU_CHECKS=clock_slew $(STA) scripts/signoff/flat_session.tcl > $(FAILS)/slew.log 2>&1
+	! $(VERDICT) clock_slew --scopes func/SS $(FAILS)/slew/results.txt > $(FAILS)/clock_slew.verdict
+	grep -q "^FAIL clock_slew: slew [0-9.]* ps at func/SS .*, limit 5 ps" $(FAILS)/clock_slew.verdict
+	python3 scripts/signoff/bench_figures.py $(FAILS)/benches.txt chan/offsets=tests/cases/bench_latency_over.txt \
+	  chan/workload=$(FAILS)/none.log top/wander=tests/cases/bench_wander_overflow.txt
+	! $(VERDICT) beats --scopes chan/offsets,chan/workload,top/wander $(FAILS)/benches.txt > $(FAILS)/beats.verdict
+	grep -q "^FAIL beats: chan/workload did not run: missing $(FAILS)/none.log" $(FAILS)/beats.verdict
+	grep -q "top/wander did not run: no BENCH PASS in tests/cases/bench_wander_overflow.txt" $(FAILS)/beats.verdict
+	grep -q "latency 13 cycles at chan/offsets, limit 12 cycles" $(FAILS)/beats.verdict
+	SVU_CASE_IN=$(FAIL_CHAN_DB) SVU_CASE_OUT=$(FAILS)/chan_all_slvt.odb $(SIGNOFF_OPENROAD) tests/cases/chan_all_slvt.tcl > $(FAILS)/chan_all_slvt.log 2>&1
+	SVU_LEVEL=svu_chan SVU_DB=$(FAILS)/chan_all_slvt.odb SVU_RESULTS=$(FAILS)/chan_all_slvt.txt SVU_CHECKS=slvt_share \
+	  $(LEVEL_SESSION) >> $(FAILS)/chan_all_slvt.log 2>&1
+	! $(VERDICT) slvt_share --scopes svu_chan $(FAILS)/chan_all_slvt.txt > $(FAILS)/slvt_share.verdict
+	grep -q "^FAIL slvt_share: share 100.0 % at svu_chan" $(FAILS)/slvt_share.verdict
+	SVU_CASE_IN=$(FAIL_CHAN_DB) SVU_CASE_OUT=$(FAILS)/chan_overfilled.odb $(SIGNOFF_OPENROAD) tests/cases/chan_overfilled.tcl > $(FAILS)/chan_overfilled.log 2>&1
+	SVU_LEVEL=svu_chan SVU_DB=$(FAILS)/chan_overfilled.odb SVU_RESULTS=$(FAILS)/chan_overfilled.txt SVU_CHECKS=utilization \
+	  $(LEVEL_SESSION) >> $(FAILS)/chan_overfilled.log 2>&1
+	! $(VERDICT) utilization --scopes svu_chan $(FAILS)/chan_overfilled.txt > $(FAILS)/utilization.verdict
+	grep -q "^FAIL utilization: utilization [0-9.]* % at svu_chan core, limit 58 %" $(FAILS)/utilization.verdict
+	SVU_CASE_IN=$(FAIL_TOP_DB) SVU_CASE_OUT=$(FAILS)/top_m7.odb $(SIGNOFF_OPENROAD) tests/cases/top_m7_intruder.tcl > $(FAILS)/top_m7.log 2>&1
+	SVU_LEVEL=svu_top SVU_DB=$(FAILS)/top_m7.odb SVU_RESULTS=$(FAILS)/top_m7.txt SVU_CHECKS=m7_reserve \
+	  $(LEVEL_SESSION) >> $(FAILS)/top_m7.log 2>&1
+	! $(VERDICT) m7_reserve --scopes svu_top $(FAILS)/top_m7.txt > $(FAILS)/m7_reserve.verdict
+	grep -q "reserved_tracks [0-9.]* % at svu_top [0-9/]*, limit 33.33 %" $(FAILS)/m7_reserve.verdict
+	grep -q "signal_in_reserve 1 nets at svu_top m7_intruder" $(FAILS)/m7_reserve.verdict
+	! $(VERDICT) timing --scopes func/SS tests/cases/garbled_results.txt > $(FAILS)/garbled.verdict
+	grep -q "^FAIL timing: line not understood in tests/cases/garbled_results.txt" $(FAILS)/garbled.verdict
+	@echo "signoff-scripts-fail: every script fails on its bad input"
+
+# scan shift simulation on the netlists of each level's latest database, in which chains exist from global placement on
+SCAN = build/scan-sim
+SCAN_THREADS = 2
+SCAN_OPENROAD = openroad -exit -no_init -no_splash -threads $(SCAN_THREADS)
+SCAN_STAGES = 6_final.odb 5_*.odb 4_cts.odb 3_place.odb
+SCAN_CHAN_DB ?= $(firstword $(shell ls -t $(addprefix $(CHAN_RESULTS)/,$(SCAN_STAGES)) 2> /dev/null))
+SCAN_TOP_DB ?= $(firstword $(shell ls -t $(addprefix $(TOP_RESULTS)/,$(SCAN_STAGES)) 2> /dev/null))
+SCAN_LIBERTY = $(foreach vt,L R SL,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib))
+
+# $(1) folder, $(2) module, $(3) chains, $(4) netlists, $(5) modules whose chains the level's chains pass through
+# without the dfg pass and with -O1, the top builds in 6 minutes instead of 17, and its shift still takes 2 seconds
+define scan_run
+python3 tb/scan/chains.py --liberty $(SCAN_LIBERTY) --top $(2) $(addprefix --block ,$(5)) --out $(1) $(4)
+verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SCAN_THREADS) -fno-dfg \
+  -MAKEFLAGS OPT_FAST=-O1 --top-module svu_scan_tb -GCHAINS=$(3) -Mdir $(1)/obj -o svu_scan_tb \
+  $(SCAN)/cells.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v $(4) $(1)/svu_scan_dut.sv tb/scan/svu_scan_tb.sv \
+  > $(1)/verilator.log 2>&1 || { tail -20 $(1)/verilator.log; exit 1; }
+$(1)/obj/svu_scan_tb +level=$(2) +chains=$(1)/chains.txt | tee $(1)/sim.log
+endef
+
+.PHONY: scan-netlist-chan scan-sim-chan scan-sim-top scan-sim scan-sim-fails
+
+# the clock gates have no function in the Liberty and are left out, so a netlist with one fails to build
+$(SCAN)/cells.v: $(SCAN_LIBERTY)
+	mkdir -p $(SCAN)
+	yosys -q -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+scan-netlist-chan:
+	mkdir -p $(SCAN)/chan
+	SCAN_DB=$(SCAN_CHAN_DB) SCAN_NETLIST=$(SCAN)/chan/svu_chan.v $(SCAN_OPENROAD) tb/scan/netlist.tcl
+
+scan-sim-chan: scan-netlist-chan $(SCAN)/cells.v
+	$(call scan_run,$(SCAN)/chan,svu_chan,2,$(SCAN)/chan/svu_chan.v)
+	grep -q "^scan-sim: svu_chan PASS" $(SCAN)/chan/sim.log || { echo "scan-sim: svu_chan failed"; exit 1; }
+
+# the partition's netlist stands in for each svu_chan, so that chains 8 to 15 run through it
+scan-sim-top: scan-netlist-chan $(SCAN)/cells.v
+	mkdir -p $(SCAN)/top
+	SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$(SCAN)/top/svu_top.v $(SCAN_OPENROAD) tb/scan/netlist.tcl
+	$(call scan_run,$(SCAN)/top,svu_top,16,$(SCAN)/top/svu_top.v $(SCAN)/chan/svu_chan.v,svu_chan)
+	grep -q "^scan-sim: svu_top PASS" $(SCAN)/top/sim.log || { echo "scan-sim: svu_top failed"; exit 1; }
+
+scan-sim: scan-sim-chan scan-sim-top
+	@echo "scan-sim: every chain of both levels shifts"
+
+# the simulation must fail on a partition whose chain 1 has a flop with SE tied low, and on one whose chain 0 is cut
+scan-sim-fails: scan-sim-chan
+	mkdir -p $(SCAN)/fails/enable $(SCAN)/fails/cut
+	python3 tests/cases/scan_break.py --chain 1 --pin SE $(SCAN)/chan/svu_chan.v $(SCAN)/chan/order.txt \
+	  $(SCAN)/fails/enable/svu_chan.v
+	$(call scan_run,$(SCAN)/fails/enable,svu_chan,2,$(SCAN)/fails/enable/svu_chan.v)
+	grep -q "^svu_chan chain 0 length [0-9]* .*PASS$$" $(SCAN)/fails/enable/sim.log
+	grep -q "^svu_chan chain 1 length [0-9]* .*FAIL (" $(SCAN)/fails/enable/sim.log
+	grep -q "^scan-sim: svu_chan FAIL, 1 of 2 chains" $(SCAN)/fails/enable/sim.log
+	python3 tests/cases/scan_break.py --chain 0 --pin SI $(SCAN)/chan/svu_chan.v $(SCAN)/chan/order.txt \
+	  $(SCAN)/fails/cut/svu_chan.v
+	$(call scan_run,$(SCAN)/fails/cut,svu_chan,2,$(SCAN)/fails/cut/svu_chan.v)
+	grep -q "^svu_chan chain 0 length unknown FAIL (after [0-9]* flops, .* drives no scan input" $(SCAN)/fails/cut/sim.log
+	grep -q "^svu_chan chain 1 length [0-9]* .*PASS$$" $(SCAN)/fails/cut/sim.log
+	grep -q "^scan-sim: svu_chan FAIL, 1 of 2 chains" $(SCAN)/fails/cut/sim.log
+	@echo "scan-sim-fails: the simulation names chain 1 with SE tied low at a flop, and chain 0 cut"
+
+# whole sign-off: both levels to GDS, the command on the partition and then on the top, and the project's own
+# scripts with their failing cases. A FAIL of the command stops here, OPEN (every miss pending) goes on
+.PHONY: signoff signoff-chan signoff-top
+
+signoff-chan: chan-views
+	signoff run signoff/svu_chan.toml
+
+signoff-top: top-final signoff-chan
+	signoff run signoff/svu_top.toml
+
+signoff: signoff-chan signoff-top signoff-scripts signoff-scripts-fail scan-sim scan-sim-fails xprop xprop-fails
+	@echo "signoff: both levels run, and the project's own scripts pass"

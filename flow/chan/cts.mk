@@ -1,0 +1,22 @@
+# the stages after placement take their settings from here and the files that include this one,
+# so that a change to them leaves synthesis and placement as built
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree
+export SVU_SDC = $(SVU_ROOT)/constraints/svu_chan.flow.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(SVU_ROOT)/flow/chan/cts_pre.tcl
+export SVU_PORT_BUFFERS = scan_in* scan_out*
+export SVU_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SVU_ROOT)/flow/cts_repair.tcl
+
+# insertion of each tree at the slow corner, in ps
+export SVU_TREE_TCL = $(SVU_ROOT)/flow/chan/clock_delay.tcl
+export SVU_TREE_TARGETS = core_clk 200 rd_clk0 330 rd_clk1 330
+export SVU_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export SVU_TREE_TOLERANCE = 10
+
+# repair, in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,4 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(SVU_ROOT)/flow/corner_report.tcl

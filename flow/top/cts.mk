@@ -1,0 +1,25 @@
+# the stages after placement take their settings from here and the files that include this one,
+# so that a change to them leaves synthesis and placement as built
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# every stage: metrics reports take minutes at this size, and the flow's own hooks print the figures
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SVU_SDC = $(SVU_ROOT)/constraints/svu_top.flow.sdc
+# levels balanced, so that no leaf sits a buffer deeper than the others
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(SVU_ROOT)/flow/top/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the built tree is kept before the long repair, so that the repair can be redone from it
+export CTS_SNAPSHOTS = 1
+export POST_CTS_TCL = $(SVU_ROOT)/flow/cts_repair.tcl
+export SVU_TREE_TCL = $(SVU_ROOT)/flow/top/tree.tcl
+export SVU_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export SVU_DELAY_CELL = BUFx2_ASAP7_75t_L
+
+# repair, in ps; setup repair takes the worst 5% of the failing endpoints, since it worked through all 5,800
+# after the tree at 50 a minute
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 5
