@@ -467,6 +467,84 @@ top      the same rails and straps, M7 straps in the free two thirds of the M7 t
          joining the partitions' M6 pins, M5 straps at 2.16 um over the SRAMs' M4 pins
 ======== ================================================================================
 
+Implementation
+--------------
+
+Stages
+^^^^^^
+
+Both levels are built by OpenROAD-flow-scripts with the project's hooks. Each stage is a make
+target that reruns when the content of its inputs changes, and saves its database.
+
+================= ========================= ==============================================================
+stage             targets                   the project's part
+================= ========================= ==============================================================
+synthesis         ``chan-synth``,           LVT, RVT and SLVT, no adder map, no ABC buffering; the top reads
+                  ``top-synth``             the partition's Liberty view for its ports
+floorplan         ``chan-floorplan``,       scan flops swapped in by odb, die and core from the
+                  ``top-floorplan``         utilization, pins in PHY bit order, macro rows, M7 obstructions,
+                                            power grid
+placement         ``chan-place``,           chains stitched by location after global placement, flow checks
+                  ``top-place``             of constraints, macros and supplies
+clock tree        ``chan-cts``, ``top-cts`` delay buffers ahead of each root to its target insertion, port
+                                            buffers on the chain ends, timing repair on the constraints read
+                                            again, a hold mend pass
+routing           ``chan-route``,           global route judged for overflow and timing before detailed
+                  ``top-global-route``,     route, then fill
+                  ``top-route``
+final             ``chan-final``,           final report with each corner's extraction read by
+                  ``top-final``             ``read_spef -corner``, GDS
+views             ``chan-views-placed``,    partition LEF abstract and Liberty, one corner a session, from
+                  ``chan-views``            constraints without drivers
+================= ========================= ==============================================================
+
+The top is synthesized and placed on the views of the placed partition, so the two levels can
+be placed side by side. From its clock tree on, the top takes the routed partition's views.
+Both abstracts have the same outline, pins and obstructions (M1 to M6 over the whole
+partition), so only the Liberty timing changes between them.
+
+Partition trees
+^^^^^^^^^^^^^^^
+
+The stock tree of a lane reaches its registers in about 250 ps at SS, short of the PHY
+window's aim. Buffers are therefore put ahead of each tree's root, one at a time, until the
+mean arrival at SS lies within 10 ps of its target: 200 ps for core_clk and 330 ps for each
+read clock. In shift mode every register takes scan_clk through its domain's multiplexer,
+and the lane trees are longer than the core tree. Delay buffers on the scan input of the core
+multiplexer bring the core registers to the lanes' arrival, so shift paths between the
+domains need no long hold chains.
+
+Top tree
+^^^^^^^^
+
+core_clk's root multiplexer is placed where core_clk enters, in the channel between
+``u_chan1`` and ``u_chan2``. The tree builder would put the SRAMs on the partitions' macro
+tree, well ahead of the flops that they exchange data with, so their clock pins are held off
+the net while the tree is built and are then joined to the nearest leaf of the register tree.
+Delay buffers ahead of the register tree's root then bring the mean arrival of the top's flops
+to that of the partitions' flops, which is the arrival at each partition pin plus the view's
+pin-to-flop latency.
+
+Hold repair and test mode
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Placement reads the functional constraints, in which ``test_mode`` and ``scan_en`` are held at
+0. From the clock tree on, the flow reads its own constraints (``svu_chan.flow.sdc`` and
+``svu_top.flow.sdc``), which leave both pins free and add scan_clk with the shift mode's port
+budgets, so that timing repair fixes hold on shift paths too. The sign-off modes hold the pins
+by case analysis. Hold misses that repair leaves (RSZ-0064) are buffered at their pins by a
+mend pass, and where the pin's setup is tight, at its driver's input.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make chan-views`` writes the partition's abstract (``svu_chan.lef``), its Liberty view at
+each corner, its netlist, its SPEF at each corner and its constraints of both modes. Each
+Liberty view is written in an OpenROAD session of its own, with only that corner loaded, on
+the routed tree and that corner's extraction, from the functional constraints without driving
+cells. With several corners loaded the fast view would take the slow clock-to-output, and a
+driving cell on the clock port would be folded into every arc.
+
 Port budgets, drivers and loads
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -1,19 +1,31 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS, 5% derate, 10% on
-the SRAMs' typical views) from the flow's own report, before clock trees, so clocks are
-ideal. Area is the standard-cell area of the placed level.
+One row per run that decided something. Slack is the worst of the slow corner (SS, 5% derate,
+10% on the SRAMs' typical views) and the fast corner, from the flow's own report unless the
+sign-off command is named. Before the clock tree the clocks are ideal, and before routing the
+wires are estimated. Area is the standard-cell area of the level.
 
-=========================== ======== ========= ======== =========== ======= ========== ===== ============
-run                         level    stage     WNS (ps) TNS (ns)    hold    overflow   DRC   area (um2)
-=========================== ======== ========= ======== =========== ======= ========== ===== ============
-``trial_placement``         svu_chan placed    0        0           n/a     n/a        n/a   2,360 (synth)
-``trial_placement``         svu_top  placed    -322     -105.4      n/a     n/a        n/a   19,000 (synth)
-``port_buffers``            svu_top  placed    -104     -60.2       n/a     n/a        n/a   19,000 (synth)
-=========================== ======== ========= ======== =========== ======= ========== ===== ============
+=================== ======== ============ ======== ======== ========= ======== ========== ===============
+run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow DRC        area (um2)
+=================== ======== ============ ======== ======== ========= ======== ========== ===============
+``trial_placement`` svu_chan placed       0        0        n/a       n/a      n/a        2,360 (synth)
+``trial_placement`` svu_top  placed       -322     -105.4   n/a       n/a      n/a        19,000 (synth)
+``port_buffers``    svu_top  placed       -104     -60.2    n/a       n/a      n/a        19,000 (synth)
+``chan_run4``       svu_chan final        +7.2     0        +0.3 FF   0        0 (router) 2,576
+``chan_run6``       svu_chan sign-off     +0.5 FF  0        -2.6 FF   0        0          not read
+``chan_run7``       svu_chan sign-off     -2.4 FF  -0.003   +2.8 FF   0        0          2,595
+``chan_run9``       svu_chan global route +2.9     0        -3.7 FF   0        n/a        not read
+``top_run1``        svu_top  placed       -201     -305.2   n/a       n/a      n/a        43,901 (with macros)
+``top_run1``        svu_top  clock tree   -99.4    -17.5    -4.2 FF   n/a      n/a        not read
+``top_run1``        svu_top  global route -54.8    -6.0     GRT_HOLD  0        n/a        not read
+=================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
 
 * ``trial_placement.rst``: first synthesis and placement of both levels, and the second
   placement of the top with its port buffers kept beside the ports.
+* ``chan_first_pass.rst``: the partition's clock trees, routing, GDS, views and whole sign-off
+  runs (runs 1 to 10).
+* ``top_first_pass.rst``: the top's synthesis, placement, clock tree and routing on the
+  partition's views.

@@ -114,9 +114,9 @@ reason = "write pointer in a cyclic Gray code of 24 states; synthesis shares its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_write.peak_gray*"]
+from = ["g_lane*.u_write.peak_gray*", "g_lane*.u_write.peak[3]*"]
 to = ["g_lane*.u_read.u_peak_sync.meta*"]
-reason = "peak occupancy in Gray code, which grows by one at a time"
+reason = "peak occupancy in Gray code, which grows by one at a time; synthesis shares its top bit with the binary peak register"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -349,6 +349,8 @@ module svu_top_tb;
   int lines_returned [4];
   bit tag_busy [4][128];
   int posted_peak [4];
+  int tags_out [4];
+  int tags_out_peak [4];
   int ready_percent;
   int latency_min;
   int latency_max;
@@ -589,6 +591,8 @@ module svu_top_tb;
     posted_tags[c].delete();
     posted_accept[c].delete();
     lines_returned[c] = 0;
+    tags_out[c] = 0;
+    tags_out_peak[c] = 0;
     lane_lines_done[c][0] = 0;
     lane_lines_done[c][1] = 0;
     channel_epoch[c]++;
@@ -783,6 +787,10 @@ module svu_top_tb;
       fail($sformatf("channel %0d request reuses tag %0d before its line returned", c, tag));
     end
     tag_busy[c][tag] = 1'b1;
+    tags_out[c]++;
+    if (tags_out[c] > tags_out_peak[c]) begin
+      tags_out_peak[c] = tags_out[c];
+    end
     last_request_cycle[c] = cycle;
     entry.tag = tag;
     entry.line = line;
@@ -817,6 +825,7 @@ module svu_top_tb;
         fail($sformatf("bench: controller %0d returned tag %0d after more than %0d cycles", c, tag, RETURN_LIMIT));
       end
       tag_busy[c][tag] = 1'b0;
+      tags_out[c]--;
       lines_returned[c]++;
     end
 
@@ -1209,7 +1218,10 @@ module svu_top_tb;
     end
   endfunction
 
-  // a lane that has written one beat since reset has seen exactly one
+  // a lane that has written one beat since reset has seen exactly one. While the PHY keeps its contract a writer
+  // sees at most 9 beats in its buffer, and a writer that overflowed saw all 12
+  int peak_limit;
+
   function automatic void judge_peak(apb_request request);
     int peak;
     int low;
@@ -1218,7 +1230,7 @@ module svu_top_tb;
       for (int l = 0; l < 2; l++) begin
         peak = int'(request.rdata[4*(2*c + l) +: 4]);
         low = (lane_beats[c][l] > 0) ? 1 : 0;
-        high = (lane_beats[c][l] > 12) ? 12 : lane_beats[c][l];
+        high = (lane_beats[c][l] > peak_limit) ? peak_limit : lane_beats[c][l];
         if (request.slverr || peak < low || peak > high) begin
           fail($sformatf("PEAK 0x%08h pslverr %0d: channel %0d lane %0d reads %0d after %0d beats since reset",
                          request.rdata, request.slverr, c, l, peak, lane_beats[c][l]));
@@ -1664,6 +1676,20 @@ module svu_top_tb;
           end
           pool--;
         end
+      end
+      row_lengths.push_back(count);
+    endfunction
+
+    // columns whose vector lines all lie in one channel
+    function automatic void channel_row(int unsigned count, int unsigned num_cols, logic [27:0] x_base, int channel);
+      int unsigned pool [$];
+      for (int unsigned j = 0; j < num_cols; j++) begin
+        if (line_channel(x_base + 28'(j / 16)) == 2'(channel)) begin
+          pool.push_back(j);
+        end
+      end
+      for (int unsigned i = 0; i < count; i++) begin
+        row_columns.push_back(pool[rng.below(pool.size())]);
       end
       row_lengths.push_back(count);
     endfunction
@@ -2208,6 +2234,15 @@ module svu_top_tb;
       end
       wait_idle();
 
+      progress("directed: writes to the descriptor registers of enabled regions");
+      for (int n = 0; n < 4; n++) begin
+        for (int f = 1; f < 7; f++) begin
+          apb_write(region_address(n, f), rng.next32());
+          apb_read(region_address(n, f));
+        end
+      end
+      apb_wait();
+
       progress("directed: WRAP, FIXED and narrow bursts, disabled region");
       for (int i = 0; i < 24; i++) begin
         logic [2:0] size;
@@ -2395,6 +2430,7 @@ module svu_top_tb;
       matrix_t b;
       matrix_t m;
       svu_ref_desc_t desc;
+      tb_read waiting;
 
       a = random_matrix(28'h0a0_0000, 64, 16, 64, 1024);
       b = random_matrix(28'h0b0_0000, 64, 16, 64, 1024);
@@ -2434,6 +2470,30 @@ module svu_top_tb;
       end
       cycles(200);
       rready_hold = 1'b0;
+      wait_idle();
+
+      // the region 1 AR waits behind a burst of region 0 while the controllers take nothing, so it may or may not
+      // have started when its region is reprogrammed. It reads whole under one descriptor or the other, or gets SLVERR
+      progress("descriptors: region 1 reprogrammed while its AR waits behind a stalled burst of region 0");
+      program_region(0, desc_of(a, 1'b0, 6));
+      program_region(1, desc_of(a, 1'b1, 8));
+      ready_percent = 0;
+      send_row(0, 0, 0, 63);
+      send_row(0, 40, 0, 0);
+      desc = desc_of(b, 1'b0, 9);
+      waiting = make_read(1, row_offset(1, 5, 0), 7);
+      waiting.options.push_back(model.expect_burst(desc, waiting.id, waiting.address, waiting.length, 3'd5, BURST_INCR));
+      waiting.alive.push_back(1'b1);
+      add_slverr_option(waiting);
+      issue(waiting);
+      cycles(100);
+      disable_region(1);
+      write_descriptor(1, desc);
+      enable_region(1, desc);
+      cycles(40);
+      ready_percent = 100;
+      wait_idle();
+      send_row(1, 7, 0, 15);
       wait_idle();
 
       progress("descriptors: pointer-cache misses");
@@ -2482,6 +2542,8 @@ module svu_top_tb;
     task automatic test_resets();
       matrix_t a;
       apb_request request;
+      apb_request status;
+      apb_request peaks;
       int channel;
 
       a = random_matrix(28'h0e0_0000, 64, 16, 64, 1024);
@@ -2612,14 +2674,29 @@ module svu_top_tb;
       cycles(40);
       check_core_registers();
 
-      progress("resets: a fast read clock overflows an elastic buffer");
-      channel = int'(rng.below(4));
-      untagged_expected[channel] = -1;
-      fast_slots[channel] = 60;
+      progress("resets: fast read clocks overflow the elastic buffers of every channel");
+      for (int c = 0; c < 4; c++) begin
+        untagged_expected[c] = -1;
+        fast_slots[c] = 60;
+      end
+      peak_limit = 12;
       cycles(120);
-      void'(apb_queue(1'b0, 12'h004, '0, CHECK_STATUS_OVERFLOW, (32'd3 << (2 * channel)) | (32'd1 << (8 + channel))));
+      status = apb_queue(1'b0, 12'h004, '0, CHECK_STATUS_OVERFLOW, 32'h0000_0fff);
+      peaks = apb_queue(1'b0, 12'h008, '0, CHECK_PEAK);
       apb_wait();
+      for (int c = 0; c < 4; c++) begin
+        if (status.slverr || status.rdata[16] !== 1'b1 || status.rdata[2*c +: 2] == 2'b00) begin
+          fail($sformatf("STATUS 0x%08h after fast read clocks, expected an overflow on channel %0d", status.rdata, c));
+        end
+        for (int l = 0; l < 2; l++) begin
+          if (status.rdata[2*c + l] && peaks.rdata[4*(2*c + l) +: 4] != 4'd12) begin
+            fail($sformatf("PEAK 0x%08h: channel %0d lane %0d overflowed with a peak of %0d", peaks.rdata, c, l,
+                           peaks.rdata[4*(2*c + l) +: 4]));
+          end
+        end
+      end
       core_reset(256);
+      peak_limit = 9;
       cycles(40);
       check_core_registers();
 
@@ -2639,7 +2716,6 @@ module svu_top_tb;
     task automatic test_stress();
       matrix_t s;
       matrix_t d;
-      int channel;
       int peak;
 
       // with R held the planner runs ahead until its records hold over 100 line-buffer slots, and each row ends in
@@ -2704,12 +2780,40 @@ module svu_top_tb;
       traffic_mix(16, 12, 0, 32, 1, 32);
       wait_idle();
 
-      progress("stress: one beat without a tag");
-      channel = int'(rng.below(4));
-      spurious_request[channel] = 1'b1;
+      // a gather row whose x lines all lie in one channel asks for its x reads faster than the lines can return, so
+      // the channel soon holds all 32 of its tags. The second round needs every tag of the first to have been freed
+      progress("stress: all 32 tags of each channel in flight, twice");
+      controllers_default();
+      latency_max = 60;
+      held_limit = 40;
+      s = make_matrix(28'h140_0000, 28'h141_0000, 28'h142_0000, 28'h143_0000, 4, 1024, 0);
+      clear_rows();
+      for (int c = 0; c < 4; c++) begin
+        channel_row(56, 1024, s.x_base, c);
+      end
+      void'(write_matrix(s));
+      write_vector(s.x_base, 1024);
+      program_region(1, desc_of(s, 1'b1, 8));
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          tags_out_peak[c] = tags_out[c];
+          send_row(1, c, 0, 7);
+          wait_idle();
+          if (tags_out_peak[c] != 32) begin
+            fail($sformatf("channel %0d reached %0d tags in flight, not 32, in round %0d", c, tags_out_peak[c], round));
+          end
+        end
+      end
+
+      progress("stress: one beat without a tag on every channel");
+      for (int c = 0; c < 4; c++) begin
+        spurious_request[c] = 1'b1;
+      end
       cycles(60);
-      if (spurious_request[channel]) begin
-        fail("bench: the beat without a tag was not sent");
+      for (int c = 0; c < 4; c++) begin
+        if (spurious_request[c]) begin
+          fail($sformatf("bench: the beat without a tag was not sent on channel %0d", c));
+        end
       end
       controllers_default();
       traffic_mix(16, 12, 0, 32, 1, 32);
@@ -2860,6 +2964,7 @@ module svu_top_tb;
     stuck_on = 1'b0;
     phy_junk = 1'b1;
     status_expected = STATUS_READY;
+    peak_limit = 9;
     lines_served = 0;
     beats_received = 0;
     reads_completed = 0;

@@ -8,69 +8,92 @@ four hardened channel partitions (`svu_chan`) under a top (`svu_top`) that holds
 SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-The design is **not signed off**. Both levels are synthesized at full size and placed;
-clock trees, routing and a whole sign-off run are the next pass.
+The design is **not signed off**. The partition is routed to GDS and its whole sign-off
+run fails only on the items in `signoff/pending`. The top has its clock tree and is being
+routed; its GDS and whole sign-off run are the next pass. The RTL is frozen at commit
+`f7ce4d5` (see Status).
 
+![svu_chan routed: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top after placement: four partitions on the south edge, line-buffer banks and pointer caches above them](doc/images/svu_top_placed.png)
 
 ## Targets and measured results
 
-Figures come from commit `ebff362` (flow) and its bench runs; the run that made each
-figure is named. Timing is at the slow corner after placement, before clock trees.
+Figures come from the runs named, on the RTL of commit `f7ce4d5` (its function is that of
+the frozen RTL). Partition figures are from the sign-off command's whole run of
+`svu_chan` (`make signoff-chan`, run 7, `runs/chan_first_pass.rst`); top figures are from the flow's own
+reports after its clock tree, with estimated wire parasitics.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, svu_chan (SS, OCV) | >= 0 | 0 ps (worst +0.8 ps), placed | `runs/trial_placement.rst` |
-| setup, svu_top (SS, OCV) | >= 0 | -104 ps placed (PHY pins of the partitions; register paths -29 ps) | `runs/trial_placement.rst`, second placement |
-| hold, both levels, SS and FF | >= 0 | not run (no clock tree yet) | |
-| dense throughput | <= 2.0 cycles a beat | 1.061 | top bench `+test=workload` |
-| gather throughput | <= 12.0 cycles a beat | 6.086 | top bench `+test=workload` |
-| beat latency at the partition's return port | <= 12 core cycles | 8 (6 to 8 over the runs) | partition bench |
-| elastic buffer overflow or underflow under wander | none | none; writer-seen peak 7 of 12 | partition bench `offsets`, top bench `wander` |
-| core_clk insertion / skew | <= 600 ps / 100 ps | not run | |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | not run | |
-| Gray pointer bit-to-bit skew | <= 250 ps | not run (bounded by set_max_delay) | |
-| SLVT share of cells | <= 35% | not measured yet | |
-| static IR drop | 1% partition, 2% top | not run | |
-| cells, svu_chan | 20,000 planned | 19,441 synthesized | `runs/trial_placement.rst` |
-| cells, svu_top | 18,000 planned (sign-off bar 54,000) | 151,339 synthesized | `runs/trial_placement.rst` |
-| utilization | 58% partition, 52% top | 58% sized (52% placed), 52.1% | `runs/trial_placement.rst` |
-| partition outline | about 1:2 | 49.68 x 97.20 um die | |
-| top outline | | 233.28 x 368.28 um die | |
+| target | limit | svu_chan | svu_top | run |
+|---|---|---|---|---|
+| setup, SS with 5% OCV, and FF | >= 0 | +7.5 ps SS, -2.4 ps FF on five PHY capture pins | -99.4 ps SS, +12.8 ps FF after the tree (TNS -17.5 ns) | `runs/chan_first_pass.rst`, `runs/top_first_pass.rst` |
+| hold, SS and FF, both modes | >= 0 | func +37.5 ps SS, +13.0 ps FF; shift +13.0 ps SS, +2.8 ps FF | +5.4 ps SS, -4.2 ps FF after the tree | as above |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | 185 ps / 9 ps in the partition at SS | 524 ps / 118 ps at SS, 334 ps / 76 ps at FF, after the tree | `runs/top_first_pass.rst` |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 329 and 334 ps at SS, 186 and 187 ps at FF; lane skew under 9 ps | | `make signoff-scripts` on the routed partition |
+| Gray pointer bit-to-bit skew | <= 250 ps | 21.7 ps SS, 14.4 ps FF | | `make signoff-scripts`, run 6 of the partition |
+| SLVT share of cells | <= 35% | 15.9% | 3.6% placed | `make signoff-scripts` |
+| static IR drop | 1% partition, 2% top | 0.50% | not run | `make signoff-chan` |
+| DRC, LVS, antennas | clean | pass | not run | `make signoff-chan` |
+| dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload` |
+| gather throughput | <= 12.0 cycles a beat | | 6.086 | top bench `+test=workload` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | | partition bench, `make signoff-scripts` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, top bench `wander` |
+| coverage, lines / branches | >= 90% | 100% / 100% | 99.84% / 99.26% | sign-off coverage |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 29 / 19 | sign-off mutants, default draw |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of about 3,270, 8 through the partitions | `make scan-sim` |
+| four-state simulation, no unknown control output after reset | none | pass | pass | `make xprop` |
+| cells | 20,000 / 18,000 planned | 19,441 synthesized | 151,175 synthesized (size bar 54,000) | `runs/trial_placement.rst`, `runs/top_first_pass.rst` |
+| utilization | 58% / 52% | 58.0% | 52% placed | `make signoff-scripts` |
+| die / core outline | | 49.68 x 97.20 um / 47.52 x 95.04 um | 233.28 x 368.28 um / 231.12 x 366.12 um | |
 
 ## Status
+
+RTL freeze: the RTL was frozen at commit `f7ce4d5`. The one later RTL change rewrote three
+view units (`svu_view`, `svu_gather_out`, `svu_idx_reader`) so that Icarus compiles the top for
+the four-state simulation; each was proved equivalent to its frozen text by register
+correspondence (yosys `equiv_simple` and `equiv_induct`), and the sign-off bench, coverage
+and mutants passed on it. A further RTL change needs a reason from a report, a review or a
+failing test, and its record names it.
 
 Closed:
 - the specification (`doc/plan.rst`), the interface manual (`doc/interface.rst`), the
   units of the top (`doc/units.rst`) and the design review table (`doc/design_review.rst`);
 - protocol models of the tag and return messages and of the reassembly pipeline
   (`make model`, outside CI), with the reduced sizes that fail;
-- the whole RTL at full size and both testbenches; every bench run passes; coverage and
-  mutant bars pass at both levels in the sign-off tool's trial runs;
-- constraints for both modes at both levels, checked by the sign-off tool's early run;
-- both levels synthesized and placed on the designed floorplan, with scan flops and
-  chains, and the floorplan and scan check passing.
+- the whole RTL at full size and both testbenches, with coverage and mutants at both levels;
+- constraints for both modes at both levels;
+- the partition through clock tree, routing, GDS and its hand-off views (LEF, Liberty per
+  corner, netlist, SPEF per corner, SDC per mode), with a whole sign-off run;
+- the project's own sign-off scripts (flat timing, clock insertion and skew, Gray skew, bench
+  figures, SLVT share, utilization, M7 reservation, clock-pin slew), the scan shift
+  simulation and the four-state simulation, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` or above):
-- top setup after placement misses by 104 ps on the partitions' PHY pins, where the
-  partition view has no lane clock trees yet, and by 29 ps on register paths
-  (`runs/trial_placement.rst`);
-- the top is 151,339 cells against a plan of 18,000 and the sign-off bar of 54,000;
-- clock trees, routing, GDS, hand-off views, flat timing, the project's own sign-off
-  scripts (clock figures, Gray skew, SLVT share, IR, scan shift simulation, four-state
-  simulation) and a whole sign-off run;
-- RTL freeze has not been declared.
+- the top's routing, GDS and whole sign-off run, and so the flat timing across both levels;
+- top setup: -99.4 ps after the tree, from the AXI R data load enables behind `axi_rready`
+  (a port budget) and 17 cells of logic from the tag free lists to the tag table's write
+  enables (`runs/top_first_pass.rst`);
+- core_clk skew through the hierarchy, 118 ps at SS after the top's tree;
+- the top is 151,175 cells against a plan of 18,000 and the sign-off bar of 54,000;
+- partition setup at FF misses by 2.4 ps on five PHY capture pins, whose hold buffers for
+  shift mode take the PHY window's margin (`runs/chan_first_pass.rst`); its sign-off record
+  (`runs/signoff.csv`) is not written yet;
+- the mutant bar on other draws than the default: `--seed 2` caught 25 of 30 with the bench
+  before its last change (its control part was not finished), and `--seed 3` 25 of 30 and 15
+  of 20 before this pass's bench changes; neither draw was rerun on the final bench.
 
 ## Building and testing
 
 Tools the project needs, as installed on the build machine: the sign-off command
 `signoff`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator, and for `make model` the Debian package `rumur`.
+Verilator, Icarus Verilog 13, and for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: sign-off lock, design, bench, coverage and mutants at both levels, the partition through global placement, the early constraint checks of both levels, and the floorplan and scan check with its failing case |
-| `make chan-place`, `make top-place` | each level through detailed placement |
+| `make chan-final chan-views` | the partition to GDS and its hand-off views in `build/chan/views/final` |
+| `make top-final` | the top to GDS on those views |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the partition and then the top, and the project's own scripts with their failing cases |
+| `make signoff-scripts`, `make scan-sim`, `make xprop` | the project's own sign-off scripts, the scan shift simulation and the four-state simulation alone |
 | `make model` | the protocol models |
 
 `build/` holds every result and is not committed.
