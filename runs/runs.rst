@@ -18,7 +18,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``chan_run9``       svu_chan global route +2.9     0        -3.7 FF   0        n/a        not read
 ``top_run1``        svu_top  placed       -201     -305.2   n/a       n/a      n/a        43,901 (with macros)
 ``top_run1``        svu_top  clock tree   -99.4    -17.5    -4.2 FF   n/a      n/a        not read
-``top_run1``        svu_top  global route -54.8    -6.0     GRT_HOLD  0        n/a        not read
+``top_run1``        svu_top  global route -66.3    -8.6     +7.9 FF   0        n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

@@ -31,6 +31,7 @@ module svu_gather_out
   logic [4:0]      record_count;
   logic            record_valid;
   gather_summary_t record;
+  logic [3:0][6:0] record_slot;
   logic            record_pop;
 
   svu_view_fifo #(
@@ -48,6 +49,7 @@ module svu_gather_out
   );
 
   assign summary_ready = (record_count != 5'd16);
+  assign record_slot = record.slot;
 
   // beat sequence
   logic [2:0]        beat_index;
@@ -110,12 +112,18 @@ module svu_gather_out
   logic [2:0] stored;
   logic [2:0] reserved;
 
+  // fill state of the sampled slot
+  logic [3:0][2:0] sample_counts;
+  logic [3:0]      sample_poisons;
+
   assign sample_wait = wait_valid && !wait_sampled;
   assign sample_slot = sample_wait ? wait_slot : next_slot;
   assign sample_half = sample_wait ? wait_half : next_half;
-  assign sample_count_low = fill_count[sample_slot][{sample_half, 1'b0}];
-  assign sample_count_high = fill_count[sample_slot][{sample_half, 1'b1}];
-  assign sample_poison = sample_half ? fill_poison[sample_slot][3:2] : fill_poison[sample_slot][1:0];
+  assign sample_counts = fill_count[sample_slot];
+  assign sample_poisons = fill_poison[sample_slot];
+  assign sample_count_low = sample_counts[{sample_half, 1'b0}];
+  assign sample_count_high = sample_counts[{sample_half, 1'b1}];
+  assign sample_poison = sample_half ? sample_poisons[3:2] : sample_poisons[1:0];
 
   assign filled = wait_sampled && ({1'b0, wait_count_low} + {1'b0, wait_count_high} == wait_requested);
   assign issue = wait_valid && ((wait_requested == '0) || filled) && (reserved != 3'(DEPTH));
@@ -151,7 +159,7 @@ module svu_gather_out
       next_elements <= elements;
       next_requested <= requested;
       next_error <= index_error;
-      next_slot <= record.slot[beat_index[2:1]];
+      next_slot <= record_slot[beat_index[2:1]];
       next_half <= beat_index[0];
       next_free <= allocated && (beat_index[0] || last);
       next_last <= last;
@@ -230,8 +238,9 @@ module svu_gather_out
   end
 
   // lanes past the row end and every lane of an error beat read as zero
-  beat_t formed;
-  logic  beat_pop;
+  beat_t            formed;
+  logic [7:0][31:0] formed_data;
+  logic             beat_pop;
 
   always_comb begin
     formed.last = data_last;
@@ -240,11 +249,12 @@ module svu_gather_out
       logic [63:0] word;
       word = bank_rdata[{data_half, 2'(lane / 2)}];
       if (data_issued && !data_error && (4'(lane) < data_elements)) begin
-        formed.data[32 * lane +: 32] = word[32 * (lane % 2) +: 32];
+        formed_data[lane] = word[32 * (lane % 2) +: 32];
       end else begin
-        formed.data[32 * lane +: 32] = '0;
+        formed_data[lane] = '0;
       end
     end
+    formed.data = formed_data;
   end
 
   assign beat_pop = beat_valid && beat_ready;

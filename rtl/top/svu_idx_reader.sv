@@ -102,23 +102,27 @@ module svu_idx_reader
   assign gather_ready = (pending_count != 3'd4);
 
   // element select, one a cycle
-  logic [2:0] element_ptr;
-  logic [5:0] element_index;
-  logic [7:0] element_valid;
-  logic [7:0] remaining;
-  logic [2:0] select;
-  logic       more;
-  logic       row_has_last;
-  logic       record_end;
-  logic       record_empty;
-  logic       pick_element;
-  logic       pick_empty;
-  logic       pick;
-  logic       stage_free;
+  logic [2:0]  element_ptr;
+  logic [5:0]  element_index;
+  logic [7:0]  element_valid;
+  logic [7:0]  remaining;
+  logic [2:0]  select;
+  logic [68:0] select_word;
+  logic        more;
+  logic        row_has_last;
+  logic        record_end;
+  logic        record_empty;
+  logic        pick_element;
+  logic        pick_empty;
+  logic        pick;
+  logic        stage_free;
+
+  for (genvar element = 0; element < 8; element++) begin : g_element
+    assign element_valid[element] = row[element / 2][65 + element % 2];
+  end
 
   always_comb begin
     for (int element = 0; element < 8; element++) begin
-      element_valid[element] = row[element / 2][65 + element % 2];
       remaining[element] = element_valid[element] && (3'(element) >= element_ptr);
     end
     select = '0;
@@ -136,6 +140,7 @@ module svu_idx_reader
   end
 
   assign row_has_last = row[0][67] || row[1][67] || row[2][67] || row[3][67];
+  assign select_word = row[select[2:1]];
   assign record_end = row_has_last && !more;
   assign record_empty = (pending.count == '0);
   assign pick_empty = pending_valid && record_empty && stage_free;
@@ -201,8 +206,8 @@ module svu_idx_reader
     if (pick) begin
       stage_empty <= pick_empty;
       stage_end <= record_end;
-      stage_col <= select[0] ? row[select[2:1]][63:32] : row[select[2:1]][31:0];
-      stage_poison <= row[select[2:1]][64];
+      stage_col <= select[0] ? select_word[63:32] : select_word[31:0];
+      stage_poison <= select_word[64];
       stage_index <= element_index;
       stage_num_beats <= pending.num_beats;
       stage_count <= pending.count;

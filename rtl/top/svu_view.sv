@@ -90,7 +90,13 @@ module svu_view
     row_record.first_beat = {1'b0, held.first_beat};
     row_record.last_beat = {1'b0, held.first_beat} + {3'd0, held.num_beats} - 12'd1;
     row_record.empty = empty;
-    job_record.source = is_dense ? SOURCE_DENSE : (is_gather ? SOURCE_GATHER : SOURCE_ZERO);
+    if (is_dense) begin
+      job_record.source = SOURCE_DENSE;
+    end else if (is_gather) begin
+      job_record.source = SOURCE_GATHER;
+    end else begin
+      job_record.source = SOURCE_ZERO;
+    end
     job_record.err = (held.kind == WORK_ERROR);
     job_record.num_beats = held.num_beats;
     job_record.region = held.region;
@@ -124,11 +130,9 @@ module svu_view
   // line buffer words are read only from slots whose four bank pairs are written
   logic [127:0] line_full;
 
-  always_comb begin
-    for (int slot = 0; slot < 128; slot++) begin
-      line_full[slot] = (fill_count[slot][0] == 3'd4) && (fill_count[slot][1] == 3'd4)
-                        && (fill_count[slot][2] == 3'd4) && (fill_count[slot][3] == 3'd4);
-    end
+  for (genvar slot = 0; slot < 128; slot++) begin : g_slot
+    assign line_full[slot] = (fill_count[slot][0] == 3'd4) && (fill_count[slot][1] == 3'd4)
+                             && (fill_count[slot][2] == 3'd4) && (fill_count[slot][3] == 3'd4);
   end
 
   // readers
