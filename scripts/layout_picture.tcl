@@ -7,6 +7,7 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Shape Types/*" visible true
 
   # fill and the supply straps would hide the cells and the signal routes

@@ -9,24 +9,26 @@ SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and 
 project's own Tcl hooks.
 
 The design is **not signed off**. The partition is routed to GDS and its whole sign-off
-run fails only on the items in `signoff/pending`. The top has its clock tree and is being
-routed; its GDS and whole sign-off run are the next pass. The RTL is frozen at commit
-`f7ce4d5` (see Status).
+run fails only on the items in `signoff/pending`. The top is through its clock tree and
+global route with no overflow; its detailed route, GDS and whole sign-off run are the next
+pass. The RTL is frozen at commit
+`e6fb2b7`.
 
 ![svu_chan routed: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
-![svu_top after placement: four partitions on the south edge, line-buffer banks and pointer caches above them](doc/images/svu_top_placed.png)
+![svu_top after its clock tree and global route: four partitions on the south edge, line-buffer banks and pointer caches above them](doc/images/svu_top_global_route.png)
 
 ## Targets and measured results
 
-Figures come from the runs named, on the RTL of commit `f7ce4d5` (its function is that of
-the frozen RTL). Partition figures are from the sign-off command's whole run of
+Figures come from the runs named, on netlists synthesized from the RTL of commit `f7ce4d5`,
+whose function equals the frozen RTL's. Partition figures are from the sign-off command's whole run of
 `svu_chan` (`make signoff-chan`, run 7, `runs/chan_first_pass.rst`); top figures are from the flow's own
-reports after its clock tree, with estimated wire parasitics.
+reports after its clock tree (insertion and skew) and after global route (slack), with
+estimated wire parasitics.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | +7.5 ps SS, -2.4 ps FF on five PHY capture pins | -99.4 ps SS, +12.8 ps FF after the tree (TNS -17.5 ns) | `runs/chan_first_pass.rst`, `runs/top_first_pass.rst` |
-| hold, SS and FF, both modes | >= 0 | func +37.5 ps SS, +13.0 ps FF; shift +13.0 ps SS, +2.8 ps FF | +5.4 ps SS, -4.2 ps FF after the tree | as above |
+| setup, SS with 5% OCV, and FF | >= 0 | +7.5 ps SS, -2.4 ps FF on five PHY capture pins | -66.3 ps SS (TNS -8.6 ns), +9.9 ps FF after global route | `runs/chan_first_pass.rst`, `runs/top_first_pass.rst` |
+| hold, SS and FF, both modes | >= 0 | func +37.5 ps SS, +13.0 ps FF; shift +13.0 ps SS, +2.8 ps FF | +15.0 ps SS, +7.9 ps FF after global route (both modes) | as above |
 | core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | 185 ps / 9 ps in the partition at SS | 524 ps / 118 ps at SS, 334 ps / 76 ps at FF, after the tree | `runs/top_first_pass.rst` |
 | rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 329 and 334 ps at SS, 186 and 187 ps at FF; lane skew under 9 ps | | `make signoff-scripts` on the routed partition |
 | Gray pointer bit-to-bit skew | <= 250 ps | 21.7 ps SS, 14.4 ps FF | | `make signoff-scripts`, run 6 of the partition |
@@ -47,12 +49,12 @@ reports after its clock tree, with estimated wire parasitics.
 
 ## Status
 
-RTL freeze: the RTL was frozen at commit `f7ce4d5`. The one later RTL change rewrote three
-view units (`svu_view`, `svu_gather_out`, `svu_idx_reader`) so that Icarus compiles the top for
-the four-state simulation; each was proved equivalent to its frozen text by register
-correspondence (yosys `equiv_simple` and `equiv_induct`), and the sign-off bench, coverage
-and mutants passed on it. A further RTL change needs a reason from a report, a review or a
-failing test, and its record names it.
+RTL freeze: the RTL is frozen at commit `e6fb2b7`. The flow's netlists were synthesized from
+the RTL of commit `f7ce4d5`; the one later RTL change rewrote three view units (`svu_view`,
+`svu_gather_out`, `svu_idx_reader`) so that Icarus compiles the top for the four-state
+simulation, and each was proved equivalent to its earlier text by register correspondence
+(yosys `equiv_simple` and `equiv_induct`). A further RTL change needs a reason from a report,
+a review or a failing test, and its record names it.
 
 Closed:
 - the specification (`doc/plan.rst`), the interface manual (`doc/interface.rst`), the
@@ -69,9 +71,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or above):
 - the top's routing, GDS and whole sign-off run, and so the flat timing across both levels;
-- top setup: -99.4 ps after the tree, from the AXI R data load enables behind `axi_rready`
-  (a port budget) and 17 cells of logic from the tag free lists to the tag table's write
-  enables (`runs/top_first_pass.rst`);
+- top setup: -66.3 ps after global route, worst on the chain inputs of `u_chan3`, 200 um from
+  the scan ports, then the AXI R data load enables behind `axi_rready` (a port budget) and 17
+  cells of logic from the tag free lists to the tag table's write enables
+  (`runs/top_first_pass.rst`);
 - core_clk skew through the hierarchy, 118 ps at SS after the top's tree;
 - the top is 151,175 cells against a plan of 18,000 and the sign-off bar of 54,000;
 - partition setup at FF misses by 2.4 ps on five PHY capture pins, whose hold buffers for
