@@ -99,6 +99,12 @@ end. The SS hold margin shrinks as ``L`` grows. The plan aims at ``L`` of 250 to
 SS, under the limit of 350 ps. The FF figures are estimates from the ratio of buffer delays
 between the corners.
 
+The routed partition did not bear the FF estimate out. Its lane trees came to 329 to 334 ps at
+SS and 186 to 187 ps at FF, and at FF the setup of the capture flops and the hold of the same
+PHY inputs in shift mode, where they are timed against scan_clk through the lane trees, lie
+only about 12 ps apart, the delay of one BUFx2. The lane target was raised to 330 ps for that
+shift hold, and five capture flops still miss FF setup by 2.4 ps (``runs/chan_first_pass.rst``).
+
 Beat latency
 ^^^^^^^^^^^^
 
@@ -309,8 +315,8 @@ Clocking
 core_clk
 ^^^^^^^^
 
-core_clk is balanced through the hierarchy. The figures are budgets for the trees still to be
-built.
+core_clk is balanced through the hierarchy. The figures are budgets; the built trees are
+measured in the run records.
 
 =============================================== ===============================
 segment                                         budget
@@ -336,7 +342,7 @@ the enable.
 =============================================== ===============================
 figure                                          budget
 =============================================== ===============================
-insertion from the partition pin                250 to 320 ps at SS (limit 350 ps)
+insertion from the partition pin                330 ps at SS (limit 350 ps)
 skew within a lane                              plan 60 ps (limit 80 ps)
 =============================================== ===============================
 
@@ -420,26 +426,25 @@ routes.
 Sizes
 ^^^^^
 
-============================ ======================= ===================================
-figure                       ``svu_chan``            ``svu_top``
-============================ ======================= ===================================
-plan estimate                20,000 cells            18,000 cells
-first synthesis, mapped      19,441 cells            151,239 cells (26,135 flops),
-                             (3,159 flops)           plus 4 partitions and 10 SRAMs
-die                          49.68 x 97.20 um        231.12 x 371.52 um (estimate)
-core                         47.52 x 95.04 um        228.96 x 369.36 um (estimate)
-utilization                  57.4% at floorplan,     51.9% at floorplan (estimate)
-                             52% after placement
-SLVT, first synthesis        26.6% (limit 35%)       10.6% (limit 35%)
-============================ ======================= ===================================
+================= ========================== ============================================================
+figure            ``svu_chan``               ``svu_top``
+================= ========================== ============================================================
+plan estimate     20,000 cells               18,000 cells
+synthesis, mapped 19,441 cells (3,159 flops) 151,175 cells (26,161 flops), plus 4 partitions and 10 SRAMs
+die               49.68 x 97.20 um           233.28 x 368.28 um
+core              47.52 x 95.04 um           231.12 x 366.12 um
+utilization       58.0% routed               52% placed
+SLVT share        15.9% routed (limit 35%)   3.6% placed (limit 35%)
+================= ========================== ============================================================
 
-The partition's figures come from the flow's placement of the partition (``make chan-place``
-in the build tree). Its core was sized for 58% from the synthesized netlist, and global
-placement then removed 4,185 of the buffers that synthesis had inserted. The top has not been
-placed. Its die is the sizing of the first top floorplan run from its first synthesis, with
-the width set by four partitions and three channels (4 x 49.68 + 3 x 10.8 = 231.12 um), and
-is an estimate. The top's synthesis is far above the plan's estimate of 18,000 cells, and its
-height follows from that.
+The partition's figures come from its routed run (``runs/chan_first_pass.rst``) and the top's
+from its placement (``runs/top_first_pass.rst``). Utilization follows the definitions above:
+standard cells over the core at the partition, and standard cells, SRAMs and partitions over
+the core at the top. The partition's core was sized for 58% from the synthesized netlist.
+The top's width is set by four partitions and three channels (4 x 49.68 + 3 x 10.8 = 231.12
+um of core), and its height by its cell area. The top's synthesis is far above the plan's
+estimate of 18,000 cells, because the plan's structures (fill state, beat former, tag table,
+queues) are mostly flops, each with an enable multiplexer since the kit has no enable flop.
 
 ============== ======================= ===== ================ ========================
 role           macro                   count size (um)        wrapper
