@@ -115,14 +115,14 @@ TOP_ORFS_FINAL = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/final.mk WORK_HOME=$(C
 
 top-cts: top-place chan-views
 	scripts/stage $(TOP)/cts.stamp $(TOP)/place.stamp $(CHAN)/views_final.stamp flow/top/config.mk flow/top/cts.mk \
-	  constraints/svu_top.flow.sdc constraints/svu_top.func.sdc flow/cts_wires.tcl flow/cts_repair.tcl flow/corner_report.tcl \
-	  flow/top/cts_pre.tcl flow/top/tree.tcl flow/top/clock_figures.tcl -- \
+	  constraints/svu_top.flow.sdc constraints/svu_top.func.sdc flow/cts_wires.tcl flow/corner_report.tcl flow/top/cts_pre.tcl \
+	  flow/top/cts_post.tcl flow/top/tree.tcl flow/top/clock_figures.tcl flow/top/stage_report.tcl -- \
 	  "$(TOP_ORFS_CTS) do-cts"
 
 # detailed routing starts only from a global route that was judged
 top-global-route: top-cts
-	scripts/stage $(TOP)/global_route.stamp $(TOP)/cts.stamp flow/top/route.mk flow/top/route_report.tcl \
-	  flow/corner_report.tcl -- \
+	scripts/stage $(TOP)/global_route.stamp $(TOP)/cts.stamp flow/top/route.mk flow/top/route_pre.tcl \
+	  flow/top/stage_report.tcl flow/corner_report.tcl -- \
 	  "$(TOP_ORFS_ROUTE) do-5_1_grt"
 
 top-route: top-global-route

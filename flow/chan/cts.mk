@@ -20,3 +20,5 @@ export SVU_TREE_TOLERANCE = 10
 # repair, in ps
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
+# setup slack that a pin must have for another hold buffer
+export SVU_MEND_SETUP_SLACK = 10

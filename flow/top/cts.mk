@@ -13,8 +13,7 @@ export PRE_CTS_TCL = $(SVU_ROOT)/flow/top/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # the built tree is kept before the long repair, so that the repair can be redone from it
 export CTS_SNAPSHOTS = 1
-export POST_CTS_TCL = $(SVU_ROOT)/flow/cts_repair.tcl
-export SVU_TREE_TCL = $(SVU_ROOT)/flow/top/tree.tcl
+export POST_CTS_TCL = $(SVU_ROOT)/flow/top/cts_post.tcl
 export SVU_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export SVU_DELAY_CELL = BUFx2_ASAP7_75t_L
 
