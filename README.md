@@ -10,8 +10,8 @@ project's own Tcl hooks.
 
 The design is **not signed off**. The partition is routed to GDS and its whole sign-off
 run fails only on the items in `signoff/pending`. The top is through its clock tree and
-global route with no overflow; its detailed route, GDS and whole sign-off run are the next
-pass. The RTL is frozen at commit
+global route with no overflow; its detailed route was stopped when it reached 33 GB of the
+machine's 47, so its GDS and whole sign-off run are the next pass. The RTL is frozen at commit
 `e6fb2b7`.
 
 ![svu_chan routed: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
@@ -70,7 +70,10 @@ Closed:
   simulation and the four-state simulation, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` or above):
-- the top's routing, GDS and whole sign-off run, and so the flat timing across both levels;
+- the top's detailed route (it needs the machine to itself or fewer threads), GDS and whole
+  sign-off run, and so the flat timing across both levels;
+- the top's tree reaches the partitions' pins at 249 to 299 ps at SS, over the plan's budget
+  of 250 ps, although insertion (524 ps) and skew stay within their limits;
 - top setup: -66.3 ps after global route, worst on the chain inputs of `u_chan3`, 200 um from
   the scan ports, then the AXI R data load enables behind `axi_rready` (a port budget) and 17
   cells of logic from the tag free lists to the tag table's write enables
