@@ -2172,6 +2172,31 @@ module svu_top_tb;
       send_row(0, 0, 100, 127);
       wait_idle();
 
+      // the largest column of each row lies at or above num_cols and places nothing, yet it moves the
+      // beat being formed past the later columns of its index word row, which are then dropped
+      progress("directed: a column past num_cols ahead of lower ones in its index word row");
+      m = make_matrix(28'h068_0000, 28'h069_0000, 28'h06a_0000, 28'h06b_0000, 7, 400, 0);
+      clear_rows();
+      for (int highest = 0; highest < 7; highest++) begin
+        columns.delete();
+        for (int position = 0; position < 8; position++) begin
+          if (position < highest) begin
+            columns.push_back(rng.below(48));
+          end else if (position == highest) begin
+            columns.push_back(400 + rng.below(112));
+          end else begin
+            columns.push_back(48 * position + rng.below(48));
+          end
+        end
+        listed_row(columns);
+      end
+      void'(write_matrix(m));
+      program_region(0, desc_of(m, 1'b0, 11));
+      for (int r = 0; r < 7; r++) begin
+        send_row(0, r, 0, 63);
+      end
+      wait_idle();
+
       progress("directed: empty and reversed row pointers");
       m = make_matrix(28'h070_0000, 28'h071_0000, 28'h072_0000, 28'h073_0000, 4, 256, 0);
       clear_rows();
