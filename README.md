@@ -34,13 +34,13 @@ estimated wire parasitics.
 | Gray pointer bit-to-bit skew | <= 250 ps | 21.7 ps SS, 14.4 ps FF | | `make signoff-scripts`, run 6 of the partition |
 | SLVT share of cells | <= 35% | 15.9% | 3.6% placed | `make signoff-scripts` |
 | static IR drop | 1% partition, 2% top | 0.50% | not run | `make signoff-chan` |
-| DRC, LVS, antennas | clean | pass | not run | `make signoff-chan` |
+| DRC, LVS, antennas | clean | DRC 0 beyond the stock rules, LVS traced clean, antennas not judged (the kit has no rules) | not run | `make signoff-chan` |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload` |
 | gather throughput | <= 12.0 cycles a beat | | 6.086 | top bench `+test=workload` |
 | beat latency at the partition's return port | <= 12 core cycles | 8 | | partition bench, `make signoff-scripts` |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, top bench `wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.84% / 99.26% | sign-off coverage |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 29 / 19 | sign-off mutants, default draw |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 29 / 20 | sign-off mutants, default draw |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of about 3,270, 8 through the partitions | `make scan-sim` |
 | four-state simulation, no unknown control output after reset | none | pass | pass | `make xprop` |
 | cells | 20,000 / 18,000 planned | 19,441 synthesized | 151,175 synthesized (size bar 54,000) | `runs/trial_placement.rst`, `runs/top_first_pass.rst` |
