@@ -15,6 +15,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``chan_run4``       svu_chan final        +7.2     0        +0.3 FF   0        0 (router) 2,576
 ``chan_run6``       svu_chan sign-off     +0.5 FF  0        -2.6 FF   0        0          not read
 ``chan_run7``       svu_chan sign-off     -2.4 FF  -0.003   +2.8 FF   0        0          2,595
+``chan_run10``      svu_chan sign-off     -2.4 FF  -0.003   +2.8 FF   0        0          2,595
 ``chan_run9``       svu_chan global route +2.9     0        -3.7 FF   0        n/a        not read
 ``top_run1``        svu_top  placed       -201     -305.2   n/a       n/a      n/a        43,901 (with macros)
 ``top_run1``        svu_top  clock tree   -99.4    -17.5    -4.2 FF   n/a      n/a        not read

@@ -9,7 +9,8 @@ SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and 
 project's own Tcl hooks.
 
 The design is **not signed off**. The partition is routed to GDS and its whole sign-off
-run fails only on the items in `signoff/pending`. The top is through its clock tree and
+run ends SIGNOFF OPEN: it fails only setup at FF, by 2.4 ps on five PHY capture pins, and its
+record, both in `signoff/pending`. The top is through its clock tree and
 global route with no overflow; its detailed route was stopped when it reached 33 GB of the
 machine's 47, so its GDS and whole sign-off run are the next pass. The RTL is frozen at commit
 `e6fb2b7`.
@@ -21,7 +22,7 @@ machine's 47, so its GDS and whole sign-off run are the next pass. The RTL is fr
 
 Figures come from the runs named, on netlists synthesized from the RTL of commit `f7ce4d5`,
 whose function equals the frozen RTL's. Partition figures are from the sign-off command's whole run of
-`svu_chan` (`make signoff-chan`, run 7, `runs/chan_first_pass.rst`); top figures are from the flow's own
+`svu_chan` (`make signoff-chan`, run 10, which repeats run 7 to the picosecond, `runs/chan_first_pass.rst`); top figures are from the flow's own
 reports after its clock tree (insertion and skew) and after global route (slack), with
 estimated wire parasitics.
 
