@@ -30,7 +30,9 @@ peak memory (GB)                     3.1          4.8          6.6
 Synthesis took 7 minutes and gave 151,175 cells (26,161 flops, 32,211 um2). The floorplan took
 5 minutes. Synthesis was first started at 12:22 and stopped at 12:37, because six files under
 ``rtl/top`` changed a minute after it had read them. The run here is the second, on the RTL of
-commit ``f7ce4d5``.
+commit ``f7ce4d5``, except that it read ``svu_beat_former`` before a last edit of that
+commit. The text it read was proved equivalent to the committed one by register
+correspondence (yosys ``equiv_simple`` and ``equiv_induct``, 5,430 cells, all proven).
 
 Placement
 ---------
