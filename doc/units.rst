@@ -11,7 +11,7 @@ on ready.
 unit                function
 =================== ====================================================================
 ``svu_axi_sub``     AR queue of 16, handing ARs to the splitter in order, and the R
-                    channel with its skid register, ``rid`` and ``rlast`` by count
+                    channel from two slots, ``rid`` and ``rlast`` by count
 ``svu_splitter``    checks each AR, cuts it into row jobs at row-pitch boundaries (and,
                     in gather mode, at 8 beats), waits for the region's copy
 ``svu_regfile``     APB side, descriptors, handshake to the core registers

@@ -53,14 +53,17 @@ module svu_axi_sub (
   logic       beat_last;
   logic [5:0] beat_id;
 
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic [5:0]   skid_id;
-  logic [1:0]   skid_resp;
-  logic         skid_last;
+  logic [1:0]   held;
+  logic [1:0]   held_next;
+  logic         fill_slot;
+  logic         show_slot;
+  logic         r_pop;
+  logic [255:0] slot_data [2];
+  logic [1:0][5:0] slot_id;
+  logic [1:0][1:0] slot_resp;
+  logic [1:0]      slot_last;
   logic [255:0] new_data;
   logic [1:0]   new_resp;
-  logic         out_free;
 
   // ar queue
   assign ar_push = axi_arvalid & axi_arready;
@@ -106,7 +109,7 @@ module svu_axi_sub (
   end
 
   // beat id and last by count
-  assign beat_ready = ~skid_valid;
+  assign beat_ready = (held != 2'd2);
   assign beat_take = beat_valid & beat_ready;
   assign beat_id = queue_id[beat_ptr[3:0]];
   assign beat_last = beat_count == queue_len[beat_ptr[3:0]];
@@ -125,55 +128,52 @@ module svu_axi_sub (
     end
   end
 
-  // r output and skid registers
+  // r output from two slots. axi_rready moves only the slot select and the count, so the
+  // late port budget does not reach the 256-bit load enables.
   assign new_data = beat_err ? '0 : beat_data;
   assign new_resp = beat_err ? RESP_SLVERR : 2'b00;
-  assign out_free = ~axi_rvalid | axi_rready;
+  assign r_pop = axi_rvalid & axi_rready;
+  assign held_next = held + {1'b0, beat_take} - {1'b0, r_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      held <= '0;
+      fill_slot <= 1'b0;
+      show_slot <= 1'b0;
       axi_rvalid <= 1'b0;
-      axi_rid <= '0;
-      axi_rresp <= '0;
-      axi_rlast <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        axi_rvalid <= 1'b1;
-        axi_rid <= skid_id;
-        axi_rresp <= skid_resp;
-        axi_rlast <= skid_last;
-        skid_valid <= 1'b0;
-      end else begin
-        axi_rvalid <= beat_take;
-        if (beat_take) begin
-          axi_rid <= beat_id;
-          axi_rresp <= new_resp;
-          axi_rlast <= beat_last;
-        end
+    end else begin
+      held <= held_next;
+      axi_rvalid <= (held_next != 2'd0);
+      if (beat_take) begin
+        fill_slot <= ~fill_slot;
       end
+      if (r_pop) begin
+        show_slot <= ~show_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_take) begin
+      slot_data[fill_slot] <= new_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_id <= '0;
+      slot_resp <= '0;
+      slot_last <= '0;
     end else if (beat_take) begin
-      skid_valid <= 1'b1;
+      slot_id[fill_slot] <= beat_id;
+      slot_resp[fill_slot] <= new_resp;
+      slot_last[fill_slot] <= beat_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        axi_rdata <= skid_data;
-      end else if (beat_take) begin
-        axi_rdata <= new_data;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~out_free & beat_take) begin
-      skid_data <= new_data;
-      skid_id <= beat_id;
-      skid_resp <= new_resp;
-      skid_last <= beat_last;
-    end
-  end
+  assign axi_rdata = slot_data[show_slot];
+  assign axi_rid = slot_id[show_slot];
+  assign axi_rresp = slot_resp[show_slot];
+  assign axi_rlast = slot_last[show_slot];
 
 endmodule

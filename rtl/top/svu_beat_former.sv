@@ -59,6 +59,7 @@ module svu_beat_former
     logic             stop;
     logic             index_error;
     logic [11:0]      error_from;
+    logic             error_at_first;
   } group_t;
 
   // rows
@@ -423,6 +424,7 @@ module svu_beat_former
     formed.stop = place_stop;
     formed.index_error = place_error;
     formed.error_from = place_error_from;
+    formed.error_at_first = (place_first_beat >= place_error_from);
     for (int k = 0; k < 8; k++) begin
       formed_new_segment[k] = place_mask[k];
       for (int j = 0; j < k; j++) begin
@@ -570,6 +572,8 @@ module svu_beat_former
   logic [3:0]       segment_now;
   logic             gap_now;
   logic             first_step;
+  logic [1:0]       error_reached_slot;
+  logic             error_reached;
   logic             cont;
   logic [2:0]       choose;
   logic [7:0]       first_hit;
@@ -597,6 +601,11 @@ module svu_beat_former
   assign segment_now = start ? 4'd0 : segment_ptr;
   assign gap_now = !start && gap;
   assign first_step = (segment_now == '0);
+
+  // the index error's beat compare comes from registers, ahead of the start select
+  assign error_reached_slot[0] = (next_beat >= waiting[0].error_from);
+  assign error_reached_slot[1] = (next_beat >= waiting[1].error_from);
+  assign error_reached = start ? group.error_at_first : error_reached_slot[read_slot];
   assign cont = first_step && group.cont;
   assign choose = cont ? 3'd1 : segment_now[2:0];
 
@@ -665,7 +674,7 @@ module svu_beat_former
   assign tail = first_step && group.tail_first;
   assign tail_last = start ? group.row_one_beat : at_last;
   assign tail_error = (open_now && (open_error || (segment_merge && first_error)))
-                      || (group.index_error && (next_beat_now >= group.error_from));
+                      || (group.index_error && error_reached);
 
   assign flush_hit = open && (next_beat == open_beat);
   assign flush_error = (error_valid && (next_beat >= error_from)) || (flush_hit && open_error);

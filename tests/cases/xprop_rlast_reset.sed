@@ -1,2 +1,2 @@
-# svu_axi_sub with axi_rlast left out of the reset, for the four-state bench to reject
-\|^      axi_rlast <= 1'b0;$|d
+# svu_axi_sub with the slots' last flags left out of the reset, for the four-state bench to reject
+\|^      slot_last <= '0;$|d
