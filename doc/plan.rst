@@ -418,7 +418,10 @@ above them holds each channel's staging over its partition and the bank write re
 Above the band the eight line-buffer banks stand in one row, mirrored in pairs so that each
 pair shares a pin channel, with the pointer-cache pair at the west end beside the walker. No
 macro is rotated. The tag table, request issue and view logic lie north of the macros, the
-AXI ports on the north edge and APB, resets and scan on the west edge. Utilization counts
+AXI ports on the north edge and APB, resets and scan on the west edge. Three groups of chain
+ports stand elsewhere, near their flops: each of the top's eight chains ends at the north edge
+above its stripe, where its ``scan_out`` leaves, and the chains of ``u_chan2`` and ``u_chan3``
+enter and leave on the east edge just above the partitions. Utilization counts
 standard cells, SRAMs and partitions over the core area, at 52%. The top routes on M2 to M7,
 and 56 of every 168 M7 tracks lie under obstructions, keeping a third free for the chip's
 routes.
@@ -592,6 +595,12 @@ the staging band and its register (or the register bus), and 6 fF the spine's re
 partition's controller budget is the top's 380 ps plus 40 ps for the top's port buffer and
 wire. The request and return ports between the levels split the period in half, and the PHY
 ports are held to the window derived in PHY capture window.
+
+``axi_rready`` arrives after half the period, too late to reach the load enables of 256 data
+bits through a fanout tree. The R channel therefore holds its beats in two slots whose loads
+depend only on registers and on the returning beat, and ``axi_rready`` moves only the slot
+select and the count. The data outputs leave through a two-input mux after the slots, which
+their own budget of 470 ps easily covers.
 
 Special cases
 -------------

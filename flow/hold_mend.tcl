@@ -10,12 +10,22 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MAR
 set names [lsort -unique $names]
 puts "hold mend: [llength $names] pins under the margin"
 
+# a pin that already meets hold, only short of the margin, gets a buffer only if its setup keeps the bar
+# after the buffer's own delay, since the PHY capture pins have little more than one buffer between the two
+proc setup_bar {hold} {
+  if {$hold >= 0} {
+    return [expr {$::env(SVU_MEND_SETUP_SLACK) + $::env(SVU_MEND_BUFFER_DELAY)}]
+  }
+  return $::env(SVU_MEND_SETUP_SLACK)
+}
+
 proc mend_point {name} {
   set pin [get_pins $name]
-  if {[get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN)} {
+  set hold [get_property $pin slack_min]
+  if {$hold >= $::env(HOLD_SLACK_MARGIN)} {
     return ""
   }
-  if {[get_property $pin slack_max] > $::env(SVU_MEND_SETUP_SLACK)} {
+  if {[get_property $pin slack_max] > [setup_bar $hold]} {
     return $pin
   }
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -23,8 +33,8 @@ proc mend_point {name} {
     return ""
   }
   foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-    if {[get_property $input slack_min] < $::env(HOLD_SLACK_MARGIN) &&
-        [get_property $input slack_max] > $::env(SVU_MEND_SETUP_SLACK)} {
+    set hold [get_property $input slack_min]
+    if {$hold < $::env(HOLD_SLACK_MARGIN) && [get_property $input slack_max] > [setup_bar $hold]} {
       return $input
     }
   }

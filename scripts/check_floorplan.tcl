@@ -200,9 +200,13 @@ if {$level eq "chan"} {
     expect_side $pattern south
   }
   expect_side axi_* north
-  foreach pattern {apb_* core_rst_n scan_* test_mode} {
+  foreach pattern {apb_* core_rst_n scan_en scan_clk {scan_in\[[0-9]\]} {scan_in\[1[01]\]} {scan_out\[[89]\]}
+      {scan_out\[1[01]\]} test_mode} {
     expect_side $pattern west
   }
+  expect_side {scan_out\[[0-7]\]} north
+  expect_side {scan_in\[1[2-5]\]} east
+  expect_side {scan_out\[1[2-5]\]} east
 }
 
 # macros: orientation, rows, channels and keep-outs

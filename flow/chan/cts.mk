@@ -22,3 +22,5 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 # setup slack that a pin must have for another hold buffer
 export SVU_MEND_SETUP_SLACK = 10
+# delay of one hold buffer at FF, which a pin that meets hold must have in setup slack beyond that bar
+export SVU_MEND_BUFFER_DELAY = 12

@@ -69,9 +69,33 @@ foreach name $axi {
   set x [expr {$x + $step}]
 }
 
-# APB, resets and test on the west edge above the partitions
+# the own chains are stitched in eight stripes from west to east, each ending at the north edge, so each
+# scan_out leaves there above its stripe. M3 keeps them off the AXI pins' tracks.
+for {set index 0} {$index < 8} {incr index} {
+  set pin_x [expr {($index + 0.5) * $width / 8}]
+  place_pin -pin_name "scan_out\[$index\]" -layer M3 -location [list $pin_x $height] -pin_size {0.024 0.24} \
+    -force_to_die_boundary
+}
+
+# the chains of the two eastern partitions enter and leave on the east edge, just above their scan pins
+set east {}
+foreach index {12 13 14 15} {
+  lappend east "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set step 1.0
+set y [expr {$partition_height + 2.0 + $step / 2}]
+foreach name $east {
+  place_pin -pin_name $name -layer M4 -location [list $width $y] -pin_size {0.24 0.024} -force_to_die_boundary
+  set y [expr {$y + $step}]
+}
+
+# APB, resets, test and the other chain ports on the west edge above the partitions
 set west [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [ports apb_paddr*] [ports apb_pwdata*] \
-  [ports apb_prdata*] apb_pready apb_pslverr core_rst_n test_mode scan_en scan_clk [ports scan_in*] [ports scan_out*]]
+  [ports apb_prdata*] apb_pready apb_pslverr core_rst_n test_mode scan_en scan_clk]
+for {set index 0} {$index < 12} {incr index} {
+  lappend west "scan_in\[$index\]"
+}
+lappend west {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]}
 set low [expr {$partition_height + 2.0}]
 set step [expr {($height - 1.0 - $low) / [llength $west]}]
 set y [expr {$height - 1.0 - $step / 2}]
