@@ -186,3 +186,37 @@ No flat timing with the top, no ECO on the five PHY pins, and no run with ``--re
 GDS was checked for vias by counting shapes on V1 to V5, and its DRC is sign-off's deck on 36
 of the die's 50 windows. The routed views were compared with the flow's own report only
 through the clock tree path that they give.
+
+Run 11
+------
+
+Run 11 changed only the hold mend (``flow/hold_mend.tcl``): a pin that already meets hold and
+is short only of the 15 ps margin gets another buffer only if its setup slack exceeds the bar
+by a buffer's delay at FF (12 ps). It ran from the clock tree on (``make chan-views``) and
+then through the whole sign-off run with ``--record``, which wrote ``runs/signoff.csv``.
+
+================================ ======================= ============
+sign-off figure                  run 10                  run 11
+================================ ======================= ============
+setup, func, FF                  -2.4 ps, 5 pins         -1.5 ps, 2 pins
+hold, shift, FF                  +2.8 ps                 -2.6 ps, 4 pins
+cell area                        2,595 um2               2,591 um2
+wire                             74,003 um               73,883 um
+checks passed                    25                      25
+================================ ======================= ============
+
+::
+
+  fail hold/shift/FF: -0.002613 ns (at least 0), g_lane[0].u_write.write_gray[2]$_SDFFE_PP1P_/QN to
+       g_lane[0].u_read.u_write_sync.meta[2]$_SDFF_PP0_/D; 4 of 6309 endpoints miss, by 0.006736 ns in all
+  fail setup/func/FF: -0.001473 ns (at least 0), phy1_dq[62] to
+       g_lane[1].u_write.capture_word[62]$_SDFF_PP0_/D; 2 of 6310 endpoints miss
+
+The rule closed three of the five PHY pins, but the two left still carry four mend buffers,
+which the mend placed while their hold was negative. The Gray bits into the first synchronizer
+stage, whose setup is bound by the crossing's max delay, met hold in the flow with less than
+the new bar and lost the buffer that run 10 gave them. In shift mode the lane trees' delay
+chains (eleven BUFx2 after the lane mux, about 100 ps at SS) delay scan_clk as much as
+rd_clk, which is why the PHY inputs need hold buffers at all. Moving the chain ahead of the
+mux on the rd_clk side, with the domains' scan balance rebuilt, would remove most of them; it
+was not tried. The top was built on this run's views.

@@ -17,6 +17,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``chan_run7``       svu_chan sign-off     -2.4 FF  -0.003   +2.8 FF   0        0          2,595
 ``chan_run10``      svu_chan sign-off     -2.4 FF  -0.003   +2.8 FF   0        0          2,595
 ``chan_run9``       svu_chan global route +2.9     0        -3.7 FF   0        n/a        not read
+``chan_run11``      svu_chan sign-off     -1.5 FF  -0.002   -2.6 FF   0        0          2,591
 ``top_run1``        svu_top  placed       -201     -305.2   n/a       n/a      n/a        43,901 (with macros)
 ``top_run1``        svu_top  clock tree   -99.4    -17.5    -4.2 FF   n/a      n/a        not read
 ``top_run1``        svu_top  global route -66.3    -8.6     +7.9 FF   0        n/a        not read
@@ -27,6 +28,6 @@ Records:
 * ``trial_placement.rst``: first synthesis and placement of both levels, and the second
   placement of the top with its port buffers kept beside the ports.
 * ``chan_first_pass.rst``: the partition's clock trees, routing, GDS, views and whole sign-off
-  runs (runs 1 to 10).
+  runs (runs 1 to 11).
 * ``top_first_pass.rst``: the top's synthesis, placement, clock tree and routing on the
   partition's views.
