@@ -103,7 +103,10 @@ The routed partition did not bear the FF estimate out. Its lane trees came to 32
 SS and 186 to 187 ps at FF, and at FF the setup of the capture flops and the hold of the same
 PHY inputs in shift mode, where they are timed against scan_clk through the lane trees, lie
 only about 12 ps apart, the delay of one BUFx2. The lane target was raised to 330 ps for that
-shift hold, and five capture flops still miss FF setup by 2.4 ps (``runs/chan_first_pass.rst``).
+shift hold. In the latest partition run two capture flops still miss FF setup by 1.5 ps, and
+four Gray pointer bits miss shift hold at FF by 2.6 ps (``runs/chan_first_pass.rst``, run 11).
+The PHY inputs need hold buffers in shift mode only because the lane trees' delay chains sit
+after the lane mux and delay scan_clk as well as rd_clk.
 
 Beat latency
 ^^^^^^^^^^^^
@@ -599,8 +602,9 @@ ports are held to the window derived in PHY capture window.
 ``axi_rready`` arrives after half the period, too late to reach the load enables of 256 data
 bits through a fanout tree. The R channel therefore holds its beats in two slots whose loads
 depend only on registers and on the returning beat, and ``axi_rready`` moves only the slot
-select and the count. The data outputs leave through a two-input mux after the slots, which
-their own budget of 470 ps easily covers.
+select and the count. The data outputs leave through a two-input mux after the slots, inside
+their own budget of 470 ps (6.9 ps of slack on ``axi_rdata[135]`` after the top's clock tree
+in top run 2).
 
 Special cases
 -------------
