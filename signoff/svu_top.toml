@@ -74,6 +74,14 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop with SE on scan_en and stitches the top's chains 0 to 7 after placement"
 
 # resets
+# the partitions' own synchronizers, which this level reads only as pins
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_chan*.core_rst_n"]
+modes = ["func"]
+reason = "each partition releases core_rst_n through its own synchronizer on its core clock and on each read clock, which the partition's sign-off run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
@@ -89,9 +97,9 @@ reason = "in test mode the resets pass the synchronizers, so the tester holds th
 # register clock to core clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.enable*"]
+from = ["u_regs.region_desc*"]
 to = ["u_desc.u_enable_sync.meta*"]
-reason = "region enables, levels; the core also clears them while apb_rst_n is asserted"
+reason = "region enables, levels held in the descriptor registers; the core also clears them while apb_rst_n is asserted"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,7 +114,8 @@ reason = "register address of the read handshake, steady while its request cross
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.gather*", "u_regs.pitch_log2*", "u_regs.num_rows*", "u_regs.num_cols*", "u_regs.ptr_base*", "u_regs.idx_base*", "u_regs.val_base*", "u_regs.x_base*"]
+from = ["u_regs.region_desc*"]
+to = ["u_desc.desc*"]
 reason = "descriptor fields, which cannot be written while their region is enabled and are copied only after the enable has crossed"
 
 # core clock to register clock
@@ -126,3 +135,37 @@ scheme = "synchroniser"
 from = ["u_core_regs.core_up*"]
 to = ["u_regs.u_up_sync.meta*"]
 reason = "core-up flag, a level that falls with core_rst_n"
+
+# chain inputs of the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode at every scan flop of the partitions, so their chain inputs are not captured; the partition's timing view cannot show that select"
+
+# ports that the function leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_rresp[0]"]
+reason = "the unit answers only OKAY and SLVERR, so bit 0 of rresp is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a register transfer starts on apb_psel and ends on apb_pready, so the access phase needs no decode"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field reaches bits 31 to 28"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "each beat is the aligned 32-byte beat that holds the address, so the five low bits are ignored"
