@@ -21,6 +21,10 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run1``        svu_top  placed       -201     -305.2   n/a       n/a      n/a        43,901 (with macros)
 ``top_run1``        svu_top  clock tree   -99.4    -17.5    -4.2 FF   n/a      n/a        not read
 ``top_run1``        svu_top  global route -66.3    -8.6     +7.9 FF   0        n/a        not read
+``top_run2``        svu_top  clock tree   +4.8     0        -6.0 FF   n/a      n/a        not read
+``top_run2``        svu_top  global route +4.6     0        +8.8 FF   0        n/a        not read
+``top_run2``        svu_top  final        -5.9     -0.025   +3.0 FF   0        0 (router) not read
+``top_run2``        svu_top  sign-off     -5.9     -0.025   -1.4 FF   0        not run    not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -31,3 +35,5 @@ Records:
   runs (runs 1 to 11).
 * ``top_first_pass.rst``: the top's synthesis, placement, clock tree and routing on the
   partition's views.
+* ``top_second_pass.rst``: the top rebuilt on the RTL after its two changes, to GDS, with its
+  sign-off run (DRC left out) and flat timing through both levels.

@@ -8,54 +8,59 @@ four hardened channel partitions (`svu_chan`) under a top (`svu_top`) that holds
 SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-The design is **not signed off**. The partition is routed to GDS and its whole sign-off
-run ends SIGNOFF OPEN: it fails only setup at FF, by 2.4 ps on five PHY capture pins, and its
-record, both in `signoff/pending`. The top is through its clock tree and
-global route with no overflow; its detailed route was stopped when it reached 33 GB of the
-machine's 47, so its GDS and whole sign-off run are the next pass. The RTL is frozen at commit
-`e6fb2b7`.
+The design is **not signed off**. Both levels are routed to GDS and each has had a whole
+sign-off run. The partition's run ends SIGNOFF OPEN with 26 checks passing; it misses FF
+setup by 1.5 ps on two PHY capture pins and shift hold at FF by 2.6 ps on four Gray pointer
+bits, both in `signoff/pending`. The top's run (DRC left out, as the sign-off notes advise
+for a first top run) misses setup by 5.9 ps at SS and fails electrical, IR drop, clock-pin
+slew, the RTL comparison and the size bar; every miss has its row in `signoff/pending`.
 
 ![svu_chan routed: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
-![svu_top after its clock tree and global route: four partitions on the south edge, line-buffer banks and pointer caches above them](doc/images/svu_top_global_route.png)
+![svu_top routed: four partitions on the south edge, line-buffer banks and pointer caches above them, the view and request logic to the north](doc/images/svu_top_routed.png)
 
 ## Targets and measured results
 
-Figures come from the runs named, on netlists synthesized from the RTL of commit `f7ce4d5`,
-whose function equals the frozen RTL's. Partition figures are from the sign-off command's whole run of
-`svu_chan` (`make signoff-chan`, run 10, which repeats run 7 to the picosecond, `runs/chan_first_pass.rst`); top figures are from the flow's own
-reports after its clock tree (insertion and skew) and after global route (slack), with
-estimated wire parasitics.
+Figures come from the runs named, on netlists synthesized from the RTL of commit `1f5d013`
+(the frozen RTL with the two changes below). Partition figures are from the sign-off
+command's whole run of `svu_chan` (partition run 11, `make signoff-chan`, whose figures are in
+`runs/signoff.csv`). Top figures are from the command's run of top run 2 with every check
+but DRC (`runs/top_second_pass.rst`); flat figures are from `make signoff-scripts` on both
+routed levels.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | +7.5 ps SS, -2.4 ps FF on five PHY capture pins | -66.3 ps SS (TNS -8.6 ns), +9.9 ps FF after global route | `runs/chan_first_pass.rst`, `runs/top_first_pass.rst` |
-| hold, SS and FF, both modes | >= 0 | func +37.5 ps SS, +13.0 ps FF; shift +13.0 ps SS, +2.8 ps FF | +15.0 ps SS, +7.9 ps FF after global route (both modes) | as above |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | 185 ps / 9 ps in the partition at SS | 524 ps / 47.9 ps at SS, 334 ps / 34.9 ps at FF after the tree (spread of mean arrivals over the top's flops, SRAMs and the partitions' flops; flat run pending) | `runs/top_first_pass.rst` |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 329 and 334 ps at SS, 186 and 187 ps at FF; lane skew under 9 ps | | `make signoff-scripts` on the routed partition |
-| Gray pointer bit-to-bit skew | <= 250 ps | 21.7 ps SS, 14.4 ps FF | | `make signoff-scripts`, run 6 of the partition |
-| SLVT share of cells | <= 35% | 15.9% | 3.6% placed | `make signoff-scripts` |
-| static IR drop | 1% partition, 2% top | 0.50% | not run | `make signoff-chan` |
-| DRC, LVS, antennas | clean | DRC 0 beyond the stock rules, LVS traced clean, antennas not judged (the kit has no rules) | not run | `make signoff-chan` |
+| setup, SS with 5% OCV, and FF | >= 0 | +6.2 ps SS, -1.5 ps FF on two PHY capture pins | -5.9 ps SS on 9 endpoints (TNS -24.9 ps), met at FF; flat -252.7 ps on two partition chain inputs | partition run 11, top run 2 |
+| hold, SS and FF, both modes | >= 0 | shift FF -2.6 ps on four Gray bits, the rest met | shift FF -1.4 ps on one chain input, the rest met; flat shift -64.3 ps on PHY pins | as above |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | | 490.1 ps / 67.1 ps at SS, 318.9 ps / 52.6 ps at FF | `make signoff-scripts` |
+| rd_clk insertion / skew per lane, flat | <= 350 ps / 80 ps | 359.9 to 364.7 ps at SS, 203 to 205 ps at FF; skew 9.2 ps or less | | `make signoff-scripts` |
+| Gray pointer bit-to-bit skew | <= 250 ps | 21.5 ps SS | | `make signoff-scripts` |
+| SLVT share of cells | <= 35% | 15.2% | 3.2% | `make signoff-scripts` |
+| static IR drop | 1% partition, 2% top | 0.50% on VSS | 2.61% on VSS | sign-off ir |
+| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | LVS passes, DRC not run | sign-off |
+| clock-pin slew at TT | <= 60 ps | passes | 103.1 ps on 40 pins | sign-off clocks |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload` |
 | gather throughput | <= 12.0 cycles a beat | | 6.086 | top bench `+test=workload` |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | | partition bench, `make signoff-scripts` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | | `make signoff-scripts` |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, top bench `wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.84% / 99.26% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 29 / 20 | sign-off mutants, default draw |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of about 3,270, 8 through the partitions | `make scan-sim` |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of about 3,270, 8 through the partitions (run on the first pass's netlists) | `make scan-sim` |
 | four-state simulation, no unknown control output after reset | none | pass | pass | `make xprop` |
-| cells | 20,000 / 18,000 planned | 19,441 synthesized | 151,175 synthesized (size bar 54,000) | `runs/trial_placement.rst`, `runs/top_first_pass.rst` |
-| utilization | 58% / 52% | 58.0% | 52% placed | `make signoff-scripts` |
+| cells | 20,000 / 18,000 planned | 19,441 synthesized | 151,585 synthesized, about 137,300 without buffers and ties (size bar 54,000) | sign-off size |
+| utilization | 58% / 52% | 58.0% | 54.4% | `make signoff-scripts` |
 | die / core outline | | 49.68 x 97.20 um / 47.52 x 95.04 um | 233.28 x 368.28 um / 231.12 x 366.12 um | |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit `e6fb2b7`. The flow's netlists were synthesized from
-the RTL of commit `f7ce4d5`; the one later RTL change rewrote three view units (`svu_view`,
-`svu_gather_out`, `svu_idx_reader`) so that Icarus compiles the top for the four-state
-simulation, and each was proved equivalent to its earlier text by register correspondence
-(yosys `equiv_simple` and `equiv_induct`). A further RTL change needs a reason from a report,
-a review or a failing test, and its record names it.
+RTL freeze: the RTL was frozen at commit `e6fb2b7`. Two changes followed, in commit `1f5d013`,
+each for a path that the top's first global-route report gave (`runs/top_first_pass.rst`):
+the R channel of `svu_axi_sub` now holds its beats in two slots, so that the late
+`axi_rready` no longer reaches 512 load enables (-66.3 ps), and `svu_beat_former` takes its
+index-error compare from registers ahead of a select (-58.7 ps). The ports behave cycle for
+cycle as before. The top bench, coverage and mutants pass on the new RTL; a sequential
+equivalence check of each unit against its earlier text was undecided after 25 minutes. A
+further RTL change needs a reason from a report, a review or a failing test, and its record
+names it.
 
 Closed:
 - the specification (`doc/plan.rst`), the interface manual (`doc/interface.rst`), the
@@ -64,30 +69,43 @@ Closed:
   (`make model`, outside CI), with the reduced sizes that fail;
 - the whole RTL at full size and both testbenches, with coverage and mutants at both levels;
 - constraints for both modes at both levels;
-- the partition through clock tree, routing, GDS and its hand-off views (LEF, Liberty per
-  corner, netlist, SPEF per corner, SDC per mode), with a whole sign-off run;
+- both levels through clock tree, routing (no overflow, no DRC violation from the router) and
+  GDS, the partition's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC
+  per mode), and a whole sign-off run of each level, the top's without DRC;
+- flat timing through both levels at SS and FF in both modes, with its worst paths in the
+  record;
+- the top's setup goal of the trial netlist (-47 ps): -5.9 ps after extraction;
 - the project's own sign-off scripts (flat timing, clock insertion and skew, Gray skew, bench
   figures, SLVT share, utilization, M7 reservation, clock-pin slew), the scan shift
-  simulation and the four-state simulation, each seen to fail on a bad input.
+  simulation and the four-state simulation, each seen to fail on a bad input;
+- the partition's sign-off record (`runs/signoff.csv`).
 
-Open (each with its figure in `signoff/pending` or above):
-- the top's detailed route (it needs the machine to itself or fewer threads), GDS and whole
-  sign-off run, and so the flat timing across both levels;
-- the top's tree reaches the partitions' pins at 249 to 299 ps at SS, over the plan's budget
-  of 250 ps, although insertion (524 ps) and skew stay within their limits;
-- top setup: -66.3 ps after global route, worst on the chain inputs of `u_chan3`, 200 um from
-  the scan ports, then the AXI R data load enables behind `axi_rready` (a port budget) and 17
-  cells of logic from the tag free lists to the tag table's write enables
-  (`runs/top_first_pass.rst`);
-- the own scripts that need the routed top (flat timing, core_clk through both levels, and
-  SLVT share, utilization and the M7 wire check on its final database);
-- the top is 151,175 cells against a plan of 18,000 and the sign-off bar of 54,000;
-- partition setup at FF misses by 2.4 ps on five PHY capture pins, whose hold buffers for
-  shift mode take the PHY window's margin (`runs/chan_first_pass.rst`); its sign-off record
-  (`runs/signoff.csv`) is not written yet;
+Open (each with its figure in `signoff/pending`):
+- top: setup -5.9 ps at SS and one shift hold pin at FF, slew on placement buffers' loads,
+  clock-pin slew on 40 leaves, VSS drop 2.61%, all for an ECO stage on the routed database or,
+  for the grid, the next floorplan; DRC of the top not yet run;
+- top: the RTL comparison of the sign-off command finds no partner for some registers of the
+  R slots, the tag free lists and the beat former, and then reports differences in the beat
+  former; the equivalence of final and synthesized netlists and the bench on the final netlist
+  pass, and the cause is not yet found;
+- top: 780 ports reach a partition pin with no top-level buffer (764 channel ports that abut
+  their partition pins, and 16 chain ports);
+- flat timing: the partitions' chain inputs in functional mode need a bound for the crossing
+  in the top's constraints, and the top's shift budget for the PHY ports does not allow for
+  the partitions' later lane clocks (-64.3 ps); rd_clk insertion through both levels is 360
+  to 365 ps against 350 ps;
+- partition: FF setup -1.5 ps on two PHY capture pins and shift hold -2.6 ps at FF on four
+  Gray bits; the lane trees' delay chains delay scan_clk as well as rd_clk, which is why the
+  PHY inputs need hold buffers in shift mode at all;
+- the top is about 137,300 cells without buffers and ties against the sign-off bar of 54,000,
+  and its utilization is 54.4% against the plan's 52%;
+- the top's chains are 3,271 flops long but one of 3,264, so the floorplan check's equal-length
+  test fails on the top (the stitcher rounds each share up);
+- the scan shift simulation has not yet been rerun on top run 2's netlist (the four-state
+  simulation, which reads the RTL, passes on commit `1f5d013`);
 - the mutant bar on other draws than the default: `--seed 2` caught 25 of 30 with the bench
   before its last change (its control part was not finished), and `--seed 3` 25 of 30 and 15
-  of 20 before this pass's bench changes; neither draw was rerun on the final bench.
+  of 20 before the first pass's bench changes; neither draw was rerun on the final bench.
 
 ## Building and testing
 
