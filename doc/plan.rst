@@ -436,15 +436,16 @@ Sizes
 figure            ``svu_chan``               ``svu_top``
 ================= ========================== ============================================================
 plan estimate     20,000 cells               18,000 cells
-synthesis, mapped 19,441 cells (3,159 flops) 151,175 cells (26,161 flops), plus 4 partitions and 10 SRAMs
+synthesis, mapped 19,441 cells (3,159 flops) 151,585 cells (26,167 flops), plus 4 partitions and 10 SRAMs
 die               49.68 x 97.20 um           233.28 x 368.28 um
 core              47.52 x 95.04 um           231.12 x 366.12 um
-utilization       58.0% routed               52% placed
-SLVT share        15.9% routed (limit 35%)   3.6% placed (limit 35%)
+utilization       58.0% routed               54.4% routed (52% placed)
+SLVT share        15.2% routed (limit 35%)   3.2% routed (limit 35%)
 ================= ========================== ============================================================
 
-The partition's figures come from its routed run (``runs/chan_first_pass.rst``) and the top's
-from its placement (``runs/top_first_pass.rst``). Utilization follows the definitions above:
+The partition's figures come from its run 11 (``runs/chan_first_pass.rst``) and the top's from
+its second pass (``runs/top_second_pass.rst``), both measured by ``make signoff-scripts`` on
+the routed databases. Utilization follows the definitions above:
 standard cells over the core at the partition, and standard cells, SRAMs and partitions over
 the core at the top. The partition's core was sized for 58% from the synthesized netlist.
 The top's width is set by four partitions and three channels (4 x 49.68 + 3 x 10.8 = 231.12

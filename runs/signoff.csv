@@ -14,3 +14,24 @@ svu_chan,setup_slack_ns,-0.001473
 svu_chan,synth_cells,19441
 svu_chan,timed_endpoints,13017
 svu_chan,wire_length_um,73883.4
+svu_top,bench_dense128_cycles_per_beat,2.048
+svu_top,bench_dense_cycles_per_beat,1.061
+svu_top,bench_eb_peak,6
+svu_top,bench_gather16_cycles_per_beat,3.523
+svu_top,bench_gather40_cycles_per_beat,7.654
+svu_top,bench_gather64_cycles_per_beat,11.268
+svu_top,bench_gather_cycles_per_beat,6.086
+svu_top,bench_gathermix_cycles_per_beat,8.293
+svu_top,cell_area_um2,22792.2
+svu_top,core_area_um2,84617.7
+svu_top,die_area_um2,85912.4
+svu_top,excepted_endpoints,11998
+svu_top,exceptions,13
+svu_top,hold_slack_ns,-0.001425
+svu_top,max_delays_ns,10.937
+svu_top,period_ns,0.937
+svu_top,power_mw,185.036
+svu_top,setup_slack_ns,-0.005892
+svu_top,synth_cells,151571
+svu_top,timed_endpoints,109096
+svu_top,wire_length_um,1.01415e+06

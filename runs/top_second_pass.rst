@@ -163,6 +163,7 @@ reservation holds (33.8% of the tracks, no wire in it).
 What was not run
 ----------------
 
-DRC of the top, an ECO stage on the routed top, and ``make scan-sim`` on this pass's netlists
-at the time of this record. The floorplan check fails on the top's chain lengths (seven of
+DRC of the top and an ECO stage on the routed top. ``make scan-sim`` on this pass's netlists
+shifts every chain of both levels (seven top chains of 3,271 flops and one of 3,264, eight
+partition chains of 1,577 and 1,576), and its failing cases are still caught. The floorplan check fails on the top's chain lengths (seven of
 3,271 flops and one of 3,264), since the stitcher rounds each chain's share up.

@@ -44,7 +44,7 @@ routed levels.
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, top bench `wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.84% / 99.26% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 29 / 20 | sign-off mutants, default draw |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of about 3,270, 8 through the partitions (run on the first pass's netlists) | `make scan-sim` |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of 3,271 and 3,264 flops, 8 through the partitions | `make scan-sim` |
 | four-state simulation, no unknown control output after reset | none | pass | pass | `make xprop` |
 | cells | 20,000 / 18,000 planned | 19,441 synthesized | 151,585 synthesized, about 137,300 without buffers and ties (size bar 54,000) | sign-off size |
 | utilization | 58% / 52% | 58.0% | 54.4% | `make signoff-scripts` |
@@ -101,8 +101,6 @@ Open (each with its figure in `signoff/pending`):
   and its utilization is 54.4% against the plan's 52%;
 - the top's chains are 3,271 flops long but one of 3,264, so the floorplan check's equal-length
   test fails on the top (the stitcher rounds each share up);
-- the scan shift simulation has not yet been rerun on top run 2's netlist (the four-state
-  simulation, which reads the RTL, passes on commit `1f5d013`);
 - the mutant bar on other draws than the default: `--seed 2` caught 25 of 30 with the bench
   before its last change (its control part was not finished), and `--seed 3` 25 of 30 and 15
   of 20 before the first pass's bench changes; neither draw was rerun on the final bench.
