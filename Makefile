@@ -366,7 +366,7 @@ signoff-scripts-fail:
 	! $(VERDICT) core_clock --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/core_clock.verdict
 	grep -q "^FAIL core_clock: .*skew [0-9.]* ps at func/SS .*, limit 100 ps" $(FAILS)/core_clock.verdict
 	! $(VERDICT) read_clock --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/read_clock.verdict
-	grep -q "^FAIL read_clock: insertion [0-9.]* ps at func/SS lane0, limit 350 ps; skew" $(FAILS)/read_clock.verdict
+	grep -q "^FAIL read_clock: insertion [0-9.]* ps at func/SS lane0, limit 350 ps" $(FAILS)/read_clock.verdict
 	! $(VERDICT) gray_skew --scopes func/SS $(FAILS)/slow/results.txt > $(FAILS)/gray_skew.verdict
 	grep -q "^FAIL gray_skew: spread [0-9.]* ps at func/SS lane1/u_write_sync, limit 250 ps" $(FAILS)/gray_skew.verdict
 	$(CHAN_ALONE) SVU_OUT=$(FAILS)/slew SVU_SDC=tests/cases/chan_clock_slew.sdc \

@@ -32,7 +32,7 @@ routed levels.
 | setup, SS with 5% OCV, and FF | >= 0 | +6.2 ps SS, -1.5 ps FF on two PHY capture pins | -5.9 ps SS on 9 endpoints (TNS -24.9 ps), met at FF; flat -252.7 ps on two partition chain inputs | partition run 11, top run 2 |
 | hold, SS and FF, both modes | >= 0 | shift FF -2.6 ps on four Gray bits, the rest met | shift FF -1.4 ps on one chain input, the rest met; flat shift -64.3 ps on PHY pins | as above |
 | core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | | 490.1 ps / 67.1 ps at SS, 318.9 ps / 52.6 ps at FF | `make signoff-scripts` |
-| rd_clk insertion / skew per lane, flat | <= 350 ps / 80 ps | 359.9 to 364.7 ps at SS, 203 to 205 ps at FF; skew 9.2 ps or less | | `make signoff-scripts` |
+| rd_clk insertion / skew per lane, flat | <= 350 ps / 80 ps | latest arrival with the late derate 359.9 to 364.7 ps at SS (means 328.9 and 334.8 ps), 203 to 205 ps at FF; skew 9.2 ps or less | | `make signoff-scripts` |
 | Gray pointer bit-to-bit skew | <= 250 ps | 21.5 ps SS | | `make signoff-scripts` |
 | SLVT share of cells | <= 35% | 15.2% | 3.2% | `make signoff-scripts` |
 | static IR drop | 1% partition, 2% top | 0.50% on VSS | 2.61% on VSS | sign-off ir |
@@ -92,8 +92,8 @@ Open (each with its figure in `signoff/pending`):
   their partition pins, and 16 chain ports);
 - flat timing: the partitions' chain inputs in functional mode need a bound for the crossing
   in the top's constraints, and the top's shift budget for the PHY ports does not allow for
-  the partitions' later lane clocks (-64.3 ps); rd_clk insertion through both levels is 360
-  to 365 ps against 350 ps;
+  the partitions' later lane clocks (-64.3 ps); the latest rd_clk arrival with the late derate
+  is 360 to 365 ps against 350 ps (means 329 and 335 ps);
 - partition: FF setup -1.5 ps on two PHY capture pins and shift hold -2.6 ps at FF on four
   Gray bits; the lane trees' delay chains delay scan_clk as well as rd_clk, which is why the
   PHY inputs need hold buffers in shift mode at all;
