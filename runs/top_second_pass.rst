@@ -86,7 +86,8 @@ Sign-off run
 
 The command ran every check but DRC on the routed top (``signoff run signoff/svu_top.toml
 --only ... --record``), since DRC is most of a top's run and is left for the pass that clears
-the rest. It took about 45 minutes. structure and crossings failed on their first run and
+the rest. It took 54 minutes, and wrote the top's figures to ``runs/signoff.csv`` (cell area
+22,792 um2, 1.01 m of wire, 185 mW on the workload at TT). Its verdict was SIGNOFF FAIL. structure and crossings failed on their first run and
 passed once the configuration named the netlist's registers (the descriptors and enables sit
 in ``u_regs.region_desc``), took the partitions' own reset synchronizers and chain inputs as
 the partitions' concern, and listed the twelve inputs and one output that the specification
