@@ -24,7 +24,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run2``        svu_top  clock tree   +4.8     0        -6.0 FF   n/a      n/a        not read
 ``top_run2``        svu_top  global route +4.6     0        +8.8 FF   0        n/a        not read
 ``top_run2``        svu_top  final        -5.9     -0.025   +3.0 FF   0        0 (router) not read
-``top_run2``        svu_top  sign-off     -5.9     -0.025   -1.4 FF   0        not run    22,792
+``top_run2``        svu_top  sign-off     -5.9     -0.025   -1.4 FF   0        pass       22,792
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
