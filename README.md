@@ -11,8 +11,9 @@ project's own Tcl hooks.
 The design is **not signed off**. Both levels are routed to GDS and each has had a whole
 sign-off run. The partition's run ends SIGNOFF OPEN with 26 checks passing; it misses FF
 setup by 1.5 ps on two PHY capture pins and shift hold at FF by 2.6 ps on four Gray pointer
-bits, both in `signoff/pending`. The top's run (DRC run apart, and passing) misses setup by 5.9 ps at SS and fails electrical, IR drop, clock-pin
-slew, the RTL comparison and the size bar; every miss has its row in `signoff/pending`.
+bits, both in `signoff/pending`. The top's run (with DRC run on its own, which passes) misses
+setup by 5.9 ps at SS and fails electrical, IR drop, clock-pin slew, the RTL comparison and
+the size bar; every miss has its row in `signoff/pending`.
 
 ![svu_chan routed: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed: four partitions on the south edge, line-buffer banks and pointer caches above them, the view and request logic to the north](doc/images/svu_top_routed.png)
@@ -23,8 +24,8 @@ Figures come from the runs named, on netlists synthesized from the RTL of commit
 (the frozen RTL with the two changes below). Partition figures are from the sign-off
 command's whole run of `svu_chan` (partition run 11, `make signoff-chan`, whose figures are in
 `runs/signoff.csv`). Top figures are from the command's run of top run 2 with every check
-but DRC, and DRC alone after it (`runs/top_second_pass.rst`); flat figures are from `make signoff-scripts` on both
-routed levels.
+but DRC, and DRC alone after it (`runs/top_second_pass.rst`); flat figures are from
+`make signoff-scripts` on both routed levels.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
@@ -70,7 +71,7 @@ Closed:
 - constraints for both modes at both levels;
 - both levels through clock tree, routing (no overflow, no DRC violation from the router) and
   GDS, the partition's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC
-  per mode), and a whole sign-off run of each level, the top's without DRC;
+  per mode), and a whole sign-off run of each level, the top's DRC run on its own;
 - flat timing through both levels at SS and FF in both modes, with its worst paths in the
   record;
 - the top's setup goal of the trial netlist (-47 ps): -5.9 ps after extraction;
