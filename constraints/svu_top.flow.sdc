@@ -11,10 +11,3 @@ set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # the root muxes pass scan_clk or the functional clocks, never both
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk apb_clk ch*_rd_clk*}]
-
-# core_clk and read clocks
-# each partition's chains start on a lane flop, so its views check scan_in against a read clock; the partitions
-# bound that crossing by one core period without a hold check, and so does the flow here
-set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ch*_rd_clk*]
-# no phase relation between the core and the lanes
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ch*_rd_clk*]

@@ -93,6 +93,13 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # no phase relation between the core and the register clock
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
+# core_clk and read clocks
+# each partition's chains start on a lane flop, so scan_in meets a read clock there; the partitions bound that
+# crossing by one core period without a hold check, and so does the top, whose flat timing saw it unbounded
+set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ch*_rd_clk*]
+# no phase relation between the core and the lanes
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ch*_rd_clk*]
+
 # resets
 # both reset pins are asynchronous and reach only reset synchronizers, here and inside the partitions
 set_max_delay 937 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]

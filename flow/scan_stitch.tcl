@@ -65,19 +65,23 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 0 $flops]
 set band [ord::microns_to_dbu 2.16]
-set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
+# the remainder goes one flop each to the first chains, so that lengths differ by one at most
+set per_chain [expr {[llength $flops] / [llength $chains]}]
+set remainder [expr {[llength $flops] % [llength $chains]}]
 
 set first 0
 foreach index $chains {
+  set length [expr {$per_chain + ($remainder > 0)}]
+  incr remainder -1
   set stripe {}
-  foreach flop [lrange $flops $first [expr {$first + $per_chain - 1}]] {
+  foreach flop [lrange $flops $first [expr {$first + $length - 1}]] {
     lassign $flop x y inst
     set row [expr {$y / $band}]
     lappend stripe [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set stripe [lsort -integer -index 0 [lsort -integer -index 1 $stripe]]
   set order [lmap item $stripe {lindex $item 2}]
-  incr first $per_chain
+  incr first $length
 
   # a chain must not end on the first stage of a synchronizer, so the last other flop moves to the end
   set position [expr {[llength $order] - 1}]

@@ -18,7 +18,7 @@ export SVU_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export SVU_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # repair, in ps; setup repair takes the worst 5% of the failing endpoints, since it worked through all 5,800
-# after the tree at 50 a minute
-export SETUP_SLACK_MARGIN = 5
+# after the tree at 50 a minute; top run 2 lost 10.5 ps of setup from global route to extraction, hence 15
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 5

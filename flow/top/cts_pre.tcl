@@ -48,6 +48,7 @@ puts "cts: [$mux getName] ([[$mux getMaster] getName]) at [lmap value [$mux getL
 # the partitions' chain ends: their ports sit on the west edge, up to 200 um from the pins, so these wires go to
 # repair instead of staying bare like the channel ports straight below each partition
 set released 0
+set chain_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SVU_PARTITION)} {
     continue
@@ -56,8 +57,20 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [string match scan_* [[$iterm getMTerm] getName]] && [$net isDoNotTouch]} {
       $net setDoNotTouch 0
+      lappend chain_nets $net
       incr released
     }
   }
 }
 puts "cts: $released chain-end nets of the partitions left to repair"
+
+# and a buffer at each of their ports, as every other port has
+foreach net $chain_nets {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location $location \
+      -buffer_name chain_port_buffer -net_name chain_port_net
+  }
+}

@@ -30,7 +30,10 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(SVU_
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: M5 straps over their M4 supply pins
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} -halo {2.16 2.16 2.16 2.16}
+# the core's straps stop 1.08 um above and below them, short of the rows' halo, so that the rail of the row next to
+# a macro still has its vias; in top run 2 the halo matched the rows' and that rail ran 40 um unfed under
+# line-buffer banks 5 to 7, with 2.6% of drop at a clock buffer on it
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} -halo {2.16 1.08 2.16 1.08}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -68,7 +68,8 @@ proc tree_leaves {root} {
 
 source [file join [file dirname [info script]] clock_figures.tcl]
 
-# SRAMs on the register tree, each clock pin on the leaf whose driver stands nearest
+# SRAMs on the register tree, each clock pin on the leaf whose driver stands nearest and that clocks no other SRAM;
+# in top run 2 two line-buffer banks on one leaf gave its flops 103 ps of clock slew at the typical corner
 set hung 0
 foreach entry $::svu_sram_clocks {
   lassign $entry inst pin root
@@ -81,6 +82,9 @@ foreach entry $::svu_sram_clocks {
   set nearest {}
   set nearest_distance inf
   foreach net $leaves($root) {
+    if {[info exists sram_on([$net getName])] && $sram_on([$net getName]) ne [$inst getName]} {
+      continue
+    }
     lassign [[driver_of $net] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $nearest_distance} {
@@ -92,6 +96,7 @@ foreach entry $::svu_sram_clocks {
     error "cts: no leaf of $root for [$inst getName]/$pin"
   }
   [$inst findITerm $pin] connect $nearest
+  set sram_on([$nearest getName]) [$inst getName]
   puts [format "cts: %s/%s on %s, %.1f um from its driver" [$inst getName] $pin [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
   incr hung
 }
