@@ -134,6 +134,24 @@ top-final: top-route
 	  flow/final_corners.tcl flow/corner_report.tcl flow/top/final_report.tcl flow/top/clock_figures.tcl -- \
 	  "$(TOP_ORFS_FINAL) do-finish && $(TOP_ORFS_FINAL) do-gds"
 
+# closure round on the routed top: repairs on its final extraction, the touched nets routed again, and the final
+# report, extraction and GDS of that database as the variant that sign-off reads
+TOP_SIGNED = $(TOP)/results/asap7/svu_top/eco
+TOP_ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/eco.mk WORK_HOME=$(CURDIR)/$(TOP) FLOW_VARIANT=eco
+
+.PHONY: top-eco
+
+top-eco: top-final
+	scripts/stage $(TOP)/eco.stamp $(TOP)/final.stamp flow/top/eco.mk flow/top/eco.tcl -- \
+	  "mkdir -p $(TOP_SIGNED) && \
+	   cp $(TOP_RESULTS)/6_final.odb $(TOP_SIGNED)/6_eco_in.odb && \
+	   cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNED)/6_eco_in.sdc && \
+	   $(foreach corner,slow fast,cp $(TOP_RESULTS)/6_final_$(corner).spef $(TOP_SIGNED)/6_eco_in_$(corner).spef && ) \
+	   cp $(TOP_RESULTS)/5_route.sdc $(TOP_SIGNED)/5_route.sdc && \
+	   cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_SIGNED)/6_1_fill.sdc && \
+	   $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	   $(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds"
+
 # floorplan and scan targets
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -241,7 +259,7 @@ KIT_LIBS = $(filter-out %/svu_chan_slow.lib %/svu_chan_fast.lib,$(shell $(TOP_OR
 FLAT = $(SIGNOFF_SCRIPTS)/flat
 FLAT_CHECKS_func = timing core_clock read_clocks gray_skew clock_slew
 FLAT_CHECKS_shift = timing clock_slew
-FLAT_SESSION = SVU_CHAN_RESULTS=$(CHAN_RESULTS) SVU_CHAN_SIGNOFF=$(SIGNOFF_OUT)/svu_chan SVU_TOP_RESULTS=$(TOP_RESULTS) \
+FLAT_SESSION = SVU_CHAN_RESULTS=$(CHAN_RESULTS) SVU_CHAN_SIGNOFF=$(SIGNOFF_OUT)/svu_chan SVU_TOP_RESULTS=$(TOP_SIGNED) \
   SVU_TOP_SIGNOFF=$(SIGNOFF_OUT)/svu_top SVU_CROSSINGS=signoff/svu_chan.toml $(STA) scripts/signoff/flat_session.tcl
 FLAT_FUNC = $(FLAT)/func_SS/results.txt $(FLAT)/func_FF/results.txt
 FLAT_ALL = $(FLAT_FUNC) $(FLAT)/shift_SS/results.txt $(FLAT)/shift_FF/results.txt
@@ -273,7 +291,7 @@ signoff-levels:
 	@mkdir -p $(LEVELS)
 	@SVU_LEVEL=svu_chan SVU_DB=$(CHAN_RESULTS)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_chan.txt \
 	  SVU_CHECKS='slvt_share utilization' $(LEVEL_SESSION) > $(LEVELS)/svu_chan.log 2>&1 || true
-	@SVU_LEVEL=svu_top SVU_DB=$(TOP_RESULTS)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_top.txt \
+	@SVU_LEVEL=svu_top SVU_DB=$(TOP_SIGNED)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_top.txt \
 	  SVU_CHECKS='slvt_share utilization m7_reserve' $(LEVEL_SESSION) > $(LEVELS)/svu_top.log 2>&1 || true
 
 # the partition bench's offsets and workload runs (the workload run has wander) and the top bench's wander run
@@ -346,7 +364,7 @@ signoff-scripts: signoff-flat signoff-benches signoff-levels
 FAILS = $(SIGNOFF_SCRIPTS)/fails
 FAIL_CHAN_RESULTS = $(CHAN_RESULTS)
 FAIL_CHAN_DB = $(CHAN_RESULTS)/6_final.odb
-FAIL_TOP_DB = $(TOP_RESULTS)/6_final.odb
+FAIL_TOP_DB = $(TOP_SIGNED)/6_final.odb
 CHAN_ALONE = SVU_MODE=func SVU_CORNER=SS SVU_LIBS='$(call KIT_LIBS,SLOW)' SVU_CHAN_RESULTS=$(FAILS)/chan_slow \
   SVU_CHAN_SIGNOFF=$(FAILS)/none SVU_CROSSINGS=signoff/svu_chan.toml SVU_CHAN_SDC=constraints/svu_chan.func.sdc
 
@@ -405,7 +423,7 @@ SCAN_THREADS = 2
 SCAN_OPENROAD = openroad -exit -no_init -no_splash -threads $(SCAN_THREADS)
 SCAN_STAGES = 6_final.odb 5_*.odb 4_cts.odb 3_place.odb
 SCAN_CHAN_DB ?= $(firstword $(shell ls -t $(addprefix $(CHAN_RESULTS)/,$(SCAN_STAGES)) 2> /dev/null))
-SCAN_TOP_DB ?= $(firstword $(shell ls -t $(addprefix $(TOP_RESULTS)/,$(SCAN_STAGES)) 2> /dev/null))
+SCAN_TOP_DB ?= $(firstword $(shell ls -t $(TOP_SIGNED)/6_final.odb $(addprefix $(TOP_RESULTS)/,$(SCAN_STAGES)) 2> /dev/null))
 SCAN_LIBERTY = $(foreach vt,L R SL,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
   SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib))
@@ -470,7 +488,7 @@ scan-sim-fails: scan-sim-chan
 signoff-chan: chan-views
 	signoff run signoff/svu_chan.toml
 
-signoff-top: top-final signoff-chan
+signoff-top: top-eco signoff-chan
 	signoff run signoff/svu_top.toml
 
 signoff: signoff-chan signoff-top signoff-scripts signoff-scripts-fail scan-sim scan-sim-fails xprop xprop-fails

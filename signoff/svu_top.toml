@@ -3,8 +3,8 @@ design = "designs/svu_top.json"
 
 [files]
 synth = "build/top/results/asap7/svu_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/svu_top/base/6_final.odb"
-gds = "build/top/results/asap7/svu_top/base/6_final.gds"
+odb = "build/top/results/asap7/svu_top/eco/6_final.odb"
+gds = "build/top/results/asap7/svu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

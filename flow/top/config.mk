@@ -30,7 +30,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_cha
 # synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nordff keeps the registers in front of the AXI read queue and slots as themselves: merged into the memories'
+# read ports and mapped back, they came out as five unnamed copies of u_axi.beat_ptr and show_slot, which the
+# RTL comparison of sign-off could not pair with the RTL (top run 2)
+export SYNTH_ARGS = -noabc -nordff
 
 # floorplan
 export SVU_UTILIZATION = 52

@@ -1,0 +1,7 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))final.mk
+
+# closure round on the routed database, in ps and percent: top run 2's final report missed setup by 5.9 ps and
+# 43 pins' slew by up to 7%, both after the flow's own margins
+export SVU_ECO_SLEW_MARGIN = 10
+export SVU_ECO_SETUP_MARGIN = 10
+export SVU_ECO_HOLD_MARGIN = 5

@@ -1,0 +1,85 @@
+# closure round on the routed top, read with the flow's constraints and the final extraction of each corner
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in_$corner.spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc eco_figures {label} {
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco: %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew violations" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] $slews]
+}
+eco_figures before
+
+# every net's pins and their cells' places and masters, to find the nets that the repairs touch
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set signature([$net getName]) [net_signature $net]
+  }
+}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew first, then setup, then hold, each with the margin that extraction took from the last run
+repair_design -slew_margin $::env(SVU_ECO_SLEW_MARGIN) -cap_margin $::env(SVU_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(SVU_ECO_HOLD_MARGIN) -allow_setup_violations
+eco_figures repaired
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)] &&
+      $master_before($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists signature($name)] || $signature($name) ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
