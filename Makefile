@@ -152,6 +152,20 @@ top-eco: top-final
 	   $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	   $(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds"
 
+# the top's hand-off views, on the database that sign-off reads
+TOP_VIEWS = $(CURDIR)/$(TOP)/views
+
+.PHONY: top-views
+
+top-views: top-eco
+	scripts/stage $(TOP)/views.stamp $(TOP)/eco.stamp flow/views_routed.tcl constraints/svu_top.func.sdc \
+	  constraints/svu_top.shift.sdc -- \
+	  "$(foreach corner,slow typical fast,$(TOP_ORFS_ECO) run CORNERS=$(corner) SVU_VIEW_DIR=$(TOP_VIEWS) SVU_SDC=$(CURDIR)/constraints/svu_top.func.sdc \
+	     RUN_SCRIPT=$(CURDIR)/flow/views_routed.tcl RUN_LOG_NAME_STEM=6_views_$(corner) && \
+	     cp $(TOP_SIGNED)/6_final_$(corner).spef $(TOP_VIEWS)/svu_top_$(corner).spef && ) \
+	   cp $(TOP_SIGNED)/6_final.v $(TOP_SIGNED)/6_final.gds $(TOP_VIEWS) && \
+	   cp constraints/svu_top.func.sdc constraints/svu_top.shift.sdc $(TOP_VIEWS)"
+
 # floorplan and scan targets
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -488,7 +502,7 @@ scan-sim-fails: scan-sim-chan
 signoff-chan: chan-views
 	signoff run signoff/svu_chan.toml
 
-signoff-top: top-eco signoff-chan
+signoff-top: top-views signoff-chan
 	signoff run signoff/svu_top.toml
 
 signoff: signoff-chan signoff-top signoff-scripts signoff-scripts-fail scan-sim scan-sim-fails xprop xprop-fails

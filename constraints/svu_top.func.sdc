@@ -24,16 +24,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # drivers and loads
-# the chip's clock trees
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk scan_clk ch*_rd_clk*}]
-# the host's repeaters at the end of the chip spine
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
-# the register bus
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-# the PHYs' and the controllers' output stages, which abut the south edge
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ch*_phy* ch*_ctl_req_ready ch*_ctl_tag_valid ch*_ctl_tag[*]}]
-# resets and test pins from the chip's test controller
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n apb_rst_n test_mode scan_en scan_in[*]}]
+# timing views are written without drivers, because write_timing_model folds the clock driver into every arc
+if {![info exists ::svu_timing_view]} {
+  # the chip's clock trees
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk scan_clk ch*_rd_clk*}]
+  # the host's repeaters at the end of the chip spine
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
+  # the register bus
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+  # the PHYs' and the controllers' output stages, which abut the south edge
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ch*_phy* ch*_ctl_req_ready ch*_ctl_tag_valid ch*_ctl_tag[*]}]
+  # resets and test pins from the chip's test controller
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n apb_rst_n test_mode scan_en scan_in[*]}]
+}
 # the spine's repeaters
 set_load 6 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
 # the register bus

@@ -5,3 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))final.mk
 export SVU_ECO_SLEW_MARGIN = 10
 export SVU_ECO_SETUP_MARGIN = 10
 export SVU_ECO_HOLD_MARGIN = 5
+
+# hand-off views: the typical corner as well
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_chan_typical.lib
