@@ -142,14 +142,16 @@ TOP_ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/eco.mk WORK_HOME=$(CURDI
 .PHONY: top-eco
 
 top-eco: top-final
-	scripts/stage $(TOP)/eco.stamp $(TOP)/final.stamp flow/top/eco.mk flow/top/eco.tcl -- \
-	  "mkdir -p $(TOP_SIGNED) && \
+	scripts/stage $(TOP)/eco.stamp $(TOP)/final.stamp flow/top/eco.mk flow/top/eco.tcl flow/top/eco_route.tcl -- \
+	  "mkdir -p $(TOP_SIGNED) && rm -f $(TOP_SIGNED)/6_eco_placed.odb $(TOP_SIGNED)/6_1_fill.odb && \
 	   cp $(TOP_RESULTS)/6_final.odb $(TOP_SIGNED)/6_eco_in.odb && \
 	   cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNED)/6_eco_in.sdc && \
 	   $(foreach corner,slow fast,cp $(TOP_RESULTS)/6_final_$(corner).spef $(TOP_SIGNED)/6_eco_in_$(corner).spef && ) \
 	   cp $(TOP_RESULTS)/5_route.sdc $(TOP_SIGNED)/5_route.sdc && \
 	   cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_SIGNED)/6_1_fill.sdc && \
 	   $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	   { [ ! -f $(TOP_SIGNED)/6_eco_placed.odb ] || \
+	     $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route; } && \
 	   $(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds"
 
 # the top's hand-off views, on the database that sign-off reads
@@ -288,7 +290,7 @@ BENCH_RUN = timeout 1800 $(1)/bench +verilator+seed+1 $$(grep -m1 'test=$(2) ' t
 
 .PHONY: signoff-flat signoff-levels signoff-benches signoff-scripts signoff-scripts-fail
 .PHONY: signoff-timing signoff-core-clock signoff-read-clocks signoff-gray-skew signoff-clock-slew
-.PHONY: signoff-beats signoff-slvt signoff-utilization signoff-m7
+.PHONY: signoff-beats signoff-slvt signoff-utilization signoff-m7 signoff-port-buffers
 
 # one sta session for each mode and corner, on both levels' final netlists and parasitics, linked flat
 signoff-flat:
@@ -305,8 +307,8 @@ signoff-levels:
 	@mkdir -p $(LEVELS)
 	@SVU_LEVEL=svu_chan SVU_DB=$(CHAN_RESULTS)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_chan.txt \
 	  SVU_CHECKS='slvt_share utilization' $(LEVEL_SESSION) > $(LEVELS)/svu_chan.log 2>&1 || true
-	@SVU_LEVEL=svu_top SVU_DB=$(TOP_SIGNED)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_top.txt \
-	  SVU_CHECKS='slvt_share utilization m7_reserve' $(LEVEL_SESSION) > $(LEVELS)/svu_top.log 2>&1 || true
+	@SVU_LEVEL=svu_top SVU_DB=$(TOP_SIGNED)/6_final.odb SVU_RESULTS=$(LEVELS)/svu_top.txt SVU_CHAN_DB=$(CHAN_RESULTS)/6_final.odb \
+	  SVU_CHECKS='slvt_share utilization m7_reserve port_buffers' $(LEVEL_SESSION) > $(LEVELS)/svu_top.log 2>&1 || true
 
 # the partition bench's offsets and workload runs (the workload run has wander) and the top bench's wander run
 signoff-benches:
@@ -332,6 +334,7 @@ VERDICT_BEATS = $(VERDICT) beats --scopes chan/offsets,chan/workload,top/wander 
 VERDICT_SLVT = $(VERDICT) slvt_share --scopes svu_chan,svu_top $(LEVELS)/svu_chan.txt $(LEVELS)/svu_top.txt
 VERDICT_UTILIZATION = $(VERDICT) utilization --scopes svu_chan,svu_top $(LEVELS)/svu_chan.txt $(LEVELS)/svu_top.txt
 VERDICT_M7 = $(VERDICT) m7_reserve --scopes svu_top $(LEVELS)/svu_top.txt
+VERDICT_PORT_BUFFERS = $(VERDICT) port_buffers --scopes svu_top $(LEVELS)/svu_top.txt
 VERDICT_CLOCK_SLEW = $(VERDICT) clock_slew --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 
 signoff-timing: signoff-flat
@@ -358,6 +361,9 @@ signoff-utilization: signoff-levels
 signoff-m7: signoff-levels
 	@$(VERDICT_M7)
 
+signoff-port-buffers: signoff-levels
+	@$(VERDICT_PORT_BUFFERS)
+
 signoff-clock-slew: signoff-flat
 	@$(VERDICT_CLOCK_SLEW)
 
@@ -371,6 +377,7 @@ signoff-scripts: signoff-flat signoff-benches signoff-levels
 	$(VERDICT_SLVT) || status=1; \
 	$(VERDICT_UTILIZATION) || status=1; \
 	$(VERDICT_M7) || status=1; \
+	$(VERDICT_PORT_BUFFERS) || status=1; \
 	$(VERDICT_CLOCK_SLEW) || status=1; \
 	exit $$status
 
@@ -427,6 +434,11 @@ signoff-scripts-fail:
 	! $(VERDICT) m7_reserve --scopes svu_top $(FAILS)/top_m7.txt > $(FAILS)/m7_reserve.verdict
 	grep -q "reserved_tracks [0-9.]* % at svu_top [0-9/]*, limit 33.33 %" $(FAILS)/m7_reserve.verdict
 	grep -q "signal_in_reserve 1 nets at svu_top m7_intruder" $(FAILS)/m7_reserve.verdict
+	SVU_CASE_IN=$(FAIL_CHAN_DB) SVU_CASE_OUT=$(FAILS)/chan_unbuffered.odb $(SIGNOFF_OPENROAD) tests/cases/chan_unbuffered_port.tcl > $(FAILS)/port_buffers.log 2>&1
+	SVU_LEVEL=svu_top SVU_DB=$(FAIL_TOP_DB) SVU_RESULTS=$(FAILS)/port_buffers.txt SVU_CHAN_DB=$(FAILS)/chan_unbuffered.odb \
+	  SVU_CHECKS=port_buffers $(LEVEL_SESSION) >> $(FAILS)/port_buffers.log 2>&1
+	! $(VERDICT) port_buffers --scopes svu_top $(FAILS)/port_buffers.txt > $(FAILS)/port_buffers.verdict
+	grep -q "unbuffered 4 ports at svu_top ch0_phy0_dq\[5\], limit 0 ports" $(FAILS)/port_buffers.verdict
 	! $(VERDICT) timing --scopes func/SS tests/cases/garbled_results.txt > $(FAILS)/garbled.verdict
 	grep -q "^FAIL timing: line not understood in tests/cases/garbled_results.txt" $(FAILS)/garbled.verdict
 	@echo "signoff-scripts-fail: every script fails on its bad input"

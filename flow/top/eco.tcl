@@ -77,9 +77,11 @@ foreach net [$block getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# the router runs in a session of its own, without the extraction in memory: a round with both was stopped
+# for memory at 42 GB on this machine
+if {$touched == 0} {
+  filler_placement $::env(FILL_CELLS)
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+}

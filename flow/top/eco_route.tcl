@@ -1,0 +1,9 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_placed.odb 6_eco_in.sdc
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
