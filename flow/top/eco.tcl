@@ -16,12 +16,18 @@ proc eco_figures {label} {
 }
 eco_figures before
 
-# every net's pins and their cells' places and masters, to find the nets that the repairs touch
+# the kit's threshold flavours share footprints and pins, so a change of flavour alone touches no wire
+proc footprint {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+# every net's pins and their cells' places and footprints, to find the nets that the repairs touch
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] [$inst getLocation]]
   }
   return [lsort $pins]
 }
@@ -31,24 +37,42 @@ foreach net [$block getNets] {
   }
 }
 foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set footprint_before([$inst getName]) [footprint $inst]
 }
 
+# the global router follows every change from here on; a swap without it crashed the resizer
 remove_fillers
 global_route -start_incremental
 
-# slew first, then setup, then hold, each with the margin that extraction took from the last run
-repair_design -slew_margin $::env(SVU_ECO_SLEW_MARGIN) -cap_margin $::env(SVU_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(SVU_ECO_HOLD_MARGIN) -allow_setup_violations
-eco_figures repaired
+# slew first: after a timing repair in this session, repair_design stopped on a net's global route (RSZ-0074)
+if {[sta::max_slew_violation_count] > 0} {
+  repair_design -slew_margin $::env(SVU_ECO_SLEW_MARGIN) -cap_margin $::env(SVU_ECO_SLEW_MARGIN)
+  eco_figures slew
+}
+
+# threshold swaps next, which leave every wire as it is
+proc eco_clean {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [sta::max_slew_violation_count] == 0}]
+}
+if {![eco_clean]} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  eco_figures "threshold swaps"
+}
+
+# then setup and hold with buffers and sizes, each with the margin that extraction took from the last run; the
+# touched nets are routed again, which on this machine needs it to itself
+if {![eco_clean]} {
+  repair_timing -setup -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(SVU_ECO_HOLD_MARGIN) -allow_setup_violations
+  eco_figures repaired
+}
 
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)] &&
-      $master_before($name) eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists footprint_before($name)] &&
+      $footprint_before($name) eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
