@@ -15,6 +15,8 @@ proc eco_figures {label} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] $slews]
 }
 eco_figures before
+report_checks -path_delay min -digits 1
+report_checks -path_delay max -digits 1
 
 # the kit's threshold flavours share footprints and pins, so a change of flavour alone touches no wire
 proc footprint {inst} {
@@ -61,7 +63,7 @@ if {![eco_clean]} {
 
 # then setup and hold with buffers and sizes, each with the margin that extraction took from the last run; the
 # touched nets are routed again, which on this machine needs it to itself
-if {![eco_clean]} {
+if {![eco_clean] && $::env(SVU_ECO_REROUTE)} {
   repair_timing -setup -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(SVU_ECO_HOLD_MARGIN) -allow_setup_violations
   eco_figures repaired
