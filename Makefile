@@ -143,8 +143,9 @@ TOP_ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/eco.mk WORK_HOME=$(CURDI
 .PHONY: top-eco
 
 top-eco: top-final
-	scripts/stage $(TOP)/eco.stamp $(TOP)/final.stamp flow/top/eco.mk flow/top/eco.tcl flow/top/eco_route.tcl -- \
-	  "mkdir -p $(TOP_SIGNED) && rm -f $(TOP_SIGNED)/6_eco_placed.odb $(TOP_SIGNED)/6_1_fill.odb && \
+	scripts/stage $(TOP)/eco.stamp $(TOP)/final.stamp flow/top/eco.mk flow/top/eco.tcl flow/top/eco_route.tcl \
+	  flow/top/eco_swap.tcl -- \
+	  "mkdir -p $(TOP_SIGNED) && rm -f $(TOP_SIGNED)/6_eco_placed.odb $(TOP_SIGNED)/6_eco_swaps.txt $(TOP_SIGNED)/6_1_fill.odb && \
 	   cp $(TOP_RESULTS)/6_final.odb $(TOP_SIGNED)/6_eco_in.odb && \
 	   cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNED)/6_eco_in.sdc && \
 	   $(foreach corner,slow fast,cp $(TOP_RESULTS)/6_final_$(corner).spef $(TOP_SIGNED)/6_eco_in_$(corner).spef && ) \
@@ -153,6 +154,8 @@ top-eco: top-final
 	   $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	   { [ ! -f $(TOP_SIGNED)/6_eco_placed.odb ] || \
 	     $(TOP_ORFS_ECO) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route; } && \
+	   { [ ! -f $(TOP_SIGNED)/6_eco_swaps.txt ] || \
+	     $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap; } && \
 	   $(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds"
 
 # the top's hand-off views, on the database that sign-off reads

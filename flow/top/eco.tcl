@@ -40,6 +40,7 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set footprint_before([$inst getName]) [footprint $inst]
+  set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
 # the global router follows every change from here on; a swap without it crashed the resizer
@@ -59,6 +60,13 @@ proc eco_clean {} {
 if {![eco_clean]} {
   repair_timing -setup -sequence vt_swap -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   eco_figures "threshold swaps"
+}
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend swaps [list $name [[$inst getMaster] getName]]
+  }
 }
 
 # then setup and hold with buffers and sizes, each with the margin that extraction took from the last run; the
@@ -104,10 +112,15 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental
 
 # the router runs in a session of its own, without the extraction in memory: a round with both was stopped
-# for memory at 42 GB on this machine
+# for memory at 42 GB on this machine. Swaps alone go onto the routed database in a plain session, since a
+# database written from this one had lost the wires of 42 nets around the swapped cells (top run 3)
 if {$touched == 0} {
-  filler_placement $::env(FILL_CELLS)
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set list [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
+  foreach swap $swaps {
+    puts $list $swap
+  }
+  close $list
+  puts "eco: [llength $swaps] threshold swaps for the routed database"
 } else {
   orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 }
