@@ -25,6 +25,12 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run2``        svu_top  global route +4.6     0        +8.8 FF   0        n/a        not read
 ``top_run2``        svu_top  final        -5.9     -0.025   +3.0 FF   0        0 (router) not read
 ``top_run2``        svu_top  sign-off     -5.9     -0.025   -1.4 FF   0        pass       22,792
+``top_run3``        svu_top  placed       -104     -84.1    n/a       n/a      n/a        32,268 (synth)
+``top_run3``        svu_top  clock tree   +10.9    0        -10.8 FF  n/a      n/a        not read
+``top_run3``        svu_top  global route +10.9    0        +0.6 FF   0        n/a        not read
+``top_run3``        svu_top  final        -4.5     -0.007   -6.4 FF   0        0 (router) not read
+``top_run3``        svu_top  ECO          +10.6    0        -6.4 FF   0        0 (router) not read
+``top_run3``        svu_top  sign-off     +10.6    0        -9.6 FF   0        pass       not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -37,3 +43,5 @@ Records:
   partition's views.
 * ``top_second_pass.rst``: the top rebuilt on the RTL after its two changes, to GDS, with its
   sign-off run (DRC left out) and flat timing through both levels.
+* ``top_third_pass.rst``: the top rebuilt for run 2's misses (chains, grid, clock leaves, slew
+  and setup margins, synthesis with ``-nordff``), the ECO stage and its sign-off run.
