@@ -22,16 +22,16 @@ svu_top,bench_gather40_cycles_per_beat,7.654
 svu_top,bench_gather64_cycles_per_beat,11.268
 svu_top,bench_gather_cycles_per_beat,6.086
 svu_top,bench_gathermix_cycles_per_beat,8.293
-svu_top,cell_area_um2,22792.2
+svu_top,cell_area_um2,22604.7
 svu_top,core_area_um2,84617.7
 svu_top,die_area_um2,85912.4
-svu_top,excepted_endpoints,11998
-svu_top,exceptions,13
-svu_top,hold_slack_ns,-0.001425
+svu_top,excepted_endpoints,11908
+svu_top,exceptions,15
+svu_top,hold_slack_ns,-0.009589
 svu_top,max_delays_ns,10.937
 svu_top,period_ns,0.937
-svu_top,power_mw,185.036
-svu_top,setup_slack_ns,-0.005892
-svu_top,synth_cells,151571
-svu_top,timed_endpoints,109096
-svu_top,wire_length_um,1.01415e+06
+svu_top,power_mw,184.417
+svu_top,setup_slack_ns,0.010565
+svu_top,synth_cells,152042
+svu_top,timed_endpoints,109076
+svu_top,wire_length_um,1.01905e+06

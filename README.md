@@ -12,10 +12,11 @@ The design is **not signed off**. Both levels are routed to GDS and each has had
 sign-off run. The partition's run ends SIGNOFF OPEN with 26 checks passing; it misses FF
 setup by 1.5 ps on two PHY capture pins and shift hold at FF by 2.6 ps on four Gray pointer
 bits. The top's last run (top run 3 after its ECO round, DRC run on its own, which passes)
-meets setup everywhere and passes IR drop and the RTL comparison, and misses hold on six
-port-fed endpoints by up to 9.6 ps, clock-pin slew on 19 pins, the size bar, and parasitics
-and LVS on 42 nets whose wires the ECO round had lost (fixed in the flow since, not yet
-rerun). Every miss has its row in `signoff/pending`.
+ends SIGNOFF FAIL. It meets setup everywhere and passes IR drop and the RTL comparison (the
+run still carried the old pending rows of both, which it reports as failures), and misses
+hold on six port-fed endpoints by up to 9.6 ps, clock-pin slew on 19 pins, the size bar,
+and routing, parasitics and LVS on 42 nets whose wires the ECO round had lost (fixed in the
+flow since, not yet rerun). Every miss has its row in `signoff/pending`.
 
 ![svu_chan routed: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed: four partitions on the south edge, line-buffer banks and pointer caches above them, the view and request logic to the north](doc/images/svu_top_routed.png)
@@ -49,7 +50,7 @@ run 2 and partition run 11 (`runs/top_second_pass.rst`).
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops | 8 own chains of 3,270 and 3,269 flops, 8 through the partitions | `make scan-sim` on top run 3 |
 | four-state simulation, no unknown control output after reset | none | pass | pass | `make xprop` |
 | cells | 20,000 / 18,000 planned | 19,441 synthesized | 152,056 synthesized, about 137,790 without buffers and ties (size bar 54,000) | sign-off size |
-| utilization | 58% / 52% | 58.0% | 54.4% | `make signoff-scripts`, top run 2 |
+| utilization | 58% / 52% | 58.0% | 54.2% | `make signoff-scripts`, top run 3 |
 | die / core outline | | 49.68 x 97.20 um / 47.52 x 95.04 um | 233.28 x 368.28 um / 231.12 x 366.12 um | |
 
 ## Status
@@ -89,13 +90,14 @@ Closed:
   figures, SLVT share, utilization, M7 reservation, clock-pin slew, port buffers behind the
   partition pins), the scan shift simulation and the four-state simulation, each seen to
   fail on a bad input;
-- both levels' sign-off records (`runs/signoff.csv`).
+- both levels' sign-off records (`runs/signoff.csv`, the top's from run 3's ECO database).
 
 Open (each with its figure in `signoff/pending`):
 - top: the ECO round of run 3 wrote a database that had lost the wires of the 42 nets around
-  its 13 swapped cells, so sign-off's parasitics and LVS checks fail there; the stage now
-  applies the swaps in a plain session and checks every wire, and sign-off has not been rerun
-  on its output;
+  its 13 swapped cells, so sign-off's routing, parasitics and LVS checks fail there, and the
+  flat scripts (timing, clock insertion, read clocks, Gray skew, clock slew) refuse to run on
+  it; the stage now applies the swaps in a plain session and checks every wire, and neither
+  sign-off nor the scripts have been rerun on its output;
 - top: hold misses where a port feeds a flop directly, func/FF -4.8 ps and shift/FF -9.6 ps
   on the first flop of chain 4, shift/SS -3.9 ps on five APB inputs; they need hold buffers,
   which an ECO round with routing places (the router needs the machine to itself for about an
@@ -111,7 +113,7 @@ Open (each with its figure in `signoff/pending`):
   Gray bits; the lane trees' delay chains delay scan_clk as well as rd_clk, which is why the
   PHY inputs need hold buffers in shift mode at all;
 - the top is about 137,790 cells without buffers and ties against the sign-off bar of 54,000,
-  and its utilization was 54.4% against the plan's 52% in run 2;
+  and its utilization is 54.2% against the plan's 52% (51.9% at placement);
 - the mutant bar on other draws than the default: `--seed 2` caught 25 of 30 with the bench
   before its last change (its control part was not finished), and `--seed 3` 25 of 30 and 15
   of 20 before the first pass's bench changes; neither draw was rerun on the final bench.
