@@ -118,7 +118,15 @@ clocks               103.1 ps    76.7 ps        clock-pin slew at TT on 19 pins,
 electrical           fail        open           only the 764 channel ports remain
 parasitics           pass        fail           42 nets without wires
 lvs                  pass        fail           the same 42 nets open
+routing              pass        fail           the same 42 nets open
 ==================== =========== ============== ==========================================
+
+The run ended ``SIGNOFF FAIL svu_top (not signed off): 18 passed; failed: rtl, routing, ir,
+lvs, parasitics; open: size, slack, clocks, electrical, levels``. The rtl and ir failures are
+the rows of run 2 that still stood in ``signoff/pending`` when the run started ("nothing
+fails under the pending row"); both rows are gone since. ``make signoff-scripts`` on the same
+database passed bench figures, SLVT share and port buffers (764 ports, none bare), gave 54.2%
+utilization, and its flat sessions refused to run on the 42 nets without parasitics.
 
 The hold misses are ``scan_in[4]`` into the SI pin of the first flop of chain 4 (func/FF
 -4.8 ps, shift/FF -9.6 ps, shift/TT -4.4 ps) and five ``apb_pwdata`` bits into
