@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4925

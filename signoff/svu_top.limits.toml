@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 150000
 
 [limits]
 ir_drop_pct = 2.0
@@ -72,3 +72,7 @@ max = 2.0
 [[goal]]
 figure = "bench_gather_cycles_per_beat"
 max = 12.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 91500
