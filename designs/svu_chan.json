@@ -3,6 +3,7 @@
   "files": [
     "rtl/svu_pkg.sv",
     "rtl/lib/svu_clk_mux.sv",
+    "rtl/lib/svu_clk_gate.sv",
     "rtl/lib/svu_rst_sync.sv",
     "rtl/lib/svu_sync2.sv",
     "rtl/chan/svu_gray_decode.sv",

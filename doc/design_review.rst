@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault found in the plan, with the case that shows it, its fix and the run that
 covers it. O, L and B come from the first review of the plan (ordinary operation, limits and
-errors, budgets), R from a second review. Runs are named as in ``tb/chan/runs.txt`` (partition
+errors, budgets), R from a second review, C from the review of the first full pass (partition
+run 11 and top run 3) and D from the review of the changes that followed it. Runs are named as in ``tb/chan/runs.txt`` (partition
 bench) and ``tb/top/runs.txt`` (top bench).
 
 .. list-table::
@@ -151,3 +152,117 @@ bench) and ``tb/top/runs.txt`` (top bench).
        apart, up to four words each a cycle, and the beat former takes up to eight nonzeros
        a cycle.
      - top ``filled``
+   * - C1
+     - The RTL has no clock gates. Each of the top's 26,162 flops carries an enable multiplexer
+       and a clock pin that toggles every cycle, although the RTL is meant to keep clock gates
+       behind wrappers.
+     - medium
+     - Every group of 16 bits or more that loads under one enable is clocked through
+       ``svu_clk_gate`` (the kit's ICG, test enable on ``scan_en``), the elastic-buffer
+       entries included. An RTL change after freeze, with this finding as its reason.
+     - every bench run, sign-off rtl, ``make xprop`` (no gate output unknown after reset),
+       ``make scan-sim`` (every gate open in shift)
+   * - C2
+     - The lane delay follows the lane's test multiplexer, so it delays scan_clk. Shift hold
+       at the PHY inputs then needed buffers, which cost FF setup (-1.5 ps on two capture
+       pins), left shift hold at FF at -2.6 ps on four Gray bits and flat shift hold at the
+       top's PHY ports at -64.3 ps, and set a lane target of 330 ps whose latest derated
+       arrival (360 to 365 ps) breaks the 350 ps limit.
+     - high
+     - The delay goes ahead of the multiplexer, on ``rd_clk`` only, and the lane target
+       (300 ps mean at SS, latest derated arrival at most 335 ps) follows from the functional
+       window alone.
+     - partition sign-off timing, ``make signoff-scripts`` (read clocks)
+   * - C3
+     - Port-fed endpoints of the top miss hold: ``scan_in[4]`` into chain 4's first flop
+       (func/FF -4.8 ps, shift/FF -9.6 ps), ``apb_pwdata`` into ``u_regs.region_desc``
+       (shift/SS -3.9 ps). Repair before routing left them no margin.
+     - medium
+     - Hold margin at repair on port-fed endpoints and chain heads, and the ECO stage for
+       what remains on the routed database.
+     - top sign-off timing
+   * - C4
+     - Clock-pin slew at TT is 76.7 ps against 60 ps on 19 leaves of ``u_reasm`` channel 2's
+       staging registers. The leaf clusters are too large or too spread for their drivers.
+     - medium
+     - Leaf clusters and drivers sized so that every clock pin stays within 60 ps at TT in
+       both modes.
+     - top sign-off clocks, ``make signoff-scripts`` (clock slew)
+   * - C5
+     - The top's final utilization is 54.2% against 52%, after the tree's and repair's
+       buffers.
+     - low
+     - The outline is sized from the new netlist for 52% on the final database, within the
+       ceiling of 91,500 um2.
+     - ``make signoff-scripts`` (utilization), sign-off layout
+   * - C6
+     - The top's detailed route peaked at 45.7 of 47.2 GiB at eight threads, and a killed
+       route loses the run.
+     - medium
+     - The router runs alone at a pinned thread count whose peak leaves at least 6 GiB free,
+       stated in the run record.
+     - the top run's record
+   * - C7
+     - The routed top that sign-off last read (run 3's first ECO output) had lost the wires of
+       42 nets, and the fixed ECO stage had not been signed off since.
+     - high
+     - The ECO stage applies threshold swaps in a plain session and checks that every net
+       keeps its wire before the database is written.
+     - top sign-off routing, parasitics and LVS
+   * - D1
+     - With the lane delay off the scan path, the core multiplexer's scan-input buffers are
+       still needed: the lane trees are longer than the core tree and their multiplexers sit
+       70 um away on the south edge, so lane flops would take scan_clk about 100 to 120 ps
+       after core flops (estimate), and the read pointers' paths into their synchronizers
+       cannot take that much hold delay within their 150 ps bound.
+     - high
+     - The scan-input buffers stay, sized with every gate open, to bring the core and lane
+       scan_clk means within 10 ps of each other.
+     - partition sign-off timing (shift)
+   * - D2
+     - The lane target is a mean over every lane flop, and 864 of about 960 sit behind the
+       entry gates. The 73 capture flops, which alone see the PHY window, may lie 54 ps below
+       the mean within the planned skew, which leaves about 2 to 15 ps of FF setup margin.
+     - high
+     - The lane target is taken on the capture flops, and the gated entries are balanced to
+       them.
+     - partition sign-off timing (func, FF), ``make signoff-scripts`` (read clocks)
+   * - D3
+     - A gate's enable must arrive ahead of the gate's own clock pin, which leads its flops by
+       the gate and its subtree. Port-fed enables (the AR queue from ``axi_arvalid`` at 470 ps)
+       and the staging and bank-write enables of the one-cycle grant loop had little setup
+       margin before (top run 3 met by 10.6 ps after threshold swaps).
+     - medium
+     - Clock-gating setup is timed in every mode at both corners. A group whose enable comes
+       from a port or from the grant loop keeps its multiplexer or takes a registered enable.
+     - sign-off slack (gating)
+   * - D4
+     - The shift constraints hold ``scan_en`` at 1 by case analysis, and ``scan_en`` is every
+       gate's test enable. OpenSTA passes no rising edge through a gate whose SE is held at 1,
+       so the gated registers are untimed in shift in any OpenSTA session that reads those
+       constraints.
+     - high
+     - The sign-off command times the gated registers itself. The project's flat timing in
+       shift leaves ``scan_en`` free at the gates and holds it only at the scan flops' SE pins,
+       and the integration notes say so for the hand-off constraints.
+     - ``make signoff-scripts`` (flat timing, shift)
+   * - D5
+     - Flat core_clk skew had 32.9 ps of headroom (67.1 ps at SS, top run 2), and a gate stage
+       that the trees leave unbalanced would use it up while the balance of mean arrivals
+       hides it.
+     - medium
+     - The trees balance gated against free branches, and the flat clock figures are taken
+       over every sink, gated or free.
+     - ``make signoff-scripts`` (core clock)
+   * - D6
+     - The specification said that the gated groups are listed but gave no list, so the
+       enables cannot be checked group by group.
+     - low
+     - The gated groups of each level are listed with their enables.
+     - this specification, section Clock gates
+   * - D7
+     - With the functional enable at 0 an undriven ``scan_en`` makes every gate output unknown.
+     - low
+     - Every bench drives ``scan_en`` to 0 from time zero, and the four-state simulation checks
+       every gate output after reset.
+     - ``make xprop``

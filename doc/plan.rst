@@ -94,19 +94,37 @@ setup margin, FF (estimate)     40 ps        80 ps        100 ps
 =============================== ============ ============ ============
 
 The FF tree is shorter while the window stays where the PHY quotes it. The FF setup margin
-(about ``L_FF`` - 110 ps, with a shorter input path and setup time) therefore sets the lower
-end. The SS hold margin shrinks as ``L`` grows. The plan aims at ``L`` of 250 to 320 ps at
-SS, under the limit of 350 ps. The FF figures are estimates from the ratio of buffer delays
-between the corners.
+(about ``0.95 L_FF - 118`` ps, with a shorter input path and setup time) therefore sets the lower
+end, and the SS hold margin and the insertion limit set the upper end.
 
-The routed partition did not bear the FF estimate out. Its lane trees came to 329 to 334 ps at
-SS and 186 to 187 ps at FF, and at FF the setup of the capture flops and the hold of the same
-PHY inputs in shift mode, where they are timed against scan_clk through the lane trees, lie
-only about 12 ps apart, the delay of one BUFx2. The lane target was raised to 330 ps for that
-shift hold. In the latest partition run two capture flops still miss FF setup by 1.5 ps, and
-four Gray pointer bits miss shift hold at FF by 2.6 ps (``runs/chan_first_pass.rst``, run 11).
-The PHY inputs need hold buffers in shift mode only because the lane trees' delay chains sit
-after the lane mux and delay scan_clk as well as rd_clk.
+The first full pass built its lane delay after the lane's test multiplexer, so the delay held
+back scan_clk too. In shift mode the PHY inputs then needed hold buffers, which took the FF
+setup margin of the functional window (-1.5 ps on two capture pins), and the lane target rose
+to 330 ps for that shift hold, with a latest derated arrival at SS of 360 to 365 ps against
+the limit of 350 ps (``runs/chan_first_pass.rst``, run 11). The delay now sits ahead of the
+multiplexer, on the ``rd_clk`` input alone, and the lane insertion follows from the functional
+window alone.
+
+The routed trees of run 11 came to 0.57 of their SS insertion at FF. The latest derated arrival
+at SS lay 9% above the lane's mean arrival (5% of late derate and the spread of the leaves), so
+a latest arrival of at most 335 ps asks for a mean of at most 307 ps. The target is a mean
+arrival of 300 ps at SS:
+
+=============================================== ============
+figure at the lane's target                     value
+=============================================== ============
+mean arrival ``L`` at SS                        300 ps
+latest derated arrival at SS (1.09 ``L``)       327 ps (at most 335 ps)
+setup margin at SS (0.95 ``L`` - 140 ps)        145 ps
+hold margin at SS (460 ps - 1.09 ``L``)         133 ps
+mean arrival at FF (0.57 ``L``)                 171 ps
+setup margin at FF (0.95 ``L_FF`` - 118 ps)     44 ps
+=============================================== ============
+
+In shift mode the lane flops take scan_clk through the multiplexer and the lane's own tree,
+without the delay, at about the insertion of the core tree, so shift paths between lane and
+core registers need no hold chains and the PHY inputs need no shift-only hold buffers.
+
 
 Beat latency
 ^^^^^^^^^^^^
@@ -345,9 +363,71 @@ the enable.
 =============================================== ===============================
 figure                                          budget
 =============================================== ===============================
-insertion from the partition pin                330 ps at SS (limit 350 ps)
+insertion from the partition pin                300 ps mean at SS, latest
+                                                derated 335 ps (limit 350 ps)
 skew within a lane                              plan 60 ps (limit 80 ps)
 =============================================== ===============================
+
+Clock gates
+^^^^^^^^^^^
+
+Every register group of 16 bits or more that loads under one enable is clocked through a clock
+gate, at both levels. Such a group then loads on every edge of its gated clock and needs no
+enable multiplexer, and its clock pins stay still while it holds. Groups of fewer than 16
+bits keep their multiplexer, because each gate is a branch of the tree that must be balanced,
+and a small group saves less clock power than the gate's latch and branch take.
+
+The gate is ``svu_clk_gate``, a wrapper over the kit's integrated clock gate
+(``ICGx2_ASAP7_75t_L``, a latch that is open while the clock is low, followed by an AND). Its
+enable comes from logic of the gate's own clock domain and is timed as a clock-gating setup
+check at the gate's latch, so it must settle before the rising edge. Its test enable is
+``scan_en``. In shift every gate is therefore open and the chains shift through every flop,
+while in the capture cycle (``scan_en`` low) each gate follows its functional enable. A gated
+group with a synchronous reset has the reset condition in its enable. Every enable comes from
+registers that reset clears, so no gate output is unknown after reset.
+
+Each elastic-buffer entry has its own gate on the lane's read clock, after the lane's test
+multiplexer. The trees balance the gated branches against the free ones within the skew
+budgets of core_clk and of each lane. The gated groups of each level are listed below.
+
+Partition groups
+~~~~~~~~~~~~~~~~
+
+Each gate's test enable is ``scan_en``, and ``rst`` is the domain's synchronous reset
+(``rd_rst[l]`` in a lane, else the core reset), so every gate is open in reset and every
+enable is known after it. The partition has 41 gates (``g_entry[i].u_gate``,
+``u_pop_gate``, ``g_request[i].u_gate``, ``u_output_gate``) over 2,400 of its 3,159 flops.
+
+================================= ======================== ======= ======================= ======================
+group                             module                   bits    clock                   enable
+================================= ======================== ======= ======================= ======================
+``entries[i]``, i = 0 to 11       ``svu_chan_lane_write``, 72 each ``rd_clk<l>`` after the ``rst | (write &``
+                                  one per lane                     lane's test multiplexer ``(write_addr == i))``
+``pop_words``                     ``svu_chan_deskew``      144     core_clk                ``rst | pop``
+``requests[i]``, i = 0 to 14      ``svu_chan_request``     33 each core_clk                ``rst | (push &``
+                                                                                           ``(write_slot == i))``
+``ctl_req_addr``, ``ctl_req_tag`` ``svu_chan_request``     33      core_clk                ``rst | load``
+================================= ======================== ======= ======================= ======================
+
+=============================================== ============================================
+group                                           keeps its multiplexer, or has none, because
+=============================================== ============================================
+``write_addr``, ``write_index``, ``write_gray`` 14 bits under ``write`` (lane write pointer)
+``peak``, ``peak_gray``, ``overflow``           8 bits and 1 bit (lane write side)
+``read_addr``, ``read_index``, ``read_gray``    14 bits under ``pop`` (lane read pointer)
+``tags[i]``, i = 0 to 19                        7 bits an entry, each entry under its own
+                                                enable (tag queue)
+tag and request queue slots, ``count``          5 bits or fewer each
+``beat_count``, ``ctl_req_valid``               2 bits and 1 bit
+``startup``, ``enable``, ``started``            3 bits and fewer (``svu_chan_control``)
+``wait_count``, ``underflow``                   2 bits and 1 bit (``svu_chan_deskew``)
+``capture_valid``, ``capture_word``             load every cycle: no enable
+check stage, return register                    load every cycle: no enable (``check_*``,
+                                                ``corrected``, ``uncorrectable``, ``ret_*``,
+                                                ``untagged``, ``tag_lost``)
+posted tag, ``stored``, ``req_ready``           load every cycle: no enable
+read-side ``peak``, synchronizers               load every cycle: no enable
+=============================================== ============================================
 
 Crossings
 ^^^^^^^^^
@@ -519,12 +599,11 @@ Partition trees
 ^^^^^^^^^^^^^^^
 
 The stock tree of a lane reaches its registers in about 250 ps at SS, short of the PHY
-window's aim. Buffers are therefore put ahead of each tree's root, one at a time, until the
-mean arrival at SS lies within 10 ps of its target: 200 ps for core_clk and 330 ps for each
-read clock. In shift mode every register takes scan_clk through its domain's multiplexer,
-and the lane trees are longer than the core tree. Delay buffers on the scan input of the core
-multiplexer bring the core registers to the lanes' arrival, so shift paths between the
-domains need no long hold chains.
+window's aim. Buffers are therefore put on the lane's ``rd_clk`` input, ahead of its test
+multiplexer, one at a time, until the mean arrival at SS lies within 10 ps of its target:
+300 ps for each read clock. core_clk's buffers go ahead of its tree's root to 200 ps. In shift
+mode scan_clk reaches every register through its domain's multiplexer without the lane delay,
+so the lane and core registers take it at about the same insertion.
 
 Top tree
 ^^^^^^^^

@@ -116,6 +116,7 @@ module svu_chan #(
     ) u_write (
       .clk        (rd_root[l]),
       .rst        (rd_rst[l]),
+      .scan_en    (scan_en),
       .enable     (enable),
       .phy_valid  (phy_valid[l]),
       .phy_dq     (phy_dq[l]),
@@ -167,6 +168,7 @@ module svu_chan #(
   svu_chan_deskew u_deskew (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .active    (active),
     .empty     (empty),
     .words     (words),
@@ -211,6 +213,7 @@ module svu_chan #(
   svu_chan_request u_request (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .started       (started),
     .req_valid     (req_valid),
     .req_ready     (req_ready),

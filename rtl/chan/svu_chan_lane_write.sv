@@ -3,6 +3,7 @@ module svu_chan_lane_write #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   enable,
   input  logic                   phy_valid,
   input  logic [63:0]            phy_dq,
@@ -38,6 +39,8 @@ module svu_chan_lane_write #(
   logic                  write;
   logic [3:0]            peak;
   logic [3:0]            peak_next;
+  logic [DEPTH-1:0]      entry_load;
+  logic [DEPTH-1:0]      entry_clk;
 
   // capture
   always_ff @(posedge clk) begin
@@ -87,9 +90,29 @@ module svu_chan_lane_write #(
   // peak occupancy, which can only grow by one per write
   assign peak_next = peak + 4'd1;
 
+  // buffer entries, one clock gate each on the lane clock; the gate is open in reset for the
+  // synchronous clear, and scan_en opens it in shift
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_load[i] = rst | (write & (write_addr == ADDR_WIDTH'(i)));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (rst) begin
+        entries[i] <= '0;
+      end else begin
+        entries[i] <= capture_word;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      entries <= '0;
       write_addr <= '0;
       write_index <= FIRST_INDEX;
       write_gray <= FIRST_GRAY;
@@ -98,7 +121,6 @@ module svu_chan_lane_write #(
       peak_gray <= '0;
     end else begin
       if (write) begin
-        entries[write_addr] <= capture_word;
         write_addr <= (write_addr == LAST_ADDR) ? '0 : write_addr + 1'b1;
         write_index <= write_index_next;
         write_gray <= write_index_next ^ (write_index_next >> 1);

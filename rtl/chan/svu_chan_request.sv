@@ -1,6 +1,7 @@
 module svu_chan_request (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        started,
   input  logic        req_valid,
   output logic        req_ready,
@@ -23,6 +24,10 @@ module svu_chan_request (
   logic [3:0]             stored_next;
   logic                   push;
   logic                   load;
+  logic [DEPTH-1:0]       request_load;
+  logic [DEPTH-1:0]       request_clk;
+  logic                   output_load;
+  logic                   output_clk;
 
   assign push = req_valid & req_ready;
   assign load = (~ctl_req_valid | ctl_req_ready) & (stored != 4'd0);
@@ -36,17 +41,35 @@ module svu_chan_request (
     end
   end
 
-  // queue
+  // queue entries, one clock gate each, open on a push to the entry and in reset
+  for (genvar i = 0; i < DEPTH; i++) begin : g_request
+    assign request_load[i] = rst | (push & (write_slot == 4'(i)));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (request_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk[i])
+    );
+
+    always_ff @(posedge request_clk[i]) begin
+      if (rst) begin
+        requests[i] <= '0;
+      end else begin
+        requests[i] <= {req_tag, req_addr};
+      end
+    end
+  end
+
+  // queue pointers
   always_ff @(posedge clk) begin
     if (rst) begin
-      requests <= '0;
       write_slot <= '0;
       read_slot <= '0;
       stored <= '0;
       req_ready <= 1'b0;
     end else begin
       if (push) begin
-        requests[write_slot] <= {req_tag, req_addr};
         write_slot <= (write_slot == LAST_SLOT) ? '0 : write_slot + 4'd1;
       end
 
@@ -65,15 +88,31 @@ module svu_chan_request (
   always_ff @(posedge clk) begin
     if (rst) begin
       ctl_req_valid <= 1'b0;
-      ctl_req_addr <= '0;
-      ctl_req_tag <= '0;
     end else begin
       if (load) begin
         ctl_req_valid <= 1'b1;
-        {ctl_req_tag, ctl_req_addr} <= requests[read_slot];
       end else if (ctl_req_ready) begin
         ctl_req_valid <= 1'b0;
       end
+    end
+  end
+
+  // its address and tag, clocked through a gate that opens on a load and in reset
+  assign output_load = rst | load;
+
+  svu_clk_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      ctl_req_addr <= '0;
+      ctl_req_tag <= '0;
+    end else begin
+      {ctl_req_tag, ctl_req_addr} <= requests[read_slot];
     end
   end
 
