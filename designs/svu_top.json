@@ -3,6 +3,7 @@
   "files": [
     "rtl/svu_pkg.sv",
     "rtl/lib/svu_clk_mux.sv",
+    "rtl/lib/svu_clk_gate.sv",
     "rtl/lib/svu_rst_sync.sv",
     "rtl/lib/svu_sram_1p256x64.sv",
     "rtl/lib/svu_sram_2p128x64.sv",

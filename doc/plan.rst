@@ -429,6 +429,206 @@ posted tag, ``stored``, ``req_ready``           load every cycle: no enable
 read-side ``peak``, synchronizers               load every cycle: no enable
 =============================================== ============================================
 
+Top groups
+~~~~~~~~~~
+
+Each unit of the top that holds a gate takes ``scan_en`` from the top's port for the gates'
+test enable, and ``rst`` is the domain's synchronous reset (``core_rst``, or ``apb_rst`` in
+``svu_regfile``). The top has 562 gates over 24,032 of its 26,169 flops (generic yosys
+synthesis of the RTL).
+
+Most groups load under the enable that their multiplexer had. Four kinds depart from that:
+
+* Pipeline stages whose contents are read only with their valid load under that valid: the
+  arrival and lookup registers of ``svu_stage``, the bank write registers of
+  ``svu_reassembly`` and the issue and data stages of ``svu_view_stream``.
+* The event counters of ``svu_core_regs`` load only on their pulse.
+* The fill state has one gate a slot for its four pairs. Up to four channels write pairs of
+  one slot in a cycle, so each pair keeps its own write select behind the gate.
+* The planner's clamp states load ``chunk_low`` and ``chunk_high`` whether or not the bound
+  moves, so those gates open on the state alone.
+
+A one-hot enable decoded from an index is written with its valid as a select
+(``valid ? 1 << index : 0``), so that an index that no write has set yet leaves no enable
+unknown in four-state simulation.
+
+============================================= ==================== =============== ======== =======================
+group                                         module               bits            clock    enable
+============================================= ==================== =============== ======== =======================
+``queue_*[i]``, i = 0 to 15                   ``svu_axi_sub``      50 each         core_clk ``ar_push &``
+                                                                                            ``(write_ptr == i)``
+``slot_data[i]``, i = 0, 1                    ``svu_axi_sub``      256 each        core_clk ``beat_take &``
+                                                                                            ``(fill_slot == i)``
+``head_*``                                    ``svu_splitter``     44              core_clk ``ar_ready &``
+                                                                                            ``ar_valid``
+``prep_*``                                    ``svu_splitter``     94              core_clk ``head_go``
+``start_*``                                   ``svu_splitter``     106             core_clk ``prep_go``
+``cut_*`` burst fields                        ``svu_splitter``     32              core_clk ``start_go``
+``cut_row``, ``cut_excess``                   ``svu_splitter``     44              core_clk ``start_go |``
+                                                                                            ``(cut_emit &``
+                                                                                            ``take_row)``
+``cut_beat``, ``cut_left``, ``cut_remaining`` ``svu_splitter``     30              core_clk ``start_go |``
+                                                                                            ``cut_emit``
+``job``                                       ``svu_splitter``     49              core_clk ``out_free &``
+                                                                                            ``(spare_valid |``
+                                                                                            ``cut_emit)``
+``spare_job``                                 ``svu_splitter``     49              core_clk ``~out_free &``
+                                                                                            ``cut_emit``
+``num_rows[n]`` to ``x_base[n]``, 6 a region  ``svu_regfile``      24 or 28        apb_clk  ``rst`` or a write of
+                                                                                            the field while the
+                                                                                            region is disabled
+``prdata``                                    ``svu_regfile``      32              apb_clk  ``rst`` or an answer
+``*_count[c]``, 4 a channel                   ``svu_core_regs``    16 each         core_clk ``rst`` or the
+                                                                                            counter's pulse
+``reg_data``                                  ``svu_core_regs``    32              core_clk ``req_seen &``
+                                                                                            ``~reg_ack``
+``desc[n]`` fields, n = 0 to 3                ``svu_desc_copy``    165 each        core_clk ``take_copy``
+``waiting_job``                               ``svu_walker``       49              core_clk ``job_valid &``
+                                                                                            ``job_ready``
+``current_*``, ``look_*``, ``read_address``   ``svu_walker``       119             core_clk ``load_current``
+``reading_*``                                 ``svu_walker``       27              core_clk ``read_valid``
+``walk_*``                                    ``svu_walker``       89              core_clk ``reading | emit``
+``beat_data[e][b]``, e = 0, 1, b = 0 to 3     ``svu_ptr_cache``    128 each        core_clk ``beat_arrival[e] &``
+                                                                                            ``(arrival_index[e]``
+                                                                                            ``== b)``
+``write_*`` (fill write register)             ``svu_ptr_cache``    137             core_clk ``|beat_ready``
+``fetch_active_*[e]``, e = 0, 1               ``svu_ptr_cache``    24 each         core_clk ``fetch_valid &``
+                                                                                            ``(fetch_entry``
+                                                                                            ``== e)``
+``line_tag[l]``, l = 0 to 63                  ``svu_ptr_cache``    16 each         core_clk ``fill_done &``
+                                                                                            ``(fill_done_line``
+                                                                                            ``== l)``
+``row_*``                                     ``svu_planner``      58              core_clk ``accept``
+``chunk_low``                                 ``svu_planner``      33              core_clk ``accept``, low clamp
+                                                                                            state, count state
+                                                                                            without ``chunk_valid``
+``chunk_high``                                ``svu_planner``      33              core_clk ``accept`` but of a
+                                                                                            gather row, high and
+                                                                                            high clamp states
+``chunk_work``, its counts and lines          ``svu_planner``      152             core_clk count state without
+                                                                                            ``chunk_valid``
+``record`` fields, both counts                ``svu_planner``      96              core_clk ``load_record``
+``idx_slot``, ``index_line``, ``index_done``  ``svu_planner``      66              core_clk ``load_record |``
+                                                                                            ``(allocate &``
+                                                                                            ``index_step)``
+``data_slot``, ``value_line``, ``data_done``  ``svu_planner``      59              core_clk ``load_record |``
+                                                                                            ``(allocate &``
+                                                                                            ``~index_step)``
+``work``                                      ``svu_planner``      153             core_clk ``hand_over | finish``
+``u_fetch_queue`` entries, 2                  ``svu_ptr_cache``    34 each         core_clk ``push &``
+                                                                                            ``(write_pointer``
+                                                                                            ``== i)``
+``u_line_queue`` entries, 4                   ``svu_planner``      37 each         core_clk the same
+``u_request_queue`` entries, 2 a channel      ``svu_req_issue``    31 each         core_clk the same
+``entries[i]``, 32 a channel                  ``svu_tag_table``    17 each         core_clk ``write_valid[c] &``
+                                                                                            ``(write_index[c]``
+                                                                                            ``== i)``
+``arrival_*``                                 ``svu_stage``,       138             core_clk ``ret_valid``
+                                              one a channel
+``lookup_*``                                  ``svu_stage``        155             core_clk ``arrival_valid``
+``entry[i]``, i = 0 to 3                      ``svu_stage``        140 each        core_clk ``store & grant[i]``
+``write_*`` of pair p but quarter and high    ``svu_reassembly``   153 a pair      core_clk the send valid of
+                                                                                            the pair's channel
+``fill_count[s]``, ``fill_poison[s]``, 128    ``svu_fill_state``   16 each         core_clk ``rst | clear[s]``, or
+                                                                                            ``hit[p][s]`` of any
+                                                                                            pair
+``held``                                      ``svu_view``         153             core_clk ``work_valid &``
+                                                                                            ``work_ready``
+``check_line``                                ``svu_view_stream``, 17              core_clk ``expand_take``
+                                              index and value
+``hold_line``                                 ``svu_view_stream``  17              core_clk ``hold_load``
+``queue[i]``, i = 0 to 2                      ``svu_view_stream``  39 each         core_clk a move into the
+                                                                                            entry, or a partial
+                                                                                            grant at the head
+``issue_*``                                   ``svu_view_stream``  27              core_clk ``granted``
+``data_*``                                    ``svu_view_stream``  27              core_clk ``issue_valid``
+``u_records`` entries, 2                      ``svu_view_stream``  48 each         core_clk ``push &``
+                                                                                            ``(write_ptr == i)``
+``u_words`` rows, 4 lanes of 4 entries        ``svu_view_stream``  69 (index) or   core_clk ``write_lane[lane]``
+                                                                   65 (value) each          ``& (write_ptr ==``
+                                                                                            ``entry)``
+``stage_*``                                   ``svu_idx_reader``   108             core_clk ``pick``
+``add_*``                                     ``svu_idx_reader``   58              core_clk ``stage_done &``
+                                                                                            ``stage_send``
+``u_records`` entries, 4                      ``svu_idx_reader``   41 each         core_clk ``push &``
+                                                                                            ``(write_ptr == i)``
+``u_requests`` entries, 3                     ``svu_idx_reader``   43 each         core_clk the same
+``next_*``                                    ``svu_gather_out``   19              core_clk ``next_take``
+``wait_*`` but the sampled counts             ``svu_gather_out``   19              core_clk ``wait_load``
+``u_records`` entries, 16                     ``svu_gather_out``   47 each         core_clk ``push &``
+                                                                                            ``(write_ptr == i)``
+``u_beats`` entries, 5                        ``svu_gather_out``   258 each        core_clk the same
+``beat_*`` (R beat register)                  ``svu_view_out``     260             core_clk ``take``
+``u_rows`` entries, 4                         ``svu_beat_former``  27 each         core_clk ``push &``
+                                                                                            ``(write_ptr == i)``
+``u_beats`` entries, 2                        ``svu_beat_former``  258 each        core_clk the same
+``next_*``                                    ``svu_beat_former``  49              core_clk ``row_pop``
+``open_first_beat`` to ``open_num_cols``      ``svu_beat_former``  48              core_clk ``next_take``
+compare stage                                 ``svu_beat_former``  542             core_clk ``compare_load``
+rank stage                                    ``svu_beat_former``  489             core_clk ``rank_load``
+place stage                                   ``svu_beat_former``  488             core_clk ``place_load``
+``waiting[i]``, i = 0, 1                      ``svu_beat_former``  475 each        core_clk ``incoming &``
+                                                                                            ``(write_slot == i)``
+``open_data[lane]``, lane = 0 to 7            ``svu_beat_former``  32 each         core_clk ``step &``
+                                                                                            (``first_hit[lane]``
+                                                                                            in a merge, else
+                                                                                            ``segment_open``)
+============================================= ==================== =============== ======== =======================
+
+============================================================= ===========================================
+group                                                         keeps its multiplexer, or has none, because
+============================================================= ===========================================
+``write_ptr``, ``done_ptr``, ``split_ptr``, ``beat_ptr``      5 bits each (``svu_axi_sub``)
+``beat_count``                                                8 bits under ``beat_take``
+``slot_id``, ``slot_resp``, ``slot_last``                     9 bits a slot, each with its reset
+``held``, slot selects, ``axi_rvalid``, ``axi_arready``       2 bits and fewer
+``*_valid`` of the splitter's stages                          1 bit each
+``enable``, ``gather``, ``pitch_log2`` of a region            6 bits under a write of ``CTRL``
+APB handshake (``active`` to ``core_addr``)                   5 bits and fewer
+``peak``, ``*_pulse``, ``overflow``, ``underflow``            load every cycle: no enable
+``ready_count``, ``core_up``, ``core_ready``                  4 bits and fewer
+``jobs_in_flight``                                            13 bits a region
+``cache_clear``, ``desc[n].valid``                            1 bit each
+``present``, ``pending``, ``busy`` (walker)                   load every cycle: no enable
+walker flags (``waiting_valid`` to ``walk_valid``)            1 bit each
+``line_valid``                                                1 bit a line, each under its own enable
+``beat_arrived``, ``beats_written``, ``fetch_active*``        4 bits and fewer (pointer cache)
+``bound_state``, ``chunk_first``, ``chunk_last``              3 bits and fewer
+planner flags (``chunk_valid`` to ``work_valid``)             1 bit each
+``slot_alloc``                                                load every cycle: no enable
+free lists (``released`` to ``head_valid``)                   load every cycle: no enable
+FIFO pointers and counts                                      5 bits and fewer each
+``entry[i]`` of the job FIFO (``svu_view_out``)               14 bits an entry
+``svu_reasm_queue`` entries                                   2 bits an entry
+``send_index``, ``busy``, stage valids                        4 bits and fewer (``svu_stage``)
+``turn``, ``write_quarter``, ``write_high``                   load every cycle: no enable
+``bank_ren``, ``bank_raddr``                                  load every cycle: no enable (7 bits
+                                                              a bank)
+``slot_free``                                                 load every cycle: no enable
+``line_index``, ``hold_poison``, window flags                 4 bits and fewer (``svu_view_stream``)
+``free_slot`` (streams and gather output)                     load every cycle: no enable
+``lead``, ``allowed``                                         5 bits and fewer (``svu_val_reader``)
+``element_ptr``, ``element_index``, ``stop_index``            9 bits and fewer (``svu_idx_reader``)
+``wait_count_low``, ``wait_count_high``, ``wait_poison``      8 bits
+``claim_*`` (gather output)                                   15 bits under ``issue``
+``read_*``, ``data_*`` (gather output)                        8 bits each, load every cycle
+``head_*``, ``zero_left`` (``svu_view_out``)                  14 bits
+``cursor``, ``stopped``                                       13 bits
+``placed_last``, ``last_beat``, ``open_beat``, ``error_from`` 12 bits each, each under its own
+                                                              enable
+``next_beat``, ``at_last``                                    13 bits
+``open_lanes``, ``open_error``                                9 bits
+assembly flags and ``segment_ptr``                            4 bits and fewer (``svu_beat_former``)
+synchronizers                                                 load every cycle: no enable
+============================================================= ===========================================
+
+The enables that settle latest come from ports or from long decisions. ``axi_arvalid``
+reaches the AR queue's gates up to 470 ps into the cycle (its port budget), and the
+partition's ``ret_valid`` reaches the arrival register's gate up to 468.5 ps into it. The
+request-queue and tag-table gates open on the issue choice (``push``), the window queue's on
+the bank grant and the open-beat lanes of the beat former on the assembly step. These are
+the clock-gating checks to watch.
+
 Crossings
 ^^^^^^^^^
 
@@ -499,13 +699,16 @@ The four partitions stand in a row on the south edge, ``u_chan0`` to ``u_chan3``
 east, with channels of 10.8 um (at most 12 um) that take repeaters only. A band of 21.6 um
 above them holds each channel's staging over its partition and the bank write registers.
 Above the band the eight line-buffer banks stand in one row, mirrored in pairs so that each
-pair shares a pin channel, with the pointer-cache pair at the west end beside the walker. No
-macro is rotated. The tag table, request issue and view logic lie north of the macros, the
+pair shares a pin channel, with the pointer-cache pair at the west end beside the walker. The
+row and the pair are centred together, because with the gated partitions the block is too
+narrow to centre the banks alone. No macro is rotated. The tag table, request issue and view logic lie north of the macros, the
 AXI ports on the north edge and APB, resets and scan on the west edge. Three groups of chain
 ports stand elsewhere, near their flops: each of the top's eight chains ends at the north edge
 above its stripe, where its ``scan_out`` leaves, and the chains of ``u_chan2`` and ``u_chan3``
 enter and leave on the east edge just above the partitions. Utilization counts
-standard cells, SRAMs and partitions over the core area, at 52%. The top routes on M2 to M7,
+standard cells, SRAMs and partitions over the core area, at 52% on the final database. The
+floorplan is sized at 50%, because the tree's, repair's and hold buffers added 2.3 points in
+top run 3. The top routes on M2 to M7,
 and 56 of every 168 M7 tracks lie under obstructions, keeping a third free for the chip's
 routes.
 

@@ -1,6 +1,7 @@
 module svu_axi_sub (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         core_ready,
 
   input  logic         axi_arvalid,
@@ -34,10 +35,10 @@ module svu_axi_sub (
   localparam logic [2:0] SIZE_32B = 3'd5;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic [5:0]  queue_id [16];
-  logic [7:0]  queue_len [16];
-  logic [39:5] queue_addr [16];
-  logic        queue_unsupported [16];
+  logic [15:0][5:0]  queue_id;
+  logic [15:0][7:0]  queue_len;
+  logic [15:0][39:5] queue_addr;
+  logic [15:0]       queue_unsupported;
 
   logic [4:0] write_ptr;
   logic [4:0] split_ptr;
@@ -58,7 +59,7 @@ module svu_axi_sub (
   logic         fill_slot;
   logic         show_slot;
   logic         r_pop;
-  logic [255:0] slot_data [2];
+  logic [1:0][255:0] slot_data;
   logic [1:0][5:0] slot_id;
   logic [1:0][1:0] slot_resp;
   logic [1:0]      slot_last;
@@ -73,12 +74,25 @@ module svu_axi_sub (
   // the late inputs meet only the last gates of the full flag
   assign queue_full_next = ((used == 5'd16) | ((used == 5'd15) & ar_push)) & ~burst_done;
 
-  always_ff @(posedge clk) begin
-    if (ar_push) begin
-      queue_id[write_ptr[3:0]] <= axi_arid;
-      queue_len[write_ptr[3:0]] <= axi_arlen;
-      queue_addr[write_ptr[3:0]] <= axi_araddr[39:5];
-      queue_unsupported[write_ptr[3:0]] <= (axi_arburst != BURST_INCR) || (axi_arsize != SIZE_32B);
+  // queue entries, one clock gate each
+  for (genvar i = 0; i < 16; i++) begin : g_queue
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = ar_push && (write_ptr[3:0] == 4'(i));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_id[i] <= axi_arid;
+      queue_len[i] <= axi_arlen;
+      queue_addr[i] <= axi_araddr[39:5];
+      queue_unsupported[i] <= (axi_arburst != BURST_INCR) || (axi_arsize != SIZE_32B);
     end
   end
 
@@ -153,9 +167,22 @@ module svu_axi_sub (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      slot_data[fill_slot] <= new_data;
+  // slot data, one clock gate each
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic data_load;
+    logic data_clk;
+
+    assign data_load = beat_take && (fill_slot == 1'(i));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (data_load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      slot_data[i] <= new_data;
     end
   end
 

@@ -4,6 +4,7 @@ module svu_beat_former
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             row_valid,
   output logic             row_ready,
@@ -74,6 +75,7 @@ module svu_beat_former
   ) u_rows (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(row_valid && row_ready),
     .push_data(row),
     .count(row_count),
@@ -91,6 +93,7 @@ module svu_beat_former
   logic [23:0] next_num_cols;
   logic        next_empty;
   logic        next_take;
+  logic        next_clk;
 
   assign row_pop = row_queued && (!next_valid || next_take);
 
@@ -102,13 +105,18 @@ module svu_beat_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_pop) begin
-      next_first_beat <= row_head.first_beat;
-      next_last_beat <= row_head.last_beat;
-      next_num_cols <= desc[row_head.region].num_cols;
-      next_empty <= row_head.empty;
-    end
+  svu_clk_gate u_next_gate (
+    .clk         (clk),
+    .enable      (row_pop),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_first_beat <= row_head.first_beat;
+    next_last_beat <= row_head.last_beat;
+    next_num_cols <= desc[row_head.region].num_cols;
+    next_empty <= row_head.empty;
   end
 
   // a word row stage loads when the next stage loads or when it is empty, and empty
@@ -136,6 +144,7 @@ module svu_beat_former
   logic        take_words;
   logic        take;
   logic        words_last;
+  logic        open_clk;
 
   assign current_valid = row_open || next_valid;
   assign current_first_beat = row_open ? open_first_beat : next_first_beat;
@@ -158,12 +167,17 @@ module svu_beat_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_take) begin
-      open_first_beat <= next_first_beat;
-      open_last_beat <= next_last_beat;
-      open_num_cols <= next_num_cols;
-    end
+  svu_clk_gate u_open_gate (
+    .clk         (clk),
+    .enable      (next_take),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    open_first_beat <= next_first_beat;
+    open_last_beat <= next_last_beat;
+    open_num_cols <= next_num_cols;
   end
 
   // column compares
@@ -183,6 +197,7 @@ module svu_beat_former
   logic [7:0]       compare_index_poison;
   logic [7:0]       compare_value_poison;
   logic [7:0][31:0] column;
+  logic             compare_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,40 +207,42 @@ module svu_beat_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compare_load) begin
-      compare_info.first <= !row_open;
-      compare_info.last <= take_empty || words_last;
-      compare_info.first_beat <= current_first_beat;
-      compare_info.last_beat <= current_last_beat;
-    end
+  // each word row stage loads through one clock gate on its registered enable
+  svu_clk_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_info.first <= !row_open;
+    compare_info.last <= take_empty || words_last;
+    compare_info.first_beat <= current_first_beat;
+    compare_info.last_beat <= current_last_beat;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_compare
     assign column[k] = col_data[k / 2][32 * (k % 2) +: 32];
 
-    always_ff @(posedge clk) begin
-      if (compare_load) begin
-        compare_val[k] <= val_data[k / 2][32 * (k % 2) +: 32];
-        compare_element[k] <= take_words && col_data[k / 2][65 + k % 2];
-        compare_index_poison[k] <= col_data[k / 2][64];
-        compare_value_poison[k] <= val_data[k / 2][64];
-        compare_over[k] <= (column[k][31:15] != '0) || (column[k][14:3] > current_last_beat);
-        compare_range_high_lt[k] <= (column[k][31:24] == '0) && (column[k][23:12] < current_num_cols[23:12]);
-        compare_range_high_eq[k] <= (column[k][31:24] == '0) && (column[k][23:12] == current_num_cols[23:12]);
-        compare_range_low_lt[k] <= (column[k][11:0] < current_num_cols[11:0]);
-        compare_beat[k] <= column[k][14:3];
-        compare_lane[k] <= column[k][2:0];
-      end
+    always_ff @(posedge compare_clk) begin
+      compare_val[k] <= val_data[k / 2][32 * (k % 2) +: 32];
+      compare_element[k] <= take_words && col_data[k / 2][65 + k % 2];
+      compare_index_poison[k] <= col_data[k / 2][64];
+      compare_value_poison[k] <= val_data[k / 2][64];
+      compare_over[k] <= (column[k][31:15] != '0) || (column[k][14:3] > current_last_beat);
+      compare_range_high_lt[k] <= (column[k][31:24] == '0) && (column[k][23:12] < current_num_cols[23:12]);
+      compare_range_high_eq[k] <= (column[k][31:24] == '0) && (column[k][23:12] == current_num_cols[23:12]);
+      compare_range_low_lt[k] <= (column[k][11:0] < current_num_cols[11:0]);
+      compare_beat[k] <= column[k][14:3];
+      compare_lane[k] <= column[k][2:0];
     end
 
     for (genvar j = 0; j < k; j++) begin : g_pair
-      always_ff @(posedge clk) begin
-        if (compare_load) begin
-          compare_ge[pair(k, j)] <= (column[k][14:3] >= column[j][14:3]);
-          compare_eq[pair(k, j)] <= (column[k][14:3] == column[j][14:3]);
-          compare_lane_eq[pair(k, j)] <= (column[k][2:0] == column[j][2:0]);
-        end
+      always_ff @(posedge compare_clk) begin
+        compare_ge[pair(k, j)] <= (column[k][14:3] >= column[j][14:3]);
+        compare_eq[pair(k, j)] <= (column[k][14:3] == column[j][14:3]);
+        compare_lane_eq[pair(k, j)] <= (column[k][2:0] == column[j][2:0]);
       end
     end
   end
@@ -299,6 +316,7 @@ module svu_beat_former
   logic             rank_any_active;
   logic             rank_any_stop;
   logic             rank_index_stop;
+  logic             rank_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,21 +326,26 @@ module svu_beat_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rank_load) begin
-      rank_info <= compare_info;
-      rank_beat <= compare_beat;
-      rank_lane <= compare_lane;
-      rank_eq <= compare_eq;
-      rank_lane_eq <= compare_lane_eq;
-      rank_val <= compare_val;
-      rank_value_poison <= compare_value_poison;
-      rank_candidate <= candidate;
-      rank_max <= active_max;
-      rank_any_active <= (active != '0);
-      rank_any_stop <= (stop != '0);
-      rank_index_stop <= index_stop;
-    end
+  svu_clk_gate u_rank_gate (
+    .clk         (clk),
+    .enable      (rank_load),
+    .test_enable (scan_en),
+    .gated_clk   (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    rank_info <= compare_info;
+    rank_beat <= compare_beat;
+    rank_lane <= compare_lane;
+    rank_eq <= compare_eq;
+    rank_lane_eq <= compare_lane_eq;
+    rank_val <= compare_val;
+    rank_value_poison <= compare_value_poison;
+    rank_candidate <= candidate;
+    rank_max <= active_max;
+    rank_any_active <= (active != '0);
+    rank_any_stop <= (stop != '0);
+    rank_index_stop <= index_stop;
   end
 
   // beat being formed, carried across the word rows of a row
@@ -368,6 +391,7 @@ module svu_beat_former
   logic             place_stop;
   logic             place_error;
   logic [11:0]      place_error_from;
+  logic             place_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -377,23 +401,28 @@ module svu_beat_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place_load) begin
-      place_first <= rank_info.first;
-      place_last <= rank_info.last;
-      place_first_beat <= rank_info.first_beat;
-      place_last_beat <= rank_info.last_beat;
-      place_beat <= rank_beat;
-      place_lane <= rank_lane;
-      place_eq <= rank_eq;
-      place_lane_eq <= rank_lane_eq;
-      place_val <= rank_val;
-      place_value_poison <= rank_value_poison;
-      place_mask <= placed;
-      place_stop <= !stopped_in && rank_any_stop;
-      place_error <= !stopped_in && rank_any_stop && rank_index_stop;
-      place_error_from <= cursor_out;
-    end
+  svu_clk_gate u_place_gate (
+    .clk         (clk),
+    .enable      (place_load),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    place_first <= rank_info.first;
+    place_last <= rank_info.last;
+    place_first_beat <= rank_info.first_beat;
+    place_last_beat <= rank_info.last_beat;
+    place_beat <= rank_beat;
+    place_lane <= rank_lane;
+    place_eq <= rank_eq;
+    place_lane_eq <= rank_lane_eq;
+    place_val <= rank_val;
+    place_value_poison <= rank_value_poison;
+    place_mask <= placed;
+    place_stop <= !stopped_in && rank_any_stop;
+    place_error <= !stopped_in && rank_any_stop && rank_index_stop;
+    place_error_from <= cursor_out;
   end
 
   // segments of placed elements that share a beat, and the last writer of each lane
@@ -541,9 +570,21 @@ module svu_beat_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (incoming) begin
-      waiting[write_slot] <= formed;
+  for (genvar i = 0; i < 2; i++) begin : g_waiting
+    logic waiting_load;
+    logic waiting_clk;
+
+    assign waiting_load = incoming && (write_slot == 1'(i));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (waiting_load),
+      .test_enable (scan_en),
+      .gated_clk   (waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk) begin
+      waiting[i] <= formed;
     end
   end
 
@@ -825,22 +866,36 @@ module svu_beat_former
         end
       end
       if (segment_merge) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          if (first_hit[lane]) begin
-            open_data[lane] <= first_data[lane];
-          end
-        end
         open_lanes <= open_lanes | first_hit;
         open_error <= open_error || first_error;
       end else if (segment_open) begin
         open_beat <= chosen_beat;
-        open_data <= chosen_data;
         open_lanes <= chosen_hit;
         open_error <= chosen_error;
       end
       if (group.index_error) begin
         error_from <= group.error_from;
       end
+    end
+  end
+
+  // open beat data, one clock gate a lane. A merge loads only the lanes that the first
+  // segment hits
+  for (genvar lane = 0; lane < 8; lane++) begin : g_open_lane
+    logic lane_load;
+    logic lane_clk;
+
+    assign lane_load = step && (segment_merge ? first_hit[lane] : segment_open);
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_load),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      open_data[lane] <= segment_merge ? first_data[lane] : chosen_data[lane];
     end
   end
 
@@ -851,6 +906,7 @@ module svu_beat_former
   ) u_beats (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(emit),
     .push_data(emitted),
     .count(beat_count),

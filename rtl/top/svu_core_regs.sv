@@ -1,6 +1,7 @@
 module svu_core_regs (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   input  logic [3:0][1:0] stat_overflow,
   input  logic [3:0]      stat_underflow,
@@ -32,13 +33,15 @@ module svu_core_regs (
   logic [3:0][1:0]       uncorr_pulse;
   logic [3:0]            untagged_pulse;
   logic [3:0]            tag_lost_pulse;
-  logic [15:0]           corr_count [4];
-  logic [15:0]           uncorr_count [4];
-  logic [15:0]           untagged_count [4];
-  logic [15:0]           tag_lost_count [4];
+  logic [3:0][15:0]      corr_count;
+  logic [3:0][15:0]      uncorr_count;
+  logic [3:0][15:0]      untagged_count;
+  logic [3:0][15:0]      tag_lost_count;
   logic                  req_seen;
   logic [1:0]            channel;
   logic [31:0]           read_value;
+  logic                  data_load;
+  logic                  data_clk;
 
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [1:0] step);
     logic [16:0] sum;
@@ -93,17 +96,78 @@ module svu_core_regs (
     end
   end
 
+  // each counter moves only on a pulse, so it loads through its own clock gate
   for (genvar c = 0; c < 4; c++) begin : g_count
-    always_ff @(posedge clk) begin
+    logic corr_load;
+    logic corr_clk;
+    logic uncorr_load;
+    logic uncorr_clk;
+    logic untagged_load;
+    logic untagged_clk;
+    logic tag_lost_load;
+    logic tag_lost_clk;
+
+    assign corr_load = rst || (corr_pulse[c] != '0);
+    assign uncorr_load = rst || (uncorr_pulse[c] != '0);
+    assign untagged_load = rst || untagged_pulse[c];
+    assign tag_lost_load = rst || tag_lost_pulse[c];
+
+    svu_clk_gate u_corr_gate (
+      .clk         (clk),
+      .enable      (corr_load),
+      .test_enable (scan_en),
+      .gated_clk   (corr_clk)
+    );
+
+    svu_clk_gate u_uncorr_gate (
+      .clk         (clk),
+      .enable      (uncorr_load),
+      .test_enable (scan_en),
+      .gated_clk   (uncorr_clk)
+    );
+
+    svu_clk_gate u_untagged_gate (
+      .clk         (clk),
+      .enable      (untagged_load),
+      .test_enable (scan_en),
+      .gated_clk   (untagged_clk)
+    );
+
+    svu_clk_gate u_tag_lost_gate (
+      .clk         (clk),
+      .enable      (tag_lost_load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_lost_clk)
+    );
+
+    always_ff @(posedge corr_clk) begin
       if (rst) begin
         corr_count[c] <= '0;
-        uncorr_count[c] <= '0;
-        untagged_count[c] <= '0;
-        tag_lost_count[c] <= '0;
       end else begin
         corr_count[c] <= saturating_add(corr_count[c], {1'b0, corr_pulse[c][0]} + {1'b0, corr_pulse[c][1]});
+      end
+    end
+
+    always_ff @(posedge uncorr_clk) begin
+      if (rst) begin
+        uncorr_count[c] <= '0;
+      end else begin
         uncorr_count[c] <= saturating_add(uncorr_count[c], {1'b0, uncorr_pulse[c][0]} + {1'b0, uncorr_pulse[c][1]});
+      end
+    end
+
+    always_ff @(posedge untagged_clk) begin
+      if (rst) begin
+        untagged_count[c] <= '0;
+      end else begin
         untagged_count[c] <= saturating_add(untagged_count[c], {1'b0, untagged_pulse[c]});
+      end
+    end
+
+    always_ff @(posedge tag_lost_clk) begin
+      if (rst) begin
+        tag_lost_count[c] <= '0;
+      end else begin
         tag_lost_count[c] <= saturating_add(tag_lost_count[c], {1'b0, tag_lost_pulse[c]});
       end
     end
@@ -142,10 +206,17 @@ module svu_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_seen & ~reg_ack) begin
-      reg_data <= read_value;
-    end
+  assign data_load = req_seen & ~reg_ack;
+
+  svu_clk_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    reg_data <= read_value;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module svu_desc_copy
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        apb_rst,
 
   input  desc_t [3:0] region_desc,
@@ -46,6 +47,7 @@ module svu_desc_copy
     logic                   job_started;
     logic                   job_finished;
     logic                   take_copy;
+    logic                   copy_clk;
 
     // work in flight
     assign job_started = job_valid & job_ready & (job_region == 2'(n));
@@ -75,18 +77,25 @@ module svu_desc_copy
           desc[n].valid <= 1'b1;
         end
       end
+    end
 
-      // fields without reset, held for the work in flight
-      if (take_copy) begin
-        desc[n].gather <= region_desc[n].gather;
-        desc[n].pitch_log2 <= (region_desc[n].pitch_log2 < PITCH_MIN) ? PITCH_MIN : region_desc[n].pitch_log2;
-        desc[n].num_rows <= region_desc[n].num_rows;
-        desc[n].num_cols <= region_desc[n].num_cols;
-        desc[n].ptr_base <= region_desc[n].ptr_base;
-        desc[n].idx_base <= region_desc[n].idx_base;
-        desc[n].val_base <= region_desc[n].val_base;
-        desc[n].x_base <= region_desc[n].x_base;
-      end
+    // fields without reset, held for the work in flight
+    svu_clk_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (take_copy),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      desc[n].gather <= region_desc[n].gather;
+      desc[n].pitch_log2 <= (region_desc[n].pitch_log2 < PITCH_MIN) ? PITCH_MIN : region_desc[n].pitch_log2;
+      desc[n].num_rows <= region_desc[n].num_rows;
+      desc[n].num_cols <= region_desc[n].num_cols;
+      desc[n].ptr_base <= region_desc[n].ptr_base;
+      desc[n].idx_base <= region_desc[n].idx_base;
+      desc[n].val_base <= region_desc[n].val_base;
+      desc[n].x_base <= region_desc[n].x_base;
     end
   end
 

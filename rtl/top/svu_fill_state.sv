@@ -1,6 +1,7 @@
 module svu_fill_state (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   slot_alloc_valid,
   input  logic [6:0]             slot_alloc,
@@ -20,8 +21,10 @@ module svu_fill_state (
   logic [127:0]      clear;
   logic [3:0][127:0] hit;
 
+  // the valid selects rather than shifts, so that an unknown slot number leaves no gate
+  // enable unknown in four-state simulation
   assign alloc_low = 16'(1) << slot_alloc[3:0];
-  assign alloc_high = 8'(slot_alloc_valid) << slot_alloc[6:4];
+  assign alloc_high = slot_alloc_valid ? 8'(1) << slot_alloc[6:4] : 8'd0;
 
   for (genvar s = 0; s < 128; s++) begin : g_decode
     assign clear[s] = alloc_high[s / 16] & alloc_low[s % 16];
@@ -30,10 +33,23 @@ module svu_fill_state (
     end
   end
 
-  // count and poison per slot and pair
+  // count and poison per slot and pair, one clock gate a slot. Up to four channels write
+  // pairs of one slot in a cycle, so each pair keeps its own write select behind the gate
   for (genvar s = 0; s < 128; s++) begin : g_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = rst || clear[s] || hit[0][s] || hit[1][s] || hit[2][s] || hit[3][s];
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
     for (genvar p = 0; p < 4; p++) begin : g_pair
-      always_ff @(posedge clk) begin
+      always_ff @(posedge slot_clk) begin
         if (rst || clear[s]) begin
           fill_count[s][p] <= '0;
           fill_poison[s][p] <= 1'b0;

@@ -3,6 +3,7 @@ module svu_gather_out
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   summary_valid,
   output logic                   summary_ready,
@@ -40,6 +41,7 @@ module svu_gather_out
   ) u_records (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(summary_valid && summary_ready),
     .push_data(summary),
     .count(record_count),
@@ -111,6 +113,8 @@ module svu_gather_out
   logic       wait_load;
   logic [2:0] stored;
   logic [2:0] reserved;
+  logic       next_clk;
+  logic       wait_clk;
 
   // fill state of the sampled slot
   logic [3:0][2:0] sample_counts;
@@ -154,25 +158,41 @@ module svu_gather_out
     end
   end
 
+  svu_clk_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_take),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_elements <= elements;
+    next_requested <= requested;
+    next_error <= index_error;
+    next_slot <= record_slot[beat_index[2:1]];
+    next_half <= beat_index[0];
+    next_free <= allocated && (beat_index[0] || last);
+    next_last <= last;
+  end
+
+  svu_clk_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (wait_load),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_elements <= next_elements;
+    wait_requested <= next_requested;
+    wait_error <= next_error;
+    wait_slot <= next_slot;
+    wait_half <= next_half;
+    wait_free <= next_free;
+    wait_last <= next_last;
+  end
+
   always_ff @(posedge clk) begin
-    if (next_take) begin
-      next_elements <= elements;
-      next_requested <= requested;
-      next_error <= index_error;
-      next_slot <= record_slot[beat_index[2:1]];
-      next_half <= beat_index[0];
-      next_free <= allocated && (beat_index[0] || last);
-      next_last <= last;
-    end
-    if (wait_load) begin
-      wait_elements <= next_elements;
-      wait_requested <= next_requested;
-      wait_error <= next_error;
-      wait_slot <= next_slot;
-      wait_half <= next_half;
-      wait_free <= next_free;
-      wait_last <= next_last;
-    end
     if (wait_load || sample_wait) begin
       wait_count_low <= sample_count_low;
       wait_count_high <= sample_count_high;
@@ -266,6 +286,7 @@ module svu_gather_out
   ) u_beats (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(data_valid),
     .push_data(formed),
     .count(stored),

@@ -4,6 +4,7 @@ module svu_idx_reader
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              record_valid,
   output logic              record_ready,
@@ -54,6 +55,7 @@ module svu_idx_reader
   ) u_stream (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record_ready(record_ready),
     .record(record),
@@ -91,6 +93,7 @@ module svu_idx_reader
   ) u_records (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(gather_valid && gather_ready),
     .push_data(gather),
     .count(pending_count),
@@ -177,6 +180,7 @@ module svu_idx_reader
   logic            stage_summary;
   logic            stage_done;
   logic            credit;
+  logic            stage_clk;
 
   assign stage_stop = stage_valid && !stage_empty && stage_poison && !stopped;
   assign stage_send = stage_valid && !stage_empty && !stage_poison && !stopped;
@@ -202,18 +206,26 @@ module svu_idx_reader
     end
   end
 
+  svu_clk_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pick),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_empty <= pick_empty;
+    stage_end <= record_end;
+    stage_col <= select[0] ? select_word[63:32] : select_word[31:0];
+    stage_poison <= select_word[64];
+    stage_index <= element_index;
+    stage_num_beats <= pending.num_beats;
+    stage_count <= pending.count;
+    stage_slot <= pending.slot;
+    stage_base <= desc[pending.region].x_base;
+  end
+
   always_ff @(posedge clk) begin
-    if (pick) begin
-      stage_empty <= pick_empty;
-      stage_end <= record_end;
-      stage_col <= select[0] ? select_word[63:32] : select_word[31:0];
-      stage_poison <= select_word[64];
-      stage_index <= element_index;
-      stage_num_beats <= pending.num_beats;
-      stage_count <= pending.count;
-      stage_slot <= pending.slot;
-      stage_base <= desc[pending.region].x_base;
-    end
     if (stage_done && stage_stop) begin
       stop_index <= stage_index;
     end
@@ -237,6 +249,8 @@ module svu_idx_reader
   logic [3:0]  add_pos;
   x_req_t      request;
   logic [1:0]  request_count_q;
+  logic        add_load;
+  logic        add_clk;
 
   assign credit = ({1'b0, request_count_q} + 3'(add_valid)) < 3'd3;
 
@@ -248,15 +262,22 @@ module svu_idx_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_done && stage_send) begin
-      add_low <= {1'b0, stage_base[13:0]} + {1'b0, stage_col[17:4]};
-      add_base <= stage_base[27:14];
-      add_col <= stage_col[31:18];
-      add_slot <= stage_slot[stage_index[5:4]];
-      add_lane <= stage_index[3:0];
-      add_pos <= stage_col[3:0];
-    end
+  assign add_load = stage_done && stage_send;
+
+  svu_clk_gate u_add_gate (
+    .clk         (clk),
+    .enable      (add_load),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_low <= {1'b0, stage_base[13:0]} + {1'b0, stage_col[17:4]};
+    add_base <= stage_base[27:14];
+    add_col <= stage_col[31:18];
+    add_slot <= stage_slot[stage_index[5:4]];
+    add_lane <= stage_index[3:0];
+    add_pos <= stage_col[3:0];
   end
 
   assign request.line = {add_base + add_col + 14'(add_low[14]), add_low[13:0]};
@@ -270,6 +291,7 @@ module svu_idx_reader
   ) u_requests (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(add_valid),
     .push_data(request),
     .count(request_count_q),

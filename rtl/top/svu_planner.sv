@@ -3,6 +3,7 @@ module svu_planner
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   input  logic                         walk_valid,
   output logic                         walk_ready,
@@ -99,6 +100,24 @@ module svu_planner
   logic [4:0][6:0] index_slots;
   logic [3:0][6:0] data_slots;
 
+  // gated clocks
+  logic            row_clk;
+  logic            low_load;
+  logic [32:0]     low_next;
+  logic            low_clk;
+  logic            high_load;
+  logic [32:0]     high_next;
+  logic            high_clk;
+  logic            chunk_build;
+  logic            chunk_clk;
+  logic            record_clk;
+  logic            index_load;
+  logic            index_clk;
+  logic            value_load;
+  logic            value_clk;
+  logic            work_load;
+  logic            work_clk;
+
   // bounds
   assign row_dense = row_kind == JOB_NORMAL && !row_gather;
   assign continuing = row_dense && !chunk_last;
@@ -146,56 +165,106 @@ module svu_planner
   // a gather record starts 8 elements a beat into the row and ends 8 elements a beat
   // later. A dense record ends with the fourth index line that it touches. Both stop at
   // the row's end, and a row that ends before its start is empty
+  svu_clk_gate u_row_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_kind <= walk_kind;
+    row_region <= walk_region;
+    row_gather <= walk_gather;
+    row_first_beat <= walk_first_beat;
+    row_num_beats <= walk_num_beats;
+    row_end <= {1'b0, walk_end};
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      row_kind <= walk_kind;
-      row_region <= walk_region;
-      row_gather <= walk_gather;
-      row_first_beat <= walk_first_beat;
-      row_num_beats <= walk_num_beats;
-      row_end <= {1'b0, walk_end};
       chunk_first <= 1'b1;
+    end else if (bound_state == BOUND_COUNT && !chunk_valid) begin
+      chunk_first <= 1'b0;
+    end
+    if (bound_state == BOUND_HIGH_CLAMP) begin
+      chunk_last <= row_gather || row_end <= chunk_high;
+    end
+  end
+
+  // the clamps load in their whole state and keep the bound where the row end lies beyond
+  // it, so each gate opens on the state alone
+  always_comb begin
+    low_load = 1'b0;
+    low_next = chunk_high;
+    high_load = 1'b0;
+    high_next = chunk_high;
+    if (accept) begin
       if (walk_kind != JOB_NORMAL) begin
-        chunk_low <= '0;
-        chunk_high <= '0;
+        low_load = 1'b1;
+        low_next = '0;
+        high_load = 1'b1;
+        high_next = '0;
       end else if (walk_gather) begin
-        chunk_low <= {1'b0, walk_start} + {19'b0, walk_first_beat, 3'b0};
+        low_load = 1'b1;
+        low_next = {1'b0, walk_start} + {19'b0, walk_first_beat, 3'b0};
       end else begin
-        chunk_low <= {1'b0, walk_start};
-        chunk_high <= {{1'b0, walk_start[31:4]} + 29'd4, 4'b0};
+        low_load = 1'b1;
+        low_next = {1'b0, walk_start};
+        high_load = 1'b1;
+        high_next = {{1'b0, walk_start[31:4]} + 29'd4, 4'b0};
       end
     end else begin
       case (bound_state)
         BOUND_LOW_CLAMP: begin
-          if (row_end < chunk_low) begin
-            chunk_low <= row_end;
-          end
+          low_load = 1'b1;
+          low_next = (row_end < chunk_low) ? row_end : chunk_low;
         end
         BOUND_HIGH: begin
+          high_load = 1'b1;
           if (row_gather) begin
-            chunk_high <= chunk_low + {21'b0, row_num_beats, 3'b0};
+            high_next = chunk_low + {21'b0, row_num_beats, 3'b0};
           end else begin
-            chunk_high <= {chunk_low[32:4] + 29'd4, 4'b0};
+            high_next = {chunk_low[32:4] + 29'd4, 4'b0};
           end
         end
         BOUND_HIGH_CLAMP: begin
-          chunk_last <= row_gather || row_end <= chunk_high;
+          high_load = 1'b1;
           if (row_end <= chunk_low) begin
-            chunk_high <= chunk_low;
+            high_next = chunk_low;
           end else if (row_end < chunk_high) begin
-            chunk_high <= row_end;
+            high_next = row_end;
           end
         end
         BOUND_COUNT: begin
-          if (!chunk_valid) begin
-            chunk_low <= chunk_high;
-            chunk_first <= 1'b0;
-          end
+          low_load = !chunk_valid;
         end
         default: begin
         end
       endcase
     end
+  end
+
+  svu_clk_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    chunk_low <= low_next;
+  end
+
+  svu_clk_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    chunk_high <= high_next;
   end
 
   // line and slot counts, at most 64 elements apart
@@ -228,22 +297,29 @@ module svu_planner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bound_state == BOUND_COUNT && !chunk_valid) begin
-      chunk_work <= '0;
-      chunk_work.kind <= chunk_kind;
-      chunk_work.region <= row_region;
-      chunk_work.first_beat <= row_first_beat;
-      chunk_work.num_beats <= row_num_beats;
-      chunk_work.elem_lo <= chunk_low[31:0];
-      chunk_work.elem_hi <= chunk_high[31:0];
-      chunk_work.first_chunk <= chunk_first || !row_dense;
-      chunk_work.last_chunk <= chunk_last || !row_dense;
-      chunk_index_count <= chunk_line_count;
-      chunk_data_count <= row_gather ? chunk_output_count : chunk_line_count;
-      chunk_index_line <= idx_base[row_region] + chunk_low[31:4];
-      chunk_value_line <= val_base[row_region] + chunk_low[31:4];
-    end
+  assign chunk_build = (bound_state == BOUND_COUNT) && !chunk_valid;
+
+  svu_clk_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_build),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk_work <= '0;
+    chunk_work.kind <= chunk_kind;
+    chunk_work.region <= row_region;
+    chunk_work.first_beat <= row_first_beat;
+    chunk_work.num_beats <= row_num_beats;
+    chunk_work.elem_lo <= chunk_low[31:0];
+    chunk_work.elem_hi <= chunk_high[31:0];
+    chunk_work.first_chunk <= chunk_first || !row_dense;
+    chunk_work.last_chunk <= chunk_last || !row_dense;
+    chunk_index_count <= chunk_line_count;
+    chunk_data_count <= row_gather ? chunk_output_count : chunk_line_count;
+    chunk_index_line <= idx_base[row_region] + chunk_low[31:4];
+    chunk_value_line <= val_base[row_region] + chunk_low[31:4];
   end
 
   // slot allocation, one a cycle in record order
@@ -295,25 +371,66 @@ module svu_planner
     data_slots[data_done[1:0]] = slot_index;
   end
 
-  always_ff @(posedge clk) begin
+  // record fields, index steps and data steps, each behind its own clock gate
+  svu_clk_gate u_record_gate (
+    .clk         (clk),
+    .enable      (load_record),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record.kind <= chunk_work.kind;
+    record.region <= chunk_work.region;
+    record.first_beat <= chunk_work.first_beat;
+    record.num_beats <= chunk_work.num_beats;
+    record.elem_lo <= chunk_work.elem_lo;
+    record.elem_hi <= chunk_work.elem_hi;
+    record.first_chunk <= chunk_work.first_chunk;
+    record.last_chunk <= chunk_work.last_chunk;
+    index_count <= chunk_index_count;
+    data_count <= chunk_data_count;
+  end
+
+  assign index_load = load_record || (allocate && index_step);
+
+  svu_clk_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (load_record) begin
-      record <= chunk_work;
-      index_count <= chunk_index_count;
-      data_count <= chunk_data_count;
+      record.idx_slot <= chunk_work.idx_slot;
       index_line <= chunk_index_line;
-      value_line <= chunk_value_line;
       index_done <= '0;
+    end else begin
+      record.idx_slot <= index_slots;
+      index_line <= index_line + 28'd1;
+      index_done <= index_done + 3'd1;
+    end
+  end
+
+  assign value_load = load_record || (allocate && !index_step);
+
+  svu_clk_gate u_value_gate (
+    .clk         (clk),
+    .enable      (value_load),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    if (load_record) begin
+      record.data_slot <= chunk_work.data_slot;
+      value_line <= chunk_value_line;
       data_done <= '0;
-    end else if (allocate) begin
-      if (index_step) begin
-        record.idx_slot <= index_slots;
-        index_line <= index_line + 28'd1;
-        index_done <= index_done + 3'd1;
-      end else begin
-        record.data_slot <= data_slots;
-        value_line <= value_line + 28'd1;
-        data_done <= data_done + 3'd1;
-      end
+    end else begin
+      record.data_slot <= data_slots;
+      value_line <= value_line + 28'd1;
+      data_done <= data_done + 3'd1;
     end
   end
 
@@ -344,6 +461,7 @@ module svu_planner
   ) u_line_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(allocate && line_step),
     .push_data({line_push_kind, slot_index, index_step ? index_line : value_line}),
     .pop(line_pop),
@@ -368,12 +486,19 @@ module svu_planner
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign work_load = hand_over || finish;
+
+  svu_clk_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work <= record;
     if (hand_over) begin
-      work <= record;
       work.data_slot <= data_slots;
-    end else if (finish) begin
-      work <= record;
     end
   end
 

@@ -3,6 +3,7 @@ module svu_ptr_cache
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   input  logic [1:0][5:0]                 look_line,
   input  logic [1:0][15:0]                look_tag,
@@ -69,6 +70,8 @@ module svu_ptr_cache
   logic [127:0]      write_data;
   logic [1:0]        ram_enable;
   logic [1:0][7:0]   ram_address;
+  logic              write_load;
+  logic              write_clk;
 
   function automatic logic [1:0] tag_region(input logic [15:0] tag);
     tag_region = tag[15:14];
@@ -113,6 +116,7 @@ module svu_ptr_cache
   ) u_fetch_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(fetch_valid),
     .push_data({fetch_address, fetch_line}),
     .pop(ptr_req_pop),
@@ -129,9 +133,22 @@ module svu_ptr_cache
     assign beat_ready[entry] = fetch_active[entry] && beat_arrived[entry][beats_written[entry]];
     assign head_data[entry] = beat_data[entry][beats_written[entry]];
 
-    always_ff @(posedge clk) begin
-      if (beat_arrival[entry]) begin
-        beat_data[entry][arrival_index[entry]] <= ptr_beat_data[fetch_active_channel[entry]];
+    // beat buffers, one clock gate each
+    for (genvar index = 0; index < 4; index++) begin : g_beat
+      logic beat_load;
+      logic beat_clk;
+
+      assign beat_load = beat_arrival[entry] && (arrival_index[entry] == 2'(index));
+
+      svu_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (beat_load),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_data[entry][index] <= ptr_beat_data[fetch_active_channel[entry]];
       end
     end
 
@@ -166,13 +183,20 @@ module svu_ptr_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|beat_ready) begin
-      write_from <= write_entry;
-      write_line <= fetch_active_line[write_entry];
-      write_beat <= beats_written[write_entry];
-      write_data <= head_data[write_entry];
-    end
+  assign write_load = |beat_ready;
+
+  svu_clk_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_from <= write_entry;
+    write_line <= fetch_active_line[write_entry];
+    write_beat <= beats_written[write_entry];
+    write_data <= head_data[write_entry];
   end
 
   // macros, fill write ahead of the walker's read
@@ -226,11 +250,24 @@ module svu_ptr_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      fetch_active_line[fetch_entry] <= fetch_line;
-      fetch_active_tag[fetch_entry] <= fetch_tag;
-      fetch_active_channel[fetch_entry] <= line_channel(fetch_address);
+  // pointer reads, one clock gate each
+  for (genvar entry = 0; entry < 2; entry++) begin : g_fetch
+    logic fetch_load;
+    logic fetch_clk;
+
+    assign fetch_load = fetch_valid && (fetch_entry == 1'(entry));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_load),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
+      fetch_active_line[entry] <= fetch_line;
+      fetch_active_tag[entry] <= fetch_tag;
+      fetch_active_channel[entry] <= line_channel(fetch_address);
     end
   end
 
@@ -253,9 +290,22 @@ module svu_ptr_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_done) begin
-      line_tag[fill_done_line] <= fill_done_tag;
+  // line tags, one clock gate each
+  for (genvar line = 0; line < 64; line++) begin : g_line
+    logic tag_load;
+    logic tag_clk;
+
+    assign tag_load = fill_done && (fill_done_line == 6'(line));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      line_tag[line] <= fill_done_tag;
     end
   end
 

@@ -3,6 +3,7 @@ module svu_reassembly
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   input  logic [3:0]               ret_valid,
   input  logic [3:0][6:0]          ret_tag,
@@ -55,6 +56,7 @@ module svu_reassembly
     svu_stage u_stage (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .ret_valid       (ret_valid[c]),
       .ret_tag         (ret_tag[c]),
       .ret_beat        (ret_beat[c]),
@@ -91,6 +93,7 @@ module svu_reassembly
     logic       valid;
     logic [1:0] source;
     logic [6:0] slot;
+    logic       write_clk;
 
     assign source = 2'(p) - turn;
     assign valid = send_valid[source];
@@ -102,12 +105,22 @@ module svu_reassembly
         write_high[p] <= '0;
       end else begin
         write_quarter[p] <= valid ? send_quarter[source] : 4'b0000;
-        write_high[p] <= 8'(valid) << slot[6:4];
+        // zero while idle even for an unknown slot, because it opens the fill state's gates
+        write_high[p] <= valid ? 8'(1) << slot[6:4] : 8'd0;
       end
     end
 
-    // the fill state takes the slot predecoded to keep its update short
-    always_ff @(posedge clk) begin
+    // the fill state takes the slot predecoded to keep its update short. These fields
+    // load only with a write, because the banks and the fill state read them only with
+    // write_quarter and write_high
+    svu_clk_gate u_write_gate (
+      .clk         (clk),
+      .enable      (valid),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       write_slot[p] <= slot;
       write_data[p] <= send_data[source];
       write_low[p] <= 16'(1) << slot[3:0];
@@ -120,6 +133,7 @@ module svu_reassembly
   svu_fill_state u_fill_state (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .slot_alloc_valid (slot_alloc_valid),
     .slot_alloc       (slot_alloc),
     .write_high       (write_high),

@@ -3,6 +3,7 @@ module svu_regfile
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        psel,
   input  logic        penable,
@@ -56,6 +57,11 @@ module svu_regfile
   logic        core_wait;
   logic        ack_seen;
   logic        up_seen;
+  logic        answer_direct;
+  logic        answer_down;
+  logic        answer_core;
+  logic        data_load;
+  logic        data_clk;
 
   // a transfer starts on psel rather than on its setup phase, so that one whose setup phase
   // fell in the last cycles of the synchronized reset is still answered
@@ -90,38 +96,85 @@ module svu_regfile
 
   // descriptors
   for (genvar n = 0; n < NUM_REGIONS; n++) begin : g_region
+    logic                      region_write;
+    logic                      field_write;
+    logic [REG_XBASE:REG_ROWS] field_load;
+    logic [REG_XBASE:REG_ROWS] field_clk;
+
+    assign region_write = start & pwrite & is_region & (region == 2'(n));
+    assign field_write = region_write & ~enable[n];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         enable[n] <= 1'b0;
         gather[n] <= 1'b0;
         pitch_log2[n] <= '0;
-        num_rows[n] <= '0;
-        num_cols[n] <= '0;
-        ptr_base[n] <= '0;
-        idx_base[n] <= '0;
-        val_base[n] <= '0;
-        x_base[n] <= '0;
-      end else if (start & pwrite & is_region & (region == 2'(n))) begin
-        if (enable[n]) begin
-          if (field == REG_CTRL) begin
-            enable[n] <= pwdata[0];
-          end
-        end else begin
-          case (field)
-            REG_CTRL: begin
-              enable[n] <= pwdata[0];
-              gather[n] <= pwdata[1];
-              pitch_log2[n] <= pwdata[11:8];
-            end
-            REG_ROWS: num_rows[n] <= pwdata[23:0];
-            REG_COLS: num_cols[n] <= pwdata[23:0];
-            REG_PTRBASE: ptr_base[n] <= pwdata[27:0];
-            REG_IDXBASE: idx_base[n] <= pwdata[27:0];
-            REG_VALBASE: val_base[n] <= pwdata[27:0];
-            REG_XBASE: x_base[n] <= pwdata[27:0];
-            default: ;
-          endcase
+      end else if (region_write & (field == REG_CTRL)) begin
+        enable[n] <= pwdata[0];
+        if (~enable[n]) begin
+          gather[n] <= pwdata[1];
+          pitch_log2[n] <= pwdata[11:8];
         end
+      end
+    end
+
+    // wide fields, one clock gate each
+    for (genvar f = int'(REG_ROWS); f <= int'(REG_XBASE); f++) begin : g_field
+      assign field_load[f] = rst | (field_write & (field == 4'(f)));
+
+      svu_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (field_load[f]),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk[f])
+      );
+    end
+
+    always_ff @(posedge field_clk[REG_ROWS]) begin
+      if (rst) begin
+        num_rows[n] <= '0;
+      end else begin
+        num_rows[n] <= pwdata[23:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_COLS]) begin
+      if (rst) begin
+        num_cols[n] <= '0;
+      end else begin
+        num_cols[n] <= pwdata[23:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_PTRBASE]) begin
+      if (rst) begin
+        ptr_base[n] <= '0;
+      end else begin
+        ptr_base[n] <= pwdata[27:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_IDXBASE]) begin
+      if (rst) begin
+        idx_base[n] <= '0;
+      end else begin
+        idx_base[n] <= pwdata[27:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_VALBASE]) begin
+      if (rst) begin
+        val_base[n] <= '0;
+      end else begin
+        val_base[n] <= pwdata[27:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_XBASE]) begin
+      if (rst) begin
+        x_base[n] <= '0;
+      end else begin
+        x_base[n] <= pwdata[27:0];
       end
     end
 
@@ -163,7 +216,6 @@ module svu_regfile
       active <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= '0;
       core_wait <= 1'b0;
       core_req <= 1'b0;
       core_addr <= '0;
@@ -181,31 +233,49 @@ module svu_regfile
         end else begin
           pready <= 1'b1;
           pslverr <= ~(is_id | is_region) | (pwrite & (is_id | write_refused));
-          prdata <= '0;
-          if (~pwrite & is_id) begin
-            prdata <= ID_VALUE;
-          end
-          if (~pwrite & is_region) begin
-            prdata <= region_value;
-          end
         end
       end else if (core_wait) begin
         if (~up_seen) begin
           pready <= 1'b1;
           pslverr <= 1'b1;
-          prdata <= '0;
           core_wait <= 1'b0;
           core_req <= 1'b0;
         end else if (core_req & ack_seen) begin
           pready <= 1'b1;
           pslverr <= 1'b0;
-          prdata <= core_data;
           core_wait <= 1'b0;
           core_req <= 1'b0;
         end else if (~ack_seen) begin
           core_req <= 1'b1;
         end
       end
+    end
+  end
+
+  // read data, loaded with each answer
+  assign answer_direct = start & ~(is_core & ~pwrite & up_seen);
+  assign answer_down = ~start & core_wait & ~up_seen;
+  assign answer_core = ~start & core_wait & up_seen & core_req & ack_seen;
+  assign data_load = rst | answer_direct | answer_down | answer_core;
+
+  svu_clk_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      prdata <= '0;
+    end else if (answer_core) begin
+      prdata <= core_data;
+    end else if (answer_direct & ~pwrite & is_id) begin
+      prdata <= ID_VALUE;
+    end else if (answer_direct & ~pwrite & is_region) begin
+      prdata <= region_value;
+    end else begin
+      prdata <= '0;
     end
   end
 

@@ -4,6 +4,7 @@ module svu_req_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -23,9 +24,22 @@ module svu_req_fifo #(
   assign full = count[ADDRESS_BITS];
   assign head = entries[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // entries, one clock gate each
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && (write_pointer == ADDRESS_BITS'(i));
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= push_data;
     end
   end
 

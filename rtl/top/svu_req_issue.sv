@@ -3,6 +3,7 @@ module svu_req_issue
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   input  logic                                ptr_valid,
   input  logic [27:0]                         ptr_line,
@@ -94,13 +95,14 @@ module svu_req_issue
                                || (!ptr_go && line_to[channel])
                                || (!ptr_go && !line_go && x_to[channel]));
 
-    // tags 32c to 32c + 31
+    // tags 32c to 32c + 31. The release is zero while idle even for an unknown tag, so that
+    // the free list and the gates behind it stay known
     svu_req_free_list #(
       .INDEX_BITS(5)
     ) u_tag_free (
       .clk(clk),
       .rst(rst),
-      .release_mask(32'(tag_done_valid[channel]) << tag_done_index[channel]),
+      .release_mask(tag_done_valid[channel] ? 32'(1) << tag_done_index[channel] : 32'd0),
       .take(push[channel]),
       .head_valid(tag_valid[channel]),
       .head_index(tag_index[channel])
@@ -116,6 +118,7 @@ module svu_req_issue
     ) u_request_queue (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .push(push[channel]),
       .push_data({issue_address, tag_index[channel]}),
       .pop(req_valid[channel] && req_ready[channel]),

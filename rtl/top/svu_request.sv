@@ -3,6 +3,7 @@ module svu_request
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   input  logic                           job_valid,
   output logic                           job_ready,
@@ -103,6 +104,7 @@ module svu_request
   svu_walker u_walker (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job(job),
@@ -140,6 +142,7 @@ module svu_request
   svu_ptr_cache u_ptr_cache (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .look_line(look_line),
     .look_tag(look_tag),
     .look_present(look_present),
@@ -174,6 +177,7 @@ module svu_request
   svu_planner u_planner (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .walk_valid(walk_valid),
     .walk_ready(walk_ready),
     .walk_kind(walk_kind),
@@ -201,6 +205,7 @@ module svu_request
   svu_req_issue u_issue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ptr_valid(ptr_req_valid),
     .ptr_line(ptr_req_line),
     .ptr_cache_line(ptr_req_cache_line),
@@ -237,6 +242,7 @@ module svu_request
 
   svu_tag_table u_tag_table (
     .clk(clk),
+    .scan_en(scan_en),
     .write_valid(table_write_valid),
     .write_index(table_write_index),
     .write_entry(table_write_entry),

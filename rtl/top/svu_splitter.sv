@@ -3,6 +3,7 @@ module svu_splitter
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             ar_valid,
   output logic             ar_ready,
@@ -88,6 +89,22 @@ module svu_splitter
   row_job_t    spare_job;
   logic        out_free;
 
+  // gated clocks
+  logic        ar_take;
+  logic        head_clk;
+  logic        prep_clk;
+  logic        start_clk;
+  logic        cut_clk;
+  logic        row_step;
+  logic        cut_row_load;
+  logic        cut_row_clk;
+  logic        cut_beat_load;
+  logic        cut_beat_clk;
+  logic        job_load;
+  logic        job_clk;
+  logic        spare_load;
+  logic        spare_clk;
+
   // head decision
   assign head_region = head_addr[39:38];
   assign head_error = head_unsupported | ~region_enable[head_region];
@@ -102,12 +119,19 @@ module svu_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_ready & ar_valid) begin
-      head_addr <= ar_addr;
-      head_len <= ar_len;
-      head_unsupported <= ar_unsupported;
-    end
+  assign ar_take = ar_ready & ar_valid;
+
+  svu_clk_gate u_head_gate (
+    .clk         (clk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_addr <= ar_addr;
+    head_len <= ar_len;
+    head_unsupported <= ar_unsupported;
   end
 
   // descriptor fields of the burst
@@ -124,18 +148,23 @@ module svu_splitter
   // an error burst takes the shortest row, so that no field of a region without a copy is used
   assign head_shift = head_error ? 4'd1 : copy_pitch[head_region] - BEAT_SHIFT;
 
-  always_ff @(posedge clk) begin
-    if (head_go) begin
-      prep_error <= head_error;
-      prep_region <= head_region;
-      prep_gather <= copy_gather[head_region] & ~head_error;
-      prep_shift <= head_shift;
-      prep_row_beats <= 11'd1 << head_shift;
-      prep_beat <= head_addr[14:5] & ~(10'h3ff << head_shift);
-      prep_num_rows <= copy_num_rows[head_region];
-      prep_offset <= head_addr[37:5];
-      prep_len <= head_len;
-    end
+  svu_clk_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (head_go),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk) begin
+    prep_error <= head_error;
+    prep_region <= head_region;
+    prep_gather <= copy_gather[head_region] & ~head_error;
+    prep_shift <= head_shift;
+    prep_row_beats <= 11'd1 << head_shift;
+    prep_beat <= head_addr[14:5] & ~(10'h3ff << head_shift);
+    prep_num_rows <= copy_num_rows[head_region];
+    prep_offset <= head_addr[37:5];
+    prep_len <= head_len;
   end
 
   // start values
@@ -149,19 +178,24 @@ module svu_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prep_go) begin
-      start_error <= prep_error;
-      start_region <= prep_region;
-      start_gather <= prep_gather;
-      start_shift <= prep_shift;
-      start_num_rows <= prep_num_rows;
-      start_row <= 32'(prep_offset >> prep_shift);
-      start_beat <= prep_beat;
-      start_left <= prep_row_beats - {1'b0, prep_beat};
-      start_remaining <= {1'b0, prep_len} + 9'd1;
-      start_excess <= {4'd0, prep_len} + {2'd0, prep_beat} + 12'd1 - {1'b0, prep_row_beats};
-    end
+  svu_clk_gate u_start_gate (
+    .clk         (clk),
+    .enable      (prep_go),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_error <= prep_error;
+    start_region <= prep_region;
+    start_gather <= prep_gather;
+    start_shift <= prep_shift;
+    start_num_rows <= prep_num_rows;
+    start_row <= 32'(prep_offset >> prep_shift);
+    start_beat <= prep_beat;
+    start_left <= prep_row_beats - {1'b0, prep_beat};
+    start_remaining <= {1'b0, prep_len} + 9'd1;
+    start_excess <= {4'd0, prep_len} + {2'd0, prep_beat} + 12'd1 - {1'b0, prep_row_beats};
   end
 
   // job size
@@ -187,30 +221,63 @@ module svu_splitter
   end
 
   // the start values are registered, so that the late start_go selects no arithmetic
-  always_ff @(posedge clk) begin
+  svu_clk_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (start_go),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk) begin
+    cut_error <= start_error;
+    cut_region <= start_region;
+    cut_gather <= start_gather;
+    cut_shift <= start_shift;
+    cut_num_rows <= start_num_rows;
+  end
+
+  assign row_step = cut_emit & take_row;
+  assign cut_row_load = start_go | row_step;
+
+  svu_clk_gate u_cut_row_gate (
+    .clk         (clk),
+    .enable      (cut_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (cut_row_clk)
+  );
+
+  always_ff @(posedge cut_row_clk) begin
     if (start_go) begin
-      cut_error <= start_error;
-      cut_region <= start_region;
-      cut_gather <= start_gather;
-      cut_shift <= start_shift;
-      cut_num_rows <= start_num_rows;
       cut_row <= start_row;
+      cut_excess <= start_excess;
+    end else begin
+      cut_row <= (cut_row + 32'd1) & row_mask;
+      cut_excess <= cut_excess - {1'b0, row_beats};
+    end
+  end
+
+  assign cut_beat_load = start_go | cut_emit;
+
+  svu_clk_gate u_cut_beat_gate (
+    .clk         (clk),
+    .enable      (cut_beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (cut_beat_clk)
+  );
+
+  always_ff @(posedge cut_beat_clk) begin
+    if (start_go) begin
       cut_beat <= start_beat;
       cut_left <= start_left;
       cut_remaining <= start_remaining;
-      cut_excess <= start_excess;
-    end else if (cut_emit) begin
-      if (take_row) begin
-        cut_row <= (cut_row + 32'd1) & row_mask;
-        cut_beat <= '0;
-        cut_left <= row_beats;
-        cut_remaining <= cut_excess[8:0];
-        cut_excess <= cut_excess - {1'b0, row_beats};
-      end else begin
-        cut_beat <= cut_beat + 10'd8;
-        cut_left <= cut_left - 11'd8;
-        cut_remaining <= cut_remaining - 9'd8;
-      end
+    end else if (take_row) begin
+      cut_beat <= '0;
+      cut_left <= row_beats;
+      cut_remaining <= cut_excess[8:0];
+    end else begin
+      cut_beat <= cut_beat + 10'd8;
+      cut_left <= cut_left - 11'd8;
+      cut_remaining <= cut_remaining - 9'd8;
     end
   end
 
@@ -236,20 +303,30 @@ module svu_splitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (spare_valid) begin
-        job <= spare_job;
-      end else if (cut_emit) begin
-        job <= new_job;
-      end
-    end
+  assign job_load = out_free & (spare_valid | cut_emit);
+
+  svu_clk_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job <= spare_valid ? spare_job : new_job;
   end
 
-  always_ff @(posedge clk) begin
-    if (~out_free & cut_emit) begin
-      spare_job <= new_job;
-    end
+  assign spare_load = ~out_free & cut_emit;
+
+  svu_clk_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_job <= new_job;
   end
 
   // bursts started and jobs not yet passed on, per region

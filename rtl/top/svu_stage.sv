@@ -3,6 +3,7 @@ module svu_stage
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  ret_valid,
   input  logic [6:0]            ret_tag,
@@ -36,6 +37,7 @@ module svu_stage
   logic [1:0]   arrival_beat;
   logic [127:0] arrival_data;
   logic         arrival_poison;
+  logic         arrival_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,7 +47,15 @@ module svu_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  // both stages load only with a beat, because nothing reads them without one
+  svu_clk_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (ret_valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     arrival_tag <= ret_tag;
     arrival_beat <= ret_beat;
     arrival_data <= ret_data;
@@ -63,6 +73,7 @@ module svu_stage
   logic [1:0]   lookup_beat;
   logic [127:0] lookup_data;
   logic         lookup_poison;
+  logic         lookup_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,7 +87,14 @@ module svu_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  svu_clk_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (arrival_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     lookup_entry <= tt_entry;
     lookup_tag <= arrival_tag;
     lookup_beat <= arrival_beat;
@@ -178,10 +196,20 @@ module svu_stage
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (store && grant[i]) begin
-        entry[i] <= {lookup_entry.slot, quarter, lookup_poison, store_data};
-      end
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = store && grant[i];
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= {lookup_entry.slot, quarter, lookup_poison, store_data};
     end
   end
 

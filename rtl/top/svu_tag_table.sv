@@ -2,6 +2,7 @@ module svu_tag_table
   import svu_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            scan_en,
   input  logic [NUM_CHANNELS-1:0]         write_valid,
   input  logic [NUM_CHANNELS-1:0][4:0]    write_index,
   input  tag_entry_t                      write_entry,
@@ -16,11 +17,22 @@ module svu_tag_table
     tag_entry_t [BANK_SIZE-1:0] entries;
     logic [BANK_SIZE-1:0]       read_select;
 
-    always_ff @(posedge clk) begin
-      for (int index = 0; index < BANK_SIZE; index++) begin
-        if (write_valid[channel] && write_index[channel] == 5'(index)) begin
-          entries[index] <= write_entry;
-        end
+    // entries, one clock gate each
+    for (genvar index = 0; index < BANK_SIZE; index++) begin : g_entry
+      logic entry_load;
+      logic entry_clk;
+
+      assign entry_load = write_valid[channel] && (write_index[channel] == 5'(index));
+
+      svu_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entries[index] <= write_entry;
       end
     end
 

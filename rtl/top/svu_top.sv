@@ -390,6 +390,7 @@ module svu_top
   svu_axi_sub u_axi (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .core_ready(core_ready),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
@@ -425,6 +426,7 @@ module svu_top
   svu_splitter u_split (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .ar_valid(ar_valid),
     .ar_ready(ar_ready),
     .ar_addr(ar_addr),
@@ -445,6 +447,7 @@ module svu_top
   svu_regfile u_regs (
     .clk(apb_clk_root),
     .rst(apb_rst),
+    .scan_en(scan_en),
     .psel(apb_psel),
     .penable(apb_penable),
     .pwrite(apb_pwrite),
@@ -464,6 +467,7 @@ module svu_top
   svu_core_regs u_core_regs (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .stat_overflow(stat_overflow),
     .stat_underflow(stat_underflow),
     .stat_peak0(stat_peak0),
@@ -483,6 +487,7 @@ module svu_top
   svu_desc_copy u_desc (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .apb_rst(apb_rst_core),
     .region_desc(region_desc),
     .region_enable(region_enable),
@@ -501,6 +506,7 @@ module svu_top
   svu_request u_request (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job(job),
@@ -534,6 +540,7 @@ module svu_top
   svu_reassembly u_reasm (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .ret_valid(chan_ret_valid),
     .ret_tag(chan_ret_tag),
     .ret_beat(chan_ret_beat),
@@ -560,6 +567,7 @@ module svu_top
   svu_view u_view (
     .clk(core_clk_root),
     .rst(core_rst),
+    .scan_en(scan_en),
     .work_valid(work_valid),
     .work_ready(work_ready),
     .work(work),

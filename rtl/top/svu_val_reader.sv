@@ -3,6 +3,7 @@ module svu_val_reader
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              record_valid,
   output logic              record_ready,
@@ -54,6 +55,7 @@ module svu_val_reader
   ) u_stream (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record_ready(record_ready),
     .record(record),

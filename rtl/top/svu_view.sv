@@ -4,6 +4,7 @@ module svu_view
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   work_valid,
   output logic                   work_ready,
@@ -36,6 +37,8 @@ module svu_view
   logic  held_valid;
   work_t held;
   logic  dispatch;
+  logic  held_load;
+  logic  held_clk;
 
   assign work_ready = !held_valid || dispatch;
 
@@ -47,10 +50,17 @@ module svu_view
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (work_valid && work_ready) begin
-      held <= work;
-    end
+  assign held_load = work_valid && work_ready;
+
+  svu_clk_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= work;
   end
 
   // a record holds at most 64 elements, so the low bits of its bounds suffice
@@ -171,6 +181,7 @@ module svu_view
   svu_idx_reader u_idx_reader (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .record_valid(dispatch && needs_index),
     .record_ready(index_ready),
     .record(index_record),
@@ -204,6 +215,7 @@ module svu_view
   svu_val_reader u_val_reader (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .record_valid(dispatch && needs_value),
     .record_ready(value_ready),
     .record(value_record),
@@ -257,6 +269,7 @@ module svu_view
   svu_beat_former u_beat_former (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .row_valid(dispatch && needs_row),
     .row_ready(row_ready),
     .row(row_record),
@@ -275,6 +288,7 @@ module svu_view
   svu_gather_out u_gather_out (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .summary_valid(summary_valid),
     .summary_ready(summary_ready),
     .summary(summary),
@@ -294,6 +308,7 @@ module svu_view
   svu_view_out u_view_out (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .job_valid(dispatch && needs_job),
     .job_ready(job_ready),
     .job(job_record),

@@ -5,6 +5,7 @@ module svu_view_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -32,9 +33,30 @@ module svu_view_fifo #(
   assign pop_valid = (count != '0);
   assign pop_data = entry[read_ptr];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= push_data;
+  // entries of 16 bits or more load through a clock gate each
+  if (WIDTH >= 16) begin : g_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic entry_load;
+      logic entry_clk;
+
+      assign entry_load = push && (write_ptr == PTR_W'(i));
+
+      svu_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= push_data;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[write_ptr] <= push_data;
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module svu_view_out
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         job_valid,
   output logic         job_ready,
@@ -42,6 +43,7 @@ module svu_view_out
   ) u_jobs (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(job_valid && job_ready),
     .push_data(job),
     .count(job_count),
@@ -71,6 +73,7 @@ module svu_view_out
   logic       take;
   logic       beat_last;
   logic [1:0] beat_region;
+  logic       beat_clk;
 
   always_comb begin
     available = 1'b0;
@@ -121,13 +124,21 @@ module svu_view_out
     end
   end
 
+  svu_clk_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= next.data;
+    beat_err <= next.err;
+    beat_last <= next.last;
+    beat_region <= head_region;
+  end
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      beat_data <= next.data;
-      beat_err <= next.err;
-      beat_last <= next.last;
-      beat_region <= head_region;
-    end
     job_done_region <= beat_region;
   end
 

@@ -7,6 +7,7 @@ module svu_view_stream
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   record_valid,
   output logic                   record_ready,
@@ -49,6 +50,7 @@ module svu_view_stream
   ) u_records (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(record_valid && record_ready),
     .push_data(record),
     .count(queued),
@@ -106,6 +108,8 @@ module svu_view_stream
   logic [6:0] check_slot;
   logic       sample_full;
   logic [3:0] sample_poison;
+  logic       check_clk;
+  logic       hold_clk;
 
   assign check_from_hold = hold_valid && !hold_checked;
   assign check_slot = check_from_hold ? hold_line.slot : check_line.slot;
@@ -125,10 +129,15 @@ module svu_view_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (expand_take) begin
-      check_line <= next_line;
-    end
+  svu_clk_gate u_check_gate (
+    .clk         (clk),
+    .enable      (expand_take),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_line <= next_line;
   end
 
   // a line waits here until its four bank pairs are written, so that no late beat
@@ -159,11 +168,19 @@ module svu_view_stream
     end
   end
 
+  svu_clk_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_line <= check_line;
+  end
+
   always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_line <= check_line;
-      hold_poison <= sample_poison;
-    end else if (check_from_hold) begin
+    if (hold_load || check_from_hold) begin
       hold_poison <= sample_poison;
     end
   end
@@ -236,6 +253,9 @@ module svu_view_stream
   logic               complete;
   logic               row_start;
   logic [3:0]         granted_lanes;
+  logic [QUEUE-1:0]   queue_load;
+  window_t [QUEUE-1:0] queue_fill;
+  window_t             head_rest;
 
   assign request_count = (request_ready && (window_started || row_allowed)) ? head_window.count : 3'd0;
   assign request_lane = head_window.lane;
@@ -271,21 +291,48 @@ module svu_view_stream
     end
   end
 
-  always_ff @(posedge clk) begin
+  // head after a partial grant
+  always_comb begin
+    head_rest = head_window;
+    head_rest.lane = head_window.lane + grant_count[1:0];
+    head_rest.count = head_window.count - grant_count;
+  end
+
+  // queue moves. A partial grant takes only the head, which has no other move then,
+  // because a grant needs a queued window
+  always_comb begin
     for (int index = 0; index < QUEUE; index++) begin
+      queue_load[index] = 1'b0;
+      queue_fill[index] = new_window;
       if (complete) begin
         if ((index + 1 < QUEUE) && (2'(index + 1) < queue_count)) begin
-          queue[index] <= queue[index + 1];
+          queue_load[index] = 1'b1;
+          queue_fill[index] = queue[index + 1];
         end else if (hold_emit && (2'(index + 1) == queue_count)) begin
-          queue[index] <= new_window;
+          queue_load[index] = 1'b1;
         end
       end else if (hold_emit && (2'(index) == queue_count)) begin
-        queue[index] <= new_window;
+        queue_load[index] = 1'b1;
       end
     end
     if (granted && !complete) begin
-      queue[0].lane <= head_window.lane + grant_count[1:0];
-      queue[0].count <= head_window.count - grant_count;
+      queue_load[0] = 1'b1;
+      queue_fill[0] = head_rest;
+    end
+  end
+
+  for (genvar index = 0; index < QUEUE; index++) begin : g_queue
+    logic queue_clk;
+
+    svu_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[index] <= queue_fill[index];
     end
   end
 
@@ -322,6 +369,8 @@ module svu_view_stream
   logic [3:0] data_poison;
   logic [3:0] data_last;
   logic       data_gather;
+  logic       issue_clk;
+  logic       data_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,7 +382,15 @@ module svu_view_stream
     end
   end
 
-  always_ff @(posedge clk) begin
+  // both stages load only with their valid, because nothing reads them without it
+  svu_clk_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (granted),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     issue_half <= head_window.bank_half;
     issue_real <= granted_lanes;
     issue_pad <= (row_start ? head_window.pad_low : 4'd0) | (complete ? head_window.pad_high : 4'd0);
@@ -343,6 +400,16 @@ module svu_view_stream
     issue_poison <= head_window.poison;
     issue_last <= head_window.last;
     issue_gather <= head_window.gather;
+  end
+
+  svu_clk_gate u_data_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_half <= issue_half;
     data_real <= issue_real;
     data_pad <= issue_pad;
@@ -380,6 +447,7 @@ module svu_view_stream
   ) u_words (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .write_lane(write_lane),
     .write_data(write_data),
     .write_close(data_valid && data_close),

@@ -4,6 +4,7 @@ module svu_view_word_fifo #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic [3:0]             write_lane,
   input  logic [3:0][LANE_W-1:0] write_data,
@@ -33,13 +34,24 @@ module svu_view_word_fifo #(
   assign read_valid = (closed != '0);
   assign read_data = row[read_ptr];
 
-  // lanes of one row arrive over one or more cycles, in lane order
+  // lanes of one row arrive over one or more cycles, in lane order, each lane of each
+  // row through its own clock gate
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_row
-    always_ff @(posedge clk) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (write_lane[lane] && write_ptr == PTR_W'(entry)) begin
-          row[entry][lane] <= write_data[lane];
-        end
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic lane_load;
+      logic lane_clk;
+
+      assign lane_load = write_lane[lane] && (write_ptr == PTR_W'(entry));
+
+      svu_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_load),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        row[entry][lane] <= write_data[lane];
       end
     end
   end

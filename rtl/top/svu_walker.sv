@@ -3,6 +3,7 @@ module svu_walker
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   input  logic                         job_valid,
   output logic                         job_ready,
@@ -96,6 +97,14 @@ module svu_walker
   logic [63:0]      start_word;
   logic [63:0]      end_word;
 
+  // gated clocks
+  logic             job_take;
+  logic             waiting_clk;
+  logic             current_clk;
+  logic             reading_clk;
+  logic             walk_load;
+  logic             walk_clk;
+
   // job intake
   assign job_ready = !waiting_valid;
 
@@ -109,10 +118,17 @@ module svu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
-      waiting_job <= job;
-    end
+  assign job_take = job_valid && job_ready;
+
+  svu_clk_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (job_take),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_job <= job;
   end
 
   // pointer r is in line r / 16, word (r mod 16) / 2. Words alternate between the
@@ -137,31 +153,36 @@ module svu_walker
 
   assign load_current = waiting_valid && (!current_valid || finish);
 
-  always_ff @(posedge clk) begin
-    if (load_current) begin
-      current_kind <= waiting_job.kind;
-      current_region <= waiting_job.region;
-      current_gather <= waiting_job.gather;
-      current_first_beat <= waiting_job.first_beat;
-      current_num_beats <= waiting_job.num_beats;
-      look_line[0] <= waiting_cache_line;
-      look_line[1] <= waiting_next_cache_line;
-      look_tag[0] <= {waiting_job.region, waiting_row_line[19:6]};
-      look_tag[1] <= {waiting_job.region, waiting_next_line[19:6]};
-      line_address <= ptr_base[waiting_job.region] + 28'(waiting_row_line);
-      need_next <= waiting_end_offset[4];
-      prefetch_wanted <= waiting_offset[3] && !waiting_end_offset[4] && waiting_row_line < last_line[waiting_job.region];
-      start_macro <= waiting_offset[1];
-      start_half <= waiting_offset[0];
-      end_macro <= waiting_end_offset[1];
-      end_half <= waiting_end_offset[0];
-      if (waiting_offset[1]) begin
-        read_address[0] <= waiting_end_address;
-        read_address[1] <= waiting_start_address;
-      end else begin
-        read_address[0] <= waiting_start_address;
-        read_address[1] <= waiting_end_address;
-      end
+  svu_clk_gate u_current_gate (
+    .clk         (clk),
+    .enable      (load_current),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_kind <= waiting_job.kind;
+    current_region <= waiting_job.region;
+    current_gather <= waiting_job.gather;
+    current_first_beat <= waiting_job.first_beat;
+    current_num_beats <= waiting_job.num_beats;
+    look_line[0] <= waiting_cache_line;
+    look_line[1] <= waiting_next_cache_line;
+    look_tag[0] <= {waiting_job.region, waiting_row_line[19:6]};
+    look_tag[1] <= {waiting_job.region, waiting_next_line[19:6]};
+    line_address <= ptr_base[waiting_job.region] + 28'(waiting_row_line);
+    need_next <= waiting_end_offset[4];
+    prefetch_wanted <= waiting_offset[3] && !waiting_end_offset[4] && waiting_row_line < last_line[waiting_job.region];
+    start_macro <= waiting_offset[1];
+    start_half <= waiting_offset[0];
+    end_macro <= waiting_end_offset[1];
+    end_half <= waiting_end_offset[0];
+    if (waiting_offset[1]) begin
+      read_address[0] <= waiting_end_address;
+      read_address[1] <= waiting_start_address;
+    end else begin
+      read_address[0] <= waiting_start_address;
+      read_address[1] <= waiting_end_address;
     end
   end
 
@@ -223,17 +244,22 @@ module svu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      reading_region <= current_region;
-      reading_gather <= current_gather;
-      reading_first_beat <= current_first_beat;
-      reading_num_beats <= current_num_beats;
-      reading_start_macro <= start_macro;
-      reading_start_half <= start_half;
-      reading_end_macro <= end_macro;
-      reading_end_half <= end_half;
-    end
+  svu_clk_gate u_reading_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (reading_clk)
+  );
+
+  always_ff @(posedge reading_clk) begin
+    reading_region <= current_region;
+    reading_gather <= current_gather;
+    reading_first_beat <= current_first_beat;
+    reading_num_beats <= current_num_beats;
+    reading_start_macro <= start_macro;
+    reading_start_half <= start_half;
+    reading_end_macro <= end_macro;
+    reading_end_half <= end_half;
   end
 
   assign start_word = read_data[reading_start_macro];
@@ -250,7 +276,16 @@ module svu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign walk_load = reading || emit;
+
+  svu_clk_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (reading) begin
       walk_kind <= JOB_NORMAL;
       walk_region <= reading_region;
@@ -259,7 +294,7 @@ module svu_walker
       walk_num_beats <= reading_num_beats;
       walk_start <= reading_start_half ? start_word[63:32] : start_word[31:0];
       walk_end <= reading_end_half ? end_word[63:32] : end_word[31:0];
-    end else if (emit) begin
+    end else begin
       if (normal) begin
         walk_kind <= JOB_ERROR;
       end else begin
