@@ -126,7 +126,7 @@ top-global-route: top-cts
 	  "$(TOP_ORFS_ROUTE) do-5_1_grt"
 
 top-route: top-global-route
-	scripts/stage $(TOP)/route.stamp $(TOP)/global_route.stamp -- \
+	scripts/stage $(TOP)/route.stamp $(TOP)/global_route.stamp flow/top/route_threads.tcl -- \
 	  "$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 top-final: top-route
@@ -171,6 +171,22 @@ top-views: top-eco
 	     cp $(TOP_SIGNED)/6_final_$(corner).spef $(TOP_VIEWS)/svu_top_$(corner).spef && ) \
 	   cp $(TOP_SIGNED)/6_final.v $(TOP_SIGNED)/6_final.gds $(TOP_VIEWS) && \
 	   cp constraints/svu_top.func.sdc constraints/svu_top.shift.sdc $(TOP_VIEWS)"
+
+# hand-off views of both levels in one folder, with the list of files and the database that each came from
+VIEWS = build/views
+
+.PHONY: views
+
+views: chan-views top-views
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/svu_chan $(VIEWS)/svu_top
+	cp $(CHAN_VIEWS_FINAL)/* $(CHAN_RESULTS)/6_final.gds $(VIEWS)/svu_chan
+	cp $(TOP_VIEWS)/* $(VIEWS)/svu_top
+	mv $(VIEWS)/svu_chan/6_final.gds $(VIEWS)/svu_chan/svu_chan.gds
+	mv $(VIEWS)/svu_top/6_final.gds $(VIEWS)/svu_top/svu_top.gds
+	mv $(VIEWS)/svu_top/6_final.v $(VIEWS)/svu_top/svu_top.v
+	python3 scripts/views_list.py $(VIEWS) svu_chan=$(CHAN_RESULTS)/6_final.odb svu_top=$(TOP_SIGNED)/6_final.odb \
+	  > $(VIEWS)/files.txt
+	cat $(VIEWS)/files.txt
 
 # floorplan and scan targets
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
@@ -218,8 +234,9 @@ early-chan: chan-global-place
 early-top: top-synth
 	signoff run signoff/svu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_CI)/svu_top-early
 
-test: signoff-design check-chan check-fails check-flow-fails early-chan early-top
-	@echo "test: 6 passed, 0 failed"
+# the top's early check needs the partition's placement and the top's synthesis, which CI leaves to make signoff
+test: signoff-design check-chan check-fails check-flow-fails early-chan
+	@echo "test: 5 passed, 0 failed"
 
 # protocol models, outside CI
 .PHONY: model
@@ -232,34 +249,110 @@ XPROP = build/xprop
 IVERILOG = iverilog -g2012 -gsupported-assertions
 XPROP_TOOLS = iverilog -V 2>&1 | grep -q "^Icarus Verilog version 1[3-9]" && command -v vvp > /dev/null
 XPROP_PKG = tb/xprop/svu_xprop_pkg.sv
-XPROP_MODELS = tb/xprop/svu_xprop_channel.sv
+XPROP_MODELS = sim/icg_asap7.v tb/xprop/svu_xprop_channel.sv
 XPROP_FAILS_RTL = $(subst rtl/top/svu_axi_sub.sv,$(XPROP)/fails/svu_axi_sub.sv,$(TOP_RTL))
+XPROP_FAILS_CHAN_RTL = $(subst rtl/chan/svu_chan_request.sv,$(XPROP)/fails/svu_chan_request.sv,$(CHAN_RTL))
+
+# the benches find every clock gate by its cell name through a VPI module, and watch its output for an unknown
+XPROP_GATES = $(XPROP)/svu_xprop_gates.vpi
+XPROP_IVERILOG = $(IVERILOG) -L $(XPROP) -m svu_xprop_gates
+XPROP_VVP = vvp -n -M $(XPROP) -m svu_xprop_gates
 
 .PHONY: xprop xprop-fails
 
-xprop:
+$(XPROP_GATES): tb/xprop/svu_xprop_gates.c
+	mkdir -p $(XPROP)
+	cd $(XPROP) && iverilog-vpi --name=svu_xprop_gates $(CURDIR)/tb/xprop/svu_xprop_gates.c
+
+xprop: $(XPROP_GATES)
 	@$(XPROP_TOOLS) || { echo "xprop: needs iverilog and vvp of Icarus Verilog 13"; exit 1; }
 	mkdir -p $(XPROP)
-	$(IVERILOG) -o $(XPROP)/chan.vvp -s svu_chan_xprop_tb $(XPROP_PKG) $(CHAN_RTL) $(XPROP_MODELS) tb/xprop/svu_chan_xprop_tb.sv
-	vvp -n $(XPROP)/chan.vvp > $(XPROP)/chan.log 2>&1; cat $(XPROP)/chan.log
-	$(IVERILOG) -o $(XPROP)/top.vvp -s svu_top_xprop_tb $(XPROP_PKG) $(TOP_RTL) sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
-	  $(XPROP_MODELS) tb/xprop/svu_top_xprop_tb.sv
-	vvp -n $(XPROP)/top.vvp > $(XPROP)/top.log 2>&1; cat $(XPROP)/top.log
+	$(XPROP_IVERILOG) -o $(XPROP)/chan.vvp -s svu_chan_xprop_tb $(XPROP_PKG) $(CHAN_RTL) $(XPROP_MODELS) \
+	  tb/xprop/svu_chan_xprop_tb.sv
+	$(XPROP_VVP) $(XPROP)/chan.vvp > $(XPROP)/chan.log 2>&1; cat $(XPROP)/chan.log
+	$(XPROP_IVERILOG) -o $(XPROP)/top.vvp -s svu_top_xprop_tb $(XPROP_PKG) $(TOP_RTL) sim/fakeram_256x64.v \
+	  sim/fakeregfile_128x64.v $(XPROP_MODELS) tb/xprop/svu_top_xprop_tb.sv
+	$(XPROP_VVP) $(XPROP)/top.vvp > $(XPROP)/top.log 2>&1; cat $(XPROP)/top.log
 	grep -q "^XPROP PASS svu_chan:" $(XPROP)/chan.log || { echo "xprop: svu_chan failed"; exit 1; }
 	grep -q "^XPROP PASS svu_top:" $(XPROP)/top.log || { echo "xprop: svu_top failed"; exit 1; }
 	@echo "xprop: both levels pass"
 
-# the top's bench must reject a copy of svu_axi_sub whose axi_rlast has no reset
-xprop-fails:
+# the partition's bench must reject a copy of svu_chan_request whose queue gates take their enables from a write slot
+# without reset, and the top's bench a copy of svu_axi_sub whose axi_rlast has no reset
+xprop-fails: $(XPROP_GATES)
 	@$(XPROP_TOOLS) || { echo "xprop-fails: needs iverilog and vvp of Icarus Verilog 13"; exit 1; }
 	mkdir -p $(XPROP)/fails
+	sed -f tests/cases/xprop_gate_enable_reset.sed rtl/chan/svu_chan_request.sv > $(XPROP)/fails/svu_chan_request.sv
+	! cmp -s rtl/chan/svu_chan_request.sv $(XPROP)/fails/svu_chan_request.sv || { echo "xprop-fails: the gate case changed nothing"; exit 1; }
+	$(XPROP_IVERILOG) -o $(XPROP)/fails/chan.vvp -s svu_chan_xprop_tb $(XPROP_PKG) $(XPROP_FAILS_CHAN_RTL) $(XPROP_MODELS) \
+	  tb/xprop/svu_chan_xprop_tb.sv
+	$(XPROP_VVP) $(XPROP)/fails/chan.vvp > $(XPROP)/fails/chan.log 2>&1; cat $(XPROP)/fails/chan.log
+	grep -q "^xprop: svu_chan_xprop_tb.dut.u_request.g_request\[[0-9]*\].u_gate.u_icg.GCLK unknown" $(XPROP)/fails/chan.log \
+	  || { echo "xprop-fails: the bench did not name the gate"; exit 1; }
+	grep -q "^XPROP FAIL svu_chan: clock gate output unknown" $(XPROP)/fails/chan.log || { echo "xprop-fails: the bench missed the unknown gate"; exit 1; }
 	sed -f tests/cases/xprop_rlast_reset.sed rtl/top/svu_axi_sub.sv > $(XPROP)/fails/svu_axi_sub.sv
 	! cmp -s rtl/top/svu_axi_sub.sv $(XPROP)/fails/svu_axi_sub.sv || { echo "xprop-fails: the case changed nothing"; exit 1; }
-	$(IVERILOG) -o $(XPROP)/fails/top.vvp -s svu_top_xprop_tb $(XPROP_PKG) $(XPROP_FAILS_RTL) sim/fakeram_256x64.v \
+	$(XPROP_IVERILOG) -o $(XPROP)/fails/top.vvp -s svu_top_xprop_tb $(XPROP_PKG) $(XPROP_FAILS_RTL) sim/fakeram_256x64.v \
 	  sim/fakeregfile_128x64.v $(XPROP_MODELS) tb/xprop/svu_top_xprop_tb.sv
-	vvp -n $(XPROP)/fails/top.vvp > $(XPROP)/fails/top.log 2>&1; cat $(XPROP)/fails/top.log
+	$(XPROP_VVP) $(XPROP)/fails/top.vvp > $(XPROP)/fails/top.log 2>&1; cat $(XPROP)/fails/top.log
 	grep -q "^XPROP FAIL svu_top: axi_rlast unknown" $(XPROP)/fails/top.log || { echo "xprop-fails: the bench missed the lost reset"; exit 1; }
-	@echo "xprop-fails: the bench rejects axi_rlast without its reset"
+	@echo "xprop-fails: the benches reject a clock gate whose enable has no reset and axi_rlast without its reset"
+
+# the top bench's wander run with a probe bound into every partition, which times each beat at the partition's own
+# ports and so runs on the RTL and on the final netlists alike. Verilator stops at the first $error unless its limit
+# is raised, so the run goes on to its end and its log is judged
+WANDER = build/wander
+WANDER_PROBE = tb/top/svu_wander_probe.sv
+WANDER_RUN = $(call BENCH_RUN,$(1),wander,top) +verilator+error+limit+1000
+WANDER_NETLISTS = $(TOP_SIGNED)/6_final.v $(CHAN_RESULTS)/6_final.v
+
+# $(1) log; a writer that found its buffer full reads a peak of 12, so the peak must stay under it
+wander_judge = ( latency=$$(sed -n 's/^FIGURE wander_latency_cycles \([0-9][0-9]*\)$$/\1/p' $(1)); \
+  peak=$$(sed -n 's/^FIGURE wander_eb_peak \([0-9][0-9]*\)$$/\1/p' $(1)); \
+  echo "wander: wander_latency_cycles $${latency:-none} core cycles, wander_eb_peak $${peak:-none} entries in $(1)"; \
+  grep -q "^BENCH PASS$$" $(1) || { echo "wander: no BENCH PASS in $(1)"; exit 1; }; \
+  ! grep -E -m8 "^FAIL|BENCH FAIL|%Error|%Fatal" $(1) || { echo "wander: errors in $(1)"; exit 1; }; \
+  [ "$$(echo $$latency | wc -w)" = 1 ] || { echo "wander: no single wander_latency_cycles figure in $(1)"; exit 1; }; \
+  [ "$$(echo $$peak | wc -w)" = 1 ] || { echo "wander: no single wander_eb_peak figure in $(1)"; exit 1; }; \
+  [ $$latency -le 12 ] || { echo "wander: latency $$latency core cycles, limit 12"; exit 1; }; \
+  [ $$peak -lt 12 ] || { echo "wander: buffer peak $$peak entries, a full buffer"; exit 1; } )
+
+# $(1) folder, $(2) design files, $(3) more options of Verilator
+define wander_build
+scripts/stage $(1)/build.stamp $(2) $(call BENCH_FILES,designs/svu_top.json) $(WANDER_PROBE) -- \
+  "$(VERILATE) $(3) --top-module svu_top_tb --Mdir $(1)/obj -o bench $(2) $(call BENCH_FILES,designs/svu_top.json) \
+   $(WANDER_PROBE) > $(1)/build.log 2>&1" || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: wander wander-fails wander-netlist
+
+wander:
+	$(call wander_build,$(WANDER)/rtl,$(TOP_RTL))
+	$(call WANDER_RUN,$(WANDER)/rtl/obj) > $(WANDER)/rtl/wander.log 2>&1 || true
+	@$(call wander_judge,$(WANDER)/rtl/wander.log)
+
+# the same run on a partition that holds each pop for seven cycles must fail on the beats' latency
+wander-fails:
+	mkdir -p $(WANDER)/fails
+	sed -f tests/cases/bench_slow_pop.sed rtl/chan/svu_chan_deskew.sv > $(WANDER)/fails/svu_chan_deskew.sv
+	! cmp -s rtl/chan/svu_chan_deskew.sv $(WANDER)/fails/svu_chan_deskew.sv || \
+	  { echo "wander-fails: bench_slow_pop changed nothing"; exit 1; }
+	$(call wander_build,$(WANDER)/fails,$(subst rtl/chan/svu_chan_deskew.sv,$(WANDER)/fails/svu_chan_deskew.sv,$(TOP_RTL)))
+	$(call WANDER_RUN,$(WANDER)/fails/obj) > $(WANDER)/fails/wander.log 2>&1 || true
+	@! $(call wander_judge,$(WANDER)/fails/wander.log) || { echo "wander-fails: the slow partition passed"; exit 1; }
+	grep -q "wander probe .*u_chan[0-3]\.u_wander_probe: beat captured at [0-9]* ps took [0-9]* core cycles to ret_valid" \
+	  $(WANDER)/fails/wander.log || { echo "wander-fails: no beat over 12 core cycles was reported"; exit 1; }
+	@echo "wander-fails: the probe rejects beats over 12 core cycles from a partition that holds each pop"
+
+# the same run on the final netlists of both levels, with the kit's cells from their Liberty as scan-sim builds them,
+# and with the options under which scan-sim builds the top's netlist in minutes. A netlist that names a buffer like its
+# net is not legal Verilog: WANDER_NETLISTS can then name the renamed netlists that tb/scan/netlist.tcl writes
+wander-netlist:
+	for netlist in $(WANDER_NETLISTS); do [ -f $$netlist ] || { echo "wander-netlist: missing $$netlist"; exit 1; }; done
+	$(MAKE) --no-print-directory $(SCAN)/cells.v
+	$(call wander_build,$(WANDER)/netlist,$(SCAN)/cells.v $(WANDER_NETLISTS),-fno-dfg -MAKEFLAGS OPT_FAST=-O1)
+	$(call WANDER_RUN,$(WANDER)/netlist/obj) > $(WANDER)/netlist/wander.log 2>&1 || true
+	@$(call wander_judge,$(WANDER)/netlist/wander.log)
 
 # own sign-off scripts
 # each script writes its figures to a results file, and verdict.py prints one line for it. A script that could not
@@ -286,7 +379,8 @@ FLAT_ALL = $(FLAT_FUNC) $(FLAT)/shift_SS/results.txt $(FLAT)/shift_FF/results.tx
 
 LEVELS = $(SIGNOFF_SCRIPTS)/levels
 BENCHES = $(SIGNOFF_SCRIPTS)/benches
-BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join( \
+# the kit's clock gate, which the sign-off command supplies to its own runs, comes from its model here
+BENCH_FILES = sim/icg_asap7.v $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join( \
   [model for macro in design["macros"] for model in macro.get("model", [])] + design["bench"]["files"]))' $(1))
 VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIGNOFF_THREADS) \
   --x-assign unique --x-initial unique
@@ -323,12 +417,33 @@ signoff-benches:
 	   $(CHAN_RTL) $(call BENCH_FILES,designs/svu_chan.json) > $(BENCHES)/chan_build.log 2>&1" > /dev/null
 	-@$(call BENCH_RUN,$(BENCHES)/chan,offsets,chan) > $(BENCHES)/chan_offsets.log 2>&1
 	-@$(call BENCH_RUN,$(BENCHES)/chan,workload,chan) > $(BENCHES)/chan_workload.log 2>&1
-	-@scripts/stage $(BENCHES)/top/build.stamp $(TOP_RTL) $(call BENCH_FILES,designs/svu_top.json) -- \
-	  "$(VERILATE) --top-module svu_top_tb --Mdir $(BENCHES)/top -o bench \
-	   $(TOP_RTL) $(call BENCH_FILES,designs/svu_top.json) > $(BENCHES)/top_build.log 2>&1" > /dev/null
-	-@$(call BENCH_RUN,$(BENCHES)/top,wander,top) > $(BENCHES)/top_wander.log 2>&1
+	-@mkdir -p $(WANDER)/rtl && $(call wander_build,$(WANDER)/rtl,$(TOP_RTL)) > /dev/null
+	-@$(call WANDER_RUN,$(WANDER)/rtl/obj) > $(BENCHES)/top_wander.log 2>&1
 	@python3 scripts/signoff/bench_figures.py $(BENCHES)/results.txt chan/offsets=$(BENCHES)/chan_offsets.log \
 	  chan/workload=$(BENCHES)/chan_workload.log top/wander=$(BENCHES)/top_wander.log
+
+# the top bench's wander run must fail on a partition that holds each pop for seven cycles, and on one whose elastic
+# buffers hold four entries. Verilator's $finish exits 0 either way, so the logs are judged
+BENCH_FAILS = build/bench-fails
+
+# $(1) case, $(2) RTL file that its sed script changes, $(3) message that the run must print
+define bench_fail_run
+mkdir -p $(BENCH_FAILS)/$(1)
+sed -f tests/cases/$(1).sed $(2) > $(BENCH_FAILS)/$(1)/$(notdir $(2))
+! cmp -s $(2) $(BENCH_FAILS)/$(1)/$(notdir $(2)) || { echo "bench-fails: $(1) changed nothing"; exit 1; }
+$(VERILATE) --top-module svu_top_tb --Mdir $(BENCH_FAILS)/$(1)/obj -o bench \
+  $(subst $(2),$(BENCH_FAILS)/$(1)/$(notdir $(2)),$(TOP_RTL)) $(call BENCH_FILES,designs/svu_top.json) \
+  > $(BENCH_FAILS)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_FAILS)/$(1)/build.log; exit 1; }
+$(call BENCH_RUN,$(BENCH_FAILS)/$(1)/obj,wander,top) > $(BENCH_FAILS)/$(1)/wander.log 2>&1 || true
+grep -q "^BENCH FAIL wander" $(BENCH_FAILS)/$(1)/wander.log || { echo "bench-fails: $(1) passed"; exit 1; }
+grep -q "$(3)" $(BENCH_FAILS)/$(1)/wander.log || { echo "bench-fails: $(1) failed for another reason"; exit 1; }
+endef
+
+.PHONY: bench-fails
+
+bench-fails:
+	$(call bench_fail_run,bench_shallow_buffer,rtl/chan/svu_chan.sv,^FAIL cycle [0-9]*: channel [0-3]: stat_overflow [01]*1[01]* stat_underflow)
+	@echo "bench-fails: the wander run rejects an elastic-buffer overflow (make wander-fails covers a beat over 12 cycles)"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
@@ -422,6 +537,9 @@ signoff-scripts-fail:
 	grep -q "^FAIL beats: chan/workload did not run: missing $(FAILS)/none.log" $(FAILS)/beats.verdict
 	grep -q "top/wander did not run: no BENCH PASS in tests/cases/bench_wander_overflow.txt" $(FAILS)/beats.verdict
 	grep -q "latency 13 cycles at chan/offsets, limit 12 cycles" $(FAILS)/beats.verdict
+	python3 scripts/signoff/bench_figures.py $(FAILS)/wander.txt top/wander=tests/cases/bench_wander_latency_over.txt
+	! $(VERDICT) beats --scopes top/wander $(FAILS)/wander.txt > $(FAILS)/wander.verdict
+	grep -q "^FAIL beats: latency 13 cycles at top/wander, limit 12 cycles" $(FAILS)/wander.verdict
 	SVU_CASE_IN=$(FAIL_CHAN_DB) SVU_CASE_OUT=$(FAILS)/chan_all_slvt.odb $(SIGNOFF_OPENROAD) tests/cases/chan_all_slvt.tcl > $(FAILS)/chan_all_slvt.log 2>&1
 	SVU_LEVEL=svu_chan SVU_DB=$(FAILS)/chan_all_slvt.odb SVU_RESULTS=$(FAILS)/chan_all_slvt.txt SVU_CHECKS=slvt_share \
 	  $(LEVEL_SESSION) >> $(FAILS)/chan_all_slvt.log 2>&1
@@ -464,14 +582,15 @@ define scan_run
 python3 tb/scan/chains.py --liberty $(SCAN_LIBERTY) --top $(2) $(addprefix --block ,$(5)) --out $(1) $(4)
 verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SCAN_THREADS) -fno-dfg \
   -MAKEFLAGS OPT_FAST=-O1 --top-module svu_scan_tb -GCHAINS=$(3) -Mdir $(1)/obj -o svu_scan_tb \
-  $(SCAN)/cells.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v $(4) $(1)/svu_scan_dut.sv tb/scan/svu_scan_tb.sv \
+  $(SCAN)/cells.v sim/icg_asap7.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v $(4) $(1)/svu_scan_dut.sv \
+  tb/scan/svu_scan_tb.sv \
   > $(1)/verilator.log 2>&1 || { tail -20 $(1)/verilator.log; exit 1; }
 $(1)/obj/svu_scan_tb +level=$(2) +chains=$(1)/chains.txt | tee $(1)/sim.log
 endef
 
 .PHONY: scan-netlist-chan scan-sim-chan scan-sim-top scan-sim scan-sim-fails
 
-# the clock gates have no function in the Liberty and are left out, so a netlist with one fails to build
+# the clock gate has no function in the Liberty and is left out here, and sim/icg_asap7.v stands in for it
 $(SCAN)/cells.v: $(SCAN_LIBERTY)
 	mkdir -p $(SCAN)
 	yosys -q -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
@@ -491,6 +610,8 @@ scan-sim-top: scan-netlist-chan $(SCAN)/cells.v
 	$(call scan_run,$(SCAN)/top,svu_top,16,$(SCAN)/top/svu_top.v $(SCAN)/chan/svu_chan.v,svu_chan)
 	grep -q "^scan-sim: svu_top PASS" $(SCAN)/top/sim.log || { echo "scan-sim: svu_top failed"; exit 1; }
 
+# each chain shifts its pattern with scan_en high, so a clock gate that stays closed in shift stops its flops and fails
+# the chain: this run is what shows every gate open in shift
 scan-sim: scan-sim-chan scan-sim-top
 	@echo "scan-sim: every chain of both levels shifts"
 
@@ -521,5 +642,30 @@ signoff-chan: chan-views
 signoff-top: top-views signoff-chan
 	signoff run signoff/svu_top.toml
 
-signoff: signoff-chan signoff-top signoff-scripts signoff-scripts-fail scan-sim scan-sim-fails xprop xprop-fails
+signoff: early-top signoff-chan signoff-top signoff-scripts signoff-scripts-fail bench-fails scan-sim scan-sim-fails xprop \
+  xprop-fails wander wander-fails views pin-order pin-order-fails
 	@echo "signoff: both levels run, and the project's own scripts pass"
+
+# pin table of both levels, from the partition's final database and the top's signed one
+PIN_ORDER = openroad -exit -no_init -no_splash -threads 1 scripts/pin_order.tcl
+PIN_ORDER_CASES = build/pin-order-cases
+
+.PHONY: pin-order pin-order-fails
+
+pin-order: chan-final top-eco
+	SVU_CHAN_DB=$(CHAN_RESULTS)/6_final.odb SVU_TOP_DB=$(TOP_SIGNED)/6_final.odb SVU_OUT=doc/pin_order.rst $(PIN_ORDER)
+
+# the script must refuse a partition with a port that lost its pin, a pin inside the die and two lane bits swapped
+pin-order-fails: chan-final
+	rm -rf $(PIN_ORDER_CASES)
+	mkdir -p $(PIN_ORDER_CASES)
+	SVU_CASE_IN=$(CHAN_RESULTS)/6_final.odb SVU_CASE_OUT=$(PIN_ORDER_CASES)/chan_pin_faults.odb \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/chan_pin_faults.tcl > $(PIN_ORDER_CASES)/case.log 2>&1
+	! SVU_CHAN_DB=$(PIN_ORDER_CASES)/chan_pin_faults.odb SVU_TOP_DB=$(TOP_SIGNED)/6_final.odb \
+	  SVU_OUT=$(PIN_ORDER_CASES)/pin_order.rst $(PIN_ORDER) > $(PIN_ORDER_CASES)/pin_order.log 2>&1
+	grep -q "^FAIL svu_chan: stat_tag_lost has no pin" $(PIN_ORDER_CASES)/pin_order.log
+	grep -q "^FAIL svu_chan: scan_en at .* is not on the die edge" $(PIN_ORDER_CASES)/pin_order.log
+	grep -q "^FAIL svu_chan: lane 1 out of the PHY's bit order at position 43: phy1_dq\[41\] where phy1_dq\[40\] belongs" \
+	  $(PIN_ORDER_CASES)/pin_order.log
+	test ! -e $(PIN_ORDER_CASES)/pin_order.rst
+	@echo "pin-order-fails: the script refuses the lost pin, the pin inside the die and the swapped lane bits"

@@ -2,6 +2,11 @@ import os
 import re
 import sys
 
+FIGURE_NAMES = {
+    "chan": ("chan_latency_cycles", "eb_peak"),
+    "top": ("wander_latency_cycles", "wander_eb_peak"),
+}
+
 results = open(sys.argv[1], "w")
 
 
@@ -26,13 +31,17 @@ for run in sys.argv[2:]:
         error(scope, f"no BENCH PASS in {path}: {(failures or lines or ['empty log'])[0]}")
         continue
 
-    # the partition bench checks every beat against the bound and prints the largest count
-    if scope.startswith("chan/"):
-        if "chan_latency_cycles" not in figures:
-            error(scope, f"no chan_latency_cycles figure in {path}")
-        else:
-            results.write(f"beats latency {scope} - {figures['chan_latency_cycles']} <= 12 cycles\n")
-    if "eb_peak" not in figures:
-        error(scope, f"no eb_peak figure in {path}")
+    # both benches check every beat against the bound and print the largest count
+    level = scope.split("/")[0]
+    if level not in FIGURE_NAMES:
+        error(scope, f"no bench of level {level}")
+        continue
+    latency, peak = FIGURE_NAMES[level]
+    if latency not in figures:
+        error(scope, f"no {latency} figure in {path}")
     else:
-        results.write(f"beats eb_peak {scope} - {figures['eb_peak']} info - entries\n")
+        results.write(f"beats latency {scope} - {figures[latency]} <= 12 cycles\n")
+    if peak not in figures:
+        error(scope, f"no {peak} figure in {path}")
+    else:
+        results.write(f"beats eb_peak {scope} - {figures[peak]} info - entries\n")

@@ -1130,7 +1130,8 @@ module svu_top_tb;
     CHECK_PEAK,
     CHECK_STATUS_AFTER_RESET,
     CHECK_STATUS_IN_RESET,
-    CHECK_STATUS_OVERFLOW
+    CHECK_STATUS_OVERFLOW,
+    CHECK_BUFFERS
   } apb_check_e;
 
   class apb_request;
@@ -1239,6 +1240,25 @@ module svu_top_tb;
     end
   endfunction
 
+  // a buffer fault stops the partition's returns, so the wander run polls STATUS and names the fault before the
+  // reads that it strands time out
+  bit buffer_fault_reported [4];
+
+  function automatic void judge_buffers(apb_request request);
+    if (request.slverr || (request.rdata & ~32'h0000_0fff) != STATUS_READY) begin
+      fail($sformatf("STATUS 0x%08h pslverr %0d, expected 0x%08h with buffer flags", request.rdata, request.slverr,
+                     STATUS_READY));
+      return;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if ((request.rdata[2*c +: 2] != 2'b00 || request.rdata[8 + c] != 1'b0) && !buffer_fault_reported[c]) begin
+        buffer_fault_reported[c] = 1'b1;
+        fail($sformatf("channel %0d: stat_overflow %b stat_underflow %b in STATUS 0x%08h", c, request.rdata[2*c +: 2],
+                       request.rdata[8 + c], request.rdata));
+      end
+    end
+  endfunction
+
   function automatic void judge_read(apb_request request);
     logic [31:0] expected;
     int region;
@@ -1260,6 +1280,7 @@ module svu_top_tb;
       end
       case (request.check)
         CHECK_PEAK: judge_peak(request);
+        CHECK_BUFFERS: judge_buffers(request);
         CHECK_STATUS_AFTER_RESET: begin
           if (!request.slverr && request.rdata != 32'd0 && request.rdata != STATUS_READY) begin
             fail($sformatf("%s in the first cycle after reset", name));
@@ -2845,9 +2866,20 @@ module svu_top_tb;
       wait_idle();
     endtask
 
+    bit buffer_polling;
+
+    task automatic poll_buffers();
+      while (buffer_polling) begin
+        cycles(1000);
+        if (buffer_polling) begin
+          void'(apb_queue(1'b0, 12'h004, '0, CHECK_BUFFERS));
+        end
+      end
+    endtask
+
     task automatic test_wander();
       matrix_t m;
-      apb_request request;
+      apb_request peaks;
       int unsigned count;
       int peak;
       if (!$value$plusargs("reads=%d", count)) begin
@@ -2857,16 +2889,22 @@ module svu_top_tb;
       m = random_matrix(28'h120_0000, 128, 16, 64, 1024);
       program_region(0, desc_of(m, 1'b0, 12));
       program_region(1, desc_of(m, 1'b1, 8));
+      buffer_polling = 1'b1;
+      fork
+        poll_buffers();
+      join_none
       traffic_mix(count, 128, 0, 64, 1);
       wait_idle();
-      apb_expect(12'h004, STATUS_READY);
-      request = apb_queue(1'b0, 12'h008, '0, CHECK_PEAK);
+      buffer_polling = 1'b0;
+
+      void'(apb_queue(1'b0, 12'h004, '0, CHECK_BUFFERS));
+      peaks = apb_queue(1'b0, 12'h008, '0, CHECK_PEAK);
       apb_wait();
       peak = 0;
       for (int i = 0; i < 8; i++) begin
-        peak = (int'(request.rdata[4*i +: 4]) > peak) ? int'(request.rdata[4*i +: 4]) : peak;
+        peak = (int'(peaks.rdata[4*i +: 4]) > peak) ? int'(peaks.rdata[4*i +: 4]) : peak;
       end
-      $display("FIGURE eb_peak %0d", peak);
+      $display("FIGURE wander_eb_peak %0d", peak);
     endtask
 
     task automatic test_axi();
@@ -2991,6 +3029,7 @@ module svu_top_tb;
     status_expected = STATUS_READY;
     peak_limit = 9;
     lines_served = 0;
+    buffer_fault_reported = '{default: 1'b0};
     beats_received = 0;
     reads_completed = 0;
     last_progress_cycle = 0;

@@ -152,7 +152,11 @@ module svu_chan_xprop_tb;
   int   beats;
   int   poisoned;
 
+  // every clock gate, found by its cell through the elaborated hierarchy
+  int   gates;
+
   initial begin
+    gates = $xprop_gates_watch("ICGx2_ASAP7_75t_L", "GCLK");
     cycle = 0;
     release_cycle = 0;
     checking = 1'b0;
@@ -181,6 +185,7 @@ module svu_chan_xprop_tb;
 
   always @(negedge core_clk) begin
     if (checking) begin
+      expect_known("clock gate output", $xprop_gates_unknown() != 0);
       expect_known("req_ready", $isunknown(req_ready));
       expect_known("ret_valid", $isunknown(ret_valid));
       expect_known("ctl_req_valid", $isunknown(ctl_req_valid));
@@ -217,6 +222,7 @@ module svu_chan_xprop_tb;
     core_rst_n = 1'b1;
     release_cycle = cycle;
     checking = 1'b1;
+    void'($xprop_gates_arm());
 
     repeat (40) @(posedge core_clk);
     for (int read = 0; read < NUM_READS; read++) begin
@@ -243,12 +249,14 @@ module svu_chan_xprop_tb;
       @(posedge core_clk);
     end
     @(negedge core_clk);
-    if (lines_returned != NUM_READS || beats != 4 * NUM_READS || poisoned != 0) begin
+    if (gates <= 0) begin
+      $display("XPROP FAIL svu_chan: %0s", (gates == 0) ? "no clock gate found" : "a clock gate has no GCLK");
+    end else if (lines_returned != NUM_READS || beats != 4 * NUM_READS || poisoned != 0) begin
       $display("XPROP FAIL svu_chan: traffic, %0d of %0d lines returned by the controller, %0d of %0d beats on ret_valid, %0d poisoned",
                lines_returned, NUM_READS, beats, 4 * NUM_READS, poisoned);
     end else begin
-      $display("XPROP PASS svu_chan: %0d core cycles after reset, %0d lines returned, every control output known",
-               cycle - release_cycle, lines_returned);
+      $display("XPROP PASS svu_chan: %0d core cycles after reset, %0d lines returned, every control output and all %0d clock gate outputs known",
+               cycle - release_cycle, lines_returned, gates);
     end
     $finish;
   end

@@ -211,7 +211,11 @@ module svu_top_xprop_tb;
   int   bursts;
   int   error_beats;
 
+  // every clock gate, found by its cell through the elaborated hierarchy
+  int   gates;
+
   initial begin
+    gates = $xprop_gates_watch("ICGx2_ASAP7_75t_L", "GCLK");
     cycle = 0;
     release_cycle = 0;
     core_checking = 1'b0;
@@ -251,6 +255,7 @@ module svu_top_xprop_tb;
       expect_known("apb_prdata", apb_psel && apb_penable && !apb_pwrite && apb_pready && $isunknown(apb_prdata));
     end
     if (core_checking) begin
+      expect_known("clock gate output", $xprop_gates_unknown() != 0);
       expect_known("axi_arready", $isunknown(axi_arready));
       expect_known("axi_rvalid", $isunknown(axi_rvalid));
       expect_known("axi_rresp", $isunknown(axi_rresp));
@@ -389,6 +394,7 @@ module svu_top_xprop_tb;
         core_rst_n = 1'b1;
         release_cycle = cycle;
         core_checking = 1'b1;
+        void'($xprop_gates_arm());
       end
     join_any
 
@@ -427,15 +433,17 @@ module svu_top_xprop_tb;
     repeat (IDLE_CYCLES) @(posedge core_clk);
     apb_read(12'h004, register);
     @(negedge core_clk);
-    if (beats != expected_beats || bursts != expected_bursts || error_beats != 3) begin
+    if (gates <= 0) begin
+      $display("XPROP FAIL svu_top: %0s", (gates == 0) ? "no clock gate found" : "a clock gate has no GCLK");
+    end else if (beats != expected_beats || bursts != expected_bursts || error_beats != 3) begin
       $display("XPROP FAIL svu_top: traffic, %0d of %0d R beats, %0d of %0d bursts, %0d of 3 SLVERR beats",
                beats, expected_beats, bursts, expected_bursts, error_beats);
     end else if (register[16] !== 1'b1) begin
       $display("XPROP FAIL svu_top: STATUS reads 0x%08h, core not ready", register);
     end else begin
-      $display("XPROP PASS svu_top: %0d core cycles after reset, %0d R beats in %0d bursts, %0d lines returned, every control output known",
+      $display("XPROP PASS svu_top: %0d core cycles after reset, %0d R beats in %0d bursts, %0d lines returned, every control output and all %0d clock gate outputs known",
                cycle - release_cycle, beats, bursts,
-               lines_returned[0] + lines_returned[1] + lines_returned[2] + lines_returned[3]);
+               lines_returned[0] + lines_returned[1] + lines_returned[2] + lines_returned[3], gates);
     end
     $finish;
   end
