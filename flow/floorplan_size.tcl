@@ -16,7 +16,9 @@ set margin $::env(SVU_CORE_MARGIN)
 if {[info exists ::env(SVU_PARTITION)]} {
   set partition [$db findMaster $::env(SVU_PARTITION)]
   set partition_width [ord::dbu_to_microns [$partition getWidth]]
-  set core_width [expr {4 * $partition_width + 3 * $::env(SVU_CHANNEL)}]
+  # one site to spare: place_macro puts each partition's pins on track, 0.024 um east of where it was asked. a
+  # wider spare leaves a strip beside the last partition that the grid's M6 straps cannot reach (PDN-0179)
+  set core_width [expr {4 * $partition_width + 3 * $::env(SVU_CHANNEL) + 0.054}]
   set die_width [expr {$core_width + 2 * $margin}]
 } else {
   set core_width [expr {ceil(sqrt($core_area / $::env(SVU_ASPECT_RATIO)) / $grid) * $grid}]

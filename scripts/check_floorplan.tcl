@@ -41,7 +41,8 @@ proc setting {name} {
 if {$level eq "chan"} {
   set expected {SVU_UTILIZATION 58 SVU_ASPECT_RATIO 2.0 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6}
 } else {
-  set expected {SVU_UTILIZATION 52 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7}
+  # the top's floorplan aims at 50% so that the tree's and repairs' buffers end it at 52%
+  set expected {SVU_UTILIZATION 50 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7}
 }
 dict for {name value} $expected {
   set actual [setting $name]
@@ -271,11 +272,15 @@ if {$level eq "top"} {
       fail "banks [$west getName] and [$east getName] are out of the row"
     }
   }
-  set row_centre [um [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks end] getBBox] xMax]) / 2}]]
-  if {abs($row_centre - [um [$die dx]] / 2) > 1.0} {
-    fail [format "bank row centred at %.2f um, the block at %.2f um" $row_centre [expr {[um [$die dx]] / 2}]]
+  set row_west [[[lindex $banks 0] getBBox] xMin]
+  foreach cache $caches {
+    set row_west [expr {min($row_west, [[$cache getBBox] xMin])}]
   }
-  pass "[llength $banks] banks in one centred row, mirrored in pairs"
+  set row_centre [um [expr {($row_west + [[[lindex $banks end] getBBox] xMax]) / 2}]]
+  if {abs($row_centre - [um [$die dx]] / 2) > 1.0} {
+    fail [format "macro row centred at %.2f um, the block at %.2f um" $row_centre [expr {[um [$die dx]] / 2}]]
+  }
+  pass "[llength $banks] banks in one row, mirrored in pairs, centred with the pointer caches"
   foreach cache $caches {
     if {[[$cache getBBox] xMax] > [[[lindex $banks 0] getBBox] xMin]} {
       fail "pointer cache [$cache getName] is not at the west end of the bank row"

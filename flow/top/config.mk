@@ -36,7 +36,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nordff
 
 # floorplan
-export SVU_UTILIZATION = 52
+# top run 3 grew from 52% at the floorplan to 54.2% on the final database (tree, repair and hold buffers), so
+# the floorplan aims lower to end at 52%
+export SVU_UTILIZATION = 50
 export SVU_PARTITION = svu_chan
 export SVU_CHANNEL = 10.8
 export SVU_CORE_MARGIN = 1.08

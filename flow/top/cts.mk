@@ -8,7 +8,10 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 export SVU_SDC = $(SVU_ROOT)/constraints/svu_top.flow.sdc
 # levels balanced, so that no leaf sits a buffer deeper than the others
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
+# leaf clusters of at most 16 sinks within 30 um: top run 3's larger leaves (u_reasm channel 2's staging) reached
+# 76.7 ps of clock-pin slew at the typical corner against 60 ps
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets \
+  -balance_levels -buf_list BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(SVU_ROOT)/flow/top/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # the built tree is kept before the long repair, so that the repair can be redone from it

@@ -29,6 +29,12 @@ foreach partition $partitions {
   place_macro -macro_name [$partition getName] -location [list $x [ord::dbu_to_microns [$core yMin]]] -orientation R0
   set x [expr {$x + $partition_width + $::env(SVU_CHANNEL)}]
 }
+foreach partition $partitions {
+  set box [$partition getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    error "floorplan: [$partition getName] reaches past the core ([ord::dbu_to_microns [$box xMin]] to [ord::dbu_to_microns [$box xMax]] um)"
+  }
+}
 
 # the channels between partitions take repeaters only: soft blockages keep global placement out
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {

@@ -21,14 +21,18 @@ proc size_of {inst} {
 set pin_channel 10.8
 set back_gap 4.32
 
-# line-buffer banks in one row, centred, above the band of staging queues over the partitions
+# line-buffer banks in one row above the band of staging queues over the partitions, the row and the
+# pointer-cache pair at its west end centred together
 set banks [macros_of fakeregfile_128x64]
+set caches [macros_of fakeram_256x64]
 set partition [lindex [macros_of $::env(SVU_PARTITION)] 0]
 set row_y [expr {[ord::dbu_to_microns [[$partition getBBox] yMax]] + 21.6}]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
+lassign [size_of [lindex $caches 0]] cache_width cache_height
 set pairs [expr {[llength $banks] / 2}]
 set row_width [expr {[llength $banks] * $bank_width + $pairs * $pin_channel + ($pairs - 1) * $back_gap}]
-set row_x [expr {($width - $row_width) / 2}]
+set cache_span [expr {$back_gap + 2 * $cache_width + $pin_channel}]
+set row_x [expr {($width - $row_width - $cache_span) / 2 + $cache_span}]
 set x $row_x
 foreach {west east} $banks {
   place_macro -macro_name [$west getName] -location [list $x $row_y] -orientation MY
@@ -38,9 +42,7 @@ foreach {west east} $banks {
 }
 
 # pointer-cache pair at the west end of the row, beside the walker
-set caches [macros_of fakeram_256x64]
-lassign [size_of [lindex $caches 0]] cache_width cache_height
-set x [expr {$row_x - $back_gap - 2 * $cache_width - $pin_channel}]
+set x [expr {$row_x - $cache_span}]
 foreach {west east} $caches {
   place_macro -macro_name [$west getName] -location [list $x $row_y] -orientation MY
   set x [expr {$x + $cache_width + $pin_channel}]

@@ -1,0 +1,2 @@
+set_thread_count $::env(SVU_ROUTE_THREADS)
+puts "route: detailed route on [thread_count] threads"
