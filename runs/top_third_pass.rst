@@ -144,3 +144,52 @@ wired. Sign-off was not rerun on that output in this pass.
 
 The clock-pin slew miss moved from the leaves that carried two SRAMs to 19 staging registers
 of ``u_reasm`` channel 2, at 76.7 ps against 60 ps. Its leaf was not yet read.
+
+Sign-off of the fixed ECO stage
+-------------------------------
+
+The ECO stage was run again on run 3's final database with the swaps applied in a plain
+session (``make top-eco``): 13 threshold swaps, no net rerouted, every net still wired. The
+command then ran every check but DRC on its output (``--only`` with every other check, not
+recorded), and the project's scripts ran on the same database (``make signoff-scripts``).
+
+==================== ============== ============== ==========================================
+check                first ECO      fixed ECO      note
+==================== ============== ============== ==========================================
+routing              fail           pass           no open net, no rule broken
+parasitics           fail           pass           every loaded net extracted
+lvs                  fail           pass           every pin on its net
+size                 open           pass           152,056 cells against the new bar of 225,000
+slack                open           open           the same six hold misses, setup met
+clocks               open           open           76.7 ps on the same 19 pins at TT
+rtl                  pass           fail           see below
+==================== ============== ============== ==========================================
+
+The run ended ``SIGNOFF FAIL svu_top (not signed off): 19 passed; failed: size, rtl, routing,
+lvs, parasitics; open: slack, clocks, electrical, levels``. Size, routing, LVS and parasitics
+failed only because their rows still stood in ``signoff/pending`` ("nothing fails under the
+pending row"), so the lost wires of the first ECO output are gone.
+
+The RTL comparison failed on this run: 1,376 of 26,272 registers' next states differ from the
+RTL, and 43 RTL registers and 10 netlist registers found no partner (``u_view.u_beat_former``,
+``u_request.u_issue`` tag free lists). The same synthesized netlist passed the check in the run
+above, and the final netlist differs from the base one only in the 13 swapped cell names. The
+machine carried about 15 threads beside the run. The cause was not found, and the next build
+replaces this netlist.
+
+The project's scripts on the fixed ECO database:
+
+================ =========================================================================
+script           result
+================ =========================================================================
+timing           fail: func/SS setup -256.5 ps on the SI pin of ``u_chan1`` lane 0's capture
+                 flops (the partitions' chain inputs), shift/SS hold -71.0 ps on the D pins of
+                 ``u_chan3`` lane 1's capture flops from the PHY ports
+core_clock       pass: 463.3 ps insertion and 46.8 ps skew at SS
+read_clock       fail: latest derated arrival 364.7 ps against 350 ps, skew 9.2 ps
+gray_skew        pass: 21.5 ps at SS
+utilization      fail: 54.2% against 52%
+m7_reserve       pass: 33.80% of the M7 tracks, no shape in them, no unrouted net
+port_buffers     pass: 764 partition ports, none bare
+clock_slew       skipped: the constraints set no clock slew limit, so nothing was measured
+================ =========================================================================

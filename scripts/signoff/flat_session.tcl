@@ -164,6 +164,21 @@ if {[catch {
 
   set ::clock_tree_built 1
   read_sdc [need $::env(SVU_SDC)]
+
+  # a clock gate whose SE is held at 1 passes no edge in OpenSTA, which would leave every gated register
+  # untimed in shift: the case moves from the scan_en port to the scan flops' own SE pins
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set select_pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+      lappend select_pins [get_pins [get_full_name $cell]/SE]
+    }
+    if {[llength $select_pins] == 0} {
+      error "shift: no scan flop to hold at SE"
+    }
+    set_case_analysis 1 $select_pins
+    puts "shift: scan_en held at the SE pins of [llength $select_pins] scan flops, the clock gates left free"
+  }
   foreach copy $copies {
     puts "$copy: [copy_exceptions $::env(SVU_CHAN_SDC) $copy] exceptions of the partition's constraints"
   }

@@ -1,0 +1,516 @@
+Integration
+===========
+
+``svu_top`` is the shadow view unit as the chip places it, one block in ASAP7 at 1,067 MHz
+(core_clk period 0.937 ns). Its four channel partitions (``svu_chan``, hardened once and placed
+as ``u_chan0`` to ``u_chan3``) stand on its south edge, where each channel's PHY and controller
+abut it, and it holds the ten SRAMs of the line buffer and pointer cache. The host's AXI4 read
+port leaves on the north edge and the register port (APB) on the west edge. The signals are
+specified in the Interface manual and the budgets are derived in the Plan.
+
+Figures name the run that made them, as recorded in Runs: partition run 10 and run 11 (First
+pass of the partition), top run 1 (Top first pass), top run 2 (Top second pass) and top run 3
+(Top third pass). Partition run 11 and top run 3 form the first full pass. Both levels are being
+rebuilt with clock gates and new lane trees, and a figure marked *first pass* is the current one
+and will change with that rebuild. The outlines are sized from the synthesized cell area, so
+they and the pin positions may change too.
+
+Floorplan
+---------
+
+Partition
+^^^^^^^^^
+
+The partition is routed on M1 to M6, and its abstract obstructs M1 to M6 over the whole outline,
+so the top reaches it only through its pins and over it only on M7. The signal pins are on M5.
+The south edge faces the PHY and the controller. It carries lane 0 on the west, the controller
+ports in the middle and lane 1 on the east, each lane in the PHY's bit order with its ``rd_clk``
+pin in the middle. The north edge carries core_clk in its middle, the top's request port, the
+status and return ports, the reset and the test and scan pins.
+
+================================== ======================================== ========================
+figure                             value                                    run
+================================== ======================================== ========================
+die                                49.68 x 97.20 um                         partition run 11, first
+                                                                            pass
+core                               47.52 x 95.04 um, 58.0% utilization      partition run 11, first
+                                                                            pass
+lane 0 pins, south edge            1.116 to 18.780 um, ``rd_clk0`` at 9.804 partition run 11
+controller pins, south edge        19.020 to 30.684 um                      partition run 11
+lane 1 pins, south edge            30.924 to 48.540 um, ``rd_clk1`` at      partition run 11
+                                   39.612
+``core_clk``, north edge           24.732 um                                partition run 11
+================================== ======================================== ========================
+
+Positions are pin centres from the die's west edge. The order within each lane is checked by
+``make pin-order`` against the floorplan hook and is tabled in Pin order.
+
+Top
+^^^
+
+The partitions stand upright (R0) on the south edge of the top's core, ``u_chan0`` to
+``u_chan3`` from west to east, with channels of 10.8 um between them (at most 12 um). Soft
+blockages keep placement out of the channels, which take repeaters only. Each channel port of
+the top (``ch<c>_phy*``, ``ch<c>_rd_clk*``, ``ch<c>_ctl_*``) stands on the die's south edge
+straight below the partition pin that it feeds, 1.08 um (the core margin) below it, on a bare
+wire. The partition's port buffer (for a read clock, the lane's root multiplexer) stands behind
+its pin, so nothing is inserted between the top's port and the partition. The top routes on M2
+to M7 and uses no layer above M7.
+
+=========== ==================================================================== =====
+edge        ports                                                                layer
+=========== ==================================================================== =====
+south       the channel ports of each partition, below its pins, and             M5
+            ``core_clk`` in the channel between ``u_chan1`` and ``u_chan2``
+north       host AXI (``axi_*``), read address first                             M5
+north       ``scan_out[0]`` to ``scan_out[7]``, each above its chain's stripe    M3
+west        APB, ``apb_clk``, ``apb_rst_n``, ``core_rst_n``, ``test_mode``,      M4
+            ``scan_en``, ``scan_clk``, ``scan_in[0]`` to ``scan_in[11]`` and
+            ``scan_out[8]`` to ``scan_out[11]``, above the partitions
+east        ``scan_in[12]`` to ``scan_in[15]`` and ``scan_out[12]`` to           M4
+            ``scan_out[15]`` (chains of ``u_chan2`` and ``u_chan3``), just
+            above the partitions
+=========== ==================================================================== =====
+
+================================== ======================================== ========================
+figure                             value                                    run
+================================== ======================================== ========================
+die                                233.28 x 368.28 um                       top run 3, first pass
+core                               231.12 x 366.12 um                       top run 3, first pass
+utilization                        54.2% (plan 52%)                         top run 3, first pass
+``core_clk`` pin, south edge       116.652 um from the west edge            top run 3
+================================== ======================================== ========================
+
+The top's width is four partitions and three channels, and its height follows from its cell
+area.
+
+M7 for the chip
+^^^^^^^^^^^^^^^
+
+A third of the M7 tracks is kept free for the chip's routes over the top. 56 of every 168 M7
+tracks lie under obstructions that run the whole height of the block, and the top puts neither
+signal wire nor supply strap in them. The top's M7 supply straps and signal routes use the
+other two thirds. The reservation measured 33.80% of the tracks with no shape in it (top run 3).
+
+Clocks
+------
+
+Each clock is driven at its port, as the constraints assume, by a BUFx8 that stands for the
+chip's tree. The port budgets below count from the clock's mean arrival at the level's
+registers, not from its pin. The chip must therefore clock the host's and the controllers'
+registers at the top's mean arrival of core_clk, or take the difference out of its share of the
+budget.
+
+core_clk
+^^^^^^^^
+
+core_clk enters the top on the south edge between ``u_chan1`` and ``u_chan2``. Its root
+multiplexer sits at that entry in the channel, ahead of the top's register tree and of the
+branch to the partitions' pins. Each partition takes it in the middle of its north edge. The
+top's flops and SRAM clock pins are balanced to the partitions' flops.
+
+======================================== ========================= ===================================
+figure                                   budget or limit           measured
+======================================== ========================= ===================================
+top tree, root mux to the partition pins at most 250 ps            267 to 279 ps at SS (top run 1)
+partition tree, pin to flops             about 200 ps              185.3 ps at SS (partition run 10,
+                                                                   first pass)
+mean arrival at the top's flops          balanced to the           454.7 ps at SS, partitions' flops
+                                         partitions' flops         453.4 ps (top run 3 at global
+                                                                   route, first pass)
+latest sink, top's flow report           below 550 ps (limit       463.3 ps at SS (top run 3, first
+                                         600 ps)                   pass)
+insertion through both levels, flat      limit 600 ps              490.1 ps at SS, 318.9 ps at FF
+                                                                   (top run 2)
+skew through both levels, flat           limit 100 ps              67.1 ps at SS, 52.6 ps at FF
+                                                                   (top run 2)
+======================================== ========================= ===================================
+
+The flat figures come from ``make signoff-scripts`` on top run 2 with partition run 11. On top
+run 3 the flat sessions did not run (see Top third pass, Sign-off).
+
+Read clocks
+^^^^^^^^^^^
+
+Each lane has a read clock from the PHY (``ch<c>_rd_clk<l>``, 0.937 ns). It comes from the
+same source as core_clk with an unknown, drifting phase and is treated as asynchronous. The
+top's port stands directly below the partition's ``rd_clk`` pin, in the middle of its lane, so
+the top adds no tree. The two lanes of a channel carry the same beats in the same order, with a
+phase between them below one period.
+
+The PHY must hold a lane's data valid from 60 ps to 450 ps after the rising edge of its read
+clock at the partition pin, which the constraints apply at the top's port as well. The capture
+flops take the data on the edge that reaches them after the lane's insertion ``L``, which must
+fall inside that window.
+
+======================================== ========================= ===================================
+figure                                   plan or limit             measured
+======================================== ========================= ===================================
+mean insertion ``L`` at SS               300 ps                    328.9 and 334.8 ps (partition run
+                                                                   11, first pass)
+latest arrival at SS with late derate    at most 335 ps (limit     359.9 to 364.7 ps from the top's
+                                         350 ps)                   port (top run 2 flat, partition
+                                                                   run 11, first pass)
+mean insertion at FF                     171 ps (0.57 ``L``)       185.8 and 187.3 ps (partition run
+                                                                   10, first pass)
+skew within a lane                       plan 60 ps (limit 80 ps)  9.2 ps or less (top run 2 flat)
+======================================== ========================= ===================================
+
+The first pass built the lane delay after the lane's test multiplexer. The shift hold of the PHY
+inputs then raised the lane target to 330 ps, which put the latest arrival over the limit. The
+rebuild moves it ahead of the multiplexer, on ``rd_clk`` alone, with the target of 300 ps above.
+
+apb_clk and scan_clk
+^^^^^^^^^^^^^^^^^^^^
+
+apb_clk (10 ns) clocks the register file and is asynchronous to core_clk. It enters on the west
+edge with the APB ports. Its tree is delayed to the core tree's arrival so that chain links
+between the two need no hold chains in shift, which put its mean arrival at about 454 ps at SS
+in top run 1. Later runs did not record it.
+
+scan_clk (10 ns, 100 MHz) runs in shift mode only. It enters the top on the west edge and each
+partition on its north edge, and ``test_mode`` = 1 makes the root multiplexers of both levels
+pass it. In the partition it reached the registers at 449.4 ps at SS with 18.6 ps of skew
+(partition run 10, first pass). The top's scan_clk insertion is not recorded.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer on each
+clock that they clear. Each partition synchronizes ``core_rst_n`` itself on core_clk and on each
+read clock. From the pin to the synchronizers the constraints allow one core period. The clocks
+must run through the reset, because every other flop resets synchronously.
+
+=============== =================== ==============================================================
+reset           minimum length      what the chip must hold during it
+=============== =================== ==============================================================
+``core_rst_n``  256 core_clk cycles core_clk and the eight read clocks running, ``test_mode`` and
+                                    ``scan_en`` low. The four channel controllers take the same
+                                    ``core_rst_n``. A controller returns each read that it
+                                    accepted within 200 core cycles, so those returns arrive
+                                    while the partitions are in reset and are dropped
+``apb_rst_n``   8 apb_clk cycles    apb_clk and core_clk running. All regions read as disabled
+                                    and the core sees them disabled within 4 core cycles
+=============== =================== ==============================================================
+
+After ``core_rst_n`` is released, the partitions open their lanes' write sides 8 core cycles
+later and take requests about 14 cycles after the release. The top takes its first AR at most 32
+core cycles after the release. An APB read of a core register completes with ``apb_pslverr``
+while the core is in reset.
+
+Test mode
+---------
+
+``test_mode`` = 1 makes the clock roots of both levels pass ``scan_clk``, and ``scan_en`` = 1
+makes the scan flops take their scan inputs. In functional operation both must be held at 0, which
+the functional constraints assume. In shift the chip must hold the eight read clocks low and
+both resets steady, because the resets bypass their synchronizers in test mode and reach every
+flop. In shift each port is timed against scan_clk with 4.0 ns of the 10 ns period outside and
+a hold budget of 0 ps.
+
+=========================== ============================= ============================================
+chains                      length                        ports
+=========================== ============================= ============================================
+0 to 7, the top's own       3,270 and 3,269 flops (top    ``scan_in`` on the west edge, ``scan_out``
+                            run 3, first pass)            on the north edge
+``8 + 2c + i``, chain ``i`` 1,577 and 1,576 flops         west edge for ``u_chan0`` and ``u_chan1``,
+of ``u_chan<c>``            (partition run 11, first      east edge for ``u_chan2`` and ``u_chan3``
+                            pass)
+=========================== ============================= ============================================
+
+A load of the longest chain takes 3,270 shift cycles, 32.7 us at 100 MHz. ``make scan-sim``
+shifted all chains of both levels on the netlists of top run 3 and partition run 11.
+
+Supplies
+--------
+
+There is one supply pair, ``VDD`` and ``VSS``. The chip connects to the top's pins on M7. The
+top's M7 straps land on the partitions' M6 supply pins, and M5 straps over the SRAMs join their
+M4 pins. Static IR drop is divided between the levels, because the drops add up.
+
+============ ========================================== ======== =================================
+level        supply pins                                IR share measured drop
+============ ========================================== ======== =================================
+``svu_top``  M7, vertical straps 0.544 um wide, 21      2%       1.40% (VDD 1.40%, VSS 1.31%, top
+             ``VDD`` and 22 ``VSS``, in the free two             run 3, first pass)
+             thirds of the M7 tracks
+``svu_chan`` M6, horizontal straps 0.288 um wide at     1%       0.50% on VSS (partition run 11,
+             5.4 um pitch, 18 of each                            first pass)
+============ ========================================== ======== =================================
+
+The two shares add up to 3% from the top's pins to the partitions' cells.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Each driver and load stands for what lies outside the port. BUFx4 stands for the output stages
+of the PHY and the controller, which abut the south edge, for the host's repeaters at the end of
+the chip spine, and at the partition for the top's registers that send the requests. BUFx8
+stands for the clock trees above each level and BUFx2 for the slow control and register nets.
+Budgets are the input or output delay outside the level, from the clock's mean arrival, with a
+minimum of 0 ps.
+
+================================================== ========== ========= =====
+top ports, functional mode                         budget     driver    load
+================================================== ========== ========= =====
+``axi_ar*``, ``axi_rready``                        470 ps     BUFx4
+``axi_arready``, ``axi_r*`` outputs                470 ps               6 fF
+``apb_*`` inputs                                   4.0 ns     BUFx2
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``    4.0 ns               4 fF
+``ch*_ctl_req_ready``, ``ch*_ctl_tag*``            380 ps     BUFx4
+``ch*_ctl_req_*`` outputs                          380 ps               2 fF
+``ch*_phy*``                                       window     BUFx4
+clocks                                                        BUFx8
+resets, ``test_mode``, ``scan_en``                            BUFx2
+``scan_in``                                        468.5 ps   BUFx2
+``scan_out``                                       468.5 ps             2 fF
+================================================== ========== ========= =====
+
+================================================== ========== ========= =====
+partition ports, functional mode                   budget     driver    load
+================================================== ========== ========= =====
+``ctl_req_ready``, ``ctl_tag*``                    420 ps     BUFx4
+``ctl_req_*`` outputs                              420 ps               2 fF
+``req_valid``, ``req_addr``, ``req_tag``           468.5 ps   BUFx4
+``req_ready``, ``ret_*``, ``stat_*``               468.5 ps             4 fF
+``phy*``                                           window     BUFx4
+clocks                                                        BUFx8
+``core_rst_n``, ``test_mode``, ``scan_en``                    BUFx2
+``scan_in``                                        468.5 ps   BUFx2
+``scan_out``                                       468.5 ps             2 fF
+================================================== ========== ========= =====
+
+The window is the PHY's, written from the edge before (input delay 997 ps maximum and 450 ps
+minimum). The partition's controller budget is the top's 380 ps plus 40 ps for the top's port
+buffer and wire. The request and return ports between the levels split the
+period in half. The partition's timing views are written without drivers, because the view
+writer would fold the clock driver into every arc.
+
+Timing exceptions
+-----------------
+
+The hand-off constraints of each level and mode are ``constraints/svu_chan.func.sdc``,
+``svu_chan.shift.sdc``, ``svu_top.func.sdc`` and ``svu_top.shift.sdc``. Their exceptions are
+listed below with the check that covers each. Exceptions between asynchronous clocks rest on the
+crossing structure, which the sign-off configuration lists crossing by crossing
+(``signoff/svu_chan.toml`` and ``signoff/svu_top.toml``). None of the constraints uses
+``set_multicycle_path`` or ``set_disable_timing``, and no path inside one functional clock is
+excepted. The exceptions that rest on the tester in shift mode have no proof or testbench
+assertion and are open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 26 20
+
+   * - level, mode
+     - command
+     - object
+     - reason
+     - covered by
+   * - chan func
+     - ``set_clock_latency 280``, only while ``::clock_tree_built`` is unset
+     - clock pins of ``g_lane*.u_write.*`` and ``g_rd_root*.u_rd_rst_sync.*``
+     - Before the lane trees exist the lane registers take the insertion that the PHY window
+       asks of them, so that placement times the PHY inputs as they will be.
+     - Removed by the flow's constraints from the clock tree on. The built insertion is
+       measured by ``make signoff-read-clocks``.
+   * - chan func
+     - ``set_case_analysis 0``
+     - ``test_mode``
+     - Functional mode, in which each root multiplexer passes its functional clock.
+     - Requirement on the chip (Test mode).
+   * - chan func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - Functional mode, in which each scan flop takes D.
+     - Requirement on the chip (Test mode).
+   * - chan func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``rd_clk0``, ``rd_clk1`` to ``core_clk``
+     - The read clocks have no fixed phase to core_clk. Only synchronized levels and Gray counts
+       cross, and buffer words are read after their pointer has crossed, so one core period
+       bounds each path.
+     - Crossing list of ``signoff/svu_chan.toml``. Partition bench ``offsets`` and
+       ``workload`` (no overflow, peak 7 of 12).
+   * - chan func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``core_clk`` to ``rd_clk0``, ``rd_clk1``
+     - The write enable and the read pointers cross to the write sides through synchronizers.
+     - As above.
+   * - chan func
+     - ``set_false_path -hold``
+     - from ``rd_clk0``, ``rd_clk1`` to ``core_clk``
+     - No phase relation between the lanes and the core.
+     - As above.
+   * - chan func
+     - ``set_false_path -hold``
+     - from ``core_clk`` to ``rd_clk0``, ``rd_clk1``
+     - No phase relation between the core and the lanes.
+     - As above.
+   * - chan func
+     - ``set_max_delay 150 -ignore_clock_latency``
+     - from ``rd_clk0``, ``rd_clk1`` to the D pins of ``u_write_sync.meta*`` and
+       ``u_peak_sync.meta*``
+     - The bits of a Gray pointer must reach their first stage within 250 ps of each other,
+       and 150 ps of path leaves 100 ps for the launching tree's skew.
+     - ``make signoff-gray-skew``, 21.5 ps at SS (top run 2 flat).
+   * - chan func
+     - ``set_max_delay 150 -ignore_clock_latency``
+     - from ``core_clk`` to the D pins of ``u_write.u_read_sync.meta*``
+     - The read pointers back to the write sides, bounded as the write pointers.
+     - As above.
+   * - chan func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``core_rst_n``
+     - The reset is asynchronous and reaches only the reset synchronizers, which release on
+       their own clocks.
+     - Reset crossing of ``signoff/svu_chan.toml``.
+   * - chan func
+     - ``set_false_path -hold``
+     - from ``core_rst_n``
+     - The reset is asserted without regard to any clock.
+     - As above.
+   * - chan shift
+     - ``set_case_analysis 1``
+     - ``test_mode``
+     - Shift mode, in which each root multiplexer passes scan_clk.
+     - Requirement on the chip (Test mode).
+   * - chan shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     - Shift mode, in which each scan flop takes its scan input.
+     - Requirement on the chip (Test mode).
+   * - chan shift
+     - ``set_max_delay 10000 -ignore_clock_latency``
+     - from ``core_rst_n``
+     - In test mode the reset bypasses the synchronizers and reaches every flop. The tester
+       holds it through a shift, so it gets one scan period.
+     - Open item. No proof or testbench assertion shows the reset steady through a shift. The
+       scan simulation ties it high.
+   * - chan shift
+     - ``set_false_path -hold``
+     - from ``core_rst_n``
+     - The reset is asserted without regard to scan_clk.
+     - Open item, as above.
+   * - top func
+     - ``set_case_analysis 0``
+     - ``test_mode``
+     - Functional mode, in which each root multiplexer passes its functional clock.
+     - Requirement on the chip (Test mode).
+   * - top func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - Functional mode, in which each scan flop takes D.
+     - Requirement on the chip (Test mode).
+   * - top func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``apb_clk`` to ``core_clk``
+     - The register file and the core meet only through two-stage synchronizers, and through
+       descriptor fields and read data held steady while their qualifier crosses.
+     - Crossing list of ``signoff/svu_top.toml``.
+   * - top func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``core_clk`` to ``apb_clk``
+     - The core's acknowledge, read data and core-up flag, which cross alike.
+     - As above.
+   * - top func
+     - ``set_false_path -hold``
+     - from ``apb_clk`` to ``core_clk``
+     - No phase relation between the register clock and the core.
+     - As above.
+   * - top func
+     - ``set_false_path -hold``
+     - from ``core_clk`` to ``apb_clk``
+     - No phase relation between the core and the register clock.
+     - As above.
+   * - top func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``core_clk`` to ``ch*_rd_clk*``
+     - Each partition's chains start on a lane flop, so ``scan_in``, timed on core_clk, meets
+       a read clock there. The top bounds it as the partitions do, since flat timing found it
+       unbounded (-252.7 ps, top run 2).
+     - Chain-input crossing of ``signoff/svu_top.toml`` (``scan_en`` is 0 in functional mode).
+       ``make signoff-timing``.
+   * - top func
+     - ``set_false_path -hold``
+     - from ``core_clk`` to ``ch*_rd_clk*``
+     - No phase relation between the core and the lanes.
+     - As above.
+   * - top func
+     - ``set_max_delay 937 -ignore_clock_latency``
+     - from ``core_rst_n``, ``apb_rst_n``
+     - Both resets are asynchronous and reach only reset synchronizers, at this level and in
+       the partitions.
+     - Reset crossings of ``signoff/svu_top.toml``.
+   * - top func
+     - ``set_false_path -hold``
+     - from ``core_rst_n``, ``apb_rst_n``
+     - The resets are asserted without regard to any clock.
+     - As above.
+   * - top shift
+     - ``set_case_analysis 1``
+     - ``test_mode``
+     - Shift mode, in the partitions too.
+     - Requirement on the chip (Test mode).
+   * - top shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     - Shift mode, in which each scan flop takes its scan input.
+     - Requirement on the chip (Test mode).
+   * - top shift
+     - ``set_case_analysis 0``
+     - ``ch*_rd_clk*``
+     - The PHYs hold their read clocks during a shift, and the partitions shift on scan_clk
+       through their own multiplexers.
+     - Requirement on the chip (Test mode). Nothing checks it, and the scan simulation ties the
+       read clocks low.
+   * - top shift
+     - ``set_max_delay 10000 -ignore_clock_latency``
+     - from ``core_rst_n``, ``apb_rst_n``
+     - In test mode both resets bypass their synchronizers and reach every flop. The tester
+       holds them through a shift, so they get one scan period.
+     - Open item. No proof or testbench assertion shows the resets steady through a shift. The
+       scan simulation ties them high.
+   * - top shift
+     - ``set_false_path -hold``
+     - from ``core_rst_n``, ``apb_rst_n``
+     - The resets are asserted without regard to scan_clk.
+     - Open item, as above.
+
+The flow reads its own constraints from the clock tree on (``svu_chan.flow.sdc`` and
+``svu_top.flow.sdc``). Each sources the level's functional constraints, with all their
+exceptions above, and adds these:
+
+=========== ================================================= ==============================================
+level       command and object                                reason
+=========== ================================================= ==============================================
+chan        ``unset_case_analysis`` on ``test_mode``,         Repair sees the chains and both multiplexer
+            ``scan_en``                                       inputs, so it fixes hold on shift paths too.
+chan        ``unset_clock_latency`` on the lane registers'    The built lane trees replace placement's ideal
+            clock pins                                        latency.
+chan        ``set_clock_groups -logically_exclusive``,        The multiplexers pass scan_clk or the
+            ``scan_clk`` against ``core_clk``, ``rd_clk0``,   functional clocks, one at a time.
+            ``rd_clk1``
+top         ``unset_case_analysis`` on ``test_mode``,         Repair also sees the shift paths. The reason
+            ``scan_en``                                       stands in the file's opening comment, with
+                                                              only a label at the command.
+top         ``set_clock_groups -logically_exclusive``,        The root multiplexers pass scan_clk or the
+            ``scan_clk`` against ``core_clk``, ``apb_clk``,   functional clocks, one at a time.
+            ``ch*_rd_clk*``
+=========== ================================================= ==============================================
+
+Each exception of the hand-off constraints has its reason in a comment above it. Three give it
+by reference to the comment before (the core-to-lane bound, the read pointers' 150 ps and the
+top's core-to-APB bound). In the flow's constraints the top's ``unset_case_analysis`` has only a
+label above it. The constraints also source the sign-off installation's procedures for the mean
+clock arrival (``at_mean_arrival``), which were not read for exceptions.
+
+Estimates
+---------
+
+The SRAMs (``fakeregfile_128x64`` and ``fakeram_256x64``) have a typical view only. Their arcs
+carry a 10% derate at each corner, and for IR analysis each 128x64 macro is taken at 2.0 mW and
+each 256x64 macro at 2.5 mW. The figures that rest on them are estimates: the top's setup and
+hold slack, the core_clk insertion and skew at the top and through both levels (the SRAM clock
+pins are among the sinks), and the top's IR drop. The partition's figures do not rest on the
+SRAMs.
