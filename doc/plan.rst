@@ -715,26 +715,31 @@ routes.
 Sizes
 ^^^^^
 
-================= ========================== ============================================================
-figure            ``svu_chan``               ``svu_top``
-================= ========================== ============================================================
-plan estimate     20,000 cells               18,000 cells
-synthesis, mapped 19,441 cells (3,159 flops) 151,585 cells (26,167 flops), plus 4 partitions and 10 SRAMs
-die               49.68 x 97.20 um           233.28 x 368.28 um
-core              47.52 x 95.04 um           231.12 x 366.12 um
-utilization       58.0% routed               54.4% routed (52% placed)
-SLVT share        15.2% routed (limit 35%)   3.2% routed (limit 35%)
-================= ========================== ============================================================
+=========================== ================================ ===========================================
+figure                      ``svu_chan``                     ``svu_top``
+=========================== ================================ ===========================================
+plan estimate               20,000 cells                     18,000 cells
+first pass, synthesis       19,441 cells (3,159 flops)       152,056 cells (26,162 flops)
+clock gates, synthesis      11,138 cells (3,159 flops,       110,503 cells (26,162 flops, 562 gates),
+                            41 gates)                        plus 4 partitions and 10 SRAMs
+die                         43.20 x 81.00 um (limit          207.41 x 342.36 um (limit 91,500 um2)
+                            4,925 um2)
+core                        41.04 x 78.84 um                 205.25 x 340.20 um
+=========================== ================================ ===========================================
 
-The partition's figures come from its run 11 (``runs/chan_first_pass.rst``) and the top's from
-its second pass (``runs/top_second_pass.rst``), both measured by ``make signoff-scripts`` on
-the routed databases. Utilization follows the definitions above:
-standard cells over the core at the partition, and standard cells, SRAMs and partitions over
-the core at the top. The partition's core was sized for 58% from the synthesized netlist.
-The top's width is set by four partitions and three channels (4 x 49.68 + 3 x 10.8 = 231.12
-um of core), and its height by its cell area. The top's synthesis is far above the plan's
-estimate of 18,000 cells, because the plan's structures (fill state, beat former, tag table,
-queues) are mostly flops, each with an enable multiplexer since the kit has no enable flop.
+The first pass's counts come from partition run 11 and top run 3, and the gated counts from the
+flow's synthesis of the RTL with clock gates (partition run 13 and top run 4, ``runs/closure_pass.rst``),
+which also gives the outlines. Utilization follows the definitions above: standard cells over the
+core at the partition, and standard cells, SRAMs and partitions over the core at the top. The
+partition's core is sized for 58% from the synthesized netlist. The top's width is set by four
+partitions and three channels (4 x 43.20 + 3 x 10.8 um, and one site to spare), and its height
+by its cell area at 50%.
+
+The gates took out the enable multiplexer of every gated flop, 43% of the partition's cells and
+27% of the top's. The top stays far above the plan's estimate of 18,000 cells, because the
+plan's structures (fill state, beat former, tag table, queues) are flops, 26,162 of them, and
+the kit has no enable flop for the groups under 16 bits. No function is cut and nothing is added
+to reach a size.
 
 ============== ======================= ===== ================ ========================
 role           macro                   count size (um)        wrapper

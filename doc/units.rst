@@ -3,7 +3,8 @@ Units of the top
 
 The top is built from three core_clk units between the host side and the partitions, with
 types from ``svu_pkg``. Every unit takes ``clk`` (core_clk at its root mux) and ``rst``
-(active high, synchronous, from the domain's reset synchronizer). Valid and ready pairs
+(active high, synchronous, from the domain's reset synchronizer), and every unit that holds a
+clock gate also takes ``scan_en`` for the gates' test enable. Valid and ready pairs
 follow the AXI rule: a transfer happens in a cycle with both high, and valid never waits
 on ready.
 
