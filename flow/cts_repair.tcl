@@ -1,5 +1,5 @@
-# port budgets follow the built tree, so the constraints are read again (SDC_FILE is unset by now)
-set ::clock_tree_built 1
+# the clocks of the flow's constraints for the tree's own edits (SDC_FILE is unset by now); until
+# ::clock_tree_built is set, their port budgets count from the ideal clocks
 read_sdc $::env(SVU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -9,6 +9,11 @@ if {[info exists ::env(SVU_TREE_TCL)]} {
   source $::env(SVU_TREE_TCL)
   estimate_parasitics -placement
 }
+
+# port budgets follow the built tree, edits included, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SVU_SDC)
+set_propagated_clock [all_clocks]
 
 repair_timing_helper
 source [file join [file dirname [info script]] hold_mend.tcl]

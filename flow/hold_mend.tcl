@@ -11,7 +11,7 @@ set names [lsort -unique $names]
 puts "hold mend: [llength $names] pins under the margin"
 
 # a pin that already meets hold, only short of the margin, gets a buffer only if its setup keeps the bar
-# after the buffer's own delay, since the PHY capture pins have little more than one buffer between the two
+# after the buffer's own delay, so that a buffer for the margin alone never takes setup under the bar
 proc setup_bar {hold} {
   if {$hold >= 0} {
     return [expr {$::env(SVU_MEND_SETUP_SLACK) + $::env(SVU_MEND_BUFFER_DELAY)}]

@@ -4,7 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree
 export SVU_SDC = $(SVU_ROOT)/constraints/svu_chan.flow.sdc
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# levels balanced across clock gates, which the builder otherwise balances only coarsely
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(SVU_ROOT)/flow/chan/cts_pre.tcl
 export SVU_PORT_BUFFERS = scan_in* scan_out*
 export SVU_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
@@ -13,9 +14,13 @@ export POST_CTS_TCL = $(SVU_ROOT)/flow/cts_repair.tcl
 
 # insertion of each tree at the slow corner, in ps
 export SVU_TREE_TCL = $(SVU_ROOT)/flow/chan/clock_delay.tcl
-export SVU_TREE_TARGETS = core_clk 200 rd_clk0 330 rd_clk1 330
+export SVU_TREE_TARGETS = core_clk 200 rd_clk0 300 rd_clk1 300
+# clocks whose delay goes between their port and their mux, out of scan_clk's way
+export SVU_TREE_INPUT_DELAY = rd_clk0 rd_clk1
 export SVU_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export SVU_TREE_TOLERANCE = 10
+# spread allowed between the mean arrivals of a clock's leaf nets, behind a clock gate or not
+export SVU_TREE_BRANCH_TOLERANCE = 15
 
 # repair, in ps
 export SETUP_SLACK_MARGIN = 5
