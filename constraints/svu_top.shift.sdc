@@ -56,6 +56,10 @@ set_input_delay {*}$outside -max 4000 [get_ports {axi_arvalid axi_arid[*] axi_ar
 set_input_delay {*}$outside -min 0 [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] ch*_phy* ch*_ctl_req_ready ch*_ctl_tag_valid ch*_ctl_tag[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast apb_prdata[*] apb_pready apb_pslverr ch*_ctl_req_valid ch*_ctl_req_addr[*] ch*_ctl_req_tag[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast apb_prdata[*] apb_pready apb_pslverr ch*_ctl_req_valid ch*_ctl_req_addr[*] ch*_ctl_req_tag[*]}]
+# the partitions' PHY capture flops take SI in shift, and their D pins keep the kit's unconditioned hold check
+# (see the partition's shift constraints); the scan shift simulation drives every data input at random in every
+# shift cycle and checks each chain's stream
+set_false_path -hold -from [get_ports {ch*_phy*}]
 
 # resets
 # in test mode both reset pins pass their synchronizers and reach every flop; the tester holds them through a

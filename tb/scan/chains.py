@@ -449,19 +449,25 @@ def trace_level(module, cells, blocks):
     return level
 
 
-# the level under test, with its scan pins on the bench, test pins high, resets released and other inputs low
+NOISE_BITS = 4096
+
+
+# the level under test, with its scan pins on the bench, test pins high, resets released, functional clocks low
+# and every other input on the bench's noise, which changes in every shift cycle: no data input may reach a chain
 def write_hookup(module, path):
     chains = len(module.bits("scan_in"))
     lines = [
         "module svu_scan_dut (",
         "  input  logic scan_clk,",
         f"  input  logic [{chains - 1}:0] scan_in,",
+        f"  input  logic [{NOISE_BITS - 1}:0] noise,",
         f"  output logic [{chains - 1}:0] scan_out",
         ");",
         "",
         f"  {module.name} u_dut (",
     ]
     connections = []
+    noise = 0
     for port, direction in module.ports.items():
         width = len(module.bits(port))
         if port in ("scan_clk", "scan_in", "scan_out"):
@@ -470,9 +476,14 @@ def write_hookup(module, path):
             value = ""
         elif port in ("test_mode", "scan_en") or port.endswith("rst_n"):
             value = f"{{{width}{{1'b1}}}}"
-        else:
+        elif "clk" in port:
             value = f"{{{width}{{1'b0}}}}"
+        else:
+            value = f"noise[{noise + width - 1}:{noise}]"
+            noise += width
         connections.append(f"    .{port}({value})")
+    if noise > NOISE_BITS:
+        raise ChainError(f"{module.name} has {noise} data input bits, more than the bench's {NOISE_BITS}")
     lines.append(",\n".join(connections))
     lines += ["  );", "", "endmodule", ""]
     Path(path).write_text("\n".join(lines))

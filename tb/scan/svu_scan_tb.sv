@@ -9,10 +9,12 @@ module svu_scan_tb #(
   logic              scan_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic [4095:0]     noise = '0;
 
   svu_scan_dut u_dut (
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
+    .noise    (noise),
     .scan_out (scan_out)
   );
 
@@ -69,6 +71,7 @@ module svu_scan_tb #(
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($urandom(seed));
 
     // lengths and inversions traced in the netlist
     file = $fopen(chains_file, "r");
@@ -113,6 +116,9 @@ module svu_scan_tb #(
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = stream[chain][cycle];
+      end
+      for (int word = 0; word < 128; word++) begin
+        noise[32*word +: 32] = $urandom();
       end
       #HALF_PERIOD;
       for (int chain = 0; chain < CHAINS; chain++) begin
