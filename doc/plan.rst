@@ -728,7 +728,7 @@ core                        41.04 x 78.84 um                 205.25 x 340.20 um
 =========================== ================================ ===========================================
 
 The first pass's counts come from partition run 11 and top run 3, and the gated counts from the
-flow's synthesis of the RTL with clock gates (partition run 13 and top run 4, ``runs/closure_pass.rst``),
+flow's synthesis of the RTL with clock gates (partition run 16 and top run 4, ``runs/closure_pass.rst``),
 which also gives the outlines. Utilization follows the definitions above: standard cells over the
 core at the partition, and standard cells, SRAMs and partitions over the core at the top. The
 partition's core is sized for 58% from the synthesized netlist. The top's width is set by four

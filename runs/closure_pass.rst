@@ -77,3 +77,71 @@ Two scripts failed on it and were fixed at the cause:
   moves each partition onto its tracks, left a 1 um strip east of ``u_chan3`` that the M6
   straps could not reach (``PDN-0179``). The spare is one site now, and the floorplan fails
   if a partition reaches past the core.
+
+Partition lane trees (runs 12 to 15)
+------------------------------------
+
+The lane delay now sits between each ``rd_clk`` port and the functional input of its lane's test
+multiplexer (``flow/chan/clock_delay.tcl``), so scan_clk no longer passes it. Runs 12 to 15 built
+the partition of the first pass's RTL with the new trees:
+
+* Run 12: no buffer between a PHY port and its capture flop after the tree (the first tree, built
+  before the flow constraints dropped the PHY ports' shift budget, had two on every input), but
+  extraction put 55 to 57 pins over the 320 ps slew limit, the worst a reset net of 153 loads at
+  375 ps, against its global-route estimate.
+* Runs 13 and 14: splitting nets over 100 loads hung all 100 on one BUFx2 (707 pins over), so
+  repair at global route keeps 50% of the slew limit in hand instead. Electrical passes from run
+  14 on.
+* Run 15: at a target of 300 ps the BUFx2 steps of about 16 ps left lane 1's latest derated
+  arrival at 335.7 ps; at 295 ps both lanes take eight buffers and end at 288 ps.
+
+================================== ================ ================
+figure (SS / FF)                   run 11           run 15
+================================== ================ ================
+rd_clk0 mean arrival               329.4 / 185.8 ps 287.7 / 161.4 ps
+rd_clk1 mean arrival               333.7 / 187.3 ps 287.9 / 160.8 ps
+scan_clk mean arrival              449.4 / 243.4 ps 282.3 / 151.1 ps
+PHY capture setup at FF, worst     -1.5 ps          +20.8 ps
+Gray bits, shift hold at FF        -2.6 ps          +10.4 ps
+hold-mend buffers                  617              24
+================================== ================ ================
+
+Shift hold at the PHY capture pins still failed in run 15, by 12.6 ps at SS and 16.7 ps at FF, on
+all 146 capture flops. In shift every scan flop takes SI, but the kit's scan flop keeps a hold
+check on D with no condition on SE, and the shift budget counts the PHY inputs from the mean
+scan_clk arrival, which the capture flops trail by the derates on about 150 ps of insertion. A
+buffer on each input would take the FF setup of the functional window to about +4 ps (run 12's
+first tree). The shift constraints now take the hold check from the PHY ports off
+(``set_false_path -hold``), with the reason beside it, and the scan shift simulation drives every
+data input of the level at random in every shift cycle, so a data input that reached a chain in
+shift would fail it. The top's shift constraints carry the same exception for ``ch*_phy*``.
+
+Partition run 16
+----------------
+
+Run 16 is the partition of the RTL with clock gates, built with the lane trees of run 15 and a
+lane target of 300 ps.
+
+================================== =============================================
+figure                             run 16 (flow's final report, SS / FF)
+================================== =============================================
+cells after synthesis              11,138 (41 clock gates)
+core                               41.04 x 78.84 um, 58% at placement
+standard cells, final              2,303 um2, 71% of the core
+setup                              +8.2 / +19.5 ps
+hold                               +26.5 / +7.9 ps
+core_clk insertion, skew           235.2 ps, 33.0 ps / 131.4 ps, 19.0 ps
+rd_clk0 insertion, skew            283.6 ps, 8.2 ps / 158.0 ps, 8.0 ps
+rd_clk1 insertion, skew            285.9 ps, 9.4 ps / 159.5 ps, 7.8 ps
+scan_clk insertion, skew           340.3 ps, 33.4 ps / 181.2 ps, 19.0 ps
+detailed route                     21 minutes at 8 threads, peak 7.0 GB
+================================== =============================================
+
+The core fits the outline that the floorplan gave for 58% at placement, but the final database
+holds 71%. The difference is mostly 2,805 hold buffers from repair after the tree, ahead of 2,448
+SI pins of chain hops and only 44 D pins: 906 and 901 SI pins in the two lanes, 472 in the request
+queue. Each buffer
+entry and queue entry is a leaf of its own behind its gate, the chains are stitched by location
+across those leaves, and repair keeps 15 ps of hold margin on every hop in shift. Run 11 had 955
+such buffers and 617 from the mend pass. Stitching each chain along its clock leaves, or sizing
+the floorplan for the final area, is the next step; neither was run.
