@@ -43,14 +43,18 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_clk: other ports
 # the output registers shift too and the inputs still reach D, so every port gets the chain ports' budget
-set_input_delay {*}$outside -max 4000 [get_ports {phy0_* phy1_* ctl_req_ready ctl_tag_valid ctl_tag[*] req_valid req_addr[*] req_tag[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {phy0_* phy1_* ctl_req_ready ctl_tag_valid ctl_tag[*] req_valid req_addr[*] req_tag[*]}]
+set_input_delay {*}$outside -max 4000 [get_ports {ctl_req_ready ctl_tag_valid ctl_tag[*] req_valid req_addr[*] req_tag[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ctl_req_ready ctl_tag_valid ctl_tag[*] req_valid req_addr[*] req_tag[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {ctl_req_valid ctl_req_addr[*] ctl_req_tag[*] req_ready ret_* stat_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ctl_req_valid ctl_req_addr[*] ctl_req_tag[*] req_ready ret_* stat_*}]
+
+# PHY ports
 # in shift every scan flop takes SI, so a PHY input at a capture flop's D is never captured, while the kit's
 # scan flop keeps its hold check on D with no condition on SE. the lane flops take scan_clk later than the mean
-# arrival that the budget counts from, and a hold buffer there would come out of the PHY window's FF setup. the
-# scan shift simulation drives every data input at random in every shift cycle and checks each chain's stream
+# arrival that a port budget counts from, and a hold buffer there would come out of the PHY window's FF setup,
+# so the PHY ports get one scan period and no hold check, as the resets do. the scan shift simulation drives
+# every data input at random in every shift cycle and checks each chain's stream
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {phy0_* phy1_*}]
 set_false_path -hold -from [get_ports {phy0_* phy1_*}]
 
 # reset
