@@ -266,3 +266,14 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - Every bench drives ``scan_en`` to 0 from time zero, and the four-state simulation checks
        every gate output after reset.
      - ``make xprop``
+   * - D8
+     - With the lane delay ahead of the multiplexer, shift hold at the 146 PHY capture flops'
+       D pins still missed by 12.6 ps at SS and 16.7 ps at FF (partition run 15): the kit's
+       scan flop checks hold on D with no condition on SE, and the capture flops trail the
+       mean scan_clk arrival that the port budget counts from.
+     - medium
+     - In shift the PHY ports get one scan period and no hold check, as the resets do,
+       because every scan flop takes SI there. The scan shift simulation drives every data
+       input at random in every shift cycle.
+     - partition sign-off (slack, constrained), ``make scan-sim``
+

@@ -10,9 +10,9 @@ specified in the Interface manual and the budgets are derived in the Plan.
 
 Figures name the run that made them, as recorded in Runs: partition run 10 and run 11 (First
 pass of the partition), top run 1 (Top first pass), top run 2 (Top second pass) and top run 3
-(Top third pass). Partition run 11 and top run 3 form the first full pass. Both levels are being
-rebuilt with clock gates and new lane trees, and a figure marked *first pass* is the current one
-and will change with that rebuild. The outlines are sized from the synthesized cell area, so
+(Top third pass). Partition run 11 and top run 3 form the first full pass. The partition has been rebuilt with
+clock gates and new lane trees (partition run 16, Closure pass), and the top is being rebuilt on
+it. A figure marked *first pass* is the current one and will change with that rebuild. The outlines are sized from the synthesized cell area, so
 they and the pin positions may change too.
 
 Floorplan
@@ -31,15 +31,14 @@ status and return ports, the reset and the test and scan pins.
 ================================== ======================================== ========================
 figure                             value                                    run
 ================================== ======================================== ========================
-die                                49.68 x 97.20 um                         partition run 11, first
-                                                                            pass
-core                               47.52 x 95.04 um, 58.0% utilization      partition run 11, first
-                                                                            pass
-lane 0 pins, south edge            1.116 to 18.780 um, ``rd_clk0`` at 9.804 partition run 11
-controller pins, south edge        19.020 to 30.684 um                      partition run 11
-lane 1 pins, south edge            30.924 to 48.540 um, ``rd_clk1`` at      partition run 11
-                                   39.612
-``core_clk``, north edge           24.732 um                                partition run 11
+die                                43.20 x 81.00 um                         partition run 16
+core                               41.04 x 78.84 um, 58% at placement, 71%  partition run 16
+                                   on the final database
+lane 0 pins, south edge            1.116 to 16.332 um, ``rd_clk0`` at 8.604 partition run 16
+controller pins, south edge        16.524 to 26.652 um                      partition run 16
+lane 1 pins, south edge            26.892 to 42.108 um, ``rd_clk1`` at      partition run 16
+                                   34.380
+``core_clk``, north edge           21.516 um                                partition run 16
 ================================== ======================================== ========================
 
 Positions are pin centres from the die's west edge. The order within each lane is checked by
@@ -205,8 +204,13 @@ Test mode
 makes the scan flops take their scan inputs. In functional operation both must be held at 0, which
 the functional constraints assume. In shift the chip must hold the eight read clocks low and
 both resets steady, because the resets bypass their synchronizers in test mode and reach every
-flop. In shift each port is timed against scan_clk with 4.0 ns of the 10 ns period outside and
-a hold budget of 0 ps.
+flop. In shift each port but the PHY ports is timed against scan_clk with 4.0 ns of the 10 ns
+period outside and a hold budget of 0 ps. The PHY ports, like the resets, get one scan period and
+no hold check, because their capture flops take SI in shift. Every gate is open in shift
+(``scan_en`` is the gates' test enable). An OpenSTA session that holds ``scan_en`` at 1 by case
+analysis passes no clock edge through the gates and leaves the gated registers untimed, so the
+project's own flat timing holds the scan flops' SE pins instead, and the chip's shift timing must
+do the same.
 
 =========================== ============================= ============================================
 chains                      length                        ports
@@ -392,6 +396,14 @@ assertion and are open items.
      - from ``core_rst_n``
      - The reset is asserted without regard to scan_clk.
      - Open item, as above.
+   * - chan shift
+     - ``set_max_delay 10000 -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``phy0_*``, ``phy1_*``
+     - In shift every scan flop takes SI, so a PHY input at a capture flop's D is never
+       captured, while the kit's scan flop checks hold on D with no condition on SE. The
+       capture flops trail the mean scan_clk arrival that a port budget counts from.
+     - ``make scan-sim``: every data input is driven at random in every shift cycle, and each
+       chain must still shift its stream unchanged.
    * - top func
      - ``set_case_analysis 0``
      - ``test_mode``
@@ -476,6 +488,11 @@ assertion and are open items.
      - from ``core_rst_n``, ``apb_rst_n``
      - The resets are asserted without regard to scan_clk.
      - Open item, as above.
+   * - top shift
+     - ``set_max_delay 10000 -ignore_clock_latency``, ``set_false_path -hold``
+     - from ``ch*_phy*``
+     - As in the partition's shift constraints, for the partitions' PHY capture flops.
+     - ``make scan-sim``, as above.
 
 The flow reads its own constraints from the clock tree on (``svu_chan.flow.sdc`` and
 ``svu_top.flow.sdc``). Each sources the level's functional constraints, with all their

@@ -145,3 +145,82 @@ entry and queue entry is a leaf of its own behind its gate, the chains are stitc
 across those leaves, and repair keeps 15 ps of hold margin on every hop in shift. Run 11 had 955
 such buffers and 617 from the mend pass. Stitching each chain along its clock leaves, or sizing
 the floorplan for the final area, is the next step; neither was run.
+
+Top run 4
+---------
+
+Run 4 is the top of the RTL with clock gates, on the views of partition run 16. It was placed,
+and its clock tree was built and then stopped in repair, for the reasons below. It was not routed.
+
+================================== =============================================
+figure                             run 4
+================================== =============================================
+cells after synthesis              110,503 (26,162 flops, 24,025 of them behind 562 gates)
+die, core                          207.41 x 342.36 um, 205.25 x 340.20 um
+utilization at placement           50.2% (``make check-top`` passes, 8 chains of 3,270
+                                   and 3,269 flops)
+setup at placement, ideal clocks   -18.1 ps on core_clk registers, -153 ps on the PHY pins
+                                   of the placed partition views, which carry no lane trees
+================================== =============================================
+
+The tree builder put the 537 gates on core_clk's macro tree with the four partitions ("Clock net
+core_clk_root for macros has 541 sinks"), and only 2,097 free registers on the register tree. It
+balanced the gates' clock pins to the partitions' internal latency, so right after the tree
+(``4_1_pre_repair_hold_setup.odb``, SS, propagated, estimated wires):
+
+================================== =============================================
+pins                               arrival at SS
+================================== =============================================
+partition core_clk pins            403 to 430 ps
+gate clock pins                    612 ps mean, 520 to 668 ps
+every core_clk register, flat      638 ps mean, 579 to 749 ps
+================================== =============================================
+
+That is over the 600 ps insertion limit before any repair, and the partitions' own tree now takes
+235 ps (185 ps in run 11), so their flops sit at about 640 to 665 ps. The tree script then moved
+the free registers only (``flops 412.5 to 424.7 ps at slow against the partitions' 572.3``): most
+flops hang below the gates, which its balance buffers do not reach. Setup repair began at -259 ps
+on the enables of the tag table's gates (``u_request.u_tag_table.g_bank[3].g_entry[5].u_gate``),
+whose clock pins lead the launching registers by the gate's subtree and whose enable cones are
+among the deepest of the top (14 to 15 levels of two-input logic), with 3,796 endpoints failing.
+The run was stopped there.
+
+A probe on the same placement held the partitions' and SRAMs' clock pins off the net, so that
+the builder made one tree for the gates and the free registers, and measured it the same way:
+the 25,450 registers of the top at 568 ps mean at SS (513 to 655 ps), the gates' clock pins at
+544 ps mean (437 to 578 ps). With the gates on the register tree the builder's tree alone is
+about 100 ps longer than the whole top tree of run 3, because every gated group needs a level
+of its own below its gate, levels are balanced across the gates (``-balance_levels``) and the
+leaf clusters of 16 sinks within 30 um add levels. A top on that tree could not be balanced to
+the partitions' flops under 600 ps either.
+
+The next run needs, in this order: the gates on the register tree, not the macro tree, so that
+core_clk reaches the partitions' pins early and the balance buffers move the gated flops too; a
+shorter tree below the gates (leaf clusters and level balancing judged at the tree, not
+assumed); the partition's own tree back toward 200 ps; and clock-gating setup on the deep
+enables, by placing each gate near its enable logic and, where that is not enough, a registered
+enable (review finding D3).
+
+The command's whole run on partition run 16 ended ``SIGNOFF PASS svu_chan: 26 passed; not
+applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record`` (``--record``, figures
+in ``runs/signoff.csv``). The lock check had no locked copy beside that checkout to compare, and
+``signoff lock`` was run on its own in the main checkout.
+
+================================== =============================================
+figure                             partition run 16, sign-off
+================================== =============================================
+setup, func                        +8.2 ps SS, +47.5 ps TT, +19.5 ps FF
+hold, func                         +37.1 ps SS, +21.6 ps TT, +12.6 ps FF
+hold, shift                        +26.5 ps SS, +16.2 ps TT, +8.8 ps FF
+clock skew at the ports            27.2 ps
+static IR drop                     0.34% (2.36 mV)
+power on the workload at TT        6.86 mW (10.69 mW in run 11)
+mutants, default draw              30 of 30, 19 of 20 in control logic
+cell area, wire                    2,281 um2, 57.5 mm
+================================== =============================================
+
+Mutant draws 2 and 3 of the partition on this bench caught 28 of 30 with 19 and 20 of 20 in
+control logic. Their survivors, each still without a better test: draw 2's constant bit 17 of an
+entry's reset value (``svu_chan_lane_write``), bit 0 of the deskew's ``wait_count`` reset value,
+and the lane's ``write`` stuck at 1 in an entry's gate enable; draw 3's ``overflow`` stuck at 0 in
+``accept`` and the read side's open synchronizer reset stuck at 0 in ``svu_chan_request``.

@@ -31,6 +31,11 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run3``        svu_top  final        -4.5     -0.007   -6.4 FF   0        0 (router) not read
 ``top_run3``        svu_top  ECO          +10.6    0        -6.4 FF   0        0 (router) not read
 ``top_run3``        svu_top  sign-off     +10.6    0        -9.6 FF   0        pass       not read
+``chan_run15``      svu_chan sign-off     +8.1     0        -16.7 FF  0        pass       2,591
+``chan_run16``      svu_chan final        +8.2     0        +7.9 FF   0        0 (router) 2,303
+``chan_run16``      svu_chan sign-off     +8.2     0        +8.8 FF   0        pass       2,281
+``top_run4``        svu_top  placed       -153     -89.5    n/a       n/a      n/a        not read
+``top_run4``        svu_top  clock tree   -259     -59.2    n/a       n/a      n/a        stopped
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -45,3 +50,6 @@ Records:
   sign-off run (DRC left out) and flat timing through both levels.
 * ``top_third_pass.rst``: the top rebuilt for run 2's misses (chains, grid, clock leaves, slew
   and setup margins, synthesis with ``-nordff``), the ECO stage and its sign-off run.
+* ``closure_pass.rst``: clock gates at both levels, the lane delay ahead of the test
+  multiplexer (partition runs 12 to 15 on the first pass's RTL), the partition on the gated RTL
+  (run 16) and the top's first placement and tree on it (run 4).

@@ -1,19 +1,19 @@
 name,figure,value
 svu_chan,bench_chan_latency_cycles,8
 svu_chan,bench_eb_peak,7
-svu_chan,cell_area_um2,2591.16
-svu_chan,core_area_um2,4516.3
-svu_chan,die_area_um2,4828.9
-svu_chan,excepted_endpoints,6896
-svu_chan,exceptions,14
-svu_chan,hold_slack_ns,-0.002613
+svu_chan,cell_area_um2,2281.39
+svu_chan,core_area_um2,3235.59
+svu_chan,die_area_um2,3499.2
+svu_chan,excepted_endpoints,7334
+svu_chan,exceptions,16
+svu_chan,hold_slack_ns,0.008834
 svu_chan,max_delays_ns,11.087
 svu_chan,period_ns,0.937
-svu_chan,power_mw,10.6936
-svu_chan,setup_slack_ns,-0.001473
-svu_chan,synth_cells,19441
-svu_chan,timed_endpoints,13017
-svu_chan,wire_length_um,73883.4
+svu_chan,power_mw,6.86376
+svu_chan,setup_slack_ns,0.008242
+svu_chan,synth_cells,11138
+svu_chan,timed_endpoints,13099
+svu_chan,wire_length_um,57457.1
 svu_top,bench_dense128_cycles_per_beat,2.048
 svu_top,bench_dense_cycles_per_beat,1.061
 svu_top,bench_eb_peak,6
