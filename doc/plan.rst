@@ -993,3 +993,22 @@ What had to be decided to write them, and now holds in the design:
 Each counterexample became a test. The lost posted tag is the partition bench's tag run with
 16 tags posted ahead and lines back to back, and the lost staged beat is the top bench's
 stress run of dense rows with index and value lines back to back.
+
+Assertions
+^^^^^^^^^^
+
+Four units of the top carry concurrent assertions: ``svu_fill_state`` (``fill_order`` and
+``alloc_write``), ``svu_reasm_queue`` (``overflow``), ``svu_request`` (``tag_done_own``) and
+``svu_stage`` (``store_full`` and ``send_head``). The partition has none.
+
+======================================= ====================================================
+run                                     assertions
+======================================= ====================================================
+top bench on the RTL (Verilator), in    checked, and a failing one fails the run
+sign-off bench, coverage and CI
+mutant runs                             not checked, because the mutated RTL is written by
+                                        Yosys without its assertions
+gate-level runs (sign-off gatesim)      not checked, because the netlists hold none
+four-state simulation (Icarus 13)       compiled but never checked: Icarus passes a failing
+                                        ``assert property`` without a message
+======================================= ====================================================

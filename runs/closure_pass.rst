@@ -191,8 +191,11 @@ the 25,450 registers of the top at 568 ps mean at SS (513 to 655 ps), the gates'
 544 ps mean (437 to 578 ps). With the gates on the register tree the builder's tree alone is
 about 100 ps longer than the whole top tree of run 3, because every gated group needs a level
 of its own below its gate, levels are balanced across the gates (``-balance_levels``) and the
-leaf clusters of 16 sinks within 30 um add levels. A top on that tree could not be balanced to
-the partitions' flops under 600 ps either.
+leaf clusters of 16 sinks within 30 um add levels. Two more probes with the stock leaf clusters, with and without
+``-balance_levels``, gave the same tree to the picosecond: 569 ps mean (508 to 640 ps), the gates'
+pins at 545 ps, and 198 delay buffers that the builder inserted to balance its branches
+(``CTS-0036``). A top on that tree could not be balanced to the partitions' flops under 600 ps
+either; the builder's delay buffers are the first thing to read in the next run.
 
 The next run needs, in this order: the gates on the register tree, not the macro tree, so that
 core_clk reaches the partitions' pins early and the balance buffers move the gated flops too; a
