@@ -197,6 +197,14 @@ pins at 545 ps, and 198 delay buffers that the builder inserted to balance its b
 (``CTS-0036``). A top on that tree could not be balanced to the partitions' flops under 600 ps
 either; the builder's delay buffers are the first thing to read in the next run.
 
+Two last probes took the builder's balance out. With ``-no_insertion_delay`` the registers came to
+495 ps mean at SS but spread from 378 to 586 ps, with the gates' pins at 437 ps; with the stock
+tree and its 198 delay buffers removed afterwards, 500 ps mean from 409 to 599 ps, the gates' pins
+at 441 ps. So about 70 ps of the tree is the builder's own balance, and the gated groups' subtrees
+below their gates spread over about 150 ps (the largest gated nets carry 260 sinks, such as
+``u_view.u_view_out.beat_clk``). The next tree balances those subtrees by hand, from a stock tree
+without the builder's delay buffers, and splits the largest gated groups' leaves.
+
 The next run needs, in this order: the gates on the register tree, not the macro tree, so that
 core_clk reaches the partitions' pins early and the balance buffers move the gated flops too; a
 shorter tree below the gates (leaf clusters and level balancing judged at the tree, not
