@@ -93,7 +93,8 @@ Open (each with its figure in `signoff/pending` or its record):
 - flat timing, read-clock insertion and utilization of the top through both levels, not yet
   measured on the new RTL;
 - the bench's runs take 80 to 146 s together on the gated RTL against the command's guidance of
-  40 s, and CI took 46 minutes on a loaded machine against its aim of 20;
+  40 s, and CI (`.ci/run` on a clean clone of `605e558`, empty HOME, beside other jobs) took 32
+  minutes against its aim of 20, most of it the top's mutants;
 - two top mutants survive the default draw (a reset value of an index stream's free flag, and a
   stuck gather-free input), and the partition's draws 2 and 3 leave two each; the top's draws 2
   and 3 were started on the final bench;
