@@ -235,3 +235,12 @@ control logic. Their survivors, each still without a better test: draw 2's const
 entry's reset value (``svu_chan_lane_write``), bit 0 of the deskew's ``wait_count`` reset value,
 and the lane's ``write`` stuck at 1 in an entry's gate enable; draw 3's ``overflow`` stuck at 0 in
 ``accept`` and the read side's open synchronizer reset stuck at 0 in ``svu_chan_request``.
+
+The top's mutant draw 2 on the gated RTL and final bench (``--only mutants --seed 2``, 92
+minutes beside other jobs) caught 27 of 30 (one more proved equivalent) and 18 of 20 in control
+logic, within the bars. Its survivors, each still without a better test: bit 10 of the walker's
+``current_first_beat`` stuck at 1, a constant bit in the bank arbiter's lane compare
+(``svu_bank_arb``), ``u_chan0`` lane 0's open synchronizer output stuck at 1, a staging reset stuck
+at 1 in an uncorrectable-error counter's gate enable (``svu_core_regs``), and one bank pair's
+``write_high`` bit stuck at 0 in the fill state's hit. Draw 3 was started after it and had not
+ended when this record was written.

@@ -47,7 +47,7 @@ pair routed together.
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes | partition bench, `make wander` on the gated RTL |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, `make wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 default draw, 28 / 19 draw 2, 28 / 20 draw 3 | 28 / 20 default draw | sign-off mutants, gated RTL |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 default draw, 28 / 19 draw 2, 28 / 20 draw 3 | 28 / 20 default draw, 27 / 18 draw 2 | sign-off mutants, gated RTL |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops, 8 through the partitions, data inputs held low | `make scan-sim-chan` on partition run 16, `make scan-sim` on top run 3 |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 185 mW (run 2) | sign-off power |
@@ -95,9 +95,10 @@ Open (each with its figure in `signoff/pending` or its record):
 - the bench's runs take 80 to 146 s together on the gated RTL against the command's guidance of
   40 s, and CI (`.ci/run` on a clean clone of `605e558`, empty HOME, beside other jobs) took 32
   minutes against its aim of 20, most of it the top's mutants;
-- two top mutants survive the default draw (a reset value of an index stream's free flag, and a
-  stuck gather-free input), and the partition's draws 2 and 3 leave two each; the top's draws 2
-  and 3 were started on the final bench;
+- mutant survivors without a better test yet: two in the top's default draw (a reset value of an
+  index stream's free flag, and a stuck gather-free input), five in its draw 2 (27 of 30 and 18
+  of 20, within the bars), two or three in each of the partition's draws 2 and 3; the top's draw
+  3 has not been run to its end;
 - release 1.0 is not made: it waits for the top on the new RTL.
 
 ## Building and testing
