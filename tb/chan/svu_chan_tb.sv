@@ -176,6 +176,7 @@ module svu_chan_tb;
   longint      wander_lane_span;
   longint      drift_step [2];
   longint      drift_total [2];
+  longint      lane_trail;
 
   // PHY slots
   longint      slot_id [1024];
@@ -410,8 +411,13 @@ module svu_chan_tb;
     return edge_ps[lane][ring(slot)];
   endfunction
 
+  // lane 1 carries the beat of a slot lane_trail read-clock periods later
+  function automatic longint lane_slot(int lane, longint slot);
+    return (lane == 1) ? slot + lane_trail : slot;
+  endfunction
+
   function automatic longint pin_time(int lane, longint slot);
-    return edge_of(lane, slot) + DRIVE_PS - window_shift_ps[lane];
+    return edge_of(lane, lane_slot(lane, slot)) + DRIVE_PS - window_shift_ps[lane];
   endfunction
 
   function automatic longint first_pin(longint slot);
@@ -425,9 +431,9 @@ module svu_chan_tb;
   // the first edge after the drive, on the later lane
   function automatic longint capture_of(longint slot);
     longint late;
-    late = edge_of(0, slot);
-    if (edge_of(1, slot) > late) begin
-      late = edge_of(1, slot);
+    late = edge_of(0, lane_slot(0, slot));
+    if (edge_of(1, lane_slot(1, slot)) > late) begin
+      late = edge_of(1, lane_slot(1, slot));
     end
     return late;
   endfunction
@@ -478,14 +484,16 @@ module svu_chan_tb;
   // down the lane's clock tree, and with no tree in a zero-delay simulation it moves that much earlier
   task automatic run_lane(int lane);
     longint slot;
+    longint source;
     longint edge_time;
     int index;
     slot = 0;
     forever begin
       edge_time = edge_ps[lane][ring(slot)];
       wait_until(edge_time + DRIVE_PS - window_shift_ps[lane]);
-      index = ring(slot);
-      if (!scan_phase && slot_id[index] == slot) begin
+      source = (lane == 1) ? slot - lane_trail : slot;
+      index = (source < 0) ? 0 : ring(source);
+      if (!scan_phase && source >= 0 && slot_id[index] == source) begin
         phy_valid[lane] = slot_valid[index][lane];
         phy_dq[lane] = slot_dq[index][lane];
         phy_ecc[lane] = slot_ecc[index][lane];
@@ -1849,9 +1857,49 @@ module svu_chan_tb;
     wait_ready();
   endtask
 
+  // lane 1 runs whole read-clock periods behind lane 0 with both clocks in phase, so the first beat of a line
+  // that follows a gap waits exactly lane_trail core cycles for its partner
+  task automatic trailing_lane();
+    wander_on = 1'b0;
+    set_phases(period_ps / 3, period_ps / 3);
+    wait_phases();
+
+    // two cycles alone
+    lane_trail = 2;
+    set_traffic(80, 80, 60, 0);
+    cycles(1500);
+    stop_traffic();
+    lane_trail = 0;
+    progress("lane 1 two periods behind");
+
+    // three cycles alone
+    lane_trail = 3;
+    flags_expected = 1'b1;
+    fault_mode = 1'b1;
+    set_traffic(100, 100, 0, 0);
+    top_budget = 1;
+    wait_fault(400, "a lane three periods behind");
+    wait_controller();
+    cycles(STAT_WINDOW);
+    if (fault_flags !== 3'b100 || stat_underflow !== 1'b1 || stat_overflow !== 2'b00) begin
+      fail($sformatf("lane 1 three periods behind: first flags overflow %b underflow %b, now overflow %b underflow %b",
+                     fault_flags[1:0], fault_flags[2], stat_overflow, stat_underflow));
+    end
+    lane_trail = 0;
+    forget_expected();
+    reset_cycle(RESET_CYCLES);
+    fault_mode = 1'b0;
+    flags_expected = 1'b0;
+    wait_ready();
+    wander_on = 1'b1;
+    progress("lane 1 three periods behind");
+  endtask
+
   task automatic test_faults();
     wander_on = 1'b1;
     figures_on = 1'b0;
+
+    trailing_lane();
 
     // a lane that misses the last beat of a line
     for (int round = 0; round < 2; round++) begin
@@ -1949,6 +1997,7 @@ module svu_chan_tb;
     drift_step[1] = 0;
     drift_total[0] = 0;
     drift_total[1] = 0;
+    lane_trail = 0;
     for (int i = 0; i < 1024; i++) begin
       slot_id[i] = -1;
     end
