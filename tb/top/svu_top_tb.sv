@@ -4,8 +4,6 @@ module svu_top_tb;
   import svu_ref_pkg::*;
 
   localparam int SLOTS = 16;
-  localparam longint DRIVE_PS = 60;
-  localparam longint HOLD_PS = 450;
   localparam int MAX_OUTSTANDING = 16;
   localparam int POSTED_LIMIT = 16;
   localparam int RETURN_LIMIT = 200;
@@ -218,7 +216,6 @@ module svu_top_tb;
 
   // read clock schedule, one slot a period on every lane of a channel
   longint slot_edge [4][2][SLOTS];
-  longint insertion_ps [4][2];
   longint lane_offset_ps [4][2];
   longint common_phase_ps [4];
   int common_direction [4];
@@ -241,6 +238,7 @@ module svu_top_tb;
   int channel_epoch [4];
   int lane_lines_done [4][2];
   int lane_beats [4][2];
+  longint slots_filled [4];
   bit phy_junk;
   bit spurious_request [4];
   int lane_fault_request [4];
@@ -274,6 +272,25 @@ module svu_top_tb;
     end
   endfunction
 
+  // Lanes change their data only on four instants a core period, midway between the core clock's own steps, and the
+  // core and read clocks fall on them too. Each time step evaluates every clock gate of the design, so shared steps
+  // keep the runs short. A beat is driven on the first instant from a third of a period before its edge and turns to
+  // junk on the first instant after the edge, so the falling edges on either side see junk. The PHY window at the pins
+  // is left to STA, since this simulation has no delays.
+  function automatic longint data_instant(longint earliest);
+    longint base;
+    longint k;
+    longint instant;
+    base = clock_origin_ps - 4 * period_ps + period_ps / 8;
+    k = (earliest - base) * 4 / period_ps;
+    instant = base + k * period_ps / 4;
+    while (instant < earliest) begin
+      k++;
+      instant = base + k * period_ps / 4;
+    end
+    return instant;
+  endfunction
+
   task automatic run_read_clock(int c, int l);
     longint n;
     longint edge_time;
@@ -282,14 +299,12 @@ module svu_top_tb;
       edge_time = slot_edge[c][l][n % SLOTS];
       wait_until(edge_time);
       rd_clk[c][l] = 1'b1;
-      wait_until(edge_time + high_ps);
+      wait_until(data_instant(edge_time + high_ps - period_ps / 8));
       rd_clk[c][l] = 1'b0;
       n++;
     end
   endtask
 
-  // the window is relative to the edge at the capture flops, which sit insertion_ps after the pin,
-  // because a zero-delay simulation has no clock tree to delay the capture edge
   task automatic run_lane(int c, int l);
     longint n;
     longint edge_time;
@@ -298,7 +313,15 @@ module svu_top_tb;
     n = 0;
     forever begin
       edge_time = slot_edge[c][l][n % SLOTS];
-      wait_until(edge_time - insertion_ps[c][l] + DRIVE_PS);
+      wait_until(data_instant(edge_time - period_ps / 3));
+
+      // the first lane of the channel to reach a slot fills it
+      if (slots_filled[c] == n) begin
+        fill_slot(c, n);
+        plan_slot(c, n + 4);
+        slots_filled[c]++;
+      end
+
       index = int'(n % SLOTS);
       counted = slot_full[c][index] && slot_last[c][index] && slot_epoch[c][index] == channel_epoch[c];
       if (slot_full[c][index] && slot_lanes[c][index][l]) begin
@@ -314,7 +337,7 @@ module svu_top_tb;
         phy_dq[c][l] = unknown64(clock_rng[c]);
         phy_ecc[c][l] = 8'(unknown64(clock_rng[c]));
       end
-      wait_until(edge_time - insertion_ps[c][l] + HOLD_PS);
+      wait_until(data_instant(edge_time + 1));
       phy_valid[c][l] = four_state ? 1'bx : clock_rng[c].chance(50);
       phy_dq[c][l] = unknown64(clock_rng[c]);
       phy_ecc[c][l] = 8'(unknown64(clock_rng[c]));
@@ -433,26 +456,12 @@ module svu_top_tb;
     end
   endfunction
 
-  task automatic run_channel(int c);
-    longint n;
-    longint decide;
-    longint drive;
+  function automatic void start_channel(int c);
+    slots_filled[c] = 0;
     for (longint m = 0; m < 4; m++) begin
       plan_slot(c, m);
     end
-    n = 0;
-    forever begin
-      decide = slot_edge[c][0][n % SLOTS] - insertion_ps[c][0];
-      if (slot_edge[c][1][n % SLOTS] - insertion_ps[c][1] < decide) begin
-        decide = slot_edge[c][1][n % SLOTS] - insertion_ps[c][1];
-      end
-      drive = decide + DRIVE_PS;
-      wait_until(drive - 5);
-      fill_slot(c, n);
-      plan_slot(c, n + 4);
-      n++;
-    end
-  endtask
+  endfunction
 
   function automatic logic [71:0] flip_uncorrectable(logic [71:0] code);
     logic [71:0] result;
@@ -1052,11 +1061,15 @@ module svu_top_tb;
       retire_lines(retire_queue.pop_front());
     end
 
-    // progress watchdog
+    // progress watchdog, which ends a stalled run at once because every later check would only repeat the stall
     if (read_queue.size() > 0 && cycle - last_progress_cycle > 20000) begin
       fail($sformatf("no R beat for 20000 cycles with %0d reads outstanding, head %s", read_queue.size(),
                      describe_read(read_queue[0])));
-      last_progress_cycle = cycle;
+      if (!finished) begin
+        finished = 1'b1;
+        $display("BENCH FAIL %s: stalled", test_name);
+        $finish;
+      end
     end
   endfunction
 
@@ -1069,7 +1082,7 @@ module svu_top_tb;
       cycle++;
       wait_until(edge_time + step_ps);
       core_step();
-      wait_until(edge_time + high_ps);
+      wait_until(data_instant(edge_time + high_ps - period_ps / 8));
       core_clk = 1'b0;
       edge_time += period_ps;
     end
@@ -1396,7 +1409,6 @@ module svu_top_tb;
       fast_shift_ps[c] = 0;
       common_direction[c] = clock_rng[c].chance(50) ? 1 : -1;
       for (int l = 0; l < 2; l++) begin
-        insertion_ps[c][l] = longint'(clock_rng[c].range(250, 320));
         lane_phase_ps[c][l] = 0;
         lane_direction[c][l] = clock_rng[c].chance(50) ? 1 : -1;
       end
@@ -1888,9 +1900,11 @@ module svu_top_tb;
 
     task automatic finish_run();
       wait_idle();
-      cycles(RETIRE_DELAY + 10);
+
+      // the registers are read while the last lines retire, and a late request for one of them still fails
       queue_core_registers();
       queue_descriptor_registers();
+      cycles(RETIRE_DELAY + 10);
       apb_wait();
       if (!finished) begin
         finished = 1'b1;
@@ -3079,8 +3093,8 @@ module svu_top_tb;
     join_none
     for (int c = 0; c < 4; c++) begin
       automatic int channel = c;
+      start_channel(channel);
       fork
-        run_channel(channel);
         run_read_clock(channel, 0);
         run_read_clock(channel, 1);
         run_lane(channel, 0);
