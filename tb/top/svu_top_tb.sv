@@ -240,6 +240,7 @@ module svu_top_tb;
   int lane_beats [4][2];
   longint slots_filled [4];
   bit phy_junk;
+  bit phy_busy;
   bit spurious_request [4];
   int lane_fault_request [4];
 
@@ -328,6 +329,10 @@ module svu_top_tb;
         phy_valid[c][l] = 1'b1;
         phy_dq[c][l] = slot_dq[c][l][index];
         phy_ecc[c][l] = slot_ecc[c][l][index];
+      end else if (phy_busy) begin
+        phy_valid[c][l] = 1'b1;
+        phy_dq[c][l] = {clock_rng[c].next32(), clock_rng[c].next32()};
+        phy_ecc[c][l] = ecc_encode(phy_dq[c][l]);
       end else if (phy_junk) begin
         phy_valid[c][l] = clock_rng[c].chance(30);
         phy_dq[c][l] = {clock_rng[c].next32(), clock_rng[c].next32()};
@@ -1727,6 +1732,29 @@ module svu_top_tb;
       row_lengths.push_back(count);
     endfunction
 
+    // gather columns for a vector whose x beat 0 is poisoned in every line. A poisoned row gathers from beat 0 in
+    // lanes 0 to 3 of every even beat, which lie in bank pair 0, and in one lane of every odd beat within the given
+    // pair (2 or 3), so every beat is SLVERR and each odd beat depends on the poison bit of one pair alone. A clean
+    // row never gathers from beat 0
+    function automatic void poison_row(int unsigned count, int unsigned num_cols, bit poisoned, int unsigned pair);
+      int unsigned first;
+      int unsigned marked;
+      bit hit;
+      marked = 0;
+      for (int unsigned i = 0; i < count; i++) begin
+        if (i % 16 == 8) begin
+          first = i + 4 * (pair - 2);
+          if (first >= count) begin
+            first = i;
+          end
+          marked = first + rng.below((count - first < 4) ? count - first : 4);
+        end
+        hit = poisoned && (i % 16 < 4 || i == marked);
+        row_columns.push_back(16 * rng.below(num_cols / 16) + (hit ? rng.below(4) : 4 + rng.below(12)));
+      end
+      row_lengths.push_back(count);
+    endfunction
+
     function automatic void run_row(int unsigned count, int unsigned first_column);
       for (int unsigned j = 0; j < count; j++) begin
         row_columns.push_back(first_column + j);
@@ -2629,9 +2657,26 @@ module svu_top_tb;
       wait_idle();
       check_core_registers();
 
-      progress("resets: core_rst_n alone while idle clears counters and peaks");
+      // the PHY drives a beat on every lane until 9 core cycles after release, which the write sides must ignore
+      // because their enable rises 8 cycles after release and then crosses to the read clocks. One beat without a
+      // tag then reaches every channel, so each peak and each UNTAGGED counter reads 1
+      progress("resets: core_rst_n alone while idle clears counters and peaks, with the PHY busy at release");
+      phy_busy = 1'b1;
       core_reset(256);
+      while (cycle - core_release_cycle < 9) begin
+        cycles(1);
+      end
+      phy_busy = 1'b0;
       cycles(40);
+      for (int c = 0; c < 4; c++) begin
+        spurious_request[c] = 1'b1;
+      end
+      cycles(60);
+      for (int c = 0; c < 4; c++) begin
+        if (spurious_request[c]) begin
+          fail($sformatf("bench: the beat without a tag was not sent on channel %0d", c));
+        end
+      end
       check_core_registers();
 
       progress("resets: apb_rst_n alone in mid-traffic");
@@ -2779,9 +2824,22 @@ module svu_top_tb;
       int peak;
 
       // with R held the planner runs ahead until its records hold over 100 line-buffer slots, and each row ends in
-      // lane 4 of its last beat, so the highest slots also see output beats filled in part
-      progress("stress: 4 rounds of 16 gather reads of rows with 125 nonzeros behind a held R channel");
-      s = random_matrix(28'h0f0_0000, 64, 125, 125, 4096);
+      // lane 4 of its last beat, so the highest slots also see output beats filled in part. Poisoned and clean rows
+      // alternate, so clean slots fill while pair 0 takes writes with and without poison. The rounds put the same
+      // rows in much the same slots, so the poisoned rows change parity every round and move their odd-beat poison
+      // from pair 2 to pair 3 after two rounds
+      progress("stress: 4 rounds of 16 gather reads of rows with 125 nonzeros behind a held R channel, every other "
+               + "row poisoned");
+      s = make_matrix(28'h0f0_0000, 28'h0f0_1000, 28'h0f0_2000, 28'h0f0_3000, 64, 4096, rng.below(16));
+      clear_rows();
+      for (int r = 0; r < 64; r++) begin
+        poison_row(125, 4096, (r + r / 16) % 2 == 0, (r < 32) ? 2 : 3);
+      end
+      void'(write_matrix(s));
+      write_vector(s.x_base, 4096);
+      for (int unsigned line = 0; line < 256; line++) begin
+        memory.poison[s.x_base + 28'(line)] = 4'b0001;
+      end
       program_region(1, desc_of(s, 1'b1, 10));
       for (int round = 0; round < 4; round++) begin
         rready_hold = 1'b1;
@@ -2792,6 +2850,9 @@ module svu_top_tb;
         cycles(1600 + round);
         rready_hold = 1'b0;
         wait_idle();
+      end
+      for (int unsigned line = 0; line < 256; line++) begin
+        memory.poison.delete(s.x_base + 28'(line));
       end
 
       progress("stress: dense rows with index and value lines back to back");
@@ -3040,6 +3101,7 @@ module svu_top_tb;
     require_back_to_back = 1'b0;
     stuck_on = 1'b0;
     phy_junk = 1'b1;
+    phy_busy = 1'b0;
     status_expected = STATUS_READY;
     peak_limit = 9;
     lines_served = 0;
