@@ -330,10 +330,11 @@ reset            clears                                        minimum length
 
 Every clock runs while either reset is asserted. While ``core_rst_n`` is low, and until
 the unit is ready after it, ``axi_arready``, ``axi_rvalid``, ``req_ready`` and
-``ctl_req_valid`` are low, and the partitions ignore ``ctl_tag_valid`` and
-``phy<l>_valid``. The unit takes its first AR at most 32 core cycles after
-``core_rst_n`` rises. The partitions open their elastic buffers within those 32 cycles,
-while the PHY is idle, because the controllers are in reset too.
+``ctl_req_valid`` are low, and the partitions ignore ``ctl_tag_valid``. The unit takes its
+first AR at most 32 core cycles after ``core_rst_n`` rises. The partitions ignore
+``phy<l>_valid`` until they open their elastic buffers, 8 core cycles after their own
+synchronized reset ends (10 to 11 cycles after ``core_rst_n`` rises). The PHY is idle then,
+because the controllers are in reset too.
 
 While ``apb_rst_n`` is low ``apb_pready`` is low. The core sees every region disabled
 from at most 4 core cycles after ``apb_rst_n`` falls, so new ARs get SLVERR. Bursts that
