@@ -342,10 +342,10 @@ measured in the run records.
 =============================================== ===============================
 segment                                         budget
 =============================================== ===============================
-top tree, root mux to the partitions' pins      at most 250 ps
-partition tree, pin to flops                    about 200 ps
-top flops and SRAM clock pins                   balanced to the partitions' flops
-insertion at each flop and SRAM                 below 550 ps (limit 600 ps)
+top tree, root mux to the partitions' pins      at most 300 ps
+partition tree, pin to flops                    about 235 ps
+top flops and SRAM clock pins                   balanced with the partitions' flops
+insertion at each flop and SRAM                 below 580 ps (limit 600 ps)
 skew, flat across both levels                   below 100 ps (limit 100 ps)
 =============================================== ===============================
 
@@ -817,12 +817,33 @@ Top tree
 ^^^^^^^^
 
 core_clk's root multiplexer is placed where core_clk enters, in the channel between
-``u_chan1`` and ``u_chan2``. The tree builder would put the SRAMs on the partitions' macro
-tree, well ahead of the flops that they exchange data with, so their clock pins are held off
-the net while the tree is built and are then joined to the nearest leaf of the register tree.
-Delay buffers ahead of the register tree's root then bring the mean arrival of the top's flops
-to that of the partitions' flops, which is the arrival at each partition pin plus the view's
-pin-to-flop latency.
+``u_chan1`` and ``u_chan2``. The tree builder puts every macro and every clock gate on one
+macro tree and balances it as a whole, so with the partitions on it the gated flops came out
+at 638 ps (top run 4). The partitions' and SRAMs' clock pins are therefore held off the net
+while the tree is built. The builder then makes a macro tree of the clock gates alone, a
+register tree of the flops without a gate, and a subtree below each gate. Its own delay
+buffers, which it sets from an estimate of the gated subtrees, are removed. The tree is then
+balanced by hand, at SS, on the mean arrival of each group of flops:
+
+=============================== ==========================================================
+group                           balance
+=============================== ==========================================================
+gated flops, one group a gate   a chain of small buffers ahead of the gate's clock pin,
+                                until the group's mean lies within half a buffer of the
+                                target
+flops without a gate, SRAMs     buffers after the register tree's root; each SRAM clock pin
+                                is joined to the nearest leaf of the register tree that
+                                clocks no other SRAM
+partitions                      a buffer of their own on the multiplexer's output, a
+                                repeater halfway to each pair of partitions and a strong
+                                buffer between the pair's pins, with a chain ahead of it;
+                                a partition's flops are its pin's arrival plus the view's
+                                pin-to-flop latency
+=============================== ==========================================================
+
+The target is the later of two figures: the mean of the deepest gated groups, less 30 ps, so
+that the five gather-queue and two beat-former groups of 258 to 482 flops need no chain, and
+the partitions' flops as the shortest feed reaches them.
 
 Hold repair and test mode
 ^^^^^^^^^^^^^^^^^^^^^^^^^

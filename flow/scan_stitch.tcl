@@ -83,6 +83,21 @@ foreach index $chains {
   set order [lmap item $stripe {lindex $item 2}]
   incr first $length
 
+  # flops of one clock net in a row, each net where its first flop falls: a link between two gated branches
+  # takes the OCV of both branches' own paths into its hold check, so few links should cross
+  if {[info exists ::env(SVU_CHAIN_ORDER)] && $::env(SVU_CHAIN_ORDER) eq "clock_nets"} {
+    set rank {}
+    set keyed {}
+    foreach inst $order {
+      set clock_net [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $rank $clock_net]} {
+        dict set rank $clock_net [llength $keyed]
+      }
+      lappend keyed [list [dict get $rank $clock_net] $inst]
+    }
+    set order [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  }
+
   # a chain must not end on the first stage of a synchronizer, so the last other flop moves to the end
   set position [expr {[llength $order] - 1}]
   while {[string match *sync*.meta* [[lindex $order $position] getName]]} {

@@ -40,9 +40,21 @@ field of an array element in ``always_comb`` (``svu_view_stream``), which was re
 through a plain struct, and a shift by an unknown slot number in ``svu_reassembly`` was written
 as a select, so that no gate of the fill state is unknown after reset.
 
-The benches run more slowly on the gated RTL in Verilator: the top's ten runs took 80 s in all
-(21 s before), and the wander run 9 s (1.5 s). Every gated clock is a clock of its own for the
-simulator's scheduler.
+The benches run more slowly on the gated RTL in Verilator: the top's ten runs took 80 to 131 s in
+all (21 s before), and the wander run 9 s (1.5 s). A profile of the workload run put 25% of the
+time in the scheduler's triggers and 23% in the latches of the 562 gates, which the simulator
+evaluates at every time step of the bench, and 3% in the bench's own code. The run time is
+therefore about the number of time steps a core cycle (39.5) times a fixed cost. The bench now
+changes lane data, and lets the core and read clocks fall, only on four shared instants a core
+period, between the core clock's own steps. A beat is driven on the first instant from a third
+of a period before its edge and turns to junk on the first instant after it, so the falling
+edges and neighbouring rising edges still see junk, and the PHY window itself stays with STA, as
+before. With about 14.5 steps a cycle the ten runs take 55 s (sign-off's bench check, four runs
+at a time on a busy machine; 48 s one at a time), the figures move by at most 0.3%, coverage is
+unchanged and the default mutant draw caught 28 of 30 and 20 of 20 in 24 minutes at four jobs. A
+stalled run now ends at the bench's watchdog rather than at the command's time limit. This is
+still above the command's guidance of 40 s for all runs together; what remains is the gate
+model and the eight read clocks' independent edges, which are the stimulus itself.
 
 Wander latency
 --------------
@@ -212,6 +224,61 @@ assumed); the partition's own tree back toward 200 ps; and clock-gating setup on
 enables, by placing each gate near its enable logic and, where that is not enough, a registered
 enable (review finding D3).
 
+Top run 5
+---------
+
+Run 5 keeps run 4's placement and builds the tree as the probes suggested. The partitions' and
+SRAMs' clock pins are held off the net, so the builder's macro tree holds the 537 gates alone
+and its register tree the 2,097 flops without a gate. Its 172 delay buffers are removed, and
+the tree script then balances every group by hand at SS, on the mean of the early and late
+arrival (the section Top tree of the specification):
+
+================================== ============================================
+step                               at SS, from the run's log
+================================== ============================================
+gated flops' means, stock tree     378.0 to 492.0 ps (one mean a gate)
+partitions' flops, own feed        496.6 to 500.8 ps, so the target is 500.8 ps
+one delay buffer ahead of a gate   25.6 ps
+after two rounds of chains         480.0 to 509.5 ps, 2,587 delay buffers
+flops without a gate               364.7 to 494.6 ps (7 buffers after their root)
+partitions after their chains      517.6, 518.0, 500.8 and 500.4 ps
+apb_clk                            14 buffers, 237.5 to 482.0 ps
+================================== ============================================
+
+The first feed of the partitions, one buffer beside the root multiplexer driving all four pins
+across the 200 um row, put their flops at 580 ps; the estimated wire from it to the far pins
+took 110 ps with 335 ps of slew. A buffer of their own on the multiplexer's output, a repeater
+halfway to each pair and a buffer between the pair's pins brought them to 497 to 501 ps, with
+no wire over 30 um. The first pair then took one buffer too many (17 ps), because the step of a
+delay buffer was measured on it; the next run uses the gates' step instead.
+
+The whole flat picture after the tree was worse than the group means (``clock:`` lines of the
+log, early to late with the 5% derate):
+
+========================== ======================== ========================
+pins                       SS                       FF
+========================== ======================== ========================
+top flops (25,450)         423.2 / 492.4 / 636.8 ps 267.5 / 307.1 / 421.1 ps
+SRAM clock pins (18)       448.9 / 534.7 / 643.5 ps 283.9 / 346.9 / 427.4 ps
+partitions' flops          453.8 / 509.2 / 566.3 ps 287.4 / 317.8 / 348.6 ps
+insertion, skew            643.5 ps, 220.3 ps       427.4 ps, 160.0 ps
+========================== ======================== ========================
+
+Setup repair then took the gates' enables from -155.7 ps (``u_request.u_tag_table`` bank 3's
+entry gates, as in run 4) to +11.9 ps within a few minutes. Hold repair found 25,258 endpoints
+failing at its 15 ps margin (-135.4 ps worst, -159.9 ns in all) and had inserted 7,605 buffers
+(+3.4% of area) with -36.7 ns left and the worst stuck at -118.1 ps on ``u_bank5``'s write data,
+when the run was stopped. Two causes are plain. The chains were stitched by location, so most
+links join flops of two different gated branches, and such a hold check takes the 5% derate of
+both branches' own paths (delay chain, gate and subtree, about 150 ps each) as well as their
+skew. The SRAMs hang on the leaves of a register tree that now holds only 2,097 flops, up to
+48 um from their drivers, so their clock pins come 40 ps after the flops on average and up to
+150 ps late, and their 50 ps hold on the write data grows to 118 ps.
+
+Run 6 therefore links the flops of one clock net in a row in each chain
+(``SVU_CHAIN_ORDER`` ``clock_nets`` in the top's placement), which needs a new global placement,
+and takes the gates' step for the partitions' chains.
+
 The command's whole run on partition run 16 ended ``SIGNOFF PASS svu_chan: 26 passed; not
 applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record`` (``--record``, figures
 in ``runs/signoff.csv``). The lock check had no locked copy beside that checkout to compare, and
@@ -231,16 +298,58 @@ cell area, wire                    2,281 um2, 57.5 mm
 ================================== =============================================
 
 Mutant draws 2 and 3 of the partition on this bench caught 28 of 30 with 19 and 20 of 20 in
-control logic. Their survivors, each still without a better test: draw 2's constant bit 17 of an
-entry's reset value (``svu_chan_lane_write``), bit 0 of the deskew's ``wait_count`` reset value,
-and the lane's ``write`` stuck at 1 in an entry's gate enable; draw 3's ``overflow`` stuck at 0 in
-``accept`` and the read side's open synchronizer reset stuck at 0 in ``svu_chan_request``.
+control logic. The top's mutant draw 2 on the gated RTL and final bench (``--only mutants --seed
+2``, 92 minutes beside other jobs) caught 27 of 30 (one more proved equivalent) and 18 of 20 in
+control logic, within the bars. Draw 3 of the top was started after it and had not ended when
+this record was written.
 
-The top's mutant draw 2 on the gated RTL and final bench (``--only mutants --seed 2``, 92
-minutes beside other jobs) caught 27 of 30 (one more proved equivalent) and 18 of 20 in control
-logic, within the bars. Its survivors, each still without a better test: bit 10 of the walker's
-``current_first_beat`` stuck at 1, a constant bit in the bank arbiter's lane compare
-(``svu_bank_arb``), ``u_chan0`` lane 0's open synchronizer output stuck at 1, a staging reset stuck
-at 1 in an uncorrectable-error counter's gate enable (``svu_core_regs``), and one bank pair's
-``write_high`` bit stuck at 0 in the fill state's hit. Draw 3 was started after it and had not
-ended when this record was written.
+Each survivor was then worked from the interface specification and the RTL, with the mutation
+applied by hand to a scratch copy of the RTL and the bench run on it. One got a test that kills
+it. Seven were judged unobservable at the ports by reading, not by a proof, and two stay open.
+
+=== ============================================= ===========================================
+#   mutant (draw)                                 outcome
+=== ============================================= ===========================================
+1   lane 1 entry reset value bit 17,              unobservable: an entry reaches the pop
+    ``svu_chan_lane_write`` (chan, 2)             words only after it was written
+2   deskew ``wait_count`` reset to 1 in the       caught: lane 1 held two and three
+    no-mismatch branch (chan, 2)                  read-clock periods behind lane 0 in
+                                                  ``+test=faults``; two periods raise no
+                                                  flag, three raise underflow alone; the
+                                                  mutant fails with ``stat_underflow set``
+3   lane 0 entry 10 load with ``write`` stuck     open: it matters only with 12 unread
+    at 1 (chan, 2)                                beats held, beyond the PHY contract (the
+                                                  bench peaks at 7); no test
+4   lane 1 ``overflow`` stuck at 0 in             unobservable: pops, returns and flags
+    ``accept`` (chan, 3)                          stop two cycles after the overflow, and
+                                                  reset clears the extra writes
+5   ``stored`` without its reset,                 unobservable: ``stored`` drains to 0 in
+    ``svu_chan_request`` (chan, 3)                15 cycles, inside the 256-cycle minimum
+                                                  reset
+6   walker ``walk_first_beat[10]`` stuck at 1     unobservable: that path serves error and
+    (top, 2)                                      zero jobs, whose first beat the view never
+                                                  reads
+7   bank 1 lane constant 1 to 0,                  unobservable: it adds a bank 1 read whose
+    ``svu_bank_arb`` (top, 2)                     data no reader takes
+8   ``u_chan0`` lane 0 ``opened`` stuck at 1      unobservable at the top's ports: no
+    (top, 2)                                      request reaches the partition before
+                                                  ``core_ready``, 16 cycles after reset
+9   uncorrectable counter's gate enable stuck     unobservable: with no pulse the counter
+    at 1, ``svu_core_regs`` (top, 2)              reloads its own value
+10  fill state ``hit`` of slot 115 stuck at 0     open: it shows once 116 slots are in use;
+    (top, 2)                                      the runs reach slot 103 at most, and three
+                                                  stimuli tried reached 106, 98 and 99
+=== ============================================= ===========================================
+
+The partition bench's runs took 3.2 s in all with the new section (2.6 s before). Two bench
+weaknesses follow from the open rows: no top run uses more than about 106 of the 128
+line-buffer slots, and no partition run holds 12 unread beats in a lane's buffer.
+
+The draws were run again on the changed benches (``-j 4`` for the top, ``-j 2`` for the
+partition). The partition's draw 2 now catches 29 of 30 and 19 of 20 (rows 1 and 3 survive),
+and its draw 3 28 of 30 and 20 of 20 (rows 4 and 5). The top's default draw on the faster bench
+caught 28 of 30 and 20 of 20 in 24 minutes, and its draw 3 27 of 30 and 18 of 20 in 24 minutes.
+Draw 3's survivors have no better test yet: ``fill_poison`` bit 258 of the fill state stuck at
+0, a constant bit of ``u_chan2``'s startup count in reset (``svu_chan_control``), ``u_chan0`` lane
+0's read-pointer synchronizer bit 0 stuck at 1, and two ``hit`` bits stuck in the fill state's
+poison update (bits 457 and 60).

@@ -36,6 +36,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``chan_run16``      svu_chan sign-off     +8.2     0        +8.8 FF   0        pass       2,281
 ``top_run4``        svu_top  placed       -153     -89.5    n/a       n/a      n/a        not read
 ``top_run4``        svu_top  clock tree   -259     -59.2    n/a       n/a      n/a        stopped
+``top_run5``        svu_top  clock tree   +11.9    n/a      -118 SS   n/a      n/a        stopped
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -52,4 +53,4 @@ Records:
   and setup margins, synthesis with ``-nordff``), the ECO stage and its sign-off run.
 * ``closure_pass.rst``: clock gates at both levels, the lane delay ahead of the test
   multiplexer (partition runs 12 to 15 on the first pass's RTL), the partition on the gated RTL
-  (run 16) and the top's first placement and tree on it (run 4).
+  (run 16) and the top's placement and trees on it (runs 4 to 6).

@@ -19,6 +19,9 @@ export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(SVU_ROOT)/flow/top/cts_post.tcl
 export SVU_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export SVU_DELAY_CELL = BUFx2_ASAP7_75t_L
+# gated branches are brought to within this much of the deepest gated subtree, in ps, so that the few deepest
+# (the gather and beat-former queues, 258 to 482 flops a gate) need no chain of their own
+export SVU_GATE_ALLOWANCE = 30
 
 # repair, in ps; setup repair takes the worst 5% of the failing endpoints, since it worked through all 5,800
 # after the tree at 50 a minute; top run 2 lost 10.5 ps of setup from global route to extraction, hence 15

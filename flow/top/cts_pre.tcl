@@ -2,21 +2,33 @@ source [file join [file dirname [info script]] .. cts_wires.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the SRAMs' clock pins stay off the net while the tree is built, and join the register tree afterwards:
-# the builder would put them on the partitions' macro tree, well ahead of the flops that they talk to
+# the SRAMs' and partitions' clock pins stay off the net while the tree is built. The builder puts every
+# macro and clock gate on one macro tree and balances it as a whole, which took the gated flops to 638 ps in top
+# run 4: the gates alone form the macro tree, and the SRAMs and partitions are joined to it afterwards
 set ::svu_sram_clocks {}
+set ::svu_partition_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram_256x64}} {
+  set master [[$inst getMaster] getName]
+  if {$master in {fakeregfile_128x64 fakeram_256x64}} {
+    set names {clk rclk wclk}
+  } elseif {$master eq $::env(SVU_PARTITION)} {
+    set names {core_clk}
+  } else {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-      lappend ::svu_sram_clocks [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    if {[[$iterm getMTerm] getName] in $names && [$iterm getNet] ne "NULL"} {
+      set entry [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      if {$master eq $::env(SVU_PARTITION)} {
+        lappend ::svu_partition_clocks $entry
+      } else {
+        lappend ::svu_sram_clocks $entry
+      }
       $iterm disconnect
     }
   }
 }
-puts "cts: [llength $::svu_sram_clocks] SRAM clock pins held off the tree"
+puts "cts: [llength $::svu_sram_clocks] SRAM and [llength $::svu_partition_clocks] partition clock pins held off the tree"
 
 # root muxes at double drive; placement left the core clock's mux in the middle of the die, 130 um from the
 # partitions' tree, so it moves to the head of the channel where core_clk enters

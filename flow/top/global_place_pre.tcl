@@ -15,3 +15,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ports: $kept nets between ports and partition pins left unbuffered"
+
+# the chains link flops of one clock net in a row, since top run 5's tree left 25,258 hold misses at repair,
+# most of them chain links between gated branches
+set ::env(SVU_CHAIN_ORDER) clock_nets
