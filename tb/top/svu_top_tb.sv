@@ -1848,7 +1848,20 @@ module svu_top_tb;
       return 1'b1;
     endfunction
 
-    task automatic wait_idle(int limit = 400000);
+    // one beat without a tag on every channel
+  task automatic untagged_beats();
+    for (int c = 0; c < 4; c++) begin
+      spurious_request[c] = 1'b1;
+    end
+    cycles(60);
+    for (int c = 0; c < 4; c++) begin
+      if (spurious_request[c]) begin
+        fail($sformatf("bench: the beat without a tag was not sent on channel %0d", c));
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 400000);
       int waited;
       waited = 0;
       while (!traffic_idle()) begin
@@ -2668,15 +2681,7 @@ module svu_top_tb;
       end
       phy_busy = 1'b0;
       cycles(40);
-      for (int c = 0; c < 4; c++) begin
-        spurious_request[c] = 1'b1;
-      end
-      cycles(60);
-      for (int c = 0; c < 4; c++) begin
-        if (spurious_request[c]) begin
-          fail($sformatf("bench: the beat without a tag was not sent on channel %0d", c));
-        end
-      end
+      untagged_beats();
       check_core_registers();
 
       progress("resets: apb_rst_n alone in mid-traffic");
@@ -2927,15 +2932,7 @@ module svu_top_tb;
       end
 
       progress("stress: one beat without a tag on every channel");
-      for (int c = 0; c < 4; c++) begin
-        spurious_request[c] = 1'b1;
-      end
-      cycles(60);
-      for (int c = 0; c < 4; c++) begin
-        if (spurious_request[c]) begin
-          fail($sformatf("bench: the beat without a tag was not sent on channel %0d", c));
-        end
-      end
+      untagged_beats();
       controllers_default();
       traffic_mix(16, 12, 0, 32, 1, 32);
       wait_idle();
