@@ -54,7 +54,9 @@ at a time on a busy machine; 48 s one at a time), the figures move by at most 0.
 unchanged and the default mutant draw caught 28 of 30 and 20 of 20 in 24 minutes at four jobs. A
 stalled run now ends at the bench's watchdog rather than at the command's time limit. This is
 still above the command's guidance of 40 s for all runs together; what remains is the gate
-model and the eight read clocks' independent edges, which are the stimulus itself.
+model and the eight read clocks' independent edges, which are the stimulus itself. CI (``.ci/run``
+on a clean clone of ``309fd51`` with an empty HOME, beside the top's clock tree stage) then passed
+in 711 s, against 1,717 s for the last landing.
 
 Wander latency
 --------------
@@ -278,6 +280,41 @@ skew. The SRAMs hang on the leaves of a register tree that now holds only 2,097 
 Run 6 therefore links the flops of one clock net in a row in each chain
 (``SVU_CHAIN_ORDER`` ``clock_nets`` in the top's placement), which needs a new global placement,
 and takes the gates' step for the partitions' chains.
+
+Top run 6
+---------
+
+Run 6 was placed again, with each chain linking the flops of one clock net in a row (8 chains of
+3,270 and 3,269 flops, 50% at placement). Its tree gives each SRAM clock pin a buffer of its own,
+fed from the net above its leaf, and takes the gates' step for the partitions' chains. A harness
+that ran this tree script on run 5's tree, before any repair, gave the top's flops 423.2 to
+566.8 ps at SS early to late (636.8 ps in run 5) and an insertion of 575.7 ps: the outliers of
+run 5 were the flops on the leaves that also carried an SRAM's 25 fF. On run 6's own placement:
+
+================================== ============================================
+figure                             run 6, after the tree and repair
+================================== ============================================
+gated flops' means                 378.0 to 487.6 ps stock, 479.8 to 508.1 ps
+                                   after 2,561 delay buffers
+flops without a gate               361.5 to 491.4 ps (7 buffers after their root)
+SRAM clock pins                    489.2 to 556.4 ps (mid, SS)
+partitions' flops                  497.0, 496.6, 500.8 and 500.4 ps
+core_clk at the top's flops, SS    496.4 ps mean, 450.9 to 550.5 ps, skew 99.6 ps
+core_clk at the top's flops, FF    309.1 ps mean, 287.8 to 372.5 ps, skew 84.8 ps
+flat, early to late with derate    SS 416.3 to 599.8 ps (SRAMs the latest),
+                                   FF 266.7 to 402.3 ps
+setup, estimated wires             +2.8 ps SS, +28.4 ps FF
+hold misses at repair (15 ps)      10,077 endpoints, -81.4 ns (25,258 and
+                                   -159.9 ns in run 5)
+hold after 3,274 buffers           -45.2 ps SS, -93.5 ps FF (-18.4 ns)
+================================== ============================================
+
+The stage took 44 minutes, 17 of them for the gates' chains. What hold repair left
+(``RSZ-0064``) is the write data of the line-buffer banks at FF, led by ``u_bank7``, whose clock
+pin hangs on a leaf 66 um away and comes at 402 ps at FF against the flops' 307 ps: the SRAMs'
+branches carry more wire than the flops', and wire does not scale with the corner as cells do.
+Setup was met after the tree; the tag table's gate enables, which stopped run 4, started at
+-155 ps and were repaired within minutes.
 
 The command's whole run on partition run 16 ended ``SIGNOFF PASS svu_chan: 26 passed; not
 applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record`` (``--record``, figures

@@ -8,15 +8,14 @@ four hardened channel partitions (`svu_chan`) under a top (`svu_top`) that holds
 SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-The design is **not signed off**. This pass added clock gates to the RTL of both levels and
-moved each read-clock lane's delay ahead of its test multiplexer, both for findings of the review
-of the first full pass. The partition was rebuilt on the new RTL (partition run 16) and its whole
-sign-off run gives SIGNOFF PASS with 26 checks passing. The top was synthesized and placed on the new RTL (top run 4),
-but its clock tree put the clock gates on the partitions' macro tree and came out at 638 ps of
-insertion before repair, so the run was stopped there and the top is not yet routed on the new
-RTL. The top's last routed database, and its last sign-off run, are those of top run 3 on the
-first pass's RTL after its fixed ECO stage: SIGNOFF FAIL, with routing, parasitics, LVS and size
-now passing and every remaining miss listed in `signoff/pending`.
+The design is **not signed off**. The partition on the RTL with clock gates (partition run 16)
+passes the command's whole sign-off run (SIGNOFF PASS, 26 checks). The top on that RTL was placed
+again and given a clock tree that is balanced by hand around its 537 clock gates (top run 6): the
+top's flops sit at 496 ps mean at SS, every group within 100 ps, with setup met after the tree.
+Hold at the line-buffer banks' write data at FF and the routing of this top are still open. The
+top's last routed database, and its last sign-off run, are those of top run 3 on the first pass's
+RTL after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in
+`signoff/pending`.
 
 ![svu_chan routed, partition run 16: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 3: four partitions on the south edge, line-buffer banks and pointer caches in a row above them, the view and request logic to the north](doc/images/svu_top_routed.png)
@@ -34,8 +33,8 @@ pair routed together.
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
 | setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | +10.6 ps SS, +11.0 ps FF, both modes | partition run 16 sign-off, top run 3 sign-off |
-| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs | partition run 16 sign-off, top run 3 sign-off |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | 463.3 ps / 46.8 ps at SS (run 3); run 4's tree 638 ps before repair | `make signoff-scripts` on top run 3; top run 4 record |
+| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 after the tree: -93.5 ps FF on the banks' write data | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 after the tree, estimated wires: top flops 496.4 ps mean, 450.9 to 550.5 ps (skew 99.6 ps) at SS, partitions' flops 497 to 501 ps, latest SRAM pin 599.8 ps with the late derate; routed run 3: 463.3 ps / 46.8 ps | top run 6 record; `make signoff-scripts` on top run 3 |
 | rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 3 and partition run 11: latest derated 364.7 ps | partition run 16 (flow), `make signoff-scripts` on top run 3 |
 | Gray pointer bit-to-bit skew | <= 250 ps | 21.5 ps SS | | `make signoff-scripts`, top run 3 with partition run 11 |
 | SLVT share of cells | <= 35% | 15.2% | 3.2% | `make signoff-scripts`, partition run 11, top run 2 |
@@ -47,12 +46,12 @@ pair routed together.
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes | partition bench, `make wander` on the gated RTL |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, `make wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 default draw, 28 / 19 draw 2, 28 / 20 draw 3 | 28 / 20 default draw, 27 / 18 draw 2 | sign-off mutants, gated RTL |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 default draw, 29 / 19 draw 2, 28 / 20 draw 3 | 28 / 20 default draw, 27 / 18 draw 2, 27 / 18 draw 3 (each of draw 3's five survivors has a test since) | sign-off mutants, gated RTL, benches of `e0194fe` and before |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops, 8 through the partitions, data inputs held low | `make scan-sim-chan` on partition run 16, `make scan-sim` on top run 3 |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 185 mW (run 2) | sign-off power |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,503 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 4 |
-| utilization | 58% / 52% on the final database | 71% (58% at placement) | 54.2% (run 3); run 4 placed at 50.2% | `make signoff-scripts`, run records |
+| utilization | 58% / 52% on the final database | 71% (58% at placement) | 54.2% (run 3); run 6 placed at 50% | `make signoff-scripts`, run records |
 | die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 (run 4) | floorplans of partition run 16 and top run 4 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
@@ -62,7 +61,7 @@ function to reach a size.
 
 ## Status
 
-Closed in this pass:
+Closed:
 - the clock gates: `svu_clk_gate` over the kit's ICG, with `scan_en` as its test enable, on every
   group of 16 bits or more that loads under one enable (41 gates in the partition, 562 at the
   top), with the specification's table of the gated groups and of those that keep their
@@ -70,35 +69,36 @@ Closed in this pass:
   checks every gate output;
 - the lane delay ahead of the lane's test multiplexer, on `rd_clk` only, and the lane target of
   300 ps set from the functional window alone; no shift-only hold buffer is left on a PHY input,
-  the partition's FF setup and shift hold misses of run 11 are gone, and the latest lane arrival
-  is 291.5 ps before derate;
+  and the latest lane arrival is 291.5 ps before derate;
 - the partition on the new RTL, signed off by the command's whole run (SIGNOFF PASS, 26 checks);
+- the top's clock tree on the gated RTL: the builder's macro tree carries only the gates, and the
+  gated branches, the free flops, the SRAMs and the partitions are balanced by hand to one target
+  (top run 6: 496 ps mean at SS, against 638 ps in run 4), and the chains link the flops of one
+  clock net in a row, which cut the hold misses at repair from 25,258 to 10,077;
 - the wander run's latency of every beat at every partition's return port (`make wander`, with
   its failing case), the scan shift simulation with every data input at random, the
   integration notes (`doc/integration.rst`) with a table of every exception and its reason,
-  the pin order (`doc/pin_order.rst`, written by `make pin-order` from the routed databases of
-  partition run 11 and top run 3), and `make views` for the hand-off views of both levels;
-- the ECO stage's fixed swaps, signed off on top run 3: routing, parasitics and LVS pass.
+  `make pin-order` and `make views`;
+- the benches: the top's ten runs take 52 to 55 s (131 s before), every survivor of the top's draw
+  3 and one of the partition's draw 2 has a test that kills it, and CI (`.ci/run` on a clean clone
+  of `309fd51`, empty HOME) passed in 711 s.
 
 Open (each with its figure in `signoff/pending` or its record):
-- the top on the new RTL: its clock tree put the 537 clock gates on the macro tree with the
-  partitions and reached 638 ps before repair, and setup repair started at -259 ps on the tag
-  table's gate enables; the next run hangs the gates on the register tree and gives the deep
-  enables room (`runs/closure_pass.rst`, top run 4);
-- the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain hops
-  between the gated leaves;
-- top run 3's sign-off misses: hold on six port-fed endpoints, clock-pin slew at TT on 19 pins,
-  and an RTL comparison that failed in this pass on a netlist that passed it before (cause not
-  found); the `tool:` row for the partition ports that the command reads as abstracts;
+- the top on the new RTL is not yet routed: after run 6's tree, hold at FF misses by up to 93.5 ps
+  on the line-buffer banks' write data, whose SRAM clock pins come up to 95 ps after the flops at
+  FF (`runs/closure_pass.rst`, top run 6);
+- the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain links
+  between the gated leaves (the top's link order by clock net is the fix to try there, or a
+  larger outline within the 4,925 um2 ceiling);
+- top run 3's sign-off misses (hold on six port-fed endpoints, clock-pin slew at TT on 19 pins,
+  the RTL comparison) and the `tool:` row for the partition ports that the command reads as
+  abstracts, all to be judged again on the routed top of the new RTL;
 - flat timing, read-clock insertion and utilization of the top through both levels, not yet
   measured on the new RTL;
-- the bench's runs take 80 to 146 s together on the gated RTL against the command's guidance of
-  40 s, and CI (`.ci/run` on a clean clone of `605e558`, empty HOME, beside other jobs) took 32
-  minutes against its aim of 20, most of it the top's mutants;
-- mutant survivors without a better test yet: two in the top's default draw (a reset value of an
-  index stream's free flag, and a stuck gather-free input), five in its draw 2 (27 of 30 and 18
-  of 20, within the bars), two or three in each of the partition's draws 2 and 3; the top's draw
-  3 has not been run to its end;
+- the top bench's 52 to 55 s against the command's guidance of 40 s; mutant survivors without a
+  test: the partition's draw 2 rows 1 and 3 and draw 3 rows 4 and 5, the top's draw 2 rows 6 to 10
+  (`runs/closure_pass.rst`, most of them judged unobservable at the ports by reading, not by a
+  proof);
 - release 1.0 is not made: it waits for the top on the new RTL.
 
 ## Building and testing
