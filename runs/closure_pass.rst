@@ -316,6 +316,29 @@ branches carry more wire than the flops', and wire does not scale with the corne
 Setup was met after the tree; the tag table's gate enables, which stopped run 4, started at
 -155 ps and were repaired within minutes.
 
+Partition probe on the chain order
+----------------------------------
+
+The partition was run once more through the whole flow with the top's chain order
+(``SVU_CHAIN_ORDER`` ``clock_nets`` added to its configuration in a scratch checkout, nothing else
+changed), to see how much of its utilization miss comes from chain links between gated leaves.
+It was not signed off and is not the partition that the top reads.
+
+================================== ==================== ====================
+figure, flow's final report        run 16              probe
+================================== ==================== ====================
+hold misses at the tree's repair   2,957 endpoints      928 endpoints
+cells named as hold buffers        2,839                568
+standard-cell area                 2,302.7 um2          2,139.0 um2
+utilization of the core            71.2%                66.1%
+setup, SS / FF                     +8.2 / +19.5 ps      +5.9 / +20.1 ps
+hold, SS / FF                      +7.9 ps FF           +18.8 / -3.1 ps
+================================== ==================== ====================
+
+The order takes 2,271 hold buffers out, and the rest of the miss is the outline: 2,139 um2 at 58%
+needs a core of 3,688 um2 against 3,236 um2, which the 4,925 um2 ceiling allows. Both go into the
+partition's next run, with the top following its new outline.
+
 The command's whole run on partition run 16 ended ``SIGNOFF PASS svu_chan: 26 passed; not
 applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record`` (``--record``, figures
 in ``runs/signoff.csv``). The lock check had no locked copy beside that checkout to compare, and
