@@ -316,6 +316,28 @@ branches carry more wire than the flops', and wire does not scale with the corne
 Setup was met after the tree; the tag table's gate enables, which stopped run 4, started at
 -155 ps and were repaired within minutes.
 
+Global route first overflowed at the partitions' north edges, where the staging queues' return
+data leave the partitions (``ret_data`` of channels 2 and 3 at y = 81 um, capacity 0 over the
+partition), and cleared in the router's extra iterations: 0 overflow, 22.5% of the resources
+used, 1,215 mm of wire, in 21 minutes. Its repair then met:
+
+================================== ============================================
+figure, global route               run 6
+================================== ============================================
+setup before and after repair      -40.0 ps to -17.7 ps, 4 endpoints left
+                                   (``u_chan2/scan_in[0]`` the worst)
+hold before repair                 2,437 endpoints, -89.4 ps, -16.2 ns
+hold during repair                 -46.3 ps on ``u_bank7``'s write data after
+                                   2,510 buffers, -2.6 ns
+================================== ============================================
+
+Hold repair was still running when this record was written, and detailed routing was not
+started in this pass. The banks' write data need the SRAM clock earlier, not later: their 50 ps
+of hold at every corner and their read path both favour a clock pin that leads the flops. The
+next tree therefore aims the SRAM clock pins about 50 ps ahead of the flops' target, feeds each
+from the register tree's net nearest to it rather than the net above its leaf, and judges the
+result at FF as well as at SS.
+
 Partition probe on the chain order
 ----------------------------------
 
