@@ -332,11 +332,16 @@ hold during repair                 -46.3 ps on ``u_bank7``'s write data after
 ================================== ============================================
 
 Hold repair was still running when this record was written, and detailed routing was not
-started in this pass. The banks' write data need the SRAM clock earlier, not later: their 50 ps
-of hold at every corner and their read path both favour a clock pin that leads the flops. The
-next tree therefore aims the SRAM clock pins about 50 ps ahead of the flops' target, feeds each
-from the register tree's net nearest to it rather than the net above its leaf, and judges the
-result at FF as well as at SS.
+started in this pass. The banks' write data need the SRAM clock earlier, not later, since they
+need 50 ps of hold at every corner. One attempt was made on run 6's tree before repair, in a
+harness that ran the tree script on the saved tree: each SRAM's buffer fed from the register
+tree's net that passes nearest (0.1 to 12.4 um, against up to 66 um) and its chain aimed 20 ps
+ahead of the flops' target (more would not fit the 100 ps skew budget, which the top's flops alone
+fill at 99.6 ps). It made the SRAM pins worse at SS (462.8 to 568.8 ps mid, 611.5 ps late with the
+derate, against 599.8 ps) and no better at FF (399.7 against 402.3 ps late), because the nearest
+nets were often leaves whose own arrival is already at the target, so it was not kept. The next
+attempt feeds the SRAM buffers from the register tree's root side with a chain of their own, and
+judges them at FF as well as at SS.
 
 Partition probe on the chain order
 ----------------------------------
