@@ -27,7 +27,9 @@ Figures come from the runs named, each recorded in `runs/`. Partition run 16 is 
 clock gates and the flow of commit `605e558`, signed off by the command's whole run (figures in
 `runs/signoff.csv`, `runs/closure_pass.rst`). Top run 3 is the first pass's RTL (commit
 `1f5d013`), its flow of commit `70a47c4` and the ECO stage of commit `f7cd6af`, with every
-sign-off check but DRC on its fixed ECO database (`runs/top_third_pass.rst`). Flat figures
+sign-off check but DRC on its fixed ECO database (`runs/top_third_pass.rst`). Top run 6 is the
+gated RTL with the flow of commit `6e20ab3`, placed, with its clock tree built and repaired, and
+judged at global route (`runs/closure_pass.rst`); it has no sign-off figures yet. Flat figures
 through both levels are from `make signoff-scripts` on top run 3 and partition run 11, the last
 pair routed together.
 
