@@ -329,10 +329,16 @@ setup before and after repair      -40.0 ps to -17.7 ps, 4 endpoints left
 hold before repair                 2,437 endpoints, -89.4 ps, -16.2 ns
 hold during repair                 -46.3 ps on ``u_bank7``'s write data after
                                    2,510 buffers, -2.6 ns
+after repair                       setup -17.7 ps SS on one endpoint, +28.3 ps
+                                   FF; hold +8.8 ps SS, +4.4 ps FF
+core_clk at the top's flops        SS 508.8 ps mean, 456.5 to 559.2 ps, skew
+                                   102.7 ps; FF 318.0 ps mean, skew 86.2 ps
+stage time, peak memory            80 minutes, 5.4 GB
 ================================== ============================================
 
-Hold repair was still running when this record was written, and detailed routing was not
-started in this pass. The banks' write data need the SRAM clock earlier, not later, since they
+Hold is met at global route at both corners, with the flow's 15 ps margin not reached everywhere
+(``RSZ-0064``). Skew at SS is 2.7 ps over the 100 ps budget on the estimated global routes.
+Detailed routing was not started in this pass. The banks' write data need the SRAM clock earlier, not later, since they
 need 50 ps of hold at every corner. One attempt was made on run 6's tree before repair, in a
 harness that ran the tree script on the saved tree: each SRAM's buffer fed from the register
 tree's net that passes nearest (0.1 to 12.4 um, against up to 66 um) and its chain aimed 20 ps

@@ -38,7 +38,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run4``        svu_top  clock tree   -259     -59.2    n/a       n/a      n/a        stopped
 ``top_run5``        svu_top  clock tree   +11.9    n/a      -118 SS   n/a      n/a        stopped
 ``top_run6``        svu_top  clock tree   +2.8     0        -93.5 FF  n/a      n/a        not read
-``top_run6``        svu_top  global route -17.7    n/a      -46.3 FF  0        n/a        in repair
+``top_run6``        svu_top  global route -17.7    -0.018   +4.4 FF   0        n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

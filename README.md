@@ -12,8 +12,8 @@ The design is **not signed off**. The partition on the RTL with clock gates (par
 passes the command's whole sign-off run (SIGNOFF PASS, 26 checks). The top on that RTL was placed
 again and given a clock tree that is balanced by hand around its 537 clock gates (top run 6): the
 top's flops sit at 496 ps mean at SS, every group within 100 ps, and global route has no
-overflow. Hold at the line-buffer banks' write data at FF (-46 ps during repair at global route),
-17.7 ps of setup at global route and the detailed routing of this top are still open. The
+overflow and meets hold at both corners (setup misses by 17.7 ps on one endpoint at SS, and skew
+at SS is 102.7 ps on the estimated routes). Its detailed routing and sign-off are still open. The
 top's last routed database, and its last sign-off run, are those of top run 3 on the first pass's
 RTL after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in
 `signoff/pending`.
@@ -35,9 +35,9 @@ pair routed together.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | +10.6 ps SS, +11.0 ps FF, both modes | partition run 16 sign-off, top run 3 sign-off |
-| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6: -93.5 ps FF on the banks' write data after the tree, -46.3 ps during repair at global route | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 after the tree, estimated wires: top flops 496.4 ps mean, 450.9 to 550.5 ps (skew 99.6 ps) at SS, partitions' flops 497 to 501 ps, latest SRAM pin 599.8 ps with the late derate; routed run 3: 463.3 ps / 46.8 ps | top run 6 record; `make signoff-scripts` on top run 3 |
+| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 3: +10.6 ps SS, +11.0 ps FF, both modes; run 6 at global route: -17.7 ps SS on one endpoint, +28.3 ps FF | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
+| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 at global route: met, +8.8 ps SS and +4.4 ps FF | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 at global route: top flops 508.8 ps mean, 456.5 to 559.2 ps (skew 102.7 ps) at SS; after the tree 496.4 ps mean (skew 99.6 ps), partitions' flops 497 to 501 ps, latest SRAM pin 599.8 ps with the late derate; routed run 3: 463.3 ps / 46.8 ps | top run 6 record; `make signoff-scripts` on top run 3 |
 | rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 3 and partition run 11: latest derated 364.7 ps | partition run 16 (flow), `make signoff-scripts` on top run 3 |
 | Gray pointer bit-to-bit skew | <= 250 ps | 21.5 ps SS | | `make signoff-scripts`, top run 3 with partition run 11 |
 | SLVT share of cells | <= 35% | 15.2% | 3.2% | `make signoff-scripts`, partition run 11, top run 2 |
@@ -87,10 +87,10 @@ Closed:
   of `309fd51`, empty HOME) passed in 711 s.
 
 Open (each with its figure in `signoff/pending` or its record):
-- the top on the new RTL is not yet routed in detail: at run 6's global route, hold at FF misses
-  by up to 46.3 ps on the line-buffer banks' write data, whose SRAM clock pins come up to 95 ps
-  after the flops at FF, and setup by 17.7 ps on 4 endpoints; the next tree aims the SRAM clock
-  pins ahead of the flops (`runs/closure_pass.rst`, top run 6);
+- the top on the new RTL is not yet routed in detail: run 6's global route misses setup by 17.7 ps
+  on one endpoint at SS and its core_clk skew at SS is 102.7 ps; its SRAM clock pins come up to
+  95 ps after the flops at FF, which cost about 6,000 hold buffers before and at global route
+  (`runs/closure_pass.rst`, top run 6);
 - the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain links
   between the gated leaves (the top's link order by clock net is the fix to try there, or a
   larger outline within the 4,925 um2 ceiling);
