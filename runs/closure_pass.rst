@@ -56,7 +56,7 @@ stalled run now ends at the bench's watchdog rather than at the command's time l
 still above the command's guidance of 40 s for all runs together; what remains is the gate
 model and the eight read clocks' independent edges, which are the stimulus itself. CI (``.ci/run``
 on a clean clone of ``309fd51`` with an empty HOME, beside the top's clock tree stage) then passed
-in 711 s, against 1,717 s for the last landing.
+in 711 s, against 1,717 s for the last landing, and in 738 s on ``c5d7ed3``.
 
 Wander latency
 --------------

@@ -84,7 +84,7 @@ Closed:
   `make pin-order` and `make views`;
 - the benches: the top's ten runs take 52 to 55 s (131 s before), every survivor of the top's draw
   3 and one of the partition's draw 2 has a test that kills it, and CI (`.ci/run` on a clean clone
-  of `309fd51`, empty HOME) passed in 711 s.
+  with an empty HOME) passed in 711 s on `309fd51` and 738 s on `c5d7ed3`.
 
 Open (each with its figure in `signoff/pending` or its record):
 - the top on the new RTL is not yet routed in detail: run 6's global route misses setup by 17.7 ps
