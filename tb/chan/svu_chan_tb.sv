@@ -304,7 +304,7 @@ module svu_chan_tb;
     return floor_div(time_ps - START_PS, period_ps);
   endfunction
 
-  // random helpers
+  // random draws
   function automatic int unsigned pick(int unsigned low, int unsigned high);
     return low + ($urandom % (high - low + 1));
   endfunction
@@ -1139,7 +1139,7 @@ module svu_chan_tb;
     end
   endtask
 
-  // sequencing helpers, all called at the rising edge of core_clk
+  // sequencing tasks, all called at the rising edge of core_clk
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
