@@ -218,6 +218,10 @@ check-flow-fails: chan-global-place
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/flow_checks.tcl RUN_LOG_NAME_STEM=check_flow_fails > build/check-cases/flow_checks.log 2>&1
 	grep -q "check: sdc: .*pin 'g_lane\*.u_read.u_wr_sync.meta\*/D' not found" build/check-cases/flow_checks.log
 	@echo "check-flow-fails: the flow checks reject a constraint that names nothing"
+	! $(CHAN_ORFS) run SVU_ROOT=$(CURDIR) RUN_SCRIPT=$(CURDIR)/tests/cases/eco_bare_wires.tcl \
+	  RUN_LOG_NAME_STEM=check_eco_wires > build/check-cases/eco_wires.log 2>&1
+	grep -q "eco: [0-9]* nets without a wire" build/check-cases/eco_wires.log
+	@echo "check-flow-fails: the ECO stage's wire check rejects a database with unrouted nets"
 
 # sign-off: sources, constraints before routing
 SIGNOFF_CI = build/signoff-ci

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] eco_wires.tcl]
 read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set block [ord::get_db_block]
 
@@ -16,15 +17,6 @@ while {[gets $list line] >= 0} {
 close $list
 puts "eco: $count threshold swaps on the routed database"
 
-# every signal net keeps its wire
-set bare 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr bare
-  }
-}
-if {$bare} {
-  error "eco: $bare nets without a wire"
-}
+svu_check_wires $block
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
