@@ -358,6 +358,50 @@ wander-netlist:
 	$(call WANDER_RUN,$(WANDER)/netlist/obj) > $(WANDER)/netlist/wander.log 2>&1 || true
 	@$(call wander_judge,$(WANDER)/netlist/wander.log)
 
+# the top bench's slots run with a probe bound into the planner, which counts the line-buffer slots that the records
+# hold at once from the planner's own ports
+SLOTS = build/slots
+SLOT_PROBE = tb/top/svu_slot_probe.sv
+SLOTS_LEAST = 108
+
+# $(1) log
+slots_judge = ( peak=$$(sed -n 's/^FIGURE slots_in_use_peak \([0-9][0-9]*\)$$/\1/p' $(1)); \
+  highest=$$(sed -n 's/^FIGURE slot_highest \([0-9][0-9]*\)$$/\1/p' $(1)); \
+  echo "slots: slots_in_use_peak $${peak:-none}, slot_highest $${highest:-none} in $(1)"; \
+  grep -q "^BENCH PASS$$" $(1) || { echo "slots: no BENCH PASS in $(1)"; exit 1; }; \
+  ! grep -E -m8 "^FAIL|BENCH FAIL|%Error|%Fatal" $(1) || { echo "slots: errors in $(1)"; exit 1; }; \
+  [ "$$(echo $$peak | wc -w)" = 1 ] || { echo "slots: no single slots_in_use_peak figure in $(1)"; exit 1; }; \
+  [ "$$(echo $$highest | wc -w)" = 1 ] || { echo "slots: no single slot_highest figure in $(1)"; exit 1; }; \
+  [ $$peak -ge $(SLOTS_LEAST) ] || { echo "slots: $$peak slots in use at most, below $(SLOTS_LEAST)"; exit 1; } )
+
+# $(1) folder, $(2) bench files
+define slots_build
+scripts/stage $(1)/build.stamp $(TOP_RTL) $(2) $(SLOT_PROBE) -- \
+  "$(VERILATE) --top-module svu_top_tb --Mdir $(1)/obj -o bench $(TOP_RTL) $(2) $(SLOT_PROBE) > $(1)/build.log 2>&1" \
+  || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: slots slots-fails
+
+slots:
+	$(call slots_build,$(SLOTS)/rtl,$(call BENCH_FILES,designs/svu_top.json))
+	$(call BENCH_RUN,$(SLOTS)/rtl/obj,slots,top) > $(SLOTS)/rtl/slots.log 2>&1 || true
+	@$(call slots_judge,$(SLOTS)/rtl/slots.log)
+
+# the same run with the R channel left free must fail, because the view then drains its records as they come
+slots-fails:
+	mkdir -p $(SLOTS)/fails
+	sed -f tests/cases/bench_slots_free_r.sed tb/top/svu_top_tb.sv > $(SLOTS)/fails/svu_top_tb.sv
+	! cmp -s tb/top/svu_top_tb.sv $(SLOTS)/fails/svu_top_tb.sv || \
+	  { echo "slots-fails: bench_slots_free_r changed nothing"; exit 1; }
+	$(call slots_build,$(SLOTS)/fails,$(subst tb/top/svu_top_tb.sv,$(SLOTS)/fails/svu_top_tb.sv,$(call BENCH_FILES,designs/svu_top.json)))
+	$(call BENCH_RUN,$(SLOTS)/fails/obj,slots,top) > $(SLOTS)/fails/slots.log 2>&1 || true
+	! $(call slots_judge,$(SLOTS)/fails/slots.log) > $(SLOTS)/fails/judge.txt || \
+	  { cat $(SLOTS)/fails/judge.txt; echo "slots-fails: the run with R free passed"; exit 1; }
+	grep -q "slots in use at most, below $(SLOTS_LEAST)" $(SLOTS)/fails/judge.txt || \
+	  { cat $(SLOTS)/fails/judge.txt; echo "slots-fails: the run failed for another reason"; exit 1; }
+	@echo "slots-fails: the slots run with R free holds fewer than $(SLOTS_LEAST) slots and is rejected"
+
 # own sign-off scripts
 # each script writes its figures to a results file, and verdict.py prints one line for it. A script that could not
 # run leaves an error line or no figure, and either fails its verdict

@@ -139,7 +139,8 @@
       "+test=resets +seed=7",
       "+test=stress +seed=8",
       "+test=wander +seed=9",
-      "+test=axi +seed=10"
+      "+test=axi +seed=10",
+      "+test=slots +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,6 +73,7 @@ module svu_chan_tb;
   } stat_event_t;
 
   logic              core_clk;
+  logic              core_clk_pin;
   logic              core_rst_n;
   logic [1:0]        rd_clk;
   logic              scan_clk;
@@ -108,7 +109,7 @@ module svu_chan_tb;
   logic              stat_tag_lost;
 
   svu_chan dut (
-    .core_clk       (core_clk),
+    .core_clk       (core_clk_pin),
     .core_rst_n     (core_rst_n),
     .rd_clk0        (rd_clk[0]),
     .rd_clk1        (rd_clk[1]),
@@ -147,6 +148,11 @@ module svu_chan_tb;
     .stat_untagged  (stat_untagged),
     .stat_tag_lost  (stat_tag_lost)
   );
+
+  // the partition's core clock, which the faults run stops for a while; the bench keeps its own cycle count
+  bit          core_clk_running;
+
+  assign core_clk_pin = core_clk & core_clk_running;
 
   // run options
   string       test_name;
@@ -239,6 +245,7 @@ module svu_chan_tb;
   int          lost_lines;
   int          posted_peak;
   bit          stray_request;
+  logic [1:0]  stray_lanes;
   int          drop_lane_request;
 
   // error injection
@@ -618,19 +625,21 @@ module svu_chan_tb;
     end
   endfunction
 
-  function automatic void write_stray_beat(longint slot);
+  function automatic void write_stray_beat(longint slot, logic [1:0] lanes);
     logic [1:0][63:0] word;
     int index;
     index = ring(slot);
     word[0] = random64();
     word[1] = random64();
     slot_id[index] = slot;
-    slot_valid[index] = 2'b11;
+    slot_valid[index] = lanes;
     slot_dq[index] = word;
     slot_ecc[index] = {ecc_encode(word[1]), ecc_encode(word[0])};
-    add_stat_event(STAT_UNTAGGED, capture_of(slot));
+    if (lanes == 2'b11) begin
+      add_stat_event(STAT_UNTAGGED, capture_of(slot));
+    end
     for (int lane = 0; lane < 2; lane++) begin
-      if (first_capture_ps[lane] > capture_of(slot)) begin
+      if (lanes[lane] && first_capture_ps[lane] > capture_of(slot)) begin
         first_capture_ps[lane] = capture_of(slot);
       end
     end
@@ -837,7 +846,8 @@ module svu_chan_tb;
     end
     if (stray_request) begin
       stray_request = 1'b0;
-      write_stray_beat(next_slot + 1);
+      write_stray_beat(next_slot + 1, stray_lanes);
+      stray_lanes = 2'b11;
       next_slot += 2;
     end
     if (plan_hold) begin
@@ -1895,6 +1905,93 @@ module svu_chan_tb;
     progress("lane 1 three periods behind");
   endtask
 
+  // neither buffer is read while the partition's core clock stands, so three lines fill both to their depth, and
+  // with the read pointers standing the writers see exactly what they hold. Two stray beats and two lines after a
+  // reset first bring every pointer to entry 10, so the held beats wrap round the end of the buffer. With extra_beat
+  // a lone beat on lane 0 goes ahead of the lines, and their last beat finds lane 0's buffer full.
+  task automatic stopped_core_clock(bit extra_beat);
+    reset_cycle(RESET_CYCLES);
+    wait_ready();
+
+    // ten beats through each buffer
+    for (int stray = 0; stray < 2; stray++) begin
+      stray_request = 1'b1;
+      cycles(STAT_WINDOW + 8);
+    end
+    set_traffic(100, 100, 0, 0);
+    top_budget = 2;
+    cycles(20);
+    wait_quiet(1000);
+
+    // three lines accepted and their tags posted, with no beat yet
+    commit_all = 1'b1;
+    ctl_hold = 1'b1;
+    plan_hold = 1'b1;
+    post_policy = POST_EARLY;
+    latency_min = 20;
+    latency_max = 20;
+    top_budget = 3;
+    while (ctl_wait.size() < 3) begin
+      cycles(1);
+    end
+    ctl_hold = 1'b0;
+    while (ctl_wait.size() > 0 || post_index < ctl_order.size()) begin
+      cycles(1);
+    end
+    cycles(4);
+
+    // the beats cross the pins with the clock stopped; the gate only moves while core_clk is low
+    @(negedge core_clk);
+    core_clk_running = 1'b0;
+    fault_mode = 1'b1;
+    flags_expected = extra_beat;
+    if (extra_beat) begin
+      stray_lanes = 2'b01;
+      stray_request = 1'b1;
+    end
+    plan_hold = 1'b0;
+    wait_controller();
+    cycles(8);
+    @(negedge core_clk);
+    core_clk_running = 1'b1;
+    @(posedge core_clk);
+
+    if (!extra_beat) begin
+      // every held beat returns, with no latency bound because it waited on a stopped clock
+      top_enable = 1'b0;
+      wait_quiet(400);
+      fault_mode = 1'b0;
+      if (stat_peak0 != 4'(BUFFER_DEPTH) || stat_peak1 != 4'(BUFFER_DEPTH)) begin
+        fail($sformatf("core clock stopped, twelve beats held: stat_peak %0d/%0d", stat_peak0, stat_peak1));
+      end
+      progress("core clock stopped, twelve beats held");
+    end else begin
+      // the beat past the depth sets the overflow of lane 0 alone
+      wait_fault(40, "a beat past the depth of lane 0");
+      cycles(STAT_WINDOW);
+      if (fault_flags !== 3'b001 || stat_overflow !== 2'b01 || stat_underflow !== 1'b0
+          || stat_peak0 != 4'(BUFFER_DEPTH) || stat_peak1 != 4'(BUFFER_DEPTH)) begin
+        fail($sformatf({"core clock stopped, thirteen beats on lane 0: first flags overflow %b underflow %b, ",
+                        "now overflow %b underflow %b, stat_peak %0d/%0d"}, fault_flags[1:0], fault_flags[2],
+                       stat_overflow, stat_underflow, stat_peak0, stat_peak1));
+      end
+      $display("core clock stopped, thirteen beats on lane 0: overflow %b underflow %b stat_peak %0d/%0d",
+               stat_overflow, stat_underflow, stat_peak0, stat_peak1);
+      default_controller();
+      lines_after_fault(TAG_QUEUE_DEPTH + 4);
+      if (stat_overflow !== 2'b01 || stat_underflow !== 1'b0) begin
+        fail($sformatf("lines after thirteen beats on lane 0: overflow %b underflow %b", stat_overflow,
+                       stat_underflow));
+      end
+      forget_expected();
+      reset_cycle(RESET_CYCLES);
+      fault_mode = 1'b0;
+      flags_expected = 1'b0;
+      wait_ready();
+    end
+    default_controller();
+  endtask
+
   task automatic test_faults();
     wander_on = 1'b1;
     figures_on = 1'b0;
@@ -1940,6 +2037,10 @@ module svu_chan_tb;
     fast_clocks(2'b01);
     fast_clocks(2'b10);
 
+    // a stopped core clock, with the buffers at their depth and then one beat past it on lane 0
+    stopped_core_clock(1'b0);
+    stopped_core_clock(1'b1);
+
     set_traffic(90, 90, 10, 5);
     cycles(800);
     stop_traffic();
@@ -1953,6 +2054,7 @@ module svu_chan_tb;
 
   function automatic void initialize();
     core_clk = 1'b0;
+    core_clk_running = 1'b1;
     core_rst_n = 1'b1;
     rd_clk = 2'b00;
     scan_clk = 1'b0;
@@ -2040,6 +2142,7 @@ module svu_chan_tb;
     lost_lines = 0;
     posted_peak = 0;
     stray_request = 1'b0;
+    stray_lanes = 2'b11;
     drop_lane_request = -1;
 
     error_script.delete();

@@ -3041,6 +3041,35 @@ module svu_top_tb;
       wait_idle();
       rready_percent = 100;
     endtask
+
+    // with R held, 16 gather row jobs and the first record of a dense row fill the view's 17 jobs, and the dense row's
+    // later records, which take no job of their own, fill both line streams behind them. The planner and the view hold
+    // three records more. The gather rows start one element into a line, so each of their records holds five index
+    // lines and four output slots
+    task automatic test_slots();
+      matrix_t m;
+      progress({"slots: 8 gather reads of 16 beats, a dense row of 312 nonzeros and 7 more gather reads behind a held ",
+                "R channel"});
+      m = make_matrix(28'h150_0000, 28'h151_0000, 28'h152_0000, 28'h153_0000, 16, 1024, 1);
+      clear_rows();
+      random_rows(15, 128, 128, 1024);
+      random_row(312, 1024);
+      void'(write_matrix(m));
+      write_vector(m.x_base, 1024);
+      program_region(0, desc_of(m, 1'b0, 12));
+      program_region(1, desc_of(m, 1'b1, 10));
+      rready_hold = 1'b1;
+      for (int r = 0; r < 8; r++) begin
+        send_row(1, r, 0, 15);
+      end
+      send_row(0, 15, 0, 127);
+      for (int r = 8; r < 15; r++) begin
+        send_row(1, r, 0, 15);
+      end
+      wait_fills(300);
+      rready_hold = 1'b0;
+      wait_idle();
+    endtask
   endclass
 
   tb_sequences sequences;
@@ -3174,6 +3203,7 @@ module svu_top_tb;
       "stress": sequences.test_stress();
       "wander": sequences.test_wander();
       "axi": sequences.test_axi();
+      "slots": sequences.test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     sequences.finish_run();
