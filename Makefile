@@ -311,15 +311,7 @@ WANDER_RUN = $(call BENCH_RUN,$(1),wander,top) +verilator+error+limit+1000
 WANDER_NETLISTS = $(TOP_SIGNED)/6_final.v $(CHAN_RESULTS)/6_final.v
 
 # $(1) log; a writer that found its buffer full reads a peak of 12, so the peak must stay under it
-wander_judge = ( latency=$$(sed -n 's/^FIGURE wander_latency_cycles \([0-9][0-9]*\)$$/\1/p' $(1)); \
-  peak=$$(sed -n 's/^FIGURE wander_eb_peak \([0-9][0-9]*\)$$/\1/p' $(1)); \
-  echo "wander: wander_latency_cycles $${latency:-none} core cycles, wander_eb_peak $${peak:-none} entries in $(1)"; \
-  grep -q "^BENCH PASS$$" $(1) || { echo "wander: no BENCH PASS in $(1)"; exit 1; }; \
-  ! grep -E -m8 "^FAIL|BENCH FAIL|%Error|%Fatal" $(1) || { echo "wander: errors in $(1)"; exit 1; }; \
-  [ "$$(echo $$latency | wc -w)" = 1 ] || { echo "wander: no single wander_latency_cycles figure in $(1)"; exit 1; }; \
-  [ "$$(echo $$peak | wc -w)" = 1 ] || { echo "wander: no single wander_eb_peak figure in $(1)"; exit 1; }; \
-  [ $$latency -le 12 ] || { echo "wander: latency $$latency core cycles, limit 12"; exit 1; }; \
-  [ $$peak -lt 12 ] || { echo "wander: buffer peak $$peak entries, a full buffer"; exit 1; } )
+wander_judge = python3 scripts/probe_log.py wander $(1) wander_latency_cycles:le:12 wander_eb_peak:lt:12
 
 # $(1) folder, $(2) design files, $(3) more options of Verilator
 define wander_build
@@ -365,14 +357,7 @@ SLOT_PROBE = tb/top/svu_slot_probe.sv
 SLOTS_LEAST = 108
 
 # $(1) log
-slots_judge = ( peak=$$(sed -n 's/^FIGURE slots_in_use_peak \([0-9][0-9]*\)$$/\1/p' $(1)); \
-  highest=$$(sed -n 's/^FIGURE slot_highest \([0-9][0-9]*\)$$/\1/p' $(1)); \
-  echo "slots: slots_in_use_peak $${peak:-none}, slot_highest $${highest:-none} in $(1)"; \
-  grep -q "^BENCH PASS$$" $(1) || { echo "slots: no BENCH PASS in $(1)"; exit 1; }; \
-  ! grep -E -m8 "^FAIL|BENCH FAIL|%Error|%Fatal" $(1) || { echo "slots: errors in $(1)"; exit 1; }; \
-  [ "$$(echo $$peak | wc -w)" = 1 ] || { echo "slots: no single slots_in_use_peak figure in $(1)"; exit 1; }; \
-  [ "$$(echo $$highest | wc -w)" = 1 ] || { echo "slots: no single slot_highest figure in $(1)"; exit 1; }; \
-  [ $$peak -ge $(SLOTS_LEAST) ] || { echo "slots: $$peak slots in use at most, below $(SLOTS_LEAST)"; exit 1; } )
+slots_judge = python3 scripts/probe_log.py slots $(1) slots_in_use_peak:ge:$(SLOTS_LEAST) slot_highest:ge:0
 
 # $(1) folder, $(2) bench files
 define slots_build
@@ -398,7 +383,7 @@ slots-fails:
 	$(call BENCH_RUN,$(SLOTS)/fails/obj,slots,top) > $(SLOTS)/fails/slots.log 2>&1 || true
 	! $(call slots_judge,$(SLOTS)/fails/slots.log) > $(SLOTS)/fails/judge.txt || \
 	  { cat $(SLOTS)/fails/judge.txt; echo "slots-fails: the run with R free passed"; exit 1; }
-	grep -q "slots in use at most, below $(SLOTS_LEAST)" $(SLOTS)/fails/judge.txt || \
+	grep -q "slots_in_use_peak [0-9]*, outside its bound (ge $(SLOTS_LEAST))" $(SLOTS)/fails/judge.txt || \
 	  { cat $(SLOTS)/fails/judge.txt; echo "slots-fails: the run failed for another reason"; exit 1; }
 	@echo "slots-fails: the slots run with R free holds fewer than $(SLOTS_LEAST) slots and is rejected"
 
