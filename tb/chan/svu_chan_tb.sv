@@ -16,6 +16,8 @@ module svu_chan_tb;
   localparam int FORWARD_WINDOW = 8;
   localparam int RESET_GRACE = 2;
   localparam int FAULT_DRAIN = 4;
+  localparam int EARLY_CYCLE = 5;
+  localparam int OPEN_CYCLE = 10;
   localparam longint DRIVE_PS = 60;
   localparam longint HOLD_PS = 450;
   localparam longint MONITOR_LEAD_PS = 100;
@@ -625,7 +627,7 @@ module svu_chan_tb;
     end
   endfunction
 
-  function automatic void write_stray_beat(longint slot, logic [1:0] lanes);
+  function automatic void fill_slot(longint slot, logic [1:0] lanes);
     logic [1:0][63:0] word;
     int index;
     index = ring(slot);
@@ -635,6 +637,10 @@ module svu_chan_tb;
     slot_valid[index] = lanes;
     slot_dq[index] = word;
     slot_ecc[index] = {ecc_encode(word[1]), ecc_encode(word[0])};
+  endfunction
+
+  function automatic void write_stray_beat(longint slot, logic [1:0] lanes);
+    fill_slot(slot, lanes);
     if (lanes == 2'b11) begin
       add_stat_event(STAT_UNTAGGED, capture_of(slot));
     end
@@ -1544,6 +1550,83 @@ module svu_chan_tb;
     progress("ecc");
   endtask
 
+  // the buffers open at the earliest on core_clk edge OPEN_CYCLE after the rise of core_rst_n, edge 1 being the
+  // first to see it high. Every beat here is driven after edge EARLY_CYCLE - 1 and has left both lanes' pins before
+  // edge OPEN_CYCLE, so the partition must ignore it.
+  task automatic beats_before_opening();
+    longint rise_cycle;
+    longint from_ps;
+    longint until_ps;
+    longint slot;
+    longint first_slot;
+    longint lines_before;
+    int beats;
+    int fewest;
+    int most;
+    string moved;
+
+    fewest = int'(RING);
+    most = 0;
+    for (int round = 0; round < 8; round++) begin
+      // release at eight phases of core_clk
+      reset_assert();
+      cycles(RESET_GRACE + 2);
+      junk_on = 1'b1;
+      reset_release(reset_fall_ps + RESET_CYCLES * period_ps + (period_ps * (2 * round + 1)) / 16);
+
+      // every slot that fits, on both lanes
+      rise_cycle = cycle_of(reset_rise_ps);
+      from_ps = core_edge(rise_cycle + EARLY_CYCLE - 1);
+      until_ps = core_edge(rise_cycle + OPEN_CYCLE);
+      slot = next_slot;
+      while (pin_time(0, slot) <= from_ps || pin_time(1, slot) <= from_ps) begin
+        slot++;
+      end
+      first_slot = slot;
+      while (pin_time(0, slot) + HOLD_PS - DRIVE_PS < until_ps
+             && pin_time(1, slot) + HOLD_PS - DRIVE_PS < until_ps) begin
+        fill_slot(slot, 2'b11);
+        slot++;
+      end
+      next_slot = slot;
+      beats = int'(slot - first_slot);
+      if (beats < 4) begin
+        fail($sformatf("bench: only %0d beats fit before the buffers open", beats));
+      end
+      fewest = (beats < fewest) ? beats : fewest;
+      most = (beats > most) ? beats : most;
+
+      // sampled at the falling edge, half a cycle before the monitor sees the same values, so that a beat taken
+      // early is reported here and not as a stray return or peak
+      while (edges_upto(now_ps()) < rise_cycle + OPEN_CYCLE + LATENCY_LIMIT + STAT_WINDOW) begin
+        @(negedge core_clk);
+        if (ret_valid !== 1'b0 || stat_untagged !== 1'b0 || stat_tag_lost !== 1'b0 || stat_corr !== 2'b00
+            || stat_uncorr !== 2'b00 || stat_overflow !== 2'b00 || stat_underflow !== 1'b0 || stat_peak0 !== 4'd0
+            || stat_peak1 !== 4'd0) begin
+          moved = $sformatf("ret_valid %b stat_untagged %b stat_tag_lost %b stat_corr %b stat_uncorr %b overflow %b",
+                            ret_valid, stat_untagged, stat_tag_lost, stat_corr, stat_uncorr, stat_overflow);
+          fail($sformatf("beats before the buffers open: edge %0d after the rise, %s underflow %b stat_peak %0d/%0d",
+                         edges_upto(now_ps()) - rise_cycle, moved, stat_underflow, stat_peak0, stat_peak1));
+        end
+      end
+      @(posedge core_clk);
+      wait_ready();
+
+      // lines after the opening
+      lines_before = lines_checked;
+      set_traffic(100, 100, 0, 0);
+      top_budget = 4;
+      cycles(20);
+      stop_traffic();
+      if (lines_checked != lines_before + 4) begin
+        fail($sformatf("lines after the opening: %0d of 4 returned", lines_checked - lines_before));
+      end
+    end
+    $display("beats before the buffers open: 8 resets, %0d to %0d beats on each lane after edge %0d and before edge %0d",
+             fewest, most, EARLY_CYCLE - 1, OPEN_CYCLE);
+    progress("beats before the buffers open");
+  endtask
+
   task automatic test_resets();
     longint anchor;
     longint release_ps;
@@ -1595,6 +1678,8 @@ module svu_chan_tb;
     cycles(300);
     stop_traffic();
     progress("reset release sweep");
+    wander_on = 1'b1;
+    beats_before_opening();
     test_scan_mode();
   endtask
 
@@ -1971,9 +2056,9 @@ module svu_chan_tb;
       cycles(STAT_WINDOW);
       if (fault_flags !== 3'b001 || stat_overflow !== 2'b01 || stat_underflow !== 1'b0
           || stat_peak0 != 4'(BUFFER_DEPTH) || stat_peak1 != 4'(BUFFER_DEPTH)) begin
-        fail($sformatf({"core clock stopped, thirteen beats on lane 0: first flags overflow %b underflow %b, ",
-                        "now overflow %b underflow %b, stat_peak %0d/%0d"}, fault_flags[1:0], fault_flags[2],
-                       stat_overflow, stat_underflow, stat_peak0, stat_peak1));
+        fail($sformatf("core clock stopped, thirteen beats on lane 0: first flags overflow %b underflow %b, %s",
+                       fault_flags[1:0], fault_flags[2], $sformatf("now overflow %b underflow %b, stat_peak %0d/%0d",
+                       stat_overflow, stat_underflow, stat_peak0, stat_peak1)));
       end
       $display("core clock stopped, thirteen beats on lane 0: overflow %b underflow %b stat_peak %0d/%0d",
                stat_overflow, stat_underflow, stat_peak0, stat_peak1);

@@ -2833,8 +2833,8 @@ module svu_top_tb;
       // alternate, so clean slots fill while pair 0 takes writes with and without poison. The rounds put the same
       // rows in much the same slots, so the poisoned rows change parity every round and move their odd-beat poison
       // from pair 2 to pair 3 after two rounds
-      progress("stress: 4 rounds of 16 gather reads of rows with 125 nonzeros behind a held R channel, every other "
-               + "row poisoned");
+      progress({"stress: 4 rounds of 16 gather reads of rows with 125 nonzeros behind a held R channel, every other ",
+                "row poisoned"});
       s = make_matrix(28'h0f0_0000, 28'h0f0_1000, 28'h0f0_2000, 28'h0f0_3000, 64, 4096, rng.below(16));
       clear_rows();
       for (int r = 0; r < 64; r++) begin
