@@ -206,9 +206,10 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - The routed top that sign-off last read (run 3's first ECO output) had lost the wires of
        42 nets, and the fixed ECO stage had not been signed off since.
      - high
-     - The ECO stage applies threshold swaps in a plain session and checks that every net
-       keeps its wire before the database is written.
-     - top sign-off routing, parasitics and LVS
+     - The ECO stage applies threshold swaps in a plain session, and both that session and
+       the ECO's own detailed route check that every net keeps its wire before the database is
+       written. The check is seen to reject a placed database in CI.
+     - top sign-off routing, parasitics and LVS, ``make check-flow-fails``
    * - D1
      - With the lane delay off the scan path, the core multiplexer's scan-input buffers are
        still needed: the lane trees are longer than the core tree and their multiplexers sit

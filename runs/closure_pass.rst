@@ -446,3 +446,43 @@ Draw 3's survivors have no better test yet: ``fill_poison`` bit 258 of the fill 
 0, a constant bit of ``u_chan2``'s startup count in reset (``svu_chan_control``), ``u_chan0`` lane
 0's read-pointer synchronizer bit 0 stuck at 1, and two ``hit`` bits stuck in the fill state's
 poison update (bits 457 and 60).
+
+Bench additions for the open survivors
+--------------------------------------
+
+Three survivors got tests, and one was bounded by a run that reaches as far as the design lets it.
+
+=== ============================================= ===========================================
+#   mutant (draw)                                 outcome
+=== ============================================= ===========================================
+3   lane 0 entry 10 load with ``write`` stuck     caught: the faults run stops the
+    at 1 (chan, 2)                                partition's core clock while three lines
+                                                  of beats cross the pins, so both buffers
+                                                  hold 12 beats from entry 10 round the end
+                                                  of the buffer; every beat must come back
+                                                  intact with both peaks at 12, and a
+                                                  thirteenth beat on lane 0 must raise lane
+                                                  0's overflow alone. The mutant fails with
+                                                  an unexpected ``stat_uncorr[0]`` pulse on
+                                                  30 of 30 seeds
+10  fill state ``hit`` of slot 115 stuck at 0     open, judged unobservable by reading: the
+    (top, 2)                                      free list hands out the lowest free slot,
+                                                  and the records that the planner, the
+                                                  view's 17 jobs and the two line streams
+                                                  can hold at once come to about 112 slots.
+                                                  The new slots run holds 110 behind a held
+                                                  R channel (highest slot 109) and catches
+                                                  the same mutant at slots 104 to 109, which
+                                                  no other run does
+11  ``u_control.startup[2]`` stuck at 1           caught: the resets run drives beats on
+    (chan, default)                               both lanes in the cycles before the
+                                                  buffers open, after eight releases at
+                                                  different phases of core_clk, and checks
+                                                  that no return, flag or peak moves
+=== ============================================= ===========================================
+
+Row 10's bound comes from reading the planner, the view and the line streams, not from a proof,
+and the slots run's figure comes from a probe bound into the planner (``make slots``, which fails
+below 108 slots and has a failing case with R left free). The entry 10 test covers entry 10
+alone: the same mutant on another entry would need the held beats to start elsewhere. The
+partition's runs still take about 3 s in all, the top's eleven runs 51 to 58 s.
