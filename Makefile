@@ -188,6 +188,16 @@ views: chan-views top-views
 	  > $(VIEWS)/files.txt
 	cat $(VIEWS)/files.txt
 
+# layout pictures of both levels' final databases, for the README and the records
+PICTURE_TOP_DB = $(TOP_SIGNED)/6_final.odb
+PICTURE = SVU_PICTURE_DB=$(1) SVU_PICTURE_PNG=$(2) xvfb-run -a $(OPENROAD) scripts/layout_picture.tcl
+
+.PHONY: pictures
+
+pictures:
+	$(call PICTURE,$(CHAN_RESULTS)/6_final.odb,doc/images/svu_chan_routed.png)
+	$(call PICTURE,$(PICTURE_TOP_DB),doc/images/svu_top_routed.png)
+
 # floorplan and scan targets
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -459,24 +469,26 @@ signoff-benches:
 # buffers hold four entries. Verilator's $finish exits 0 either way, so the logs are judged
 BENCH_FAILS = build/bench-fails
 
-# $(1) case, $(2) RTL file that its sed script changes, $(3) message that the run must print
+# $(1) case, $(2) RTL file that its sed script changes, $(3) message that the run must print, $(4) level, $(5) run
 define bench_fail_run
 mkdir -p $(BENCH_FAILS)/$(1)
 sed -f tests/cases/$(1).sed $(2) > $(BENCH_FAILS)/$(1)/$(notdir $(2))
 ! cmp -s $(2) $(BENCH_FAILS)/$(1)/$(notdir $(2)) || { echo "bench-fails: $(1) changed nothing"; exit 1; }
-$(VERILATE) --top-module svu_top_tb --Mdir $(BENCH_FAILS)/$(1)/obj -o bench \
-  $(subst $(2),$(BENCH_FAILS)/$(1)/$(notdir $(2)),$(TOP_RTL)) $(call BENCH_FILES,designs/svu_top.json) \
-  > $(BENCH_FAILS)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_FAILS)/$(1)/build.log; exit 1; }
-$(call BENCH_RUN,$(BENCH_FAILS)/$(1)/obj,wander,top) > $(BENCH_FAILS)/$(1)/wander.log 2>&1 || true
-grep -q "^BENCH FAIL wander" $(BENCH_FAILS)/$(1)/wander.log || { echo "bench-fails: $(1) passed"; exit 1; }
-grep -q "$(3)" $(BENCH_FAILS)/$(1)/wander.log || { echo "bench-fails: $(1) failed for another reason"; exit 1; }
+$(VERILATE) --top-module svu_$(4)_tb --Mdir $(BENCH_FAILS)/$(1)/obj -o bench \
+  $(subst $(2),$(BENCH_FAILS)/$(1)/$(notdir $(2)),$(if $(filter top,$(4)),$(TOP_RTL),$(CHAN_RTL))) \
+  $(call BENCH_FILES,designs/svu_$(4).json) > $(BENCH_FAILS)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_FAILS)/$(1)/build.log; exit 1; }
+$(call BENCH_RUN,$(BENCH_FAILS)/$(1)/obj,$(5),$(4)) > $(BENCH_FAILS)/$(1)/$(5).log 2>&1 || true
+grep -q "^BENCH FAIL" $(BENCH_FAILS)/$(1)/$(5).log || { echo "bench-fails: $(1) passed"; exit 1; }
+grep -q "$(3)" $(BENCH_FAILS)/$(1)/$(5).log || { echo "bench-fails: $(1) failed for another reason"; exit 1; }
 endef
 
 .PHONY: bench-fails
 
 bench-fails:
-	$(call bench_fail_run,bench_shallow_buffer,rtl/chan/svu_chan.sv,^FAIL cycle [0-9]*: channel [0-3]: stat_overflow [01]*1[01]* stat_underflow)
+	$(call bench_fail_run,bench_shallow_buffer,rtl/chan/svu_chan.sv,^FAIL cycle [0-9]*: channel [0-3]: stat_overflow [01]*1[01]* stat_underflow,top,wander)
 	@echo "bench-fails: the wander run rejects an elastic-buffer overflow (make wander-fails covers a beat over 12 cycles)"
+	$(call bench_fail_run,bench_chan_early_open,rtl/chan/svu_chan_control.sv,beats before the buffers open: edge,chan,resets)
+	@echo "bench-fails: the partition's resets run rejects write sides that open four cycles early"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
