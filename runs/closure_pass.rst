@@ -358,7 +358,7 @@ changed), to see how much of its utilization miss comes from chain links between
 It was not signed off and is not the partition that the top reads.
 
 ================================== ==================== ====================
-figure, flow's final report        run 16              probe
+figure, flow's final report        run 16               probe
 ================================== ==================== ====================
 hold misses at the tree's repair   2,957 endpoints      928 endpoints
 cells named as hold buffers        2,839                568
@@ -486,3 +486,56 @@ and the slots run's figure comes from a probe bound into the planner (``make slo
 below 108 slots and has a failing case with R left free). The entry 10 test covers entry 10
 alone: the same mutant on another entry would need the held beats to start elsewhere. The
 partition's runs still take about 3 s in all, the top's eleven runs 51 to 58 s.
+
+The partition's three draws on the bench of commit ``e42887d`` (``--only mutants``, ``-j 1``)
+catch 30 of 30 and 20 of 20 (default), 29 of 30 and 20 of 20 (draw 2, row 1 survives) and 28 of 30
+and 20 of 20 (draw 3, rows 4 and 5 survive). Each survivor is one of the rows judged unobservable
+by reading above.
+
+Top run 6, detailed route
+-------------------------
+
+Run 6's global route was routed in detail at a pinned six threads (``SVU_ROUTE_THREADS``), alone on
+the machine but for bench and mutant jobs of one or two threads. Pin access took 10 minutes, and
+each of the router's passes took far longer than on run 3 at eight threads:
+
+========== ================ ============ ============ ================
+pass       violations after elapsed      CPU time     peak memory
+========== ================ ============ ============ ================
+0          48,576           66 minutes   6 h 28 min   44,231 MB
+1          7,376            92 minutes   9 h 1 min    47,460 MB
+2          5,384            66 minutes   6 h 30 min   47,460 MB
+3          436              44 minutes   4 h 22 min   47,460 MB
+4          87               10 minutes   45 min       47,460 MB
+5          19               14 minutes   21 min       47,460 MB
+6          19               7 minutes    9 min        47,460 MB
+========== ================ ============ ============ ================
+
+Run 3 at eight threads went from 48,072 violations to 5,512, 3,637 and 102 in 26, 25, 15 and 6
+minutes, with 3 h 14 min, 3 h 6 min, 1 h 48 min and 43 min of CPU time. The first pass's
+violations were in the same number, but each pass took twice to three times the CPU time, and the
+violations fell more slowly (Metal2 ``eolKeepOut``, short and spacing violations were most of
+them). Global route had put 27% of Metal2's and 37% of Metal3's resources to use, against 7% and 8%
+on Metal6 and Metal7, with the platform's flat adjustment of 0.25 on every layer. The cause of the
+slower passes was not found in this pass. Two likely ones were not checked. The first is the
+hold buffers and delay chains packed beside the SRAMs' pins, which the tree and the repairs put
+into the 10.8 um pin channels. The second is the crowding of Metal2 and Metal3, which a higher
+adjustment on those layers would move up.
+
+C6 is not met. At six threads the router's peak was 47,460 MB (46.3 GiB) of the machine's
+48,327 MB (47.2 GiB), which leaves 0.9 GiB free, against the 6 GiB asked. Run 3 at eight threads
+peaked at 46,756 MB, so two threads fewer saved nothing that shows: the router's memory follows
+the design's routing state, not its threads. With 1.1 GB left during pass 1, a swap file of
+16 GiB was added to the machine as a guard against the out-of-memory killer. Its use read 0 at
+each of six readings in passes 1 to 3 and at every 20 s sample from pass 3 on, and it was removed
+once the route had stopped. The fix has to come
+from the routing state: fewer cells crowded at the SRAM pins (the SRAM clock pins
+earlier, so that their write data need fewer hold buffers) and less of Metal2 and Metal3 in use.
+
+The route was stopped in its seventh pass, the first on stubborn tiles, 5 hours 19 minutes after it
+started: 19 violations had stood through passes 5 and 6, and pass 7 had reached 10% in 6 minutes,
+so it could not end before this pass had to close. No routed database was written, and run 6 is
+judged at global route only. The next attempt routes run 6 again only with the causes above
+looked at first, at placement or global route: where the 19 stubborn violations sit (the router's
+report was not written), and how many of the hold buffers and delay cells stand in the SRAM pin
+channels.

@@ -13,10 +13,9 @@ passes the command's whole sign-off run (SIGNOFF PASS, 26 checks). The top on th
 again and given a clock tree that is balanced by hand around its 537 clock gates (top run 6): the
 top's flops sit at 496 ps mean at SS, every group within 100 ps, and global route has no
 overflow and meets hold at both corners (setup misses by 17.7 ps on one endpoint at SS, and skew
-at SS is 102.7 ps on the estimated routes). Its detailed routing and sign-off are still open. The
-top's last routed database, and its last sign-off run, are those of top run 3 on the first pass's
-RTL after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in
-`signoff/pending`.
+at SS is 102.7 ps on the estimated routes). Its detailed route at six threads was stopped after 5 hours 19 minutes with 19 violations left in the router's seventh pass, two to three times slower than run 3's route and at 46.3 of the machine's 47.2 GiB, so no routed database of the gated top exists yet (`runs/closure_pass.rst`). Its ECO round and sign-off are still open. The
+top's last routed database with a sign-off run is that of top run 3 on the first pass's RTL,
+after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in `signoff/pending`.
 
 ![svu_chan routed, partition run 16: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 3: four partitions on the south edge, line-buffer banks and pointer caches in a row above them, the view and request logic to the north](doc/images/svu_top_routed.png)
@@ -49,7 +48,7 @@ pair routed together.
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes | partition bench, `make wander` on the gated RTL |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, `make wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 19 default draw, 29 / 19 draw 2, 28 / 20 draw 3 | 28 / 20 default draw, 27 / 18 draw 2, 27 / 18 draw 3 (each of draw 3's five survivors has a test since) | sign-off mutants, gated RTL, benches of `e0194fe` and before |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (bench of `e42887d`), 27 / 18 draw 2, 27 / 18 draw 3 (benches of `e0194fe` and before; each of draw 3's five survivors has a test since) | sign-off mutants, gated RTL |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops, 8 through the partitions, data inputs held low | `make scan-sim-chan` on partition run 16, `make scan-sim` on top run 3 |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 185 mW (run 2) | sign-off power |
@@ -82,14 +81,18 @@ Closed:
   its failing case), the scan shift simulation with every data input at random, the
   integration notes (`doc/integration.rst`) with a table of every exception and its reason,
   `make pin-order` and `make views`;
-- the benches: the top's ten runs take 52 to 55 s (131 s before), every survivor of the top's draw
-  3 and one of the partition's draw 2 has a test that kills it, and CI (`.ci/run` on a clean clone
+- the benches: the top's ten runs took 52 to 55 s (131 s before) and a slots run was added that
+  holds 110 line-buffer slots (`make slots`); every survivor of the top's draw 3, the partition's
+  draw 2 rows 2 and 3 and the partition default draw's startup count has a test that kills it
+  (the partition's draws catch 30 / 20, 29 / 20 and 28 / 20 on the bench of `e42887d`), and CI (`.ci/run` on a clean clone
   with an empty HOME) passed in 711 s on `309fd51` and 738 s on `c5d7ed3`.
 
 Open (each with its figure in `signoff/pending` or its record):
 - the top on the new RTL is not yet routed in detail: run 6's global route misses setup by 17.7 ps
   on one endpoint at SS and its core_clk skew at SS is 102.7 ps; its SRAM clock pins come up to
-  95 ps after the flops at FF, which cost about 6,000 hold buffers before and at global route
+  95 ps after the flops at FF, which cost about 6,000 hold buffers before and at global route;
+  its detailed route was stopped with 19 violations after 5 hours 19 minutes, at a peak of
+  47,460 MB at six threads, so the router's memory (C6) is not yet within 6 GiB of free memory
   (`runs/closure_pass.rst`, top run 6);
 - the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain links
   between the gated leaves (the top's link order by clock net is the fix to try there, or a
@@ -99,10 +102,12 @@ Open (each with its figure in `signoff/pending` or its record):
   abstracts, all to be judged again on the routed top of the new RTL;
 - flat timing, read-clock insertion and utilization of the top through both levels, not yet
   measured on the new RTL;
-- the top bench's 52 to 55 s against the command's guidance of 40 s; mutant survivors without a
-  test: the partition's draw 2 rows 1 and 3 and draw 3 rows 4 and 5, the top's draw 2 rows 6 to 10
-  (`runs/closure_pass.rst`, most of them judged unobservable at the ports by reading, not by a
-  proof);
+- the top bench's eleven runs at 51 to 58 s against the command's guidance of 40 s; mutant
+  survivors without a test: the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
+  draw 2 rows 6 to 10 (`runs/closure_pass.rst`, judged unobservable at the ports by reading, not by
+  a proof), and the top default draw's two (the reset value of `free_valid` in
+  `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s slot release); the
+  top's draws 2 and 3 are not yet run on the final bench;
 - release 1.0 is not made: it waits for the top on the new RTL.
 
 ## Building and testing
@@ -120,7 +125,9 @@ Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-stat
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views`, with `files.txt` naming each file and the database it came from |
 | `make signoff` | both levels from a clean checkout to GDS, the top's early check, the sign-off command on the partition and then the top, and the project's own scripts with their failing cases |
 | `make signoff-scripts`, `make scan-sim`, `make xprop`, `make wander` | the project's own sign-off scripts, the scan shift simulation, the four-state simulation and the wander run with its latency probe, each with a `-fails` target that must fail on a bad input |
+| `make slots`, `make bench-fails` | the top bench's slots run with its probe of the line-buffer slots in use, and the benches' failing cases at both levels |
 | `make pin-order` | `doc/pin_order.rst` from the routed databases |
+| `make pictures` | the layout pictures in `doc/images` from both levels' final databases |
 | `make model` | the protocol models |
 
 `build/` holds every result and is not committed.
