@@ -192,11 +192,18 @@ views: chan-views top-views
 PICTURE_TOP_DB = $(TOP_SIGNED)/6_final.odb
 PICTURE = SVU_PICTURE_DB=$(1) SVU_PICTURE_PNG=$(2) xvfb-run -a $(OPENROAD) scripts/layout_picture.tcl
 
-.PHONY: pictures
+PICTURE_UNITS_DB = $(TOP_RESULTS)/5_1_grt.odb
+
+.PHONY: pictures picture-units
 
 pictures:
 	$(call PICTURE,$(CHAN_RESULTS)/6_final.odb,doc/images/svu_chan_routed.png)
 	$(call PICTURE,$(PICTURE_TOP_DB),doc/images/svu_top_routed.png)
+
+# the units' picture is drawn large enough for every cell to show, and then scaled down
+picture-units:
+	SVU_PICTURE_DB=$(PICTURE_UNITS_DB) SVU_PICTURE_PNG=build/svu_top_units.png xvfb-run -a $(OPENROAD) scripts/unit_picture.tcl
+	convert build/svu_top_units.png -resize 45% doc/images/svu_top_units.png
 
 # floorplan and scan targets
 CHECK = $(OPENROAD) scripts/check_floorplan.tcl

@@ -18,7 +18,7 @@ top's last routed database with a sign-off run is that of top run 3 on the first
 after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in `signoff/pending`.
 
 ![svu_chan routed, partition run 16: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
-![svu_top routed, top run 3: four partitions on the south edge, line-buffer banks and pointer caches in a row above them, the view and request logic to the north](doc/images/svu_top_routed.png)
+![svu_top, top run 6 at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
 
 ## Targets and measured results
 
@@ -114,7 +114,7 @@ Open (each with its figure in `signoff/pending` or its record):
 
 Tools the project needs, as installed on the build machine: the sign-off command
 `signoff`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-state simulation loads a small VPI module that watches every clock gate), and for `make model` the Debian package `rumur`.
+Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-state simulation loads a small VPI module that watches every clock gate), for `make model` the Debian package `rumur`, and for `make pictures` and `make picture-units` `xvfb-run` and ImageMagick.
 
 | command | what it does |
 |---|---|
@@ -127,7 +127,7 @@ Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-stat
 | `make signoff-scripts`, `make scan-sim`, `make xprop`, `make wander` | the project's own sign-off scripts, the scan shift simulation, the four-state simulation and the wander run with its latency probe, each with a `-fails` target that must fail on a bad input |
 | `make slots`, `make bench-fails` | the top bench's slots run with its probe of the line-buffer slots in use, and the benches' failing cases at both levels |
 | `make pin-order` | `doc/pin_order.rst` from the routed databases |
-| `make pictures` | the layout pictures in `doc/images` from both levels' final databases |
+| `make pictures`, `make picture-units` | the layout pictures in `doc/images` from both levels' final databases, and the top's units picture from its global route |
 | `make model` | the protocol models |
 
 `build/` holds every result and is not committed.
