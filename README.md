@@ -85,7 +85,7 @@ Closed:
   holds 110 line-buffer slots (`make slots`); every survivor of the top's draw 3, the partition's
   draw 2 rows 2 and 3 and the partition default draw's startup count has a test that kills it
   (the partition's draws catch 30 / 20, 29 / 20 and 28 / 20 on the bench of `e42887d`), and CI (`.ci/run` on a clean clone
-  with an empty HOME) passed in 711 s on `309fd51` and 738 s on `c5d7ed3`.
+  with an empty HOME) passed in 711 s on `309fd51`, 738 s on `c5d7ed3` and 647 s on `e42887d` (later commits change records, the README, pictures and targets outside CI).
 
 Open (each with its figure in `signoff/pending` or its record):
 - the top on the new RTL is not yet routed in detail: run 6's global route misses setup by 17.7 ps
