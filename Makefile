@@ -125,9 +125,13 @@ top-global-route: top-cts
 	  flow/top/stage_report.tcl flow/corner_report.tcl -- \
 	  "$(TOP_ORFS_ROUTE) do-5_1_grt"
 
+# the router's memory follows the design, not its threads (top run 3 peaked at 46.8 GB on eight, run 6 at 47.5 GB
+# on six), and no second run fits beside it, so it takes twelve of the fifteen cores. Its passes are bounded at
+# nine (run 6 stood at 19 violations from its fifth pass on and was stopped in its eighth, 5 h 19 min in); what
+# the last pass leaves is mended by the ECO stage on the routed database
 top-route: top-global-route
 	scripts/stage $(TOP)/route.stamp $(TOP)/global_route.stamp flow/top/route_threads.tcl -- \
-	  "$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	  "$(TOP_ORFS_ROUTE) SVU_ROUTE_THREADS=12 DETAILED_ROUTE_END_ITERATION=9 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 top-final: top-route
 	scripts/stage $(TOP)/final.stamp $(TOP)/route.stamp $(CHAN)/views_final.stamp flow/top/final.mk \
