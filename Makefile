@@ -139,8 +139,8 @@ top-final: top-route
 	  "$(TOP_ORFS_FINAL) do-finish && $(TOP_ORFS_FINAL) do-gds"
 
 # closure round on the routed top: repairs on its final extraction, the touched nets routed again, and the final
-# report, extraction and GDS of that database as the variant that sign-off reads. The router runs at 4 threads,
-# since at this size it holds over 40 GB with the routed wires loaded
+# report, extraction and GDS of that database as the variant that sign-off reads. The router holds over 40 GB with
+# the routed wires loaded, whatever its threads, so it runs alone at twelve
 TOP_SIGNED = $(TOP)/results/asap7/svu_top/eco
 TOP_ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/eco.mk WORK_HOME=$(CURDIR)/$(TOP) FLOW_VARIANT=eco
 
@@ -154,10 +154,11 @@ top-eco: top-final
 	   cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNED)/6_eco_in.sdc && \
 	   $(foreach corner,slow fast,cp $(TOP_RESULTS)/6_final_$(corner).spef $(TOP_SIGNED)/6_eco_in_$(corner).spef && ) \
 	   cp $(TOP_RESULTS)/5_route.sdc $(TOP_SIGNED)/5_route.sdc && \
+	   cp $(TOP)/reports/asap7/svu_top/base/5_route_drc.rpt $(TOP_SIGNED)/6_eco_in_drc.rpt && \
 	   cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_SIGNED)/6_1_fill.sdc && \
 	   $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	   { [ ! -f $(TOP_SIGNED)/6_eco_placed.odb ] || \
-	     $(TOP_ORFS_ECO) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route; } && \
+	     $(TOP_ORFS_ECO) run NUM_CORES=12 RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route; } && \
 	   { [ ! -f $(TOP_SIGNED)/6_eco_swaps.txt ] || \
 	     $(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap; } && \
 	   $(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds"

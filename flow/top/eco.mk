@@ -5,9 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))final.mk
 export SVU_ECO_SLEW_MARGIN = 10
 export SVU_ECO_SETUP_MARGIN = 10
 export SVU_ECO_HOLD_MARGIN = 5
-# this round swaps thresholds only: buffers and sizes need the touched nets routed again, and the router on this
-# database holds over 40 GB for about an hour, which the machine gives only to a run of its own
-export SVU_ECO_REROUTE = 0
+# buffers and sizes as well as threshold swaps, since the nets that the router's last pass left in a violation are
+# routed again in any case
+export SVU_ECO_REROUTE = 1
 
 # hand-off views: the typical corner as well
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_chan_typical.lib

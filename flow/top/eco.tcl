@@ -108,7 +108,30 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $touched nets to route again"
+
+# nets that the router's last pass left in a violation lose their wires too, and are routed again
+set violations [open $::env(RESULTS_DIR)/6_eco_in_drc.rpt]
+set drc_nets {}
+foreach line [split [read $violations] \n] {
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net eq "NULL"} {
+      error "eco: no net [string range $source 4 end] from the router's violation report"
+    }
+    if {![$net isSpecial] && [lsearch -exact $drc_nets $net] < 0} {
+      lappend drc_nets $net
+    }
+  }
+}
+close $violations
+foreach net $drc_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again, [llength $drc_nets] of them from the router's violations"
 global_route -end_incremental
 
 # the router runs in a session of its own, without the extraction in memory: a round with both was stopped
