@@ -477,8 +477,8 @@ signoff-benches:
 	@python3 scripts/signoff/bench_figures.py $(BENCHES)/results.txt chan/offsets=$(BENCHES)/chan_offsets.log \
 	  chan/workload=$(BENCHES)/chan_workload.log top/wander=$(BENCHES)/top_wander.log
 
-# the top bench's wander run must fail on a partition that holds each pop for seven cycles, and on one whose elastic
-# buffers hold four entries. Verilator's $finish exits 0 either way, so the logs are judged
+# each bench must fail on an RTL copy that its sed script breaks, with the message that names the fault. Verilator's
+# $finish exits 0 either way, so the logs are judged
 BENCH_FAILS = build/bench-fails
 
 # $(1) case, $(2) RTL file that its sed script changes, $(3) message that the run must print, $(4) level, $(5) run
@@ -501,6 +501,8 @@ bench-fails:
 	@echo "bench-fails: the wander run rejects an elastic-buffer overflow (make wander-fails covers a beat over 12 cycles)"
 	$(call bench_fail_run,bench_chan_early_open,rtl/chan/svu_chan_control.sv,beats before the buffers open: edge,chan,resets)
 	@echo "bench-fails: the partition's resets run rejects write sides that open four cycles early"
+	$(call bench_fail_run,bench_chan_early_reset,rtl/chan/svu_chan_control.sv,reads [1-9][0-9]* after 0 beats since reset,top,resets)
+	@echo "bench-fails: the top's resets run rejects write sides that open one cycle early"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)

@@ -679,6 +679,7 @@ module svu_top_tb;
   bit core_checks_armed;
   int core_reset_cycles;
   longint core_release_cycle;
+  longint core_release_ps;
   bit first_ar_pending;
 
   // throughput measurement
@@ -686,6 +687,13 @@ module svu_top_tb;
   longint measure_start;
   longint measure_end;
   longint measure_beats;
+
+  function automatic void release_core();
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_release_ps = now_ps();
+    core_reset_cycles = 0;
+  endfunction
 
   function automatic void add_lines(tb_read read);
     foreach (read.options[i]) begin
@@ -1034,9 +1042,7 @@ module svu_top_tb;
         core_checks_armed = 1'b1;
       end
     end else if (core_rst_n !== 1'b1) begin
-      core_rst_n = 1'b1;
-      core_release_cycle = cycle;
-      core_reset_cycles = 0;
+      release_core();
     end
 
     // outputs held low in reset
@@ -1612,6 +1618,15 @@ module svu_top_tb;
       cycles(length);
       core_reset_request = 1'b0;
       cycles(1);
+    endtask
+
+    // core_rst_n rises on the last data instant of a core period instead of a quarter period after the edge
+    task automatic core_reset_late(int length);
+      core_reset_request = 1'b1;
+      cycles(length);
+      wait_until(data_instant(now_ps() + period_ps * 3 / 4));
+      core_reset_request = 1'b0;
+      release_core();
     endtask
 
     function automatic void add_slverr_option(tb_read read);
@@ -2670,17 +2685,23 @@ module svu_top_tb;
       wait_idle();
       check_core_registers();
 
-      // the PHY drives a beat on every lane until 9 core cycles after release, which the write sides must ignore
-      // because their enable rises 8 cycles after release and then crosses to the read clocks. One beat without a
-      // tag then reaches every channel, so each peak and each UNTAGGED counter reads 1
-      progress("resets: core_rst_n alone while idle clears counters and peaks, with the PHY busy at release");
-      phy_busy = 1'b1;
-      core_reset(256);
-      while (cycle - core_release_cycle < 9) begin
-        cycles(1);
+      // the partitions must ignore every beat captured less than 10 core cycles after core_rst_n rises, so the PHY
+      // drives a beat on every lane up to that bound. A lane picks its beat a third of a period ahead of its edge,
+      // and phy_busy falls that much earlier. The late release moves the bound as close to the next core edge as it
+      // can go, and four releases meet the read clocks at different phases. STATUS and PEAK must then show no beat
+      // and no flag. One beat without a tag then reaches every channel, so each peak and each UNTAGGED counter reads 1
+      progress({"resets: core_rst_n alone while idle clears counters and peaks, with the PHY busy for 10 cycles after ",
+                "each of 4 releases"});
+      for (int round = 0; round < 4; round++) begin
+        phy_busy = 1'b1;
+        core_reset_late(256);
+        wait_until(core_release_ps + 10 * period_ps - period_ps / 3);
+        phy_busy = 1'b0;
+        cycles(40);
+        apb_expect(12'h004, STATUS_READY);
+        void'(apb_queue(1'b0, 12'h008, '0, CHECK_PEAK));
+        apb_wait();
       end
-      phy_busy = 1'b0;
-      cycles(40);
       untagged_beats();
       check_core_registers();
 
@@ -3120,6 +3141,7 @@ module svu_top_tb;
     core_reset_cycles = 0;
     apb_reset_cycles = 0;
     core_release_cycle = 0;
+    core_release_ps = 0;
     first_ar_pending = 1'b0;
     measuring = 1'b0;
     rready_percent = 100;
