@@ -539,3 +539,131 @@ judged at global route only. The next attempt routes run 6 again only with the c
 looked at first, at placement or global route: where the 19 stubborn violations sit (the router's
 report was not written), and how many of the hold buffers and delay cells stand in the SRAM pin
 channels.
+
+Top run 6, second detailed route
+--------------------------------
+
+The router's report after its fifth pass placed the 19 stubborn violations: 16 at x = 60 um,
+y = 164 to 168 um, among the gated clock nets of ``u_request.u_tag_table`` bank 2 (the entries'
+``clknet_0`` and leaf nets, with their double-spacing rule, and VSS), and three at x = 39 to 46 um,
+y = 94 to 99 um. Run 6's global route was routed again in detail, unchanged, at a pinned twelve
+threads with the passes bounded at nine (``make top-route``), since the first attempt had shown
+that the router's memory does not follow its threads and no second run fits beside it. The
+ECO stage was made ready to take the nets of any violations left after the last pass.
+
+========== ================ ============ ============ ================
+pass       violations after elapsed      CPU time     peak memory
+========== ================ ============ ============ ================
+0          48,576           38 minutes   7 h 23 min   45,826 MB
+1          7,376            50 minutes   9 h 37 min   46,829 MB
+2          5,384            41 minutes   7 h 47 min   46,829 MB
+3          436              24 minutes   4 h 38 min   46,829 MB
+4          87               9 minutes    52 min       46,829 MB
+5          19               15 minutes   23 min       46,829 MB
+6          19               7 minutes    10 min       46,829 MB
+7          0                22 minutes   4 h 12 min   46,829 MB
+========== ================ ============ ============ ================
+
+Every pass left exactly the violations of the first attempt at six threads, so the result does
+not depend on the thread count, and twelve threads took passes 0 to 3 in 153 minutes against 268.
+The stubborn tiles' pass (7) cleared the last 19 in 22 minutes. The route took 3 h 27 min in all
+(pin access 5 minutes), with 981,338 um of wire and 1,439,146 vias, and ended clean.
+
+C6 is still not met. The resident peak was 46,829 MB (45.7 GiB) of 48,327 MB, 1.5 GiB free against
+the 6 GiB asked. The 16 GiB swap file was added again as a guard, and mutant draws of one or two
+threads ran beside the router, so swap held up to 3.8 GB in passes 1 to 3. The memory grows in
+pass 0 from 5.2 GB after track assignment to 43.6 GB, the same at six, eight and twelve threads.
+Its cause inside the router was not found.
+
+Top run 6, final
+----------------
+
+The final stage (``make top-final``, 24 minutes) extracted the routed top at each corner and
+timed it on the partition's views:
+
+=================================== ============================================================
+figure                              top run 6, final
+=================================== ============================================================
+setup                               -12.2 ps SS (TNS -36.6 ps, 6 endpoints: ``u_view.u_gather_out``
+                                    ``.wait_count_low``, two gate enables of ``u_request.u_ptr_cache``
+                                    entry 1, ``u_view.u_beat_former.at_least[32]`` and
+                                    ``u_request.u_walker.present[0]``), +28.5 ps FF
+hold                                -1.4 ps SS on ``u_regs.region_desc[318]`` (from the APB write
+                                    data), +2.1 ps FF
+core_clk at the top's flops, SS     471.9 ps mean, 427.6 to 531.6 ps (104.0 ps), latest derated
+                                    573.8 ps
+core_clk at the SRAM pins, SS       505.1 ps mean, latest derated 585.9 ps
+core_clk at the partitions, SS      465.5 ps mean of the pins plus the partition's view latency
+spread of mean arrivals, all sinks  116.0 ps SS (427.6 to 543.6 ps), 98.6 ps FF
+slew violations                     74 (read by the ECO stage)
+cells                               26,162 flops, 562 clock gates, 6,225 clock buffers and 1,398
+                                    clock inverters, 25,000 repair buffers, 75,426 other cells
+standard-cell area                  20,265 um2 (with taps), 54% of the core with the macros
+=================================== ============================================================
+
+Setup and hold are for the ECO stage. The core_clk spread of 116 ps at SS misses the 100 ps of the
+specification. It comes from the tree, which the ECO does not change: the flops' mean arrivals
+run from 427.6 to 531.6 ps and the SRAM pins' up to 543.6 ps. The SRAM clock pins are the latest
+sinks, as foreseen from the tree (599.8 ps latest derated after the tree, 585.9 ps routed). The
+utilization of 54% is over the 52% asked (C5), with 25,000 repair buffers (how many serve hold
+was not counted).
+
+Top bench survivors on the final bench
+--------------------------------------
+
+The top default draw's two survivors and draw 3's five were worked again from the interface
+specification and the RTL, each mutation applied by hand to a scratch copy of the RTL and all
+eleven top runs built against it. Every run passes on the unchanged RTL.
+
+=== ============================================= ===========================================
+#   mutant (draw)                                 outcome
+=== ============================================= ===========================================
+12  ``free_valid`` of ``u_view.u_idx_reader``     unobservable, by reading: its only effect is
+    ``.u_stream`` resets to 1 (top, default)      one release that reaches the free list two
+                                                  cycles after reset, when all 128 slots are
+                                                  free and none can have been handed out; a
+                                                  scratch probe in the free list saw the full
+                                                  mask and nothing taken at every such
+                                                  release in all eleven runs
+13  ``gather_free`` stuck at 0 in ``u_view``'s    unobservable, by reading: stuck for every
+    release of one slot (top, default)            slot, the workload run stalls (tried), so
+                                                  the survivor loses one slot once; 127 slots
+                                                  remain, no run holds more than 110 and the
+                                                  records can hold about 112 (row 10), and no
+                                                  slot number reaches a port
+14  ``fill_poison`` bit 258 stuck at 0 (top, 3)   caught by the stress run (``expected resp 2``
+                                                  ``... seen resp 0`` on beat 5)
+15  fill state ``hit`` bits 457 and 60 stuck in   caught by the stress run (beats 5 and 12)
+    the poison update (top, 3)
+16  ``u_chan0`` lane 0 read-pointer synchronizer  caught by the resets run (``channel 0 lane 0
+    bit 0 stuck at 1 (top, 3)                     reads 0 after 1 beats since reset``)
+17  a constant bit of ``u_chan2``'s startup       start-up count reset to 4: caught by the
+    count in reset (top, 3)                       resets run. Reset to 1 or 2 (the write
+                                                  sides open one or two cycles early): missed,
+                                                  and now caught
+=== ============================================= ===========================================
+
+Rows 14 to 16 and the reset value of 4 were caught by the bench of commit ``e42887d`` already. For
+row 17 the resets run now releases ``core_rst_n`` on the last data instant of a core period, four
+times, with the PHY driving a beat on every lane up to 10 core cycles after each release, which
+the partitions must ignore by the interface specification. STATUS and PEAK must show no beat and no
+flag after each release. A count reset to 1 or 2 then fails with ``channel 2 lane 0 reads 1 after
+0 beats since reset``. The failing case (``tests/cases/bench_chan_early_reset.sed``, start-up
+count reset to 1) runs in ``make bench-fails``. By reading, one release catches a lane that opens
+one cycle early on about 70% of the read clock's phases; the case failed within two releases on
+every one of 16 channel and seed pairs tried. The changed part of the resets run grew from 1,516
+to 2,967 core cycles, and the eleven runs took 53 s in all (48 to 57 s before, under the router's
+load), still above the command's guidance of 40 s. Line and branch coverage stay at 99.90% and
+99.34% (``--only bench,coverage``, 24 of 24 bench items).
+
+Slot mutants of the line buffer stay beyond the bench: no run goes past about 110 of the 128
+slots, the bench reaches nothing inside the design, and the mutant runs carry no assertions.
+
+The top's draw 2 on this bench (commit ``fd72625``, ``--only mutants --seed 2 -j 2``, 47 minutes
+beside the router) caught 27 of 30 (one more proved equivalent) and 18 of 20 in control logic.
+Its five survivors are rows 6 to 10 of the table before: the walker's ``walk_first_beat[10]``, the
+bank arbiter's lane constant, ``u_chan0`` lane 0's ``opened`` synchronizer stuck at 1, the
+uncorrectable counter's load enable and the fill state's ``hit`` for slots 112 to 127
+(``write_high[7]`` stuck at 0), all judged unobservable at the ports by reading.
+The top's draw 3 on the same bench (``--seed 3 -j 2``, 42 minutes beside the router) caught 30 of
+30 and 20 of 20 in control logic, one more of each proved equivalent.

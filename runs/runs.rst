@@ -40,6 +40,8 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run6``        svu_top  clock tree   +2.8     0        -93.5 FF  n/a      n/a        not read
 ``top_run6``        svu_top  global route -17.7    -0.018   +4.4 FF   0        n/a        not read
 ``top_run6``        svu_top  detailed     n/a      n/a      n/a       0        19 (stop)  not read
+``top_run6``        svu_top  detailed     n/a      n/a      n/a       0        0 (router) not read
+``top_run6``        svu_top  final        -12.2    -0.037   -1.4 SS   0        0 (router) 20,265
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
