@@ -608,6 +608,29 @@ sinks, as foreseen from the tree (599.8 ps latest derated after the tree, 585.9 
 utilization of 54% is over the 52% asked (C5), with 25,000 repair buffers (how many serve hold
 was not counted).
 
+Top run 6, ECO round
+--------------------
+
+The ECO stage (``make top-eco``) read the final database with each corner's extraction. Its
+repairs, timed on that extraction before any new routing:
+
+==================================== ========== ==================== ==========
+step                                 setup, SS  hold                 slew
+==================================== ========== ==================== ==========
+before                               -12.2 ps   -1.4 ps              74 pins
+``repair_design`` (8 buffers, 7 nets) -11.4 ps   -1.4 ps              0
+threshold swaps (7 cells)            +13.3 ps   -1.4 ps              0
+hold repair (9 buffers)              +13.3 ps   +5.1 ps              0
+==================================== ========== ==================== ==========
+
+That left 33 nets to route again (none from router violations, since the route had ended
+clean). Its router, at twelve threads in a session of its own, did not route those nets alone:
+its first pass went through the whole top, with 916 violations at 30% after 11 minutes and
+44.8 GB in use, at the pace of the first pass of a full route. It was stopped, since it could not
+end before this pass had to close, and no ECO database was written. The cause is still to be
+found. The router may not take the database's wires as routed, or the guides that the ECO
+session leaves may cover every net.
+
 Top bench survivors on the final bench
 --------------------------------------
 

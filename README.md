@@ -13,7 +13,12 @@ passes the command's whole sign-off run (SIGNOFF PASS, 26 checks). The top on th
 again and given a clock tree that is balanced by hand around its 537 clock gates (top run 6): the
 top's flops sit at 496 ps mean at SS, every group within 100 ps, and global route has no
 overflow and meets hold at both corners (setup misses by 17.7 ps on one endpoint at SS, and skew
-at SS is 102.7 ps on the estimated routes). Its detailed route at six threads was stopped after 5 hours 19 minutes with 19 violations left in the router's seventh pass, two to three times slower than run 3's route and at 46.3 of the machine's 47.2 GiB, so no routed database of the gated top exists yet (`runs/closure_pass.rst`). Its ECO round and sign-off are still open. The
+at SS is 102.7 ps on the estimated routes). Routed again at twelve threads, it ended clean after
+3 hours 27 minutes (peak 45.7 of the machine's 47.2 GiB). Its final extraction misses setup by
+12.2 ps at SS on six endpoints and hold by 1.4 ps on one, and core_clk's mean arrivals spread
+over 116.0 ps at SS against 100 ps. The ECO round's repairs on that extraction met setup (+13.3 ps, by threshold swaps),
+hold (+5.1 ps, 9 buffers) and slew (8 buffers), but its router began a new route of the whole top
+for the 33 touched nets and was stopped, so there is no ECO database yet. The gated top has had no sign-off run yet. The
 top's last routed database with a sign-off run is that of top run 3 on the first pass's RTL,
 after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in `signoff/pending`.
 
@@ -27,16 +32,17 @@ clock gates and the flow of commit `605e558`, signed off by the command's whole 
 `runs/signoff.csv`, `runs/closure_pass.rst`). Top run 3 is the first pass's RTL (commit
 `1f5d013`), its flow of commit `70a47c4` and the ECO stage of commit `f7cd6af`, with every
 sign-off check but DRC on its fixed ECO database (`runs/top_third_pass.rst`). Top run 6 is the
-gated RTL with the flow of commit `6e20ab3`, placed, with its clock tree built and repaired, and
-judged at global route (`runs/closure_pass.rst`); it has no sign-off figures yet. Flat figures
+gated RTL with the flow of commit `6e20ab3` to global route, routed in detail by that of commit
+`2cb2fa7` and given its ECO round by that of `b9cf95b` (`runs/closure_pass.rst`); its figures are
+the flow's own, and it has no sign-off figures yet. Flat figures
 through both levels are from `make signoff-scripts` on top run 3 and partition run 11, the last
 pair routed together.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 3: +10.6 ps SS, +11.0 ps FF, both modes; run 6 at global route: -17.7 ps SS on one endpoint, +28.3 ps FF | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 at global route: met, +8.8 ps SS and +4.4 ps FF | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 at global route: top flops 508.8 ps mean, 456.5 to 559.2 ps (skew 102.7 ps) at SS; after the tree 496.4 ps mean (skew 99.6 ps), partitions' flops 497 to 501 ps, latest SRAM pin 599.8 ps with the late derate; routed run 3: 463.3 ps / 46.8 ps | top run 6 record; `make signoff-scripts` on top run 3 |
+| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 3: +10.6 ps SS, +11.0 ps FF, both modes; run 6 final: -12.2 ps SS on 6 endpoints, +28.5 ps FF; ECO repairs before their route: +13.3 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
+| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 final: -1.4 ps SS on one APB input, +2.1 ps FF; ECO repairs before their route: +5.1 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 final: latest 585.9 ps derated (an SRAM pin); mean arrivals of all 25,472 sinks from 427.6 to 543.6 ps, spread 116.0 ps at SS and 98.6 ps at FF; routed run 3: 463.3 ps / 46.8 ps | top run 6 record (flow's own figures, not yet flat); `make signoff-scripts` on top run 3 |
 | rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 3 and partition run 11: latest derated 364.7 ps | partition run 16 (flow), `make signoff-scripts` on top run 3 |
 | Gray pointer bit-to-bit skew | <= 250 ps | 21.5 ps SS | | `make signoff-scripts`, top run 3 with partition run 11 |
 | SLVT share of cells | <= 35% | 15.2% | 3.2% | `make signoff-scripts`, partition run 11, top run 2 |
@@ -48,12 +54,12 @@ pair routed together.
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes | partition bench, `make wander` on the gated RTL |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, `make wander` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (bench of `e42887d`), 27 / 18 draw 2, 27 / 18 draw 3 (benches of `e0194fe` and before; each of draw 3's five survivors has a test since) | sign-off mutants, gated RTL |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw, 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops, 8 through the partitions, data inputs held low | `make scan-sim-chan` on partition run 16, `make scan-sim` on top run 3 |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 185 mW (run 2) | sign-off power |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,503 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 4 |
-| utilization | 58% / 52% on the final database | 71% (58% at placement) | 54.2% (run 3); run 6 placed at 50% | `make signoff-scripts`, run records |
+| utilization | 58% / 52% on the final database | 71% (58% at placement) | 54.2% (run 3); run 6: 54% on its final database (placed at 50%) | `make signoff-scripts`, run records |
 | die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 (run 4) | floorplans of partition run 16 and top run 4 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
@@ -81,33 +87,38 @@ Closed:
   its failing case), the scan shift simulation with every data input at random, the
   integration notes (`doc/integration.rst`) with a table of every exception and its reason,
   `make pin-order` and `make views`;
-- the benches: the top's ten runs took 52 to 55 s (131 s before) and a slots run was added that
-  holds 110 line-buffer slots (`make slots`); every survivor of the top's draw 3, the partition's
-  draw 2 rows 2 and 3 and the partition default draw's startup count has a test that kills it
-  (the partition's draws catch 30 / 20, 29 / 20 and 28 / 20 on the bench of `e42887d`), and CI (`.ci/run` on a clean clone
-  with an empty HOME) passed in 711 s on `309fd51`, 738 s on `c5d7ed3` and 647 s on `e42887d` (later commits change records, the README, pictures and targets outside CI).
+- the top's detailed route on the gated RTL: run 6 routed clean at a pinned twelve threads in
+  3 hours 27 minutes, with the same violations after each pass as at six threads;
+- the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run now
+  releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
+  open one cycle early (missed before, failing case in `make bench-fails`); the top's draw 3
+  catches 30 / 20 on the bench of `fd72625`, and the partition's draws 30 / 20, 29 / 20 and
+  28 / 20 on the bench of `e42887d`. CI (`.ci/run` on a clean clone with an empty HOME) passed
+  in 647 s on `e42887d` and in 861 s on `fd72625`, beside the top's ECO round (later commits
+  change records, the README, pictures and targets outside CI).
 
 Open (each with its figure in `signoff/pending` or its record):
-- the top on the new RTL is not yet routed in detail: run 6's global route misses setup by 17.7 ps
-  on one endpoint at SS and its core_clk skew at SS is 102.7 ps; its SRAM clock pins come up to
-  95 ps after the flops at FF, which cost about 6,000 hold buffers before and at global route;
-  its detailed route was stopped with 19 violations after 5 hours 19 minutes, at a peak of
-  47,460 MB at six threads, so the router's memory (C6) is not yet within 6 GiB of free memory
-  (`runs/closure_pass.rst`, top run 6);
+- the gated top after routing (top run 6, `runs/closure_pass.rst`): the ECO round, whose repairs meet setup, hold and slew on the final
+  extraction but whose router reroutes the whole top for 33 nets (stopped at 30% of its first
+  pass after 11 minutes, at 44.8 GB); core_clk's mean
+  arrivals spread over 116.0 ps at SS against 100 ps, with the SRAM clock pins the latest sinks
+  (the tree's SRAM feed is the fix to try); the final database is at 54% against 52% (C5); the
+  router peaked at 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and twelve
+  threads alike; no sign-off run and no flat timing on it yet;
 - the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain links
   between the gated leaves (the top's link order by clock net is the fix to try there, or a
   larger outline within the 4,925 um2 ceiling);
 - top run 3's sign-off misses (hold on six port-fed endpoints, clock-pin slew at TT on 19 pins,
   the RTL comparison) and the `tool:` row for the partition ports that the command reads as
-  abstracts, all to be judged again on the routed top of the new RTL;
+  abstracts, all to be judged again by a sign-off run on the routed gated top;
 - flat timing, read-clock insertion and utilization of the top through both levels, not yet
   measured on the new RTL;
-- the top bench's eleven runs at 51 to 58 s against the command's guidance of 40 s; mutant
-  survivors without a test: the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
-  draw 2 rows 6 to 10 (`runs/closure_pass.rst`, judged unobservable at the ports by reading, not by
-  a proof), and the top default draw's two (the reset value of `free_valid` in
-  `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s slot release); the
-  top's draws 2 and 3 are not yet run on the final bench;
+- the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
+  survivors without a test, each judged unobservable at the ports by reading, not by a proof
+  (`runs/closure_pass.rst`): the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
+  draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
+  `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
+  slot);
 - release 1.0 is not made: it waits for the top on the new RTL.
 
 ## Building and testing
