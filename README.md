@@ -35,17 +35,17 @@ sign-off check but DRC on its fixed ECO database (`runs/top_third_pass.rst`). To
 gated RTL with the flow of commit `6e20ab3` to global route, routed in detail by that of commit
 `2cb2fa7` and given its ECO round by that of `b9cf95b` (`runs/closure_pass.rst`); its figures are
 the flow's own, and it has no sign-off figures yet. Flat figures
-through both levels are from `make signoff-scripts` on top run 3 and partition run 11, the last
-pair routed together.
+through both levels are from `make signoff-scripts` on top run 6's final database (no ECO) and
+partition run 16.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
 | setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 3: +10.6 ps SS, +11.0 ps FF, both modes; run 6 final: -12.2 ps SS on 6 endpoints, +28.5 ps FF; ECO repairs before their route: +13.3 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 final: -1.4 ps SS on one APB input, +2.1 ps FF; ECO repairs before their route: +5.1 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 final: latest 585.9 ps derated (an SRAM pin); mean arrivals of all 25,472 sinks from 427.6 to 543.6 ps, spread 116.0 ps at SS and 98.6 ps at FF; routed run 3: 463.3 ps / 46.8 ps | top run 6 record (flow's own figures, not yet flat); `make signoff-scripts` on top run 3 |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 3 and partition run 11: latest derated 364.7 ps | partition run 16 (flow), `make signoff-scripts` on top run 3 |
-| Gray pointer bit-to-bit skew | <= 250 ps | 21.5 ps SS | | `make signoff-scripts`, top run 3 with partition run 11 |
-| SLVT share of cells | <= 35% | 15.2% | 3.2% | `make signoff-scripts`, partition run 11, top run 2 |
+| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 final: -1.4 ps SS on one APB input, +2.1 ps FF (flow); sign-off review: shift/SS -7.3 ps on 11 APB inputs, all else met; ECO repairs before their route: +5.1 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 final, flat: 585.9 ps (an SRAM's `rclk`) / 124.4 ps at SS; the flow's mean arrivals spread 116.0 ps at SS and 98.6 ps at FF; routed run 3: 463.3 ps / 46.8 ps | `make signoff-scripts` on top run 6's final database with partition run 16, and on top run 3 |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 6 and partition run 16: latest derated 317.8 ps, skew 10.7 ps (run 3 with partition run 11: 364.7 ps) | partition run 16 (flow), `make signoff-scripts` on top run 6's final database |
+| Gray pointer bit-to-bit skew | <= 250 ps | 21.1 ps SS | | `make signoff-scripts`, top run 6's final database with partition run 16 |
+| SLVT share of cells | <= 35% | 7.1% | 3.3% | `make signoff-scripts`, partition run 16, top run 6's final database |
 | static IR drop | 1% partition, 2% top | 0.34% | 1.40% | partition run 16 sign-off, top run 3 sign-off |
 | DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | LVS passes, DRC passes on the deck's sample of 178 windows (run 3 before its ECO) | sign-off |
 | clock-pin slew at TT | <= 60 ps | passes | 76.7 ps on 19 pins | sign-off clocks |
@@ -59,7 +59,7 @@ pair routed together.
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 185 mW (run 2) | sign-off power |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,503 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 4 |
-| utilization | 58% / 52% on the final database | 71% (58% at placement) | 54.2% (run 3); run 6: 54% on its final database (placed at 50%) | `make signoff-scripts`, run records |
+| utilization | 58% / 52% on the final database | 71.2% (58% at placement) | 54.3% on run 6's final database (placed at 50%); 54.2% on run 3 | `make signoff-scripts`, run records |
 | die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 (run 4) | floorplans of partition run 16 and top run 4 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
@@ -104,7 +104,11 @@ Open (each with its figure in `signoff/pending` or its record):
   arrivals spread over 116.0 ps at SS against 100 ps, with the SRAM clock pins the latest sinks
   (the tree's SRAM feed is the fix to try); the final database is at 54% against 52% (C5); the
   router peaked at 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and twelve
-  threads alike; no sign-off run and no flat timing on it yet;
+  threads alike; flat shift hold misses by 82.8 ps at FF on top flops fed by the partitions, which
+  take `scan_clk` straight from the port, about 160 ps ahead of the top's flops; the top's
+  floorplan read the placed partition's abstract, which differs from the routed one that sign-off
+  reads; only a review run of the command's timing and layout checks was made on its final
+  database (`runs/closure_pass.rst`);
 - the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain links
   between the gated leaves (the top's link order by clock net is the fix to try there, or a
   larger outline within the 4,925 um2 ceiling);
