@@ -16,10 +16,11 @@ overflow and meets hold at both corners (setup misses by 17.7 ps on one endpoint
 at SS is 102.7 ps on the estimated routes). Routed again at twelve threads, it ended clean after
 3 hours 27 minutes (peak 45.7 of the machine's 47.2 GiB). Its final extraction misses setup by
 12.2 ps at SS on six endpoints and hold by 1.4 ps on one, and core_clk's mean arrivals spread
-over 116.0 ps at SS against 100 ps. The ECO round's repairs on that extraction met setup (+13.3 ps, by threshold swaps),
-hold (+5.1 ps, 9 buffers) and slew (8 buffers), but its router began a new route of the whole top
-for the 33 touched nets and was stopped, so there is no ECO database yet. The gated top has had no sign-off run yet. The
-top's last routed database with a sign-off run is that of top run 3 on the first pass's RTL,
+over 116.0 ps at SS against 100 ps. The ECO round's repairs on that extraction met setup
+(+13.3 ps, by threshold swaps), hold (+5.1 ps, 9 buffers) and slew (8 buffers), but its router
+began a new route of the whole top for the 33 touched nets and was stopped, so there is no ECO
+database yet. The gated top has had only a review run of the command's timing and layout checks
+on its final database, and no sign-off run. The top's last routed database with a sign-off run is that of top run 3 on the first pass's RTL,
 after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in `signoff/pending`.
 
 ![svu_chan routed, partition run 16: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
@@ -98,10 +99,10 @@ Closed:
   change records, the README, pictures and targets outside CI).
 
 Open (each with its figure in `signoff/pending` or its record):
-- the gated top after routing (top run 6, `runs/closure_pass.rst`): the ECO round, whose repairs meet setup, hold and slew on the final
-  extraction but whose router reroutes the whole top for 33 nets (stopped at 30% of its first
-  pass after 11 minutes, at 44.8 GB); core_clk's mean
-  arrivals spread over 116.0 ps at SS against 100 ps, with the SRAM clock pins the latest sinks
+- the gated top after routing (top run 6, `runs/closure_pass.rst`): the ECO round, whose
+  repairs meet setup, hold and slew on the final extraction but whose router reroutes the whole
+  top for 33 nets (stopped at 30% of its first pass after 11 minutes, at 44.8 GB); core_clk's
+  mean arrivals spread over 116.0 ps at SS against 100 ps, with the SRAM clock pins the latest sinks
   (the tree's SRAM feed is the fix to try); the final database is at 54% against 52% (C5); the
   router peaked at 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and twelve
   threads alike; flat shift hold misses by 82.8 ps at FF on top flops fed by the partitions, which
@@ -109,14 +110,13 @@ Open (each with its figure in `signoff/pending` or its record):
   floorplan read the placed partition's abstract, which differs from the routed one that sign-off
   reads; only a review run of the command's timing and layout checks was made on its final
   database (`runs/closure_pass.rst`);
-- the partition's final utilization of 71% against 58%, from 2,805 hold buffers on chain links
+- the partition's final utilization of 71.2% against 58%, from 2,805 hold buffers on chain links
   between the gated leaves (the top's link order by clock net is the fix to try there, or a
   larger outline within the 4,925 um2 ceiling);
-- top run 3's sign-off misses (hold on six port-fed endpoints, clock-pin slew at TT on 19 pins,
-  the RTL comparison) and the `tool:` row for the partition ports that the command reads as
-  abstracts, all to be judged again by a sign-off run on the routed gated top;
-- flat timing, read-clock insertion and utilization of the top through both levels, not yet
-  measured on the new RTL;
+- top run 3's sign-off misses still to be judged on the gated top (clock-pin slew at TT on 19
+  pins, the RTL comparison); hold on the APB inputs into `u_regs.region_desc` (shift/SS -7.3 ps on
+  run 6's final database); the `tool:` row for the partition ports that the command reads as
+  abstracts, tried again on run 6 with the same 764 ports;
 - the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
   survivors without a test, each judged unobservable at the ports by reading, not by a proof
   (`runs/closure_pass.rst`): the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
