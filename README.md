@@ -49,7 +49,7 @@ partition run 16.
 | SLVT share of cells | <= 35% | 7.1% | 3.3% | `make signoff-scripts`, partition run 16, top run 6's final database |
 | static IR drop | 1% partition, 2% top | 0.34% | 1.40% | partition run 16 sign-off, top run 3 sign-off |
 | DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | LVS passes, DRC passes on the deck's sample of 178 windows (run 3 before its ECO) | sign-off |
-| clock-pin slew at TT | <= 60 ps | passes | 76.7 ps on 19 pins | sign-off clocks |
+| clock-pin slew at TT | <= 60 ps | passes | run 6 final: 188.8 ps on 41 pins, one leaf of the free flops' tree; run 3: 76.7 ps on 19 pins | sign-off clocks (run 6: review on its final database) |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL |
 | gather throughput | <= 12.0 cycles a beat | | 6.086 | top bench `+test=workload`, gated RTL |
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes | partition bench, `make wander` on the gated RTL |
@@ -113,8 +113,9 @@ Open (each with its figure in `signoff/pending` or its record):
 - the partition's final utilization of 71.2% against 58%, from 2,805 hold buffers on chain links
   between the gated leaves (the top's link order by clock net is the fix to try there, or a
   larger outline within the 4,925 um2 ceiling);
-- top run 3's sign-off misses still to be judged on the gated top (clock-pin slew at TT on 19
-  pins, the RTL comparison); hold on the APB inputs into `u_regs.region_desc` (shift/SS -7.3 ps on
+- clock-pin slew at TT of 188.8 ps on 41 pins (C4, a leaf of 17 flops that spans too far for its
+  driver), two shift exceptions on the PHY ports that match no path through the partition's
+  functional view, and the RTL comparison (run 3), still to be judged by a sign-off run; hold on the APB inputs into `u_regs.region_desc` (shift/SS -7.3 ps on
   run 6's final database); the `tool:` row for the partition ports that the command reads as
   abstracts, tried again on run 6 with the same 764 ports;
 - the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
