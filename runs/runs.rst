@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is the worst of the slow corner (SS, 5% derate,
 10% on the SRAMs' typical views) and the fast corner, from the flow's own report unless the
 sign-off command is named. Before the clock tree the clocks are ideal, and before routing the
-wires are estimated. Area is the standard-cell area of the level.
+wires are estimated. A review row gives the command's checks run on a database that it does not
+sign off, and an ECO row the repairs' own figures before their routing. Area is the standard-cell
+area of the level.
 
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow DRC        area (um2)
@@ -42,6 +44,8 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run6``        svu_top  detailed     n/a      n/a      n/a       0        19 (stop)  not read
 ``top_run6``        svu_top  detailed     n/a      n/a      n/a       0        0 (router) not read
 ``top_run6``        svu_top  final        -12.2    -0.037   -1.4 SS   0        0 (router) 20,265
+``top_run6``        svu_top  review       -12.2    -0.037   -7.3 SS   0        not run    20,009
+``top_run6``        svu_top  ECO          +13.3    0        +5.1 SS   n/a      stopped    not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -58,4 +62,5 @@ Records:
   and setup margins, synthesis with ``-nordff``), the ECO stage and its sign-off run.
 * ``closure_pass.rst``: clock gates at both levels, the lane delay ahead of the test
   multiplexer (partition runs 12 to 15 on the first pass's RTL), the partition on the gated RTL
-  (run 16) and the top's placement and trees on it (runs 4 to 6).
+  (run 16), the top's placement and trees on it (runs 4 to 6), run 6's route, final stage, ECO
+  repairs and the review of its final database by the command's timing and layout checks.
