@@ -78,7 +78,8 @@ Closed:
   checks every gate output;
 - the lane delay ahead of the lane's test multiplexer, on `rd_clk` only, and the lane target of
   300 ps set from the functional window alone; no shift-only hold buffer is left on a PHY input,
-  and the latest lane arrival is 291.5 ps before derate;
+  and the latest lane arrival is 291.5 ps before derate in the partition and 317.8 ps derated
+  flat through top run 6;
 - the partition on the new RTL, signed off by the command's whole run (SIGNOFF PASS, 26 checks);
 - the top's clock tree on the gated RTL: the builder's macro tree carries only the gates, and the
   gated branches, the free flops, the SRAMs and the partitions are balanced by hand to one target
