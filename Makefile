@@ -148,7 +148,7 @@ TOP_ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/eco.mk WORK_HOME=$(CURDI
 
 top-eco: top-final
 	scripts/stage $(TOP)/eco.stamp $(TOP)/final.stamp flow/top/eco.mk flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_wires.tcl \
-	  flow/top/eco_swap.tcl -- \
+	  flow/top/eco_swap.tcl flow/top/eco_flavour.tcl -- \
 	  "mkdir -p $(TOP_SIGNED) && rm -f $(TOP_SIGNED)/6_eco_placed.odb $(TOP_SIGNED)/6_eco_swaps.txt $(TOP_SIGNED)/6_1_fill.odb && \
 	   cp $(TOP_RESULTS)/6_final.odb $(TOP_SIGNED)/6_eco_in.odb && \
 	   cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNED)/6_eco_in.sdc && \

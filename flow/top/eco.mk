@@ -4,10 +4,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))final.mk
 # 43 pins' slew by up to 7%, both after the flow's own margins
 export SVU_ECO_SLEW_MARGIN = 10
 export SVU_ECO_SETUP_MARGIN = 10
-export SVU_ECO_HOLD_MARGIN = 5
-# buffers and sizes as well as threshold swaps, since the nets that the router's last pass left in a violation are
-# routed again in any case
-export SVU_ECO_REROUTE = 1
+# sign-off read the APB inputs' shift hold 5.9 ps worse than the flow's final report (top run 6)
+export SVU_ECO_HOLD_MARGIN = 10
+# threshold swaps alone, which touch no wire: on top run 6 the router, given 33 nets, began to route the whole top
+# again (three and a half hours at 45 GB); a hold swap to a slower flavour keeps this much setup slack at its output
+export SVU_ECO_REROUTE = 0
+export SVU_ECO_HOLD_SETUP_FLOOR = 40
 
 # hand-off views: the typical corner as well
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_chan_typical.lib

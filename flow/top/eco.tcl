@@ -9,6 +9,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 proc eco_figures {label} {
+  # a full update: the incremental one after swaps left stale required times
+  sta::find_timing_cmd 1
   set slews [sta::max_slew_violation_count]
   puts [format "eco: %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew violations" $label \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
@@ -48,7 +50,7 @@ remove_fillers
 global_route -start_incremental
 
 # slew first: after a timing repair in this session, repair_design stopped on a net's global route (RSZ-0074)
-if {[sta::max_slew_violation_count] > 0} {
+if {[sta::max_slew_violation_count] > 0 && $::env(SVU_ECO_REROUTE)} {
   repair_design -slew_margin $::env(SVU_ECO_SLEW_MARGIN) -cap_margin $::env(SVU_ECO_SLEW_MARGIN)
   eco_figures slew
 }
@@ -60,6 +62,17 @@ proc eco_clean {} {
 if {![eco_clean]} {
   repair_timing -setup -sequence vt_swap -setup_margin $::env(SVU_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   eco_figures "threshold swaps"
+}
+# without a new route, slew and hold are mended by threshold flavours alone
+if {!$::env(SVU_ECO_REROUTE)} {
+  source [file join [file dirname [info script]] eco_flavour.tcl]
+  if {[sta::max_slew_violation_count] > 0} {
+    svu_flavour_slew 3
+  }
+  svu_flavour_hold $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) 4
+  eco_figures "flavour swaps"
+  report_checks -path_delay min -digits 1
+  report_check_types -max_slew -violators
 }
 set swaps {}
 foreach inst [$block getInsts] {
