@@ -57,13 +57,6 @@ set_input_delay {*}$outside -min 0 [get_ports {axi_arvalid axi_arid[*] axi_aradd
 set_output_delay {*}$outside -max 4000 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast apb_prdata[*] apb_pready apb_pslverr ch*_ctl_req_valid ch*_ctl_req_addr[*] ch*_ctl_req_tag[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast apb_prdata[*] apb_pready apb_pslverr ch*_ctl_req_valid ch*_ctl_req_addr[*] ch*_ctl_req_tag[*]}]
 
-# PHY ports
-# the partitions' PHY capture flops take SI in shift, and their D pins keep the kit's unconditioned hold check,
-# so the PHY ports get one scan period and no hold check, as in the partition's shift constraints. the scan
-# shift simulation drives every data input at random in every shift cycle and checks each chain's stream
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {ch*_phy*}]
-set_false_path -hold -from [get_ports {ch*_phy*}]
-
 # resets
 # in test mode both reset pins pass their synchronizers and reach every flop; the tester holds them through a
 # shift, so they get one scan period and no hold check

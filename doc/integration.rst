@@ -294,7 +294,8 @@ Timing exceptions
 -----------------
 
 The hand-off constraints of each level and mode are ``constraints/svu_chan.func.sdc``,
-``svu_chan.shift.sdc``, ``svu_top.func.sdc`` and ``svu_top.shift.sdc``. Their exceptions are
+``svu_chan.shift.sdc``, ``svu_top.func.sdc`` and ``svu_top.shift.sdc``, and for shift timing
+through the partitions' netlists ``svu_top.shift_flat.sdc`` on top of the last. Their exceptions are
 listed below with the check that covers each. Exceptions between asynchronous clocks rest on the
 crossing structure, which the sign-off configuration lists crossing by crossing
 (``signoff/svu_chan.toml`` and ``signoff/svu_top.toml``). None of the constraints uses
@@ -488,10 +489,12 @@ assertion and are open items.
      - from ``core_rst_n``, ``apb_rst_n``
      - The resets are asserted without regard to scan_clk.
      - Open item, as above.
-   * - top shift
+   * - top shift, flat
      - ``set_max_delay 10000 -ignore_clock_latency``, ``set_false_path -hold``
      - from ``ch*_phy*``
-     - As in the partition's shift constraints, for the partitions' PHY capture flops.
+     - As in the partition's shift constraints, for the partitions' PHY capture flops. They stand
+       in ``svu_top.shift_flat.sdc``, which only timing through the partitions' netlists reads,
+       because the partition's timing view has no shift arc from these pins.
      - ``make scan-sim``, as above.
 
 The flow reads its own constraints from the clock tree on (``svu_chan.flow.sdc`` and

@@ -164,6 +164,9 @@ if {[catch {
 
   set ::clock_tree_built 1
   read_sdc [need $::env(SVU_SDC)]
+  if {[info exists ::env(SVU_FLAT_SDC)] && $::env(SVU_FLAT_SDC) ne ""} {
+    read_sdc [need $::env(SVU_FLAT_SDC)]
+  }
 
   # a clock gate whose SE is held at 1 passes no edge in OpenSTA, which would leave every gated register
   # untimed in shift: the case moves from the scan_en port to the scan flops' own SE pins
