@@ -8,12 +8,28 @@ abut it, and it holds the ten SRAMs of the line buffer and pointer cache. The ho
 port leaves on the north edge and the register port (APB) on the west edge. The signals are
 specified in the Interface manual and the budgets are derived in the Plan.
 
-Figures name the run that made them, as recorded in Runs: partition run 10 and run 11 (First
-pass of the partition), top run 1 (Top first pass), top run 2 (Top second pass) and top run 3
-(Top third pass). Partition run 11 and top run 3 form the first full pass. The partition has been rebuilt with
-clock gates and new lane trees (partition run 16, Closure pass), and the top is being rebuilt on
-it. A figure marked *first pass* is the current one and will change with that rebuild. The outlines are sized from the synthesized cell area, so
-they and the pin positions may change too.
+Release 1.0 is made from partition run 16 and top run 6 after its ECO round, both described in
+Runs, Closure pass. Figures come from these two databases and name the run that made them. A
+figure that was not measured again on them keeps its earlier run, from the first pass recorded
+in Runs (partition runs 10 and 11, First pass of the partition, and top runs 1 to 3, Top first,
+second and third pass), and is marked as not measured again.
+
+The partition passed the sign-off command (SIGNOFF PASS). The top is not signed off. The
+command's run on top run 6 after its ECO round ended SIGNOFF FAIL. Its slack and exceptions
+checks failed only because their rows in ``signoff/pending`` no longer matched a miss, and its
+setup and hold slack are met in both modes at every corner, by at least 10.0 ps and 0.5 ps
+(estimates). The open items are listed in ``signoff/pending``: clock-pin slew at TT of 188.8 ps
+on 41 pins, signal slew on the 90 loads of one net, the difference between the partition
+abstract that the top's floorplan read and the routed one that sign-off reads, flat timing
+(shift hold, and functional setup on the partitions' chain inputs), flat core_clk skew and
+utilization. The command's comparison of the final netlist with the RTL is open as well. It
+finds 1,530 of 26,270 registers' next states and 2 SRAM inputs (``ce_in`` of the pointer RAMs)
+different from the RTL, and the cause is not known.
+
+The flow for the next top build changes the clock tree. The SRAM clock buffers are fed from
+trunks of their own, and the partitions' ``scan_clk`` pins are balanced to the top's shift tree,
+so the top's clock figures below will change. Both levels are over their planned utilization,
+so a later build may also change the outlines and the pin positions.
 
 Floorplan
 ---------
@@ -32,8 +48,8 @@ status and return ports, the reset and the test and scan pins.
 figure                             value                                    run
 ================================== ======================================== ========================
 die                                43.20 x 81.00 um                         partition run 16
-core                               41.04 x 78.84 um, 58% at placement, 71%  partition run 16
-                                   on the final database
+core                               41.04 x 78.84 um, 58% at placement,      partition run 16
+                                   71.2% on the final database (plan 58%)
 lane 0 pins, south edge            1.116 to 16.332 um, ``rd_clk0`` at 8.604 partition run 16
 controller pins, south edge        16.524 to 26.652 um                      partition run 16
 lane 1 pins, south edge            26.892 to 42.108 um, ``rd_clk1`` at      partition run 16
@@ -53,8 +69,11 @@ blockages keep placement out of the channels, which take repeaters only. Each ch
 the top (``ch<c>_phy*``, ``ch<c>_rd_clk*``, ``ch<c>_ctl_*``) stands on the die's south edge
 straight below the partition pin that it feeds, 1.08 um (the core margin) below it, on a bare
 wire. The partition's port buffer (for a read clock, the lane's root multiplexer) stands behind
-its pin, so nothing is inserted between the top's port and the partition. The top routes on M2
-to M7 and uses no layer above M7.
+its pin, so nothing is inserted between the top's port and the partition. The project's own
+check (``make signoff-scripts``, top run 6 after its ECO round) reads the partition's database and
+finds such a buffer behind all 764 of these ports. The sign-off command reads the partition as an
+abstract instead and lists the same 764 ports as meeting logic with no buffer, a limit of the
+tool that ``signoff/pending`` records. The top routes on M2 to M7 and uses no layer above M7.
 
 =========== ==================================================================== =====
 edge        ports                                                                layer
@@ -74,10 +93,14 @@ east        ``scan_in[12]`` to ``scan_in[15]`` and ``scan_out[12]`` to          
 ================================== ======================================== ========================
 figure                             value                                    run
 ================================== ======================================== ========================
-die                                233.28 x 368.28 um                       top run 3, first pass
-core                               231.12 x 366.12 um                       top run 3, first pass
-utilization                        54.2% (plan 52%)                         top run 3, first pass
-``core_clk`` pin, south edge       116.652 um from the west edge            top run 3
+die                                207.41 x 342.36 um                       top run 6 after its ECO
+                                                                            round
+core                               205.25 x 340.20 um                       top run 6 after its ECO
+                                                                            round
+utilization                        50% at placement, 54.3% on the final     top run 6 after its ECO
+                                   database (plan 52%)                      round
+``core_clk`` pin, south edge       103.692 um from the west edge            top run 6 after its ECO
+                                                                            round
 ================================== ======================================== ========================
 
 The top's width is four partitions and three channels, and its height follows from its cell
@@ -89,7 +112,9 @@ M7 for the chip
 A third of the M7 tracks is kept free for the chip's routes over the top. 56 of every 168 M7
 tracks lie under obstructions that run the whole height of the block, and the top puts neither
 signal wire nor supply strap in them. The top's M7 supply straps and signal routes use the
-other two thirds. The reservation measured 33.80% of the tracks with no shape in it (top run 3).
+other two thirds. The reservation measured 34.34% of the tracks (1,113 of 3,241 in 20 bands),
+with no signal wire and no supply shape in it (top run 6 after its ECO round, ``make
+signoff-scripts``).
 
 Clocks
 ------
@@ -108,25 +133,33 @@ multiplexer sits at that entry in the channel, ahead of the top's register tree 
 branch to the partitions' pins. Each partition takes it in the middle of its north edge. The
 top's flops and SRAM clock pins are balanced to the partitions' flops.
 
-======================================== ========================= ===================================
+======================================== ========================= =============================================
 figure                                   budget or limit           measured
-======================================== ========================= ===================================
-top tree, root mux to the partition pins at most 250 ps            267 to 279 ps at SS (top run 1)
-partition tree, pin to flops             about 200 ps              185.3 ps at SS (partition run 10,
-                                                                   first pass)
-mean arrival at the top's flops          balanced to the           454.7 ps at SS, partitions' flops
-                                         partitions' flops         453.4 ps (top run 3 at global
-                                                                   route, first pass)
-latest sink, top's flow report           below 550 ps (limit       463.3 ps at SS (top run 3, first
-                                         600 ps)                   pass)
-insertion through both levels, flat      limit 600 ps              490.1 ps at SS, 318.9 ps at FF
-                                                                   (top run 2)
-skew through both levels, flat           limit 100 ps              67.1 ps at SS, 52.6 ps at FF
-                                                                   (top run 2)
-======================================== ========================= ===================================
+======================================== ========================= =============================================
+top tree, root mux to the partition pins at most 250 ps            267 to 279 ps at SS (top run 1, not measured
+                                                                   again)
+partition tree, pin to flops             about 200 ps              235.2 ps at SS, skew 33.0 ps (partition run
+                                                                   16)
+mean arrival at the top's flops          balanced to the           471.9 ps at SS and 296.2 ps at FF, against
+                                         partitions' flops         465.5 and 290.9 ps at the partitions' flops
+                                                                   (estimate), top run 6 after its ECO round
+latest sink, top's flow report           below 550 ps (limit       585.9 ps at SS with the late derate, at an
+                                         600 ps)                   SRAM clock pin (estimate). Latest mean
+                                                                   arrival 531.6 ps at the registers, 543.6 ps
+                                                                   at the SRAM pins (top run 6 after its ECO
+                                                                   round)
+insertion through both levels, flat      limit 600 ps              585.9 ps at SS, 398.4 ps at FF (top run 6
+                                                                   after its ECO round, estimate)
+skew through both levels, flat           limit 100 ps              124.4 ps at SS, 106.6 ps at FF (top run 6
+                                                                   after its ECO round, estimate)
+======================================== ========================= =============================================
 
-The flat figures come from ``make signoff-scripts`` on top run 2 with partition run 11. On top
-run 3 the flat sessions did not run (see Top third pass, Sign-off).
+The flat figures come from ``make signoff-scripts`` on top run 6 after its ECO round with
+partition run 16. The latest sink is an SRAM clock pin (``u_reasm.u_line_buffer.u_bank7``) and
+the earliest a flop of ``u_reasm``. The flow's own spread of mean arrivals is 104.0 ps at SS and
+91.3 ps at FF over the registers, and 116.0 ps and 98.6 ps with the SRAM pins. The skew misses
+its limit at both corners and is an open item. The next top build feeds the SRAM clock buffers
+from trunks of their own.
 
 Read clocks
 ^^^^^^^^^^^
@@ -145,32 +178,42 @@ fall inside that window.
 ======================================== ========================= ===================================
 figure                                   plan or limit             measured
 ======================================== ========================= ===================================
-mean insertion ``L`` at SS               300 ps                    328.9 and 334.8 ps (partition run
-                                                                   11, first pass)
-latest arrival at SS with late derate    at most 335 ps (limit     359.9 to 364.7 ps from the top's
-                                         350 ps)                   port (top run 2 flat, partition
-                                                                   run 11, first pass)
-mean insertion at FF                     171 ps (0.57 ``L``)       185.8 and 187.3 ps (partition run
-                                                                   10, first pass)
-skew within a lane                       plan 60 ps (limit 80 ps)  9.2 ps or less (top run 2 flat)
+mean insertion ``L`` at SS               300 ps                    283.6 and 285.9 ps (partition run
+                                                                   16)
+latest arrival at SS with late derate    at most 335 ps (limit     313.2 and 317.8 ps from the top's
+                                         350 ps)                   port (top run 6 after its ECO
+                                                                   round, flat)
+mean insertion at FF                     171 ps (0.57 ``L``)       158.0 and 159.5 ps (partition run
+                                                                   16)
+skew within a lane                       plan 60 ps (limit 80 ps)  10.7 ps or less at SS, 8.0 ps at
+                                                                   FF (top run 6 after its ECO round,
+                                                                   flat)
 ======================================== ========================= ===================================
 
-The first pass built the lane delay after the lane's test multiplexer. The shift hold of the PHY
-inputs then raised the lane target to 330 ps, which put the latest arrival over the limit. The
-rebuild moves it ahead of the multiplexer, on ``rd_clk`` alone, with the target of 300 ps above.
+The two figures of a row are lanes 0 and 1, which are alike in every partition. The flat figures
+come from ``make signoff-scripts`` on top run 6 after its ECO round with partition run 16. The
+lane delay stands between the ``rd_clk`` pin and the functional input of the lane's test
+multiplexer, so scan_clk does not pass it. In the first pass it stood after the multiplexer,
+where the shift hold of the PHY inputs raised the lane target to 330 ps and the latest arrival
+went over the limit.
 
 apb_clk and scan_clk
 ^^^^^^^^^^^^^^^^^^^^
 
 apb_clk (10 ns) clocks the register file and is asynchronous to core_clk. It enters on the west
 edge with the APB ports. Its tree is delayed to the core tree's arrival so that chain links
-between the two need no hold chains in shift, which put its mean arrival at about 454 ps at SS
-in top run 1. Later runs did not record it.
+between the two need no hold chains in shift. Over its 712 registers it arrives at 482.0 ps mean
+at SS (476.1 to 488.3 ps) and 276.1 ps at FF, against 471.9 ps and 296.2 ps for core_clk at the
+top's flops (top run 6 after its ECO round, flow's final report).
 
 scan_clk (10 ns, 100 MHz) runs in shift mode only. It enters the top on the west edge and each
 partition on its north edge, and ``test_mode`` = 1 makes the root multiplexers of both levels
-pass it. In the partition it reached the registers at 449.4 ps at SS with 18.6 ps of skew
-(partition run 10, first pass). The top's scan_clk insertion is not recorded.
+pass it. In the partition it reaches the registers at 340.3 ps at SS with 33.4 ps of skew and
+at 181.2 ps at FF with 19.0 ps (partition run 16). At the top it reaches the 26,162 registers at
+559.8 ps mean at SS (514.7 to 618.7 ps) and 328.9 ps at FF (304.5 to 395.8 ps), from the flow's
+final report on top run 6 after its ECO round. The partitions take scan_clk straight from the
+top's port, not through the top's tree, so their flops are clocked well ahead of the top's in
+shift. The flat shift hold misses that this causes are described under Test mode.
 
 Resets
 ------
@@ -216,14 +259,25 @@ do the same.
 chains                      length                        ports
 =========================== ============================= ============================================
 0 to 7, the top's own       3,270 and 3,269 flops (top    ``scan_in`` on the west edge, ``scan_out``
-                            run 3, first pass)            on the north edge
+                            run 6 after its ECO round)    on the north edge
 ``8 + 2c + i``, chain ``i`` 1,577 and 1,576 flops         west edge for ``u_chan0`` and ``u_chan1``,
-of ``u_chan<c>``            (partition run 11, first      east edge for ``u_chan2`` and ``u_chan3``
-                            pass)
+of ``u_chan<c>``            (partition run 16)            east edge for ``u_chan2`` and ``u_chan3``
 =========================== ============================= ============================================
 
 A load of the longest chain takes 3,270 shift cycles, 32.7 us at 100 MHz. ``make scan-sim``
-shifted all chains of both levels on the netlists of top run 3 and partition run 11.
+shifted every chain on the netlists of top run 6 after its ECO round and partition run 16: the
+partition's 2 chains alone, and all 16 chains at the top, each with its stream unchanged.
+
+Flat timing through the partitions' netlists (``make signoff-scripts`` on top run 6 after its ECO
+round with partition run 16) misses in two places, and both are open items. In shift, hold misses
+by up to 82.8 ps at FF and 59.2 ps at SS on top flops fed by the partitions, such as
+``u_core_regs.overflow[0]``, because the partitions take scan_clk straight from the port while
+the top's flops take it through the top's tree. The command's shift timing reads the partitions'
+timing views, which are written from the functional constraints, so it does not see these paths.
+In functional mode at SS, setup misses by up to 241.1 ps on the SI pins of the partitions' lane
+capture flops. These are chain inputs that ``scan_en`` holds off in functional mode, but the flat
+session still times them. The next top build drives the partitions' ``scan_clk`` pins from a point
+of the top's shift tree that matches the arrival at the top's flops.
 
 Supplies
 --------
@@ -235,12 +289,19 @@ M4 pins. Static IR drop is divided between the levels, because the drops add up.
 ============ ========================================== ======== =================================
 level        supply pins                                IR share measured drop
 ============ ========================================== ======== =================================
-``svu_top``  M7, vertical straps 0.544 um wide, 21      2%       1.40% (VDD 1.40%, VSS 1.31%, top
-             ``VDD`` and 22 ``VSS``, in the free two             run 3, first pass)
-             thirds of the M7 tracks
-``svu_chan`` M6, horizontal straps 0.288 um wide at     1%       0.50% on VSS (partition run 11,
-             5.4 um pitch, 18 of each                            first pass)
+``svu_top``  M7, vertical straps 0.544 um wide at       2%       1.99% (VDD 1.12%, VSS 1.99%,
+             10.752 um pitch, 19 ``VDD`` and 19                  sign-off command on top run 6
+             ``VSS``, in the free two thirds of the M7           after its ECO round, estimate)
+             tracks
+``svu_chan`` M6, horizontal straps 0.288 um wide at     1%       0.34% (VDD 0.34%, VSS 0.33%,
+             5.4 um pitch, 15 of each                            partition run 16)
 ============ ========================================== ======== =================================
+
+The strap counts are those of the hand-off LEF of each level. Both drops are static, with ideal
+supplies at the pins. The top's worst drop is at an SRAM clock buffer and leaves 0.01% of its
+share. The flow's own analysis of the top after its ECO round reads 0.82% on VDD
+and 0.95% on VSS. The sign-off command's figure is the one held against the share. It takes
+each partition at the power of its own run and each SRAM as set out under Estimates.
 
 The two shares add up to 3% from the top's pins to the partitions' cells.
 
@@ -289,6 +350,12 @@ minimum). The partition's controller budget is the top's 380 ps plus 40 ps for t
 buffer and wire. The request and return ports between the levels split the
 period in half. The partition's timing views are written without drivers, because the view
 writer would fold the clock driver into every arc.
+
+The hand-off views of each level (``make views``) are its GDS, LEF and netlist, a Liberty view
+and a SPEF file for each of the slow, typical and fast corners, and the constraints of each mode.
+The flow's extraction has one set of RC rules, so the three SPEF files of a level are identical
+(partition run 16, top run 6 after its ECO round), and the wire parasitics are the same at
+every corner.
 
 Timing exceptions
 -----------------
@@ -358,7 +425,7 @@ assertion and are open items.
        ``u_peak_sync.meta*``
      - The bits of a Gray pointer must reach their first stage within 250 ps of each other,
        and 150 ps of path leaves 100 ps for the launching tree's skew.
-     - ``make signoff-gray-skew``, 21.5 ps at SS (top run 2 flat).
+     - ``make signoff-gray-skew``, 21.1 ps at SS (top run 6 after its ECO round, flat).
    * - chan func
      - ``set_max_delay 150 -ignore_clock_latency``
      - from ``core_clk`` to the D pins of ``u_write.u_read_sync.meta*``
@@ -529,8 +596,20 @@ Estimates
 ---------
 
 The SRAMs (``fakeregfile_128x64`` and ``fakeram_256x64``) have a typical view only. Their arcs
-carry a 10% derate at each corner, and for IR analysis each 128x64 macro is taken at 2.0 mW and
-each 256x64 macro at 2.5 mW. The figures that rest on them are estimates: the top's setup and
-hold slack, the core_clk insertion and skew at the top and through both levels (the SRAM clock
-pins are among the sinks), and the top's IR drop. The partition's figures do not rest on the
-SRAMs.
+carry a 10% derate at each corner. Their power is what their Liberty views state and the 2.0 mW
+(128x64) or 2.5 mW (256x64) that the sign-off configuration sets, which the IR analysis of top
+run 6 after its ECO round put at 7.9 mW for each 128x64 macro (the line-buffer banks) and
+5.5 mW for each 256x64 macro (the pointer cache). The figures that rest on them are estimates:
+the top's setup and hold slack, the core_clk insertion and skew at the top and through both
+levels wherever the SRAM clock pins are among the sinks, and the top's IR drop.
+
+The top's own timing reads each partition as its abstract, the LEF and Liberty views of partition
+run 16, not as its netlist. The figures that rest on the abstract are estimates too: the top's
+setup and hold slack, the partitions' core_clk arrival in the top's flow report (the arrival at
+the partition's pin plus the view's latency) and the top's IR drop, which counts each partition
+at the power of its own run. The flat figures of ``make signoff-scripts`` read the partitions'
+netlists instead. The top's floorplan read the abstract of the placed partition, which differs
+from that of the routed partition in 12 places, among them the obstructions on the threshold
+implant layers (LVTN to SLVTP). That is an open item, and the fix is to build the top's
+floorplan on the routed partition's views. The partition's own figures rest neither on the SRAMs
+nor on its abstract.

@@ -14,24 +14,24 @@ svu_chan,setup_slack_ns,0.008242
 svu_chan,synth_cells,11138
 svu_chan,timed_endpoints,13099
 svu_chan,wire_length_um,57457.1
-svu_top,bench_dense128_cycles_per_beat,2.048
+svu_top,bench_dense128_cycles_per_beat,2.043
 svu_top,bench_dense_cycles_per_beat,1.061
-svu_top,bench_eb_peak,6
 svu_top,bench_gather16_cycles_per_beat,3.523
-svu_top,bench_gather40_cycles_per_beat,7.654
-svu_top,bench_gather64_cycles_per_beat,11.268
-svu_top,bench_gather_cycles_per_beat,6.086
-svu_top,bench_gathermix_cycles_per_beat,8.293
-svu_top,cell_area_um2,22604.7
-svu_top,core_area_um2,84617.7
-svu_top,die_area_um2,85912.4
-svu_top,excepted_endpoints,11908
+svu_top,bench_gather40_cycles_per_beat,7.646
+svu_top,bench_gather64_cycles_per_beat,11.244
+svu_top,bench_gather_cycles_per_beat,6.07
+svu_top,bench_gathermix_cycles_per_beat,8.289
+svu_top,bench_wander_eb_peak,6
+svu_top,cell_area_um2,20009
+svu_top,core_area_um2,69827.4
+svu_top,die_area_um2,71010.3
+svu_top,excepted_endpoints,11046
 svu_top,exceptions,15
-svu_top,hold_slack_ns,-0.009589
+svu_top,hold_slack_ns,0.000489
 svu_top,max_delays_ns,10.937
 svu_top,period_ns,0.937
-svu_top,power_mw,184.417
-svu_top,setup_slack_ns,0.010565
-svu_top,synth_cells,152042
-svu_top,timed_endpoints,109076
-svu_top,wire_length_um,1.01905e+06
+svu_top,power_mw,130.092
+svu_top,setup_slack_ns,0.010014
+svu_top,synth_cells,110489
+svu_top,timed_endpoints,110200
+svu_top,wire_length_um,981339
