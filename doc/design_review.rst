@@ -186,7 +186,9 @@ bench) and ``tb/top/runs.txt`` (top bench).
        staging registers. The leaf clusters are too large or too spread for their drivers.
      - medium
      - Leaf clusters and drivers sized so that every clock pin stays within 60 ps at TT in
-       both modes.
+       both modes. On the gated top (run 6, 188.8 ps on 41 pins) the slow edges came from six
+       SRAM clock buffers hung on one branch net of the free flops' tree, so the SRAM buffers
+       are fed from trunks of their own.
      - top sign-off clocks, ``make signoff-scripts`` (clock slew)
    * - C5
      - The top's final utilization is 54.2% against 52%, after the tree's and repair's
