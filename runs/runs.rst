@@ -47,6 +47,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run6``        svu_top  review       -12.2    -0.037   -7.3 SS   0        not run    20,009
 ``top_run6``        svu_top  ECO          +13.3    0        +5.1 SS   n/a      stopped    not read
 ``top_run6``        svu_top  ECO, swaps   +10.0    0        +2.1 FF   0        0 (router) not read
+``top_run6``        svu_top  sign-off     +10.0    0        +0.5      0        pass       20,009
 ``top_tree_probe``  svu_top  clock tree   n/a      n/a      n/a       n/a      n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
