@@ -8,20 +8,16 @@ four hardened channel partitions (`svu_chan`) under a top (`svu_top`) that holds
 SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-The design is **not signed off**. The partition on the RTL with clock gates (partition run 16)
-passes the command's whole sign-off run (SIGNOFF PASS, 26 checks). The top on that RTL was placed
-again and given a clock tree that is balanced by hand around its 537 clock gates (top run 6): the
-top's flops sit at 496 ps mean at SS, every group within 100 ps, and global route has no
-overflow and meets hold at both corners (setup misses by 17.7 ps on one endpoint at SS, and skew
-at SS is 102.7 ps on the estimated routes). Routed again at twelve threads, it ended clean after
-3 hours 27 minutes (peak 45.7 of the machine's 47.2 GiB). Its final extraction misses setup by
-12.2 ps at SS on six endpoints and hold by 1.4 ps on one, and core_clk's mean arrivals spread
-over 116.0 ps at SS against 100 ps. The ECO round's repairs on that extraction met setup
-(+13.3 ps, by threshold swaps), hold (+5.1 ps, 9 buffers) and slew (8 buffers), but its router
-began a new route of the whole top for the 33 touched nets and was stopped, so there is no ECO
-database yet. The gated top has had only a review run of the command's timing and layout checks
-on its final database, and no sign-off run. The top's last routed database with a sign-off run is that of top run 3 on the first pass's RTL,
-after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is made from the best routed databases, as the
+requirements allow where misses stay listed. The partition on the RTL with clock gates
+(partition run 16) passes the command's whole sign-off run and its release run (SIGNOFF PASS,
+28 checks). The top on that RTL (top run 6) was routed clean and given an ECO round of threshold
+swaps alone, which left every wire in place. On that database the command's whole run meets
+setup and hold in both modes at every corner. It ended SIGNOFF FAIL because the pending rows for
+slack and exceptions still stood with nothing failing under them (both are removed since), and
+four checks stay open on listed items. What still fails at the top is listed under Open below
+and in `signoff/pending`, each with its cause and the fix that the next build of the top
+carries.
 
 ![svu_chan routed, partition run 16: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top, top run 6 at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
@@ -30,38 +26,37 @@ after its fixed ECO stage: SIGNOFF FAIL, with every remaining miss listed in `si
 
 Figures come from the runs named, each recorded in `runs/`. Partition run 16 is the RTL with
 clock gates and the flow of commit `605e558`, signed off by the command's whole run (figures in
-`runs/signoff.csv`, `runs/closure_pass.rst`). Top run 3 is the first pass's RTL (commit
-`1f5d013`), its flow of commit `70a47c4` and the ECO stage of commit `f7cd6af`, with every
-sign-off check but DRC on its fixed ECO database (`runs/top_third_pass.rst`). Top run 6 is the
-gated RTL with the flow of commit `6e20ab3` to global route, routed in detail by that of commit
-`2cb2fa7` and given its ECO round by that of `b9cf95b` (`runs/closure_pass.rst`); its figures are
-the flow's own, and it has no sign-off figures yet. Flat figures
-through both levels are from `make signoff-scripts` on top run 6's final database (no ECO) and
-partition run 16.
+`runs/signoff.csv`, `runs/closure_pass.rst`). Top run 6 is the gated RTL with the flow of commit
+`6e20ab3` to global route, routed in detail by that of commit `2cb2fa7`, and given its ECO round
+by the stage of commit `d19d6b4` (96 threshold swaps, no new route). Its sign-off figures come
+from the command's whole run on that ECO database with the constraints of commit `21e2802`
+(`--record`, in `runs/signoff.csv`), and its flat figures through both levels from
+`make signoff-scripts` on the same database with partition run 16. Top run 3 is the first pass's
+RTL, kept where run 6 has no figure of its own.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 3: +10.6 ps SS, +11.0 ps FF, both modes; run 6 final: -12.2 ps SS on 6 endpoints, +28.5 ps FF; ECO repairs before their route: +13.3 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 3: func FF -4.8 ps and shift FF -9.6 ps on one chain input, shift SS -3.9 ps on 5 APB inputs; run 6 final: -1.4 ps SS on one APB input, +2.1 ps FF (flow); sign-off review: shift/SS -7.3 ps on 11 APB inputs, all else met; ECO repairs before their route: +5.1 ps SS | partition run 16 sign-off, top run 3 sign-off, top run 6 record |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 final, flat: 585.9 ps (an SRAM's `rclk`) / 124.4 ps at SS; the flow's mean arrivals spread 116.0 ps at SS and 98.6 ps at FF; routed run 3: 463.3 ps / 46.8 ps | `make signoff-scripts` on top run 6's final database with partition run 16, and on top run 3 |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 6 and partition run 16: latest derated 317.8 ps, skew 10.7 ps (run 3 with partition run 11: 364.7 ps) | partition run 16 (flow), `make signoff-scripts` on top run 6's final database |
-| Gray pointer bit-to-bit skew | <= 250 ps | 21.1 ps SS | | `make signoff-scripts`, top run 6's final database with partition run 16 |
-| SLVT share of cells | <= 35% | 7.1% | 3.3% | `make signoff-scripts`, partition run 16, top run 6's final database |
-| static IR drop | 1% partition, 2% top | 0.34% | 1.40% | partition run 16 sign-off, top run 3 sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | LVS passes, DRC passes on the deck's sample of 178 windows (run 3 before its ECO) | sign-off |
-| clock-pin slew at TT | <= 60 ps | passes | run 6 final: 188.8 ps on 41 pins, one leaf of the free flops' tree; run 3: 76.7 ps on 19 pins | sign-off clocks (run 6: review on its final database) |
-| dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL |
-| gather throughput | <= 12.0 cycles a beat | | 6.086 | top bench `+test=workload`, gated RTL |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes | partition bench, `make wander` on the gated RTL |
-| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6 | partition bench `offsets`, `make wander` |
+| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 6 after its ECO round: +10.0 ps, met in both modes at every corner (run 3: +10.6 ps) | partition run 16 sign-off, top run 6 sign-off |
+| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 6 after its ECO round: +0.5 ps, met in both modes at every corner (C3; run 3: -9.6 ps at a chain input) | partition run 16 sign-off, top run 6 sign-off |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 after its ECO round, flat: 585.9 ps (an SRAM's `rclk`) / 124.4 ps at SS, 398.4 ps / 106.6 ps at FF; the earliest sink is `u_reasm.write_high[29]`, the latest the SRAM clock pins | `make signoff-scripts` on top run 6 after its ECO round with partition run 16 |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 6 after its ECO round and partition run 16: latest derated 317.8 ps, skew 10.7 ps | partition run 16 (flow), `make signoff-scripts` |
+| Gray pointer bit-to-bit skew | <= 250 ps | 21.1 ps SS | | `make signoff-scripts`, top run 6 after its ECO round with partition run 16 |
+| SLVT share of cells | <= 35% | 7.1% | 3.3% | `make signoff-scripts`, partition run 16, top run 6 after its ECO round |
+| static IR drop | 1% partition, 2% top | 0.34% | 1.99% (VSS; VDD 1.12%), the SRAMs' power from their typical views | partition run 16 sign-off, top run 6 sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 147 of 735 windows, LVS passes, antennas not judged | partition run 16 sign-off, top run 6 sign-off |
+| clock-pin slew at TT | <= 60 ps | passes | 188.8 ps on 41 of 26,162 pins, on a branch net that also carries six SRAM clock buffers (C4; run 3: 76.7 ps on 19 pins) | sign-off clocks, top run 6 after its ECO round |
+| dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 6 sign-off |
+| gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 6 sign-off |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the release netlists | partition bench, `make wander` and `make wander-netlist` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the release netlists | partition bench `offsets`, `make wander`, `make wander-netlist` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw, 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops, 8 through the partitions, data inputs held low | `make scan-sim-chan` on partition run 16, `make scan-sim` on top run 3 |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions, on the release netlists | `make scan-sim` on partition run 16 and top run 6 after its ECO round |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
-| power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 185 mW (run 2) | sign-off power |
+| power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 130.1 mW (185 mW in run 2, before the gates) | sign-off power |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,503 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 4 |
-| utilization | 58% / 52% on the final database | 71.2% (58% at placement) | 54.3% on run 6's final database (placed at 50%); 54.2% on run 3 | `make signoff-scripts`, run records |
-| die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 (run 4) | floorplans of partition run 16 and top run 4 |
+| utilization | 58% / 52% on the final database | 71.2% (58% at placement) | 54.3% (placed at 50%) | `make signoff-scripts` on the release databases |
+| die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 | floorplans of partition run 16 and top run 6 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
 former, tag table, staging and queues are flops, 26,162 of them. The clock gates took out the
@@ -80,52 +75,76 @@ Closed:
   300 ps set from the functional window alone; no shift-only hold buffer is left on a PHY input,
   and the latest lane arrival is 291.5 ps before derate in the partition and 317.8 ps derated
   flat through top run 6;
-- the partition on the new RTL, signed off by the command's whole run (SIGNOFF PASS, 26 checks);
-- the top's clock tree on the gated RTL: the builder's macro tree carries only the gates, and the
-  gated branches, the free flops, the SRAMs and the partitions are balanced by hand to one target
-  (top run 6: 496 ps mean at SS, against 638 ps in run 4), and the chains link the flops of one
-  clock net in a row, which cut the hold misses at repair from 25,258 to 10,077;
-- the wander run's latency of every beat at every partition's return port (`make wander`, with
-  its failing case), the scan shift simulation with every data input at random, the
-  integration notes (`doc/integration.rst`) with a table of every exception and its reason,
-  `make pin-order` and `make views`;
+- the partition on the new RTL, signed off by the command's whole run and its release run
+  (SIGNOFF PASS);
+- the top's timing on its routed database: the ECO round by threshold swaps alone (96 cells, no
+  net touched) took setup from -12.2 to +10.0 ps and hold from -1.4 to +2.1 ps in the flow's
+  figures, and the command's whole run meets setup and hold in both modes at every corner (C3
+  met); the stage checks that every net keeps its wire (C7);
 - the top's detailed route on the gated RTL: run 6 routed clean at a pinned twelve threads in
   3 hours 27 minutes, with the same violations after each pass as at six threads;
-- the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run now
+- the shift exceptions on the PHY ports now stand in the flat constraints alone, since the
+  partition's timing view has no shift arc from those pins;
+- the hand-off: `make views` (both levels from the release databases, with `files.txt`), the
+  integration notes (`doc/integration.rst`) with a table of every exception and its reason,
+  `doc/pin_order.rst` from the release databases, the wander run with every beat's latency on
+  the RTL and on the release netlists (7 core cycles at most, elastic-buffer peak 6), and the
+  scan shift simulation through all 16 chains of the release netlists;
+- the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
-  open one cycle early (missed before, failing case in `make bench-fails`); the top's draw 3
-  catches 30 / 20 on the bench of `fd72625`, and the partition's draws 30 / 20, 29 / 20 and
-  28 / 20 on the bench of `e42887d`. CI (`.ci/run` on a clean clone with an empty HOME) passed
-  in 647 s on `e42887d` and in 861 s on `fd72625`, beside the top's ECO round (later commits
-  change records, the README, pictures and targets outside CI).
+  open one cycle early; mutant draws at both levels on the final benches, all within the bars.
 
 Open (each with its figure in `signoff/pending` or its record):
-- the gated top after routing (top run 6, `runs/closure_pass.rst`): the ECO round, whose
-  repairs meet setup, hold and slew on the final extraction but whose router reroutes the whole
-  top for 33 nets (stopped at 30% of its first pass after 11 minutes, at 44.8 GB); core_clk's
-  mean arrivals spread over 116.0 ps at SS against 100 ps, with the SRAM clock pins the latest sinks
-  (the tree's SRAM feed is the fix to try); the final database is at 54% against 52% (C5); the
-  router peaked at 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and twelve
-  threads alike; flat shift hold misses by 82.8 ps at FF on top flops fed by the partitions, which
-  take `scan_clk` straight from the port, about 160 ps ahead of the top's flops; the top's
-  floorplan read the placed partition's abstract, which differs from the routed one that sign-off
-  reads; only a review run of the command's timing and layout checks was made on its final
-  database (`runs/closure_pass.rst`);
-- the partition's final utilization of 71.2% against 58%, from 2,805 hold buffers on chain links
-  between the gated leaves (the top's link order by clock net is the fix to try there, or a
-  larger outline within the 4,925 um2 ceiling);
-- clock-pin slew at TT of 188.8 ps on 41 pins (C4, a leaf of 17 flops that spans too far for its
-  driver), two shift exceptions on the PHY ports that match no path through the partition's
-  functional view, and the RTL comparison (run 3), still to be judged by a sign-off run; hold on the APB inputs into `u_regs.region_desc` (shift/SS -7.3 ps on
-  run 6's final database); the `tool:` row for the partition ports that the command reads as
-  abstracts, tried again on run 6 with the same 764 ports;
+- clock-pin slew at TT of 188.8 ps on 41 pins of the top (C4): six SRAM clock buffers hung on
+  one branch net of the free flops' tree; the next build feeds them from trunks of their own
+  (a probe on run 6's placement brought the SRAM pins from 599.8 to 528.6 ps late at SS);
+- core_clk skew flat through both levels, 124.4 ps at SS against 100 ps, with the SRAM clock
+  pins last (same fix);
+- flat shift hold -82.8 ps at FF on top flops fed by the partitions, which take `scan_clk`
+  straight from the port; the next build feeds their `scan_clk` pins from a copy of their
+  `core_clk` feed (390 ps against 267 ps at SS in the probe, 6 ps short of their `core_clk`
+  pins);
+- flat setup -241.1 ps at func/SS on the SI pins of the partitions' lane capture flops, which
+  only the flat session times;
+- slew over 320 ps on the 90 loads of one net of the top (358.3 ps at FF), which needs a buffer
+  and so the router; the next build keeps 30% of slew in hand at global route;
+- the top's floorplan read the placed partition's abstract, whose implant obstructions differ
+  from the routed one that sign-off reads; the next build reads the routed partition's views;
+- utilization on the final databases: the partition 71.2% against 58% and the top 54.3%
+  against 52% (C5); the partition's next build links its chains by clock net and sizes its
+  outline from the final area, and the top's floorplan aims at 48%;
+- the router's peak of 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and
+  twelve threads alike;
+- the `tool:` row for the 764 partition ports that the command reads as meeting logic with no
+  buffer, tried again on run 6's ECO database with the same result; the project's own check
+  (`port_buffers`) stands in and passes;
+- the command's comparison of the final netlist with the RTL: 1,530 of 26,270 registers' next
+  states and the pointer RAMs' `ce_in` differ, following from 47 RTL and 14 netlist registers
+  without a partner, while its equivalence check of the synthesized and final netlists and its
+  gate simulation of the bench pass; the cause is not found;
 - the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
   survivors without a test, each judged unobservable at the ports by reading, not by a proof
   (`runs/closure_pass.rst`): the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
   draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
   `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
   slot);
-- release 1.0 is not made: it waits for the top on the new RTL.
+- `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
+  longer than the machine's sessions, so its stages were run one at a time.
+
+## Release 1.0
+
+Version 1.0 is tagged `v1.0`. It is built from partition run 16 and top run 6 after its ECO
+round, the best routed databases of both levels, and is **not signed off**: `make signoff` from
+a clean checkout was not run, and the figures come from the stage runs named above.
+
+| level | database | sign-off run | `signoff run --release` |
+|---|---|---|---|
+| `svu_chan` | partition run 16, flow of commit `605e558` | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks |
+| `svu_top` | top run 6 after its ECO round, flow of commit `d19d6b4` | SIGNOFF FAIL: 23 passed; slack and exceptions failed only on the stale rows for them in `signoff/pending`, since removed; open: rtl, macros, clocks, electrical | SIGNOFF FAIL: the four checks with open items (electrical, macros, clocks, rtl) fail under the release bars; slack and exceptions pass |
+
+The hand-off views come from `make views` on those databases (`build/views/files.txt` names each
+file and the hash of the database that it came from). Every item still open is listed under
+Open above, with its figure and cause.
 
 ## Building and testing
 
