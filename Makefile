@@ -13,7 +13,7 @@ CHAN_RESULTS = $(CHAN)/results/asap7/svu_chan/base
 CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chan/config.mk WORK_HOME=$(CURDIR)/$(CHAN)
 CHAN_RTL = $(shell python3 scripts/design_files.py designs/svu_chan.json)
 
-.PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-views-placed chan-cts chan-route chan-final chan-views
+.PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-route chan-final chan-views
 
 chan-synth:
 	scripts/stage $(CHAN)/synth.stamp $(CHAN_RTL) flow/chan/config.mk scripts/design_files.py -- \
@@ -35,14 +35,6 @@ chan-place: chan-global-place
 	scripts/stage $(CHAN)/place.stamp $(CHAN)/global_place.stamp -- \
 	  "$(CHAN_ORFS) do-3_4_place_resized && $(CHAN_ORFS) do-3_5_place_dp && \
 	   $(CHAN_ORFS) do-3_place && $(CHAN_ORFS) do-3_place.sdc"
-
-# views of the placed partition, on which the top is synthesized and placed while the partition is routed
-CHAN_VIEWS_PLACED = $(CURDIR)/$(CHAN)/views/placed
-
-chan-views-placed: chan-place
-	scripts/stage $(CHAN)/views_placed.stamp $(CHAN)/place.stamp flow/views.tcl constraints/svu_chan.func.sdc -- \
-	  "$(foreach corner,slow typical fast,$(CHAN_ORFS) run CORNERS=$(corner) SVU_VIEW_SOURCE=3_place SVU_VIEW_DIR=$(CHAN_VIEWS_PLACED) \
-	     RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=3_7_views_$(corner) && ) true"
 
 # each stage after placement reads the settings of its own stage and those before it
 CHAN_ORFS_CTS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chan/cts.mk WORK_HOME=$(CURDIR)/$(CHAN)
@@ -79,33 +71,32 @@ chan-views: chan-final
 TOP = build/top
 TOP_RESULTS = $(TOP)/results/asap7/svu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP)
-TOP_ORFS_PLACED = $(TOP_ORFS) SVU_CHAN_VIEWS=$(CHAN_VIEWS_PLACED)
 TOP_RTL = $(shell python3 scripts/design_files.py designs/svu_top.json)
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final
 
 # synthesis reads the partition's Liberty view for its ports alone, so only the floorplan follows the views
-top-synth: chan-views-placed
+top-synth: chan-views
 	scripts/stage $(TOP)/synth.stamp $(TOP_RTL) flow/top/config.mk scripts/design_files.py -- \
-	  "$(TOP_ORFS_PLACED) do-yosys-canonicalize && $(TOP_ORFS_PLACED) do-yosys"
+	  "$(TOP_ORFS) do-yosys-canonicalize && $(TOP_ORFS) do-yosys"
 
 top-floorplan: top-synth
-	scripts/stage $(TOP)/floorplan.stamp $(TOP)/synth.stamp $(CHAN)/views_placed.stamp constraints/svu_top.func.sdc \
+	scripts/stage $(TOP)/floorplan.stamp $(TOP)/synth.stamp $(CHAN)/views_final.stamp constraints/svu_top.func.sdc \
 	  flow/top/config.mk flow/scan_swap.tcl flow/floorplan_size.tcl flow/top/floorplan.tcl flow/top/macros.tcl \
 	  flow/top/pdn.tcl -- \
-	  "$(TOP_ORFS_PLACED) do-1_synth && \
-	   $(TOP_ORFS_PLACED) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap && \
-	   $(TOP_ORFS_PLACED) do-floorplan"
+	  "$(TOP_ORFS) do-1_synth && \
+	   $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap && \
+	   $(TOP_ORFS) do-floorplan"
 
 top-global-place: top-floorplan
 	scripts/stage $(TOP)/global_place.stamp $(TOP)/floorplan.stamp \
 	  flow/top/global_place_pre.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl -- \
-	  "$(TOP_ORFS_PLACED) do-3_1_place_gp_skip_io && $(TOP_ORFS_PLACED) do-3_2_place_iop && $(TOP_ORFS_PLACED) do-3_3_place_gp"
+	  "$(TOP_ORFS) do-3_1_place_gp_skip_io && $(TOP_ORFS) do-3_2_place_iop && $(TOP_ORFS) do-3_3_place_gp"
 
 top-place: top-global-place
 	scripts/stage $(TOP)/place.stamp $(TOP)/global_place.stamp -- \
-	  "$(TOP_ORFS_PLACED) do-3_4_place_resized && $(TOP_ORFS_PLACED) do-3_5_place_dp && \
-	   $(TOP_ORFS_PLACED) do-3_place && $(TOP_ORFS_PLACED) do-3_place.sdc"
+	  "$(TOP_ORFS) do-3_4_place_resized && $(TOP_ORFS) do-3_5_place_dp && \
+	   $(TOP_ORFS) do-3_place && $(TOP_ORFS) do-3_place.sdc"
 
 # the tree and routing take the routed partition's views, and each stage reads the settings of its own stage
 # and those before it
@@ -131,7 +122,7 @@ top-global-route: top-cts
 # the last pass leaves is mended by the ECO stage on the routed database
 top-route: top-global-route
 	scripts/stage $(TOP)/route.stamp $(TOP)/global_route.stamp flow/top/route_threads.tcl -- \
-	  "$(TOP_ORFS_ROUTE) SVU_ROUTE_THREADS=12 DETAILED_ROUTE_END_ITERATION=9 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	  "$(TOP_ORFS_ROUTE) DETAILED_ROUTE_END_ITERATION=9 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 top-final: top-route
 	scripts/stage $(TOP)/final.stamp $(TOP)/route.stamp $(CHAN)/views_final.stamp flow/top/final.mk \

@@ -794,14 +794,14 @@ routing           ``chan-route``,           global route judged for overflow and
                   ``top-route``
 final             ``chan-final``,           final report with each corner's extraction read by
                   ``top-final``             ``read_spef -corner``, GDS
-views             ``chan-views-placed``,    partition LEF abstract and Liberty, one corner a session, from
-                  ``chan-views``            constraints without drivers
+views             ``chan-views``            partition LEF abstract and Liberty, one corner a session, from
+                                            constraints without drivers
 ================= ========================= ==============================================================
 
-The top is synthesized and placed on the views of the placed partition, so the two levels can
-be placed side by side. From its clock tree on, the top takes the routed partition's views.
-Both abstracts have the same outline, pins and obstructions (M1 to M6 over the whole
-partition), so only the Liberty timing changes between them.
+The top is synthesized, placed and routed on the views of the routed partition. The placed
+partition's abstract has the same outline and pins, but its obstructions on the threshold
+implant layers differ from the routed one (12 differences in top run 6), and sign-off compares
+the top's floorplan with the abstract that it reads.
 
 Partition trees
 ^^^^^^^^^^^^^^^

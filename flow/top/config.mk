@@ -13,7 +13,8 @@ export SVU_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 937
 
 # macros: the kit's SRAMs and the partition, whose views come from its own flow
-# (synthesis and placement take the placed partition's views, the tree and routing its final ones)
+# (every stage takes the routed partition's views, since the top's floorplan on the placed partition's abstract
+# differed from the routed one that sign-off reads in 12 obstructions)
 SRAM_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SVU_CHAN_VIEWS ?= $(SVU_ROOT)/build/chan/views/final
 CHAN_VIEWS = $(SVU_CHAN_VIEWS)
@@ -36,9 +37,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nordff
 
 # floorplan
-# top run 3 grew from 52% at the floorplan to 54.2% on the final database (tree, repair and hold buffers), so
-# the floorplan aims lower to end at 52%
-export SVU_UTILIZATION = 50
+# top run 6 grew from 50.2% at placement to 54.3% on its final database (tree, repair and hold buffers), so the
+# floorplan aims at 48% to end at 52%
+export SVU_UTILIZATION = 48
 export SVU_PARTITION = svu_chan
 export SVU_CHANNEL = 10.8
 export SVU_CORE_MARGIN = 1.08

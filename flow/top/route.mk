@@ -3,11 +3,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SVU_ROOT)/flow/top/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SVU_ROOT)/flow/top/stage_report.tcl
-# repair after global route keeps 20% of slew in hand: in top run 2 the extracted wires of placement buffers' loads
-# came out longer than their global routes, and 43 pins ended up to 7% over the 320 ps limit
-export SLEW_MARGIN = 20
+# repair after global route keeps 30% of slew in hand: the extracted wires of placement buffers' loads come out
+# longer than their global routes (top run 2: 43 pins up to 7% over the 320 ps limit with no margin; top run 6: a
+# net of 90 loads 12% over with 20% in hand)
+export SLEW_MARGIN = 30
 
 # detailed route
-# the router's memory grows with its threads: at eight, top run 3 peaked at 45.7 of the machine's 47.2 GiB
+# the router's memory follows the routing state, not its threads (top run 6: 47.5 GB at six, 46.8 GB at twelve),
+# so it takes twelve of the fifteen cores and runs alone
 export PRE_DETAIL_ROUTE_TCL = $(SVU_ROOT)/flow/top/route_threads.tcl
-export SVU_ROUTE_THREADS = 6
+export SVU_ROUTE_THREADS = 12

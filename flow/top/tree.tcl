@@ -62,60 +62,6 @@ proc pin_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
 }
 
-# SRAMs on the register tree, each clock pin on the leaf whose driver stands nearest and that clocks no other SRAM;
-# in top run 2 two line-buffer banks on one leaf gave its flops 103 ps of clock slew at the typical corner
-set hung 0
-foreach entry $::svu_sram_clocks {
-  lassign $entry inst pin root
-  if {![info exists leaves($root)]} {
-    set leaves($root) [tree_leaves [$block findNet $root]]
-  }
-  set box [[$inst findITerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest {}
-  set nearest_distance inf
-  foreach net $leaves($root) {
-    if {[info exists sram_on([$net getName])] && $sram_on([$net getName]) ne [$inst getName]} {
-      continue
-    }
-    lassign [[driver_of $net] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts: no leaf of $root for [$inst getName]/$pin"
-  }
-  [$inst findITerm $pin] connect $nearest
-  set sram_on([$nearest getName]) [$inst getName]
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [$inst getName] $pin [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
-  incr hung
-}
-if {$hung == 0} {
-  error "cts: no SRAM clock pin was held off the tree"
-}
-estimate_parasitics -placement
-
-# each SRAM clock pin then gets a strong buffer of its own beside it, fed from the net above its leaf: on the
-# leaf itself, its 25 fF at the end of a wire of up to 48 um came 40 ps after the flops on average in top run 5
-set sram_buffers {}
-foreach entry $::svu_sram_clocks {
-  lassign $entry inst name
-  set leaf [[$inst findITerm $name] getNet]
-  set above [[[driver_of $leaf] findITerm A] getNet]
-  lassign [pin_location [$inst getName]/$name] x y
-  insert_buffer -load_pins [pin [$inst getName]/$name] -buffer_cell $::env(SVU_TRUNK_CELL) \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock -net_name sram_clock_net
-  set buffer [driver_of [[$inst findITerm $name] getNet]]
-  disconnect_pin [$leaf getName] [$buffer getName]/A
-  connect_pin [$above getName] [$buffer getName]/A
-  lappend sram_buffers [list [$inst getName]/$name $buffer [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-}
-estimate_parasitics -placement
-
 proc loads_of {net} {
   set loads {}
   foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
@@ -127,10 +73,10 @@ proc loads_of {net} {
 }
 
 
-# arrival at the slow corner, midway between early and late, or empty where core_clk does not reach
-proc slow_arrival {pin} {
+# arrival at the slow corner, midway between early and late, or empty where the clock does not reach
+proc slow_arrival {pin {clock core_clk}} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set key {core_clk slow rise}
+  set key [list $clock slow rise]
   set early [::clock_arrival::edges $vertex rise min]
   if {![dict exists $early $key]} {
     return ""
@@ -139,20 +85,20 @@ proc slow_arrival {pin} {
   return [expr {([sta::time_sta_ui [dict get $early $key]] + [sta::time_sta_ui $late]) / 2}]
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock core_clk}} {
   # arrivals are searched on demand
   sta::worst_slack_cmd max
   set sum 0.0
   set count 0
   foreach pin $pins {
-    set arrival [slow_arrival $pin]
+    set arrival [slow_arrival $pin $clock]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]
       incr count
     }
   }
   if {$count == 0} {
-    error "cts: core_clk reaches none of [lindex $pins 0] and the rest"
+    error "cts: $clock reaches none of [lindex $pins 0] and the rest"
   }
   return [expr {$sum / $count}]
 }
@@ -221,15 +167,21 @@ if {[llength $partition_pins] != 4} {
 estimate_parasitics -placement
 set partition_pins [lsort -command {apply {{a b} {expr {[lindex [pin_location $a] 0] - [lindex [pin_location $b] 0]}}}} \
   $partition_pins]
-set splits {}
-foreach pair [list [lrange $partition_pins 0 1] [lrange $partition_pins 2 3]] {
-  lassign [pin_location [lindex $pair 0]] west_x west_y
-  lassign [pin_location [lindex $pair 1]] east_x east_y
-  set location [list [ord::dbu_to_microns [expr {($west_x + $east_x) / 2}]] [ord::dbu_to_microns [expr {max($west_y, $east_y)}]]]
-  insert_buffer -load_pins [lmap name $pair {pin $name}] -buffer_cell $::env(SVU_TRUNK_CELL) -location $location \
-    -buffer_name partition_split -net_name partition_split_net
-  lappend splits [list [driver_of [[$block findITerm [lindex $pair 0]] getNet]] $location $pair]
+# a strong buffer between each pair's two pins, west pair first
+proc split_pairs {pins prefix} {
+  set splits {}
+  foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    lassign [pin_location [lindex $pair 0]] west_x west_y
+    lassign [pin_location [lindex $pair 1]] east_x east_y
+    set location [list [ord::dbu_to_microns [expr {($west_x + $east_x) / 2}]] \
+      [ord::dbu_to_microns [expr {max($west_y, $east_y)}]]]
+    insert_buffer -load_pins [lmap name $pair {pin $name}] -buffer_cell $::env(SVU_TRUNK_CELL) -location $location \
+      -buffer_name ${prefix}_split -net_name ${prefix}_split_net
+    lappend splits [list [driver_of [[[ord::get_db_block] findITerm [lindex $pair 0]] getNet]] $location $pair]
+  }
+  return $splits
 }
+set splits [split_pairs $partition_pins partition]
 set repeaters {}
 foreach entry $splits {
   lassign $entry split location
@@ -355,8 +307,55 @@ estimate_parasitics -placement
 puts [format "cts: core_clk %d of the builder's delay buffers out and %d in, %d flops without a gate %.1f to %.1f ps at slow" \
   $removed $count [llength $free_flops] $before [mean_arrival $free_flops]]
 
+# SRAMs
+# each SRAM clock pin gets a strong buffer beside it, fed by a trunk of its own from the register tree's root, one
+# for each half of the row, and a chain ahead of that buffer brings it to the target. Hung on the tree's branch nets
+# in top run 6, their buffers came last among the sinks and loaded one branch so that two of its flops reached
+# 188.8 ps of clock-pin slew at TT
+set sram_pins [lsort -command {apply {{a b} {expr {[lindex [pin_location $a] 0] - [lindex [pin_location $b] 0]}}}} \
+  [lmap entry $::svu_sram_clocks {
+    lassign $entry inst name
+    [$inst findITerm $name] connect [$block findNet $register_net]
+    string cat [$inst getName] / $name
+  }]]
+if {[llength $sram_pins] == 0} {
+  error "cts: no SRAM clock pin was held off the tree"
+}
+estimate_parasitics -placement
+set half [expr {[llength $sram_pins] / 2}]
+foreach pins [list [lrange $sram_pins 0 [expr {$half - 1}]] [lrange $sram_pins $half end]] {
+  set xs [lmap name $pins {lindex [pin_location $name] 0}]
+  set ys [lmap name $pins {lindex [pin_location $name] 1}]
+  set centre [list [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+    [ord::dbu_to_microns [tcl::mathfunc::min {*}$ys]]]
+  insert_buffer -load_pins [lmap name $pins {pin $name}] -buffer_cell $::env(SVU_TRUNK_CELL) -location $centre \
+    -buffer_name sram_trunk -net_name sram_trunk_net
+  set head [driver_of [[$block findITerm [lindex $pins 0]] getNet]]
+  # repeaters no more than 40 um apart back to the root
+  set root [microns $register_root]
+  set distance [expr {abs([lindex $centre 0] - [lindex $root 0]) + abs([lindex $centre 1] - [lindex $root 1])}]
+  set repeaters [expr {int(ceil($distance / 40.0)) - 1}]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set point [lmap start $root value $centre {expr {$start + ($value - $start) * $fraction}}]
+    insert_buffer -load_pins [pin [$head getName]/A] -buffer_cell $::env(SVU_TRUNK_CELL) -location $point \
+      -buffer_name sram_repeater -net_name sram_repeater_net
+    set head [driver_of [[$head findITerm A] getNet]]
+  }
+  puts [format "cts: SRAM trunk of %d pins from %s, %.1f um with %d repeaters" [llength $pins] $register_net $distance \
+    $repeaters]
+}
+set sram_buffers {}
+foreach name $sram_pins {
+  lassign [pin_location $name] x y
+  set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -load_pins [pin $name] -buffer_cell $::env(SVU_TRUNK_CELL) -location $point -buffer_name sram_clock \
+    -net_name sram_clock_net
+  lappend sram_buffers [list $name [driver_of [[$block findITerm $name] getNet]] $point]
+}
+estimate_parasitics -placement
+
 # SRAMs' trims
-# a chain ahead of an SRAM's own buffer brings a clock pin that stands early to the target
 foreach entry $sram_buffers {
   lassign $entry name buffer location
   set count [expr {int(floor(($target - [mean_arrival [list $name]]) / $step + 0.5))}]
@@ -395,6 +394,50 @@ foreach name $partition_pins {
 estimate_parasitics -placement
 foreach name $partition_pins mean $partition_before {
   puts [format "cts: %s flops %.1f ps at slow from its pair's buffer, %.1f after the chains" $name $mean [partition_mean $name]]
+}
+
+# partitions' scan clocks
+# in shift each partition clocks its flops from its scan_clk pin, which came straight from the port in top run 6,
+# about 160 ps ahead of the top's flops at FF, so that flat shift hold missed by 82.8 ps where the partitions feed
+# the top. The pins get a copy of the core_clk pins' feed, and chains bring each pair to the arrival of scan_clk
+# at its core_clk pins through the root mux
+set scan_pins [lmap name $partition_pins {string cat [file dirname $name] /scan_clk}]
+set scan_splits [split_pairs $scan_pins partition_scan]
+foreach entry $scan_splits {
+  lassign $entry split point
+  set halfway [lmap mux_value $mux_location value $point {expr {($mux_value + $value) / 2}}]
+  insert_buffer -load_pins [pin [$split getName]/A] -buffer_cell $::env(SVU_TRUNK_CELL) -location $halfway \
+    -buffer_name partition_scan_repeater -net_name partition_scan_repeater_net
+}
+estimate_parasitics -placement
+proc scan_target {pair} {
+  set core_pins [lmap name $pair {string cat [file dirname $name] /core_clk}]
+  return [mean_arrival $core_pins scan_clk]
+}
+set scan_before [lmap name $scan_pins {mean_arrival [list $name] scan_clk}]
+foreach round {1 2} {
+  foreach entry $scan_splits {
+    lassign $entry split point pair
+    set count [expr {int(floor(([scan_target $pair] - [mean_arrival $pair scan_clk]) / $step + 0.5))}]
+    if {$count > 0} {
+      delay_pin [$split getName]/A $count $::env(SVU_DELAY_CELL) $point partition_scan
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach name $scan_pins before $scan_before {
+  set core_pin [string cat [file dirname $name] /core_clk]
+  set count [expr {int(floor(([mean_arrival [list $core_pin] scan_clk] - [mean_arrival [list $name] scan_clk]) / $step + 0.5))}]
+  if {$count > 0} {
+    lassign [pin_location $name] x y
+    delay_pin $name $count $::env(SVU_DELAY_CELL) [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] partition_scan
+  }
+}
+estimate_parasitics -placement
+foreach name $scan_pins before $scan_before {
+  set core_pin [string cat [file dirname $name] /core_clk]
+  puts [format "cts: %s scan_clk %.1f ps at slow from the port, %.1f after its feed, against %.1f at %s" $name $before \
+    [mean_arrival [list $name] scan_clk] [mean_arrival [list $core_pin] scan_clk] $core_pin]
 }
 
 # register file's tree
