@@ -39,7 +39,8 @@ proc setting {name} {
 }
 
 if {$level eq "chan"} {
-  set expected {SVU_UTILIZATION 58 SVU_ASPECT_RATIO 2.0 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6}
+  # the partition's floorplan aims at 50% so that the tree's and repairs' buffers end it at 58%
+  set expected {SVU_UTILIZATION 50 SVU_ASPECT_RATIO 2.0 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6}
 } else {
   # the top's floorplan aims at 48% so that the tree's and repairs' buffers end it at 52%
   set expected {SVU_UTILIZATION 48 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7}

@@ -24,7 +24,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export SVU_UTILIZATION = 58
+# SVU_UTILIZATION is the synthesized cells' share of the core, sized for 58% on the final database. The chain
+# probe (closure_pass.rst) grew 1,865 um2 synthesized to 2,139.0 um2 final, 1.147 times, so 58 / 1.147 = 50.6%;
+# 51 rounds up on the 1.08 um grid to 43.20 x 85.32 um (58.03% at that area), 50 to 43.20 x 86.40 um (57.3%)
+export SVU_UTILIZATION = 50
 export SVU_ASPECT_RATIO = 2.0
 export SVU_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(SVU_ROOT)/flow/floorplan_size.tcl
@@ -35,4 +38,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.68
+# each chain links the flops of one clock net in a row, as the top's do: chain links between gated leaves took
+# 2,839 hold buffers in partition run 16, and 568 in the probe with this order
+export SVU_CHAIN_ORDER = clock_nets
 export POST_GLOBAL_PLACE_TCL = $(SVU_ROOT)/flow/global_place.tcl
