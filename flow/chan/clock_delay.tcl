@@ -147,11 +147,21 @@ proc scan_arrival {pins} {
   return [expr {[sta::time_sta_ui [expr {$total / [llength $pins]}]]}]
 }
 
+# the read pointers cross from registers on the core's wide tree into each lane's synchronizer on the lane's narrow
+# one, and their 150 ps bound leaves no setup for a hold buffer: at equal means they kept -2.4 to +5.9 ps of shift
+# hold at FF, and the lanes' pointers into the core 17 to 29 ps (partition run 17's first build). a domain with a
+# lead in SVU_SCAN_LEAD is brought to that many ps ahead of the latest instead
+set leads {}
+if {[info exists ::env(SVU_SCAN_LEAD)]} {
+  set leads $::env(SVU_SCAN_LEAD)
+}
 set domains {}
+set lead {}
 foreach {clock target} $::env(SVU_TREE_TARGETS) {
   dict set domains $clock [dict keys [lindex [::clock_arrival::measure $clock] 1]]
+  dict set lead $clock [expr {[dict exists $leads $clock] ? [dict get $leads $clock] : 0}]
 }
-set latest [tcl::mathfunc::max {*}[lmap {clock pins} $domains {scan_arrival $pins}]]
+set latest [tcl::mathfunc::max {*}[lmap {clock pins} $domains {expr {[scan_arrival $pins] + [dict get $lead $clock]}}]]
 
 dict for {clock pins} $domains {
   set pin [scan_input [dict get $muxes $clock]]
@@ -159,7 +169,7 @@ dict for {clock pins} $domains {
   set before [scan_arrival $pins]
   set arrival $before
   set count 0
-  while {$latest - $arrival > $tolerance} {
+  while {$latest - [dict get $lead $clock] - $arrival > $tolerance} {
     incr count
     insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(SVU_TREE_DELAY_CELL) \
       -location [microns [$pin getInst]] -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay_net
@@ -170,6 +180,6 @@ dict for {clock pins} $domains {
       error "clock delay: a buffer ahead of $name made scan_clk no later"
     }
   }
-  puts [format "clock delay: scan_clk at the %s registers %d buffers, %.1f to %.1f ps at slow, latest %.1f" $clock \
-    $count $before $arrival $latest]
+  puts [format "clock delay: scan_clk at the %s registers %d buffers, %.1f to %.1f ps at slow, latest %.1f, lead %.1f" \
+    $clock $count $before $arrival $latest [dict get $lead $clock]]
 }

@@ -21,6 +21,10 @@ export SVU_TREE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export SVU_TREE_TOLERANCE = 10
 # spread allowed between the mean arrivals of a clock's leaf nets, behind a clock gate or not
 export SVU_TREE_BRANCH_TOLERANCE = 15
+# scan_clk's lead at the lane registers ahead of the core's: the read pointers into the lanes take no hold buffer
+# (clock_delay.tcl). with the tolerance and a delay buffer of about 14 ps, a lead of 12 leaves the lanes 8 to 22 ps
+# ahead, run 16's 8 to 10 ps among them
+export SVU_SCAN_LEAD = rd_clk0 12 rd_clk1 12
 
 # repair, in ps
 export SETUP_SLACK_MARGIN = 5
