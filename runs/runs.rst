@@ -46,6 +46,9 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run6``        svu_top  final        -12.2    -0.037   -1.4 SS   0        0 (router) 20,265
 ``top_run6``        svu_top  review       -12.2    -0.037   -7.3 SS   0        not run    20,009
 ``top_run6``        svu_top  ECO          +13.3    0        +5.1 SS   n/a      stopped    not read
+``chan_run17a``     svu_chan final        +8.2     0        -2.4 FF   0        0 (router) 2,132
+``chan_run17``      svu_chan final        +8.0     0        +7.3 FF   0        0 (router) 2,134
+``chan_run17``      svu_chan sign-off     +8.0     0        +7.3 FF   0        pass       2,110
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -63,4 +66,6 @@ Records:
 * ``closure_pass.rst``: clock gates at both levels, the lane delay ahead of the test
   multiplexer (partition runs 12 to 15 on the first pass's RTL), the partition on the gated RTL
   (run 16), the top's placement and trees on it (runs 4 to 6), run 6's route, final stage, ECO
-  repairs and the review of its final database by the command's timing and layout checks.
+  repairs and the review of its final database by the command's timing and layout checks, and
+  partition run 17 (chains by clock net, a core for 58% on the final database, the lanes'
+  scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead).
