@@ -1,19 +1,19 @@
 name,figure,value
 svu_chan,bench_chan_latency_cycles,8
 svu_chan,bench_eb_peak,7
-svu_chan,cell_area_um2,2281.39
-svu_chan,core_area_um2,3235.59
-svu_chan,die_area_um2,3499.2
-svu_chan,excepted_endpoints,7334
+svu_chan,cell_area_um2,2110.15
+svu_chan,core_area_um2,3732.48
+svu_chan,die_area_um2,4017.08
+svu_chan,excepted_endpoints,7098
 svu_chan,exceptions,16
-svu_chan,hold_slack_ns,0.008834
+svu_chan,hold_slack_ns,0.007331
 svu_chan,max_delays_ns,11.087
 svu_chan,period_ns,0.937
-svu_chan,power_mw,6.86376
-svu_chan,setup_slack_ns,0.008242
+svu_chan,power_mw,6.86814
+svu_chan,setup_slack_ns,0.00801
 svu_chan,synth_cells,11138
 svu_chan,timed_endpoints,13099
-svu_chan,wire_length_um,57457.1
+svu_chan,wire_length_um,64727.8
 svu_top,bench_dense128_cycles_per_beat,2.048
 svu_top,bench_dense_cycles_per_beat,1.061
 svu_top,bench_eb_peak,6
