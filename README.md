@@ -32,7 +32,8 @@ by the stage of commit `d19d6b4` (96 threshold swaps, no new route). Its sign-of
 from the command's whole run on that ECO database with the constraints of commit `21e2802`
 (`--record`, in `runs/signoff.csv`), and its flat figures through both levels from
 `make signoff-scripts` on the same database with partition run 16. Top run 3 is the first pass's
-RTL, kept where run 6 has no figure of its own.
+RTL, kept where run 6 has no figure of its own. Partition run 17 came after the release (the
+flow of commits `6e13780` and `3a8e346`); the top has not yet been routed on it.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
@@ -55,7 +56,7 @@ RTL, kept where run 6 has no figure of its own.
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 130.1 mW (185 mW in run 2, before the gates) | sign-off power |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,503 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 4 |
-| utilization | 58% / 52% on the final database | 71.2% (58% at placement) | 54.3% (placed at 50%) | `make signoff-scripts` on the release databases |
+| utilization | 58% / 52% on the final database | 71.2% (58% at placement); run 17: 57.2% (50% at placement) | 54.3% (placed at 50%) | `make signoff-scripts` on the release databases |
 | die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 | floorplans of partition run 16 and top run 6 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
@@ -90,6 +91,10 @@ Closed:
   `doc/pin_order.rst` from the release databases, the wander run with every beat's latency on
   the RTL and on the release netlists (7 core cycles at most, elastic-buffer peak 6), and the
   scan shift simulation through all 16 chains of the release netlists;
+- the partition's utilization (C5), after the release: partition run 17 links its chains by
+  clock net and sizes its outline from the final area, and ends at 57.2% of its core with 513
+  hold buffers (71.2% and 2,839 in run 16), SIGNOFF PASS with its figures recorded
+  (`runs/closure_pass.rst`);
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
@@ -110,9 +115,8 @@ Open (each with its figure in `signoff/pending` or its record):
   and so the router; the next build keeps 30% of slew in hand at global route;
 - the top's floorplan read the placed partition's abstract, whose implant obstructions differ
   from the routed one that sign-off reads; the next build reads the routed partition's views;
-- utilization on the final databases: the partition 71.2% against 58% and the top 54.3%
-  against 52% (C5); the partition's next build links its chains by clock net and sizes its
-  outline from the final area, and the top's floorplan aims at 48%;
+- the top's utilization, 54.3% on its final database against 52% (C5); its next build's
+  floorplan aims at 48%;
 - the router's peak of 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and
   twelve threads alike;
 - the `tool:` row for the 764 partition ports that the command reads as meeting logic with no
@@ -128,6 +132,11 @@ Open (each with its figure in `signoff/pending` or its record):
   draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
   `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
   slot);
+- the top's next build on partition run 17's views, with the new tree, the floorplan at 48% and
+  more slew in hand at global route (top run 7): synthesized, placed at 48% and given its clock
+  tree, which puts the SRAM clock pins at 482.1 to 493.3 ps mean at SS (528.9 ps late, against
+  599.8 ps in run 6) and the partitions' `scan_clk` pins within 12 ps of their `core_clk` pins
+  (against 123 ps early); its repair, routing, ECO and sign-off come next;
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
