@@ -149,7 +149,7 @@ a clean checkout was not run, and the figures come from the stage runs named abo
 | level | database | sign-off run | `signoff run --release` |
 |---|---|---|---|
 | `svu_chan` | partition run 16, flow of commit `605e558` | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks |
-| `svu_top` | top run 6 after its ECO round, flow of commit `d19d6b4` | SIGNOFF FAIL: 23 passed; slack and exceptions failed only on the stale rows for them in `signoff/pending`, since removed; open: rtl, macros, clocks, electrical | SIGNOFF FAIL: the four checks with open items (electrical, macros, clocks, rtl) fail under the release bars; slack and exceptions pass |
+| `svu_top` | top run 6 after its ECO round, flow of commit `d19d6b4` | SIGNOFF FAIL: 23 passed; slack and exceptions failed only on the stale rows for them in `signoff/pending`, since removed; open: rtl, macros, clocks, electrical | SIGNOFF FAIL: 26 passed; failed: rtl, macros, clocks, electrical, the four checks with open items, which the release bars fail; slack and exceptions pass |
 
 The hand-off views come from `make views` on those databases (`build/views/files.txt` names each
 file and the hash of the database that it came from). Every item still open is listed under
