@@ -142,7 +142,7 @@ Open (each with its figure in `signoff/pending` or its record):
 
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0`. It is built from partition run 16 and top run 6 after its ECO
+Version 1.0 is commit `d79743d`, tagged `v1.0`. It is built from partition run 16 and top run 6 after its ECO
 round, the best routed databases of both levels, and is **not signed off**: `make signoff` from
 a clean checkout was not run, and the figures come from the stage runs named above.
 
