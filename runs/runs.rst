@@ -52,7 +52,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``chan_run17a``     svu_chan final        +8.2     0        -2.4 FF   0        0 (router) 2,132
 ``chan_run17``      svu_chan final        +8.0     0        +7.3 FF   0        0 (router) 2,134
 ``chan_run17``      svu_chan sign-off     +8.0     0        +7.3 FF   0        pass       2,110
-``top_run7``        svu_top  clock tree   n/a      n/a      n/a       n/a      n/a        running
+``top_run7``        svu_top  clock tree   -2.0     -0.002   -30.2 SS  n/a      n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

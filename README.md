@@ -136,7 +136,9 @@ Open (each with its figure in `signoff/pending` or its record):
   more slew in hand at global route (top run 7): synthesized, placed at 48% and given its clock
   tree, which puts the SRAM clock pins at 482.1 to 493.3 ps mean at SS (528.9 ps late, against
   599.8 ps in run 6) and the partitions' `scan_clk` pins within 12 ps of their `core_clk` pins
-  (against 123 ps early); its repair, routing, ECO and sign-off come next;
+  (against 123 ps early), with core_clk skew over the registers of 77.3 ps at SS after its
+  repair (102.7 ps in run 6 at global route); its hold repair left -30.2 ps for global route, and
+  routing, ECO and sign-off come next;
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
