@@ -161,12 +161,12 @@ TOP_VIEWS = $(CURDIR)/$(TOP)/views
 
 top-views: top-eco
 	scripts/stage $(TOP)/views.stamp $(TOP)/eco.stamp flow/views_routed.tcl constraints/svu_top.func.sdc \
-	  constraints/svu_top.shift.sdc constraints/svu_top.shift_flat.sdc -- \
+	  constraints/svu_top.shift.sdc constraints/svu_top.func_flat.sdc constraints/svu_top.shift_flat.sdc -- \
 	  "$(foreach corner,slow typical fast,$(TOP_ORFS_ECO) run CORNERS=$(corner) SVU_VIEW_DIR=$(TOP_VIEWS) SVU_SDC=$(CURDIR)/constraints/svu_top.func.sdc \
 	     RUN_SCRIPT=$(CURDIR)/flow/views_routed.tcl RUN_LOG_NAME_STEM=6_views_$(corner) && \
 	     cp $(TOP_SIGNED)/6_final_$(corner).spef $(TOP_VIEWS)/svu_top_$(corner).spef && ) \
 	   cp $(TOP_SIGNED)/6_final.v $(TOP_SIGNED)/6_final.gds $(TOP_VIEWS) && \
-	   cp constraints/svu_top.func.sdc constraints/svu_top.shift.sdc constraints/svu_top.shift_flat.sdc $(TOP_VIEWS)"
+	   cp constraints/svu_top.func.sdc constraints/svu_top.shift.sdc constraints/svu_top.func_flat.sdc constraints/svu_top.shift_flat.sdc $(TOP_VIEWS)"
 
 # hand-off views of both levels in one folder, with the list of files and the database that each came from
 VIEWS = build/views
@@ -419,7 +419,7 @@ FLAT = $(SIGNOFF_SCRIPTS)/flat
 FLAT_CHECKS_func = timing core_clock read_clocks gray_skew clock_slew
 FLAT_CHECKS_shift = timing clock_slew
 # exceptions on the partitions' pins that only the flat sessions see
-FLAT_SDC_func =
+FLAT_SDC_func = constraints/svu_top.func_flat.sdc
 FLAT_SDC_shift = constraints/svu_top.shift_flat.sdc
 FLAT_SESSION = SVU_CHAN_RESULTS=$(CHAN_RESULTS) SVU_CHAN_SIGNOFF=$(SIGNOFF_OUT)/svu_chan SVU_TOP_RESULTS=$(TOP_SIGNED) \
   SVU_TOP_SIGNOFF=$(SIGNOFF_OUT)/svu_top SVU_CROSSINGS=signoff/svu_chan.toml $(STA) scripts/signoff/flat_session.tcl

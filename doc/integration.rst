@@ -274,10 +274,13 @@ by up to 82.8 ps at FF and 59.2 ps at SS on top flops fed by the partitions, suc
 ``u_core_regs.overflow[0]``, because the partitions take scan_clk straight from the port while
 the top's flops take it through the top's tree. The command's shift timing reads the partitions'
 timing views, which are written from the functional constraints, so it does not see these paths.
-In functional mode at SS, setup misses by up to 241.1 ps on the SI pins of the partitions' lane
-capture flops. These are chain inputs that ``scan_en`` holds off in functional mode, but the flat
-session still times them. The next top build drives the partitions' ``scan_clk`` pins from a point
-of the top's shift tree that matches the arrival at the top's flops.
+The next top build drives the partitions' ``scan_clk`` pins from a point of the top's shift tree
+that matches the arrival at the top's flops. In functional mode, the flat sessions read
+``svu_top.func_flat.sdc`` on top of the functional constraints. It takes ``scan_in`` off the read
+clocks, because the top's budget of ``scan_in`` carries the top's mean core_clk arrival, which the
+latency-free bound of one core period then counted against the lane capture flops' SI pins (up to
+-241.1 ps at SS without it). ``scan_en`` holds those flops on D in this mode. With it, flat setup
+at func/SS on top run 6 after its ECO round is +8.2 ps.
 
 Supplies
 --------
@@ -361,8 +364,9 @@ Timing exceptions
 -----------------
 
 The hand-off constraints of each level and mode are ``constraints/svu_chan.func.sdc``,
-``svu_chan.shift.sdc``, ``svu_top.func.sdc`` and ``svu_top.shift.sdc``, and for shift timing
-through the partitions' netlists ``svu_top.shift_flat.sdc`` on top of the last. Their exceptions are
+``svu_chan.shift.sdc``, ``svu_top.func.sdc`` and ``svu_top.shift.sdc``, and for timing
+through the partitions' netlists ``svu_top.func_flat.sdc`` and ``svu_top.shift_flat.sdc`` on top of
+the functional and shift constraints. Their exceptions are
 listed below with the check that covers each. Exceptions between asynchronous clocks rest on the
 crossing structure, which the sign-off configuration lists crossing by crossing
 (``signoff/svu_chan.toml`` and ``signoff/svu_top.toml``). None of the constraints uses
@@ -556,6 +560,15 @@ assertion and are open items.
      - from ``core_rst_n``, ``apb_rst_n``
      - The resets are asserted without regard to scan_clk.
      - Open item, as above.
+   * - top func, flat
+     - ``set_false_path``
+     - from ``scan_in[*]`` to ``ch*_rd_clk*``
+     - Each partition's chains start on a lane capture flop, which ``scan_en`` holds on D in
+       this mode. The top's ``scan_in`` budget carries the top's mean core_clk arrival, which
+       the latency-free bound above counts against the lane flop. It stands in
+       ``svu_top.func_flat.sdc``, which only timing through the partitions' netlists reads. The
+       partition's own sign-off bounds the same path against its own tree.
+     - ``scan_en`` is 0 in functional mode (case analysis). ``make signoff-timing``.
    * - top shift, flat
      - ``set_max_delay 10000 -ignore_clock_latency``, ``set_false_path -hold``
      - from ``ch*_phy*``

@@ -109,8 +109,10 @@ Open (each with its figure in `signoff/pending` or its record):
   straight from the port; the next build feeds their `scan_clk` pins from a copy of their
   `core_clk` feed (390 ps against 267 ps at SS in the probe, 6 ps short of their `core_clk`
   pins);
-- flat setup -241.1 ps at func/SS on the SI pins of the partitions' lane capture flops, which
-  only the flat session times;
+- flat hold -4.4 ps at func/FF from the partitions' `stat_` outputs into `u_core_regs.peak`,
+  whose flops the top's tree clocks 82 ps after the partitions' at FF (top run 6; the flat
+  func/SS setup miss of -241.1 ps on the lane capture flops' SI pins is gone with the flat
+  sessions' own functional exception on `scan_in`, +8.2 ps on the same database);
 - slew over 320 ps on the 90 loads of one net of the top (358.3 ps at FF), which needs a buffer
   and so the router; the next build keeps 30% of slew in hand at global route;
 - the top's floorplan read the placed partition's abstract, whose implant obstructions differ
