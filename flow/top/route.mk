@@ -7,6 +7,10 @@ export POST_GLOBAL_ROUTE_TCL = $(SVU_ROOT)/flow/top/stage_report.tcl
 # longer than their global routes (top run 2: 43 pins up to 7% over the 320 ps limit with no margin; top run 6: a
 # net of 90 loads 12% over with 20% in hand)
 export SLEW_MARGIN = 30
+# hold repair at global route works to 5 ps: with 15, top run 7's repair met every endpoint but a few scan links
+# behind late gated branches (-16.3 ps) within 25 minutes, then spent 25 more buffering endpoints that already met
+# hold, one buffer a pass, without moving the total
+export HOLD_SLACK_MARGIN = 5
 
 # detailed route
 # the router's memory follows the routing state, not its threads (top run 6: 47.5 GB at six, 46.8 GB at twelve),
