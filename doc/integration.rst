@@ -21,10 +21,9 @@ setup and hold slack are met in both modes at every corner, by at least 10.0 ps 
 (estimates). The open items are listed in ``signoff/pending``: clock-pin slew at TT of 188.8 ps
 on 41 pins, signal slew on the 90 loads of one net, the difference between the partition
 abstract that the top's floorplan read and the routed one that sign-off reads, flat timing
-(shift hold, and functional setup on the partitions' chain inputs), flat core_clk skew and
-utilization. The command's comparison of the final netlist with the RTL is open as well. It
-finds 1,530 of 26,270 registers' next states and 2 SRAM inputs (``ce_in`` of the pointer RAMs)
-different from the RTL, and the cause is not known.
+(shift hold at FF, and functional hold at FF into the top's status flops), flat core_clk skew and
+utilization. The command's comparison of the final netlist with the RTL passes once the 33
+registers that synthesis merges into twins are listed as moved in the top's configuration.
 
 The flow for the next top build changes the clock tree. The SRAM clock buffers are fed from
 trunks of their own, and the partitions' ``scan_clk`` pins are balanced to the top's shift tree,

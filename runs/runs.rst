@@ -73,3 +73,5 @@ Records:
   repairs and the review of its final database by the command's timing and layout checks, and
   partition run 17 (chains by clock net, a core for 58% on the final database, the lanes'
   scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead).
+* ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
+  merged into twins), and the configuration entry under which the check passes on top run 6.

@@ -169,3 +169,45 @@ reason = "no writable register field reaches bits 31 to 28"
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
 reason = "each beat is the aligned 32-byte beat that holds the address, so the five low bits are ignored"
+
+# registers that synthesis merges into a twin with the same clock, reset and next state (Yosys opt_merge), so that
+# the final netlist keeps one flop under one of the two names: two elements of a column word share its poison bit,
+# the segment index of element 0 has three copies of one bit, the region heads both lookup tags, bit 0 of each
+# free list's head select is its free mask's bit 0, and two fields of a view window carry the same bit
+[[retimed]]
+registers = [
+  "u_view.u_beat_former.compare_index_poison[0]",
+  "u_view.u_beat_former.compare_value_poison[0]",
+  "u_view.u_beat_former.compare_index_poison[2]",
+  "u_view.u_beat_former.compare_value_poison[2]",
+  "u_view.u_beat_former.compare_index_poison[4]",
+  "u_view.u_beat_former.compare_value_poison[4]",
+  "u_view.u_beat_former.compare_index_poison[6]",
+  "u_view.u_beat_former.compare_value_poison[6]",
+  "u_view.u_beat_former.rank_value_poison[0]",
+  "u_view.u_beat_former.place_value_poison[0]",
+  "u_view.u_beat_former.rank_value_poison[2]",
+  "u_view.u_beat_former.place_value_poison[2]",
+  "u_view.u_beat_former.rank_value_poison[4]",
+  "u_view.u_beat_former.place_value_poison[4]",
+  "u_view.u_beat_former.rank_value_poison[7]",
+  "u_view.u_beat_former.place_value_poison[7]",
+  "u_view.u_beat_former.waiting[33]",
+  "u_view.u_beat_former.waiting[34]",
+  "u_view.u_beat_former.waiting[508]",
+  "u_view.u_beat_former.waiting[509]",
+  "u_request.look_tag[14]",
+  "u_request.look_tag[15]",
+  "u_request.look_tag[30]",
+  "u_request.look_tag[31]",
+  "u_request.u_planner.u_slot_free.head_select[0]",
+  "u_request.u_issue.g_channel[0].u_tag_free.head_select[0]",
+  "u_request.u_issue.g_channel[1].u_tag_free.head_select[0]",
+  "u_request.u_issue.g_channel[2].u_tag_free.head_select[0]",
+  "u_request.u_issue.g_channel[3].u_tag_free.head_select[0]",
+  "u_view.u_idx_reader.u_stream.queue[67]",
+  "u_view.u_idx_reader.u_stream.queue[106]",
+  "u_view.u_val_reader.u_stream.queue[67]",
+  "u_view.u_val_reader.u_stream.queue[106]",
+]
+reason = "merged by synthesis into a twin register that keeps its own name"

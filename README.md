@@ -95,6 +95,10 @@ Closed:
   clock net and sizes its outline from the final area, and ends at 57.2% of its core with 513
   hold buffers (71.2% and 2,839 in run 16), SIGNOFF PASS with its figures recorded
   (`runs/closure_pass.rst`);
+- the command's comparison of the final netlist with the RTL: synthesis merges 33 RTL registers
+  into twins with the same clock and next state, which the check could not pair; listed as moved
+  registers in the top's configuration, the check passes on top run 6 after its ECO round with
+  7 of 81,261 compare points on random cycles (`runs/rtl_compare.rst`);
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
@@ -124,10 +128,6 @@ Open (each with its figure in `signoff/pending` or its record):
 - the `tool:` row for the 764 partition ports that the command reads as meeting logic with no
   buffer, tried again on run 6's ECO database with the same result; the project's own check
   (`port_buffers`) stands in and passes;
-- the command's comparison of the final netlist with the RTL: 1,530 of 26,270 registers' next
-  states and the pointer RAMs' `ce_in` differ, following from 47 RTL and 14 netlist registers
-  without a partner, while its equivalence check of the synthesized and final netlists and its
-  gate simulation of the bench pass; the cause is not found;
 - the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
   survivors without a test, each judged unobservable at the ports by reading, not by a proof
   (`runs/closure_pass.rst`): the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
