@@ -203,8 +203,9 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - medium
      - The router runs alone at a pinned thread count whose peak leaves at least 6 GiB free,
        stated in the run record. The peak follows the routing state and not the threads (45.7
-       to 46.3 GiB at six, eight and twelve threads in top runs 3 and 6), so the margin needs
-       a smaller routing state, and it is not met yet.
+       to 46.3 GiB at six, eight and twelve threads in top runs 3 and 6), and a C library with
+       two arenas took about 16% off a partition's growth in the router's first pass, so the
+       margin needs a smaller routing state, and it is not met yet.
      - the top run's record
    * - C7
      - The routed top that sign-off last read (run 3's first ECO output) had lost the wires of
