@@ -112,7 +112,7 @@ top-cts: top-place chan-views
 
 # detailed routing starts only from a global route that was judged
 top-global-route: top-cts
-	scripts/stage $(TOP)/global_route.stamp $(TOP)/cts.stamp flow/top/route.mk flow/top/route_pre.tcl \
+	scripts/stage $(TOP)/global_route.stamp $(TOP)/cts.stamp flow/top/route.mk flow/top/route_pre.tcl flow/top/clock_leaves.tcl flow/cts_wires.tcl \
 	  flow/top/stage_report.tcl flow/corner_report.tcl -- \
 	  "$(TOP_ORFS_ROUTE) do-5_1_grt"
 

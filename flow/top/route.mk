@@ -2,6 +2,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SVU_ROOT)/flow/top/route_pre.tcl
+# clock leaf nets whose flops see more than this slew at the slow corner on placement wires are split into runs of
+# at most this span, each behind a buffer
+export SVU_LEAF_SLEW = 55
+export SVU_LEAF_SPAN = 30
+export SVU_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(SVU_ROOT)/flow/top/stage_report.tcl
 # repair after global route keeps 30% of slew in hand: the extracted wires of placement buffers' loads come out
 # longer than their global routes (top run 2: 43 pins up to 7% over the 320 ps limit with no margin; top run 6: a
