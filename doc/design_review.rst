@@ -188,7 +188,9 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - Leaf clusters and drivers sized so that every clock pin stays within 60 ps at TT in
        both modes. On the gated top (run 6, 188.8 ps on 41 pins) the slow edges came from six
        SRAM clock buffers hung on one branch net of the free flops' tree, so the SRAM buffers
-       are fed from trunks of their own.
+       are fed from trunks of their own. Top run 7's tree left 11 leaf nets of small gated
+       groups spread over up to 134 um (107.3 ps at TT), so such leaves are split into runs of
+       at most 30 um before global route.
      - top sign-off clocks, ``make signoff-scripts`` (clock slew)
    * - C5
      - The top's final utilization is 54.2% against 52%, after the tree's and repair's

@@ -53,6 +53,9 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``chan_run17``      svu_chan final        +8.0     0        +7.3 FF   0        0 (router) 2,134
 ``chan_run17``      svu_chan sign-off     +8.0     0        +7.3 FF   0        pass       2,110
 ``top_run7``        svu_top  clock tree   -2.0     -0.002   -30.2 SS  n/a      n/a        not read
+``top_run7``        svu_top  global route n/a      n/a      -16.3     0        stopped    not read
+``top_run7``        svu_top  global route +3.4     0        +3.9 FF   0        n/a        not read
+``top_run7``        svu_top  global route +6.0     0        +4.6 FF   0        n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -72,6 +75,8 @@ Records:
   (run 16), the top's placement and trees on it (runs 4 to 6), run 6's route, final stage, ECO
   repairs and the review of its final database by the command's timing and layout checks, and
   partition run 17 (chains by clock net, a core for 58% on the final database, the lanes'
-  scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead).
+  scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead), and top
+  run 7's tree and global routes (the first stopped in its hold repair, the third with the
+  clock leaves split).
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
   merged into twins), and the configuration entry under which the check passes on top run 6.

@@ -124,7 +124,8 @@ Open (each with its figure in `signoff/pending` or its record):
 - the top's utilization, 54.3% on its final database against 52% (C5); its next build's
   floorplan aims at 48%;
 - the router's peak of 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and
-  twelve threads alike;
+  twelve threads alike; glibc's arenas limited to two took 16% off a partition's growth in the
+  router's first pass, so the rest is the router's own state;
 - the `tool:` row for the 764 partition ports that the command reads as meeting logic with no
   buffer, tried again on run 6's ECO database with the same result; the project's own check
   (`port_buffers`) stands in and passes;
@@ -138,9 +139,11 @@ Open (each with its figure in `signoff/pending` or its record):
   more slew in hand at global route (top run 7): synthesized, placed at 48% and given its clock
   tree, which puts the SRAM clock pins at 482.1 to 493.3 ps mean at SS (528.9 ps late, against
   599.8 ps in run 6) and the partitions' `scan_clk` pins within 12 ps of their `core_clk` pins
-  (against 123 ps early), with core_clk skew over the registers of 77.3 ps at SS after its
-  repair (102.7 ps in run 6 at global route); its hold repair left -30.2 ps for global route, and
-  routing, ECO and sign-off come next;
+  (against 123 ps early), and routed globally with no overflow: setup +6.0 ps at SS, hold +7.8 ps
+  at SS and +4.6 ps at FF, core_clk skew over the registers 81.3 ps at SS (102.7 ps in run 6 at
+  global route); the clock leaves that the tree builder had spread over up to 134 um are split
+  before global route, so no clock pin is over 60 ps at TT on placement wires (41 before, worst
+  107.3 ps); detailed route, ECO and sign-off come next (`runs/closure_pass.rst`);
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
