@@ -33,7 +33,11 @@ from the command's whole run on that ECO database with the constraints of commit
 (`--record`, in `runs/signoff.csv`), and its flat figures through both levels from
 `make signoff-scripts` on the same database with partition run 16. Top run 3 is the first pass's
 RTL, kept where run 6 has no figure of its own. Partition run 17 came after the release (the
-flow of commits `6e13780` and `3a8e346`); the top has not yet been routed on it.
+flow of commits `6e13780` and `3a8e346`). Top run 7 is built on it with the flow of commit
+`b558dc8` through its clock tree and of commit `b7272ca` for its global route, and has not yet
+been routed in detail. The command's RTL comparison passes on top run 6 after its ECO round with
+the configuration of commit `c5a9303` (the check alone), and the flat sessions read their
+functional exception on `scan_in` from commit `2703dde`.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
