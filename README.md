@@ -131,7 +131,8 @@ Open (each with its figure in `signoff/pending` or its record):
   twelve threads alike; glibc's arenas limited to two took 16% off a partition's growth in the
   router's first pass, so the rest is the router's own state;
 - the `tool:` row for the 764 partition ports that the command reads as meeting logic with no
-  buffer, tried again on run 6's ECO database with the same result; the project's own check
+  buffer, tried again on run 6's ECO database, also with the command's version 1.6d, with the
+  same result; the project's own check
   (`port_buffers`) stands in and passes;
 - the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
   survivors without a test, each judged unobservable at the ports by reading, not by a proof
