@@ -56,6 +56,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run7``        svu_top  global route n/a      n/a      -16.3     0        stopped    not read
 ``top_run7``        svu_top  global route +3.4     0        +3.9 FF   0        n/a        not read
 ``top_run7``        svu_top  global route +6.0     0        +4.6 FF   0        n/a        not read
+``top_run7``        svu_top  detailed     n/a      n/a      n/a       0        0 (router) not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
