@@ -179,7 +179,11 @@ bench) and ``tb/top/runs.txt`` (top bench).
        (shift/SS -3.9 ps). Repair before routing left them no margin.
      - medium
      - Hold margin at repair on port-fed endpoints and chain heads, and the ECO stage for
-       what remains on the routed database.
+       what remains on the routed database. Met on top run 6 (+0.5 ps); on top run 7, 21
+       endpoints miss by at most 4.3 ps after an ECO round of threshold swaps alone: partition
+       pins and ports wired to flops through bare wires or buffers already at the slowest
+       flavour, and one scan link with no cell between. The ECO stage now takes a launching
+       flop one flavour slower where its link has no other cell; the rest needs hold buffers.
      - top sign-off timing
    * - C4
      - Clock-pin slew at TT is 76.7 ps against 60 ps on 19 leaves of ``u_reasm`` channel 2's
@@ -190,14 +194,15 @@ bench) and ``tb/top/runs.txt`` (top bench).
        SRAM clock buffers hung on one branch net of the free flops' tree, so the SRAM buffers
        are fed from trunks of their own. Top run 7's tree left 11 leaf nets of small gated
        groups spread over up to 134 um (107.3 ps at TT), so such leaves are split into runs of
-       at most 30 um before global route.
-     - top sign-off clocks, ``make signoff-scripts`` (clock slew)
+       at most 30 um before global route. Met on top run 7: 59.8 ps at most in both modes.
+     - top sign-off clocks (the project's ``clock_slew`` script measures nothing, since the
+       constraints set no clock-path limit for it)
    * - C5
      - The top's final utilization is 54.2% against 52%, after the tree's and repair's
        buffers.
      - low
      - The outline is sized from the new netlist for 52% on the final database, within the
-       ceiling of 91,500 um2.
+       ceiling of 91,500 um2. Met on top run 7: 51.97% (placed at 48%), 78,168 um2.
      - ``make signoff-scripts`` (utilization), sign-off layout
    * - C6
      - The top's detailed route peaked at 45.7 of 47.2 GiB at eight threads, and a killed
@@ -207,7 +212,8 @@ bench) and ``tb/top/runs.txt`` (top bench).
        stated in the run record. The peak follows the routing state and not the threads (45.7
        to 46.3 GiB at six, eight and twelve threads in top runs 3 and 6), and a C library with
        two arenas took about 16% off a partition's growth in the router's first pass, so the
-       margin needs a smaller routing state, and it is not met yet.
+       margin needs a smaller routing state. Not met after three attempts: top run 7, placed
+       at 48%, peaked at 47,706 MB at twelve threads, 0.6 GiB free.
      - the top run's record
    * - C7
      - The routed top that sign-off last read (run 3's first ECO output) had lost the wires of
@@ -215,7 +221,8 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - high
      - The ECO stage applies threshold swaps in a plain session, and both that session and
        the ECO's own detailed route check that every net keeps its wire before the database is
-       written. The check is seen to reject a placed database in CI.
+       written. The check is seen to reject a placed database in CI. Top run 7's ECO round
+       kept every wire, and the command's routing, parasitics and LVS checks pass on it.
      - top sign-off routing, parasitics and LVS, ``make check-flow-fails``
    * - D1
      - With the lane delay off the scan path, the core multiplexer's scan-input buffers are

@@ -117,3 +117,32 @@ Not checked
   floorplan database, yet failed on the same netlist after its ECO round. That difference is
   not explained here.
 * ``svu_chan`` was left as it is, since its check passes.
+
+Top run 7
+---------
+
+Top run 7 has the same synthesized netlist as run 6 (``1_2_yosys.v`` byte for byte). The
+command's whole run on its ECO database (``signoff run signoff/svu_top.toml --record -j 11``)
+failed the check with the ``[[retimed]]`` entry in place:
+
+::
+
+    FAIL  rtl          4 of 6 items passed, 2477 s
+            fail registers: 1520 of 26270 registers' next states differ from the RTL: ...
+            fail macros: 2 of 2118 macro inputs differ from the RTL: ...u_ptr_ram1.u_macro/ce_in, ...
+            note: 47 registers of the RTL have no partner: u_view.u_beat_former.waiting[508], ...
+
+Its list of points (111 differ, 1,409 unmatched, 15 undecided, 61 in one design only, both
+``ce_in``) is the one that run 6 gave before the entry was made, and no note says that any
+point rests on random cycles. The check alone on the same database and configuration
+(``signoff run signoff/svu_top.toml --only rtl --out ... -j 6``, 581 s) passes:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 581 s
+            note: not a full proof: 7 of 81261 compare points rest on 20000 random cycles
+                  (u_view.u_val_reader.u_stream.check_line[16], ...head_rest[38], ...hold_line[16] and 4 more)
+
+The same configuration gives two verdicts on one database, so the item is a ``tool:`` row in
+``signoff/pending``; the check alone stands in. Why the whole run leaves the entry out was not
+found, and the command was not looked into.

@@ -57,6 +57,9 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run7``        svu_top  global route +3.4     0        +3.9 FF   0        n/a        not read
 ``top_run7``        svu_top  global route +6.0     0        +4.6 FF   0        n/a        not read
 ``top_run7``        svu_top  detailed     n/a      n/a      n/a       0        0 (router) not read
+``top_run7``        svu_top  final        -20.6    -0.079   -8.4 FF   0        0 (router) 20,258
+``top_run7``        svu_top  ECO, swaps   +10.2    0        -6.4 FF   0        0 (router) not read
+``top_run7``        svu_top  sign-off     +10.2    0        -4.3 FF   0        pass       19,989
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -78,6 +81,6 @@ Records:
   partition run 17 (chains by clock net, a core for 58% on the final database, the lanes'
   scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead), and top
   run 7's tree and global routes (the first stopped in its hold repair, the third with the
-  clock leaves split).
+  clock leaves split), its detailed route, final stage, ECO round and whole sign-off run.
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
   merged into twins), and the configuration entry under which the check passes on top run 6.

@@ -9,59 +9,58 @@ SRAMs, in ASAP7 at 1,067 MHz (core_clk 0.937 ns) with OpenROAD-flow-scripts and 
 project's own Tcl hooks.
 
 The design is **not signed off**. Release 1.0 is made from the best routed databases, as the
-requirements allow where misses stay listed. The partition on the RTL with clock gates
-(partition run 16) passes the command's whole sign-off run and its release run (SIGNOFF PASS,
-28 checks). The top on that RTL (top run 6) was routed clean and given an ECO round of threshold
-swaps alone, which left every wire in place. On that database the command's whole run meets
-setup and hold in both modes at every corner. It ended SIGNOFF FAIL because the pending rows for
-slack and exceptions still stood with nothing failing under them (both are removed since), and
-four checks stay open on listed items. What still fails at the top is listed under Open below
-and in `signoff/pending`, each with its cause and the fix that the next build of the top
-carries.
+requirements allow where misses stay listed. The partition on the RTL with clock gates passes
+the command's whole sign-off run (partition run 16, and partition run 17 with its figures
+recorded: SIGNOFF PASS). The top's latest build (top run 7, on partition run 17's views) was
+routed clean and given an ECO round of threshold swaps alone. On that database the command's
+whole run (`--record`) ends SIGNOFF FAIL: setup is met in both modes at every corner, the
+clock-pin slew at TT (59.8 ps), the partition abstract and the slew limits now pass, and hold
+misses by at most 4.3 ps on 21 endpoints; the RTL comparison fails, and three pending rows are
+stale (rows with nothing failing under them, since removed). What still fails is listed under
+Open below and in `signoff/pending`, each with its cause and the fix that comes next.
 
-![svu_chan routed, partition run 16: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
+![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
+![svu_top routed, top run 7 after its ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
 ![svu_top, top run 6 at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
 
 ## Targets and measured results
 
 Figures come from the runs named, each recorded in `runs/`. Partition run 16 is the RTL with
-clock gates and the flow of commit `605e558`, signed off by the command's whole run (figures in
-`runs/signoff.csv`, `runs/closure_pass.rst`). Top run 6 is the gated RTL with the flow of commit
-`6e20ab3` to global route, routed in detail by that of commit `2cb2fa7`, and given its ECO round
-by the stage of commit `d19d6b4` (96 threshold swaps, no new route). Its sign-off figures come
-from the command's whole run on that ECO database with the constraints of commit `21e2802`
-(`--record`, in `runs/signoff.csv`), and its flat figures through both levels from
-`make signoff-scripts` on the same database with partition run 16. Top run 3 is the first pass's
-RTL, kept where run 6 has no figure of its own. Partition run 17 came after the release (the
-flow of commits `6e13780` and `3a8e346`). Top run 7 is built on it with the flow of commit
-`b558dc8` through its clock tree and of commit `b7272ca` for its global route, and has not yet
-been routed in detail. The command's RTL comparison passes on top run 6 after its ECO round with
-the configuration of commit `c5a9303` (the check alone), and the flat sessions read their
-functional exception on `scan_in` from commit `2703dde`.
+clock gates and the flow of commit `605e558`, signed off by the command's whole run; partition
+run 17 is the same RTL with the flow of commits `6e13780` and `3a8e346`, signed off by the
+command's whole run with `--record` (figures in `runs/signoff.csv`, `runs/closure_pass.rst`).
+Top run 7 is built on partition run 17's views with the flow of commit `b558dc8` through its
+clock tree and of commit `b7272ca` for its global route; its detailed route, final stage and ECO
+round (114 threshold swaps, no new route) ran with the flow of commit `6d309b4`. Its sign-off
+figures come from the command's whole run on that ECO database with the configuration and
+constraints of commit `175c790` (`--record`, in `runs/signoff.csv`), and its flat figures through
+both levels from `make signoff-scripts` on the same database with partition run 17. Top run 6
+(release 1.0's database) and top run 3 (the first pass's RTL) are kept where run 7 has no
+figure of its own.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | +8.2 ps SS, +19.5 ps FF | run 6 after its ECO round: +10.0 ps, met in both modes at every corner (run 3: +10.6 ps) | partition run 16 sign-off, top run 6 sign-off |
-| hold, SS and FF, both modes | >= 0 | met: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF | run 6 after its ECO round: +0.5 ps, met in both modes at every corner (C3; run 3: -9.6 ps at a chain input) | partition run 16 sign-off, top run 6 sign-off |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS | run 6 after its ECO round, flat: 585.9 ps (an SRAM's `rclk`) / 124.4 ps at SS, 398.4 ps / 106.6 ps at FF; the earliest sink is `u_reasm.write_high[29]`, the latest the SRAM clock pins | `make signoff-scripts` on top run 6 after its ECO round with partition run 16 |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps | flat on run 6 after its ECO round and partition run 16: latest derated 317.8 ps, skew 10.7 ps | partition run 16 (flow), `make signoff-scripts` |
-| Gray pointer bit-to-bit skew | <= 250 ps | 21.1 ps SS | | `make signoff-scripts`, top run 6 after its ECO round with partition run 16 |
-| SLVT share of cells | <= 35% | 7.1% | 3.3% | `make signoff-scripts`, partition run 16, top run 6 after its ECO round |
-| static IR drop | 1% partition, 2% top | 0.34% | 1.99% (VSS; VDD 1.12%), the SRAMs' power from their typical views | partition run 16 sign-off, top run 6 sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 147 of 735 windows, LVS passes, antennas not judged | partition run 16 sign-off, top run 6 sign-off |
-| clock-pin slew at TT | <= 60 ps | passes | 188.8 ps on 41 of 26,162 pins, on a branch net that also carries six SRAM clock buffers (C4; run 3: 76.7 ps on 19 pins) | sign-off clocks, top run 6 after its ECO round |
-| dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 6 sign-off |
-| gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 6 sign-off |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the release netlists | partition bench, `make wander` and `make wander-netlist` |
-| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the release netlists | partition bench `offsets`, `make wander`, `make wander-netlist` |
+| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 7 after its ECO round: +10.2 ps, met in both modes at every corner (run 6: +10.0 ps) | partition run 17 sign-off, top run 7 sign-off |
+| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its ECO round: **-4.3 ps**, 21 endpoints miss: func/FF -2.5 ps on 9, shift/FF -4.3 ps on 11, shift/SS -2.8 ps on 1 (run 6: +0.5 ps) | partition run 17 sign-off, top run 7 sign-off |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS (run 16) | run 7 after its ECO round, flat: 568.6 ps / 92.1 ps at SS (run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its ECO round with partition run 17 |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 7 after its ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps | partition run 16 (flow), `make signoff-scripts` |
+| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 7 after its ECO round with partition run 17 |
+| SLVT share of cells | <= 35% | 8.3% (run 17) | 3.7% | `make signoff-scripts`, partition run 17, top run 7 after its ECO round |
+| static IR drop | 1% partition, 2% top | 0.34% (run 16) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 16 sign-off, top run 7 sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 7 sign-off |
+| clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its ECO round |
+| dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
+| gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on release 1.0's netlists | partition bench, `make wander` and `make wander-netlist` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on release 1.0's netlists | partition bench `offsets`, `make wander`, `make wander-netlist` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw, 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions, on the release netlists | `make scan-sim` on partition run 16 and top run 6 after its ECO round |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (top run 7 sign-off), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its ECO round |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
-| power on the workload at TT | | 6.86 mW (10.69 mW before the gates) | 130.1 mW (185 mW in run 2, before the gates) | sign-off power |
-| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,503 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 4 |
-| utilization | 58% / 52% on the final database | 71.2% (58% at placement); run 17: 57.2% (50% at placement) | 54.3% (placed at 50%) | `make signoff-scripts` on the release databases |
-| die area | 4,925 / 91,500 um2 | 43.20 x 81.00 um, 3,499 um2 | 207.41 x 342.36 um, 71,010 um2 | floorplans of partition run 16 and top run 6 |
+| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.5 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7 |
+| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,489 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 7 |
+| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.97% (placed at 48%; run 6: 54.3%) | `make signoff-scripts` on partition run 17 and top run 7 after its ECO round |
+| die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 7 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
 former, tag table, staging and queues are flops, 26,162 of them. The clock gates took out the
@@ -75,80 +74,80 @@ Closed:
   group of 16 bits or more that loads under one enable (41 gates in the partition, 562 at the
   top), with the specification's table of the gated groups and of those that keep their
   multiplexer; benches, coverage and mutants pass on the new RTL, and the four-state simulation
-  checks every gate output;
+  checks every gate output (C1);
 - the lane delay ahead of the lane's test multiplexer, on `rd_clk` only, and the lane target of
   300 ps set from the functional window alone; no shift-only hold buffer is left on a PHY input,
-  and the latest lane arrival is 291.5 ps before derate in the partition and 317.8 ps derated
-  flat through top run 6;
+  and the latest lane arrival is 291.5 ps before derate in partition run 16 and 334.6 ps derated
+  flat through top run 7 with partition run 17, within the 335 ps asked (C2);
 - the partition on the new RTL, signed off by the command's whole run and its release run
-  (SIGNOFF PASS);
-- the top's timing on its routed database: the ECO round by threshold swaps alone (96 cells, no
-  net touched) took setup from -12.2 to +10.0 ps and hold from -1.4 to +2.1 ps in the flow's
-  figures, and the command's whole run meets setup and hold in both modes at every corner (C3
-  met); the stage checks that every net keeps its wire (C7);
-- the top's detailed route on the gated RTL: run 6 routed clean at a pinned twelve threads in
-  3 hours 27 minutes, with the same violations after each pass as at six threads;
-- the shift exceptions on the PHY ports now stand in the flat constraints alone, since the
+  (partition run 16), and partition run 17 (chains by clock net, outline from the final area,
+  57.2% of its core with 513 hold buffers) signed off with its figures recorded (SIGNOFF PASS);
+- the top's clock-pin slew at TT (C4): top run 7 feeds the SRAM clock buffers from trunks of
+  their own and splits the leaves that the tree builder spread over small gated groups into runs
+  of at most 30 um; the command's clocks check reads 59.8 ps at most, no pin over 60 ps in
+  either mode (run 6: 188.8 ps on 41 pins);
+- core_clk flat through both levels: 568.6 ps insertion and 92.1 ps skew at SS on top run 7
+  (run 6: 585.9 ps and 124.4 ps);
+- the top's utilization (C5): 51.97% of its core on top run 7's final database (placed at 48%;
+  run 6: 54.3%), die 216.05 x 361.80 um within the ceiling;
+- the top's slew limits and its floorplan on the routed partition's abstract: both checks pass
+  on top run 7 (run 6 had 35 to 65 pins over the slew limit on one net, and 12 differences in
+  the partition's implant obstructions);
+- the top's detailed route: run 7 routed clean at a pinned twelve threads in 2 hours 36 minutes
+  (run 6: 3 hours 27 minutes), and every net keeps its wire after the ECO round (C7);
+- the shift exceptions on the PHY ports stand in the flat constraints alone, since the
   partition's timing view has no shift arc from those pins;
-- the hand-off: `make views` (both levels from the release databases, with `files.txt`), the
-  integration notes (`doc/integration.rst`) with a table of every exception and its reason,
-  `doc/pin_order.rst` from the release databases, the wander run with every beat's latency on
-  the RTL and on the release netlists (7 core cycles at most, elastic-buffer peak 6), and the
-  scan shift simulation through all 16 chains of the release netlists;
-- the partition's utilization (C5), after the release: partition run 17 links its chains by
-  clock net and sizes its outline from the final area, and ends at 57.2% of its core with 513
-  hold buffers (71.2% and 2,839 in run 16), SIGNOFF PASS with its figures recorded
-  (`runs/closure_pass.rst`);
-- the command's comparison of the final netlist with the RTL: synthesis merges 33 RTL registers
-  into twins with the same clock and next state, which the check could not pair; listed as moved
-  registers in the top's configuration, the check passes on top run 6 after its ECO round with
-  7 of 81,261 compare points on random cycles (`runs/rtl_compare.rst`);
+- the hand-off of release 1.0: `make views` (both levels, with `files.txt`), the integration
+  notes (`doc/integration.rst`) with a table of every exception and its reason,
+  `doc/pin_order.rst`, the wander run with every beat's latency on the RTL and on release 1.0's
+  netlists (7 core cycles at most, elastic-buffer peak 6), and the scan shift simulation through
+  all 16 chains, now also on partition run 17 and top run 7;
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
 
 Open (each with its figure in `signoff/pending` or its record):
-- clock-pin slew at TT of 188.8 ps on 41 pins of the top (C4): six SRAM clock buffers hung on
-  one branch net of the free flops' tree; the next build feeds them from trunks of their own
-  (a probe on run 6's placement brought the SRAM pins from 599.8 to 528.6 ps late at SS);
-- core_clk skew flat through both levels, 124.4 ps at SS against 100 ps, with the SRAM clock
-  pins last (same fix);
-- flat shift hold -82.8 ps at FF on top flops fed by the partitions, which take `scan_clk`
-  straight from the port; the next build feeds their `scan_clk` pins from a copy of their
-  `core_clk` feed (390 ps against 267 ps at SS in the probe, 6 ps short of their `core_clk`
-  pins);
-- flat hold -4.4 ps at func/FF from the partitions' `stat_` outputs into `u_core_regs.peak`,
-  whose flops the top's tree clocks 82 ps after the partitions' at FF (top run 6; the flat
-  func/SS setup miss of -241.1 ps on the lane capture flops' SI pins is gone with the flat
-  sessions' own functional exception on `scan_in`, +8.2 ps on the same database);
-- slew over 320 ps on the 90 loads of one net of the top (358.3 ps at FF), which needs a buffer
-  and so the router; the next build keeps 30% of slew in hand at global route;
-- the top's floorplan read the placed partition's abstract, whose implant obstructions differ
-  from the routed one that sign-off reads; the next build reads the routed partition's views;
-- the top's utilization, 54.3% on its final database against 52% (C5); its next build's
-  floorplan aims at 48%;
-- the router's peak of 46,829 MB, 1.5 GiB free against the 6 GiB asked (C6), at six, eight and
-  twelve threads alike; glibc's arenas limited to two took 16% off a partition's growth in the
-  router's first pass, so the rest is the router's own state;
-- the `tool:` row for the 764 partition ports that the command reads as meeting logic with no
-  buffer, tried again on run 6's ECO database, also with the command's version 1.6d, with the
-  same result; the project's own check
-  (`port_buffers`) stands in and passes;
-- the top bench's eleven runs at 53 s against the command's guidance of 40 s; mutant
+- hold at the top (C3), top run 7 after its ECO round: 21 endpoints miss by at most 4.3 ps in
+  the command's run, every setup met: func/FF -2.5 ps on 9 (the partitions' `ret_data` pins wired
+  straight to `u_reasm`'s `arrival_data` flops), shift/FF -4.3 ps on 11 (`axi_araddr[13]` into
+  `u_axi.queue_addr[393]`, behind four hold buffers already at the slowest flavour), shift/SS
+  -2.8 ps on 1 (a scan link from `u_desc` to `u_regs` with no cell between). The ECO round's
+  threshold swaps cannot slow a bare wire or a regular-threshold buffer; the ECO stage now takes
+  the launching flop one flavour slower where a link has no other cell, and the rest needs hold
+  buffers and so the router (`runs/closure_pass.rst`);
+- the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
+  merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
+  as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
+  database and configuration passes 7 of 7 items (7 of 81,261 compare points on random cycles,
+  `runs/rtl_compare.rst`); the check alone stands in, and the whole run's equiv check (final
+  netlist against the synthesized one) passes;
+- flat timing through both levels on top run 7 with partition run 17: func/FF hold -7.6 ps (TNS
+  -426.3 ps) on the same partition-to-`u_reasm` wires; shift/FF hold -24.9 ps (TNS -612.8 ps)
+  from the `ch*_ctl_tag` inputs straight into the partitions' flops, which now take `scan_clk`
+  with their `core_clk` feed, about 70 ps after the mean arrival that the input budget refers to;
+  shift/SS hold -38.4 ps (TNS -3.0 ns) at `scan_out` and `axi_rdata`, whose output budget in the
+  flat session refers to the flat netlist's mean `scan_clk` arrival (606 ps, a partition flop)
+  while the command's top-level run refers to the top's own and passes; setup is met in every
+  mode and corner (func/SS +8.0 ps). Run 6's flat shift miss (-82.8 ps into top flops fed by the
+  partitions) is gone with the partitions' new `scan_clk` feed;
+- the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
+  and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
+  slew limit is judged by the command's clocks check alone;
+- the router's peak (C6): 47,706 MB at twelve threads on top run 7, 0.6 GiB free against the
+  6 GiB asked, after three attempts (thread count, two C library arenas, a lower placement
+  density); the route finishes only with a 16 GiB swap file on the machine;
+- the `tool:` row for the partition ports that the command reads as meeting logic with no
+  buffer (763 on top run 7), tried again on run 6's ECO database, also with the command's
+  version 1.6d, with the same result; the project's own check (`port_buffers`) stands in and
+  passes (764 partition ports, none unbuffered);
+- the top bench's eleven runs at 42 s against the command's guidance of 40 s; mutant
   survivors without a test, each judged unobservable at the ports by reading, not by a proof
   (`runs/closure_pass.rst`): the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
   draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
   `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
   slot);
-- the top's next build on partition run 17's views, with the new tree, the floorplan at 48% and
-  more slew in hand at global route (top run 7): synthesized, placed at 48% and given its clock
-  tree, which puts the SRAM clock pins at 482.1 to 493.3 ps mean at SS (528.9 ps late, against
-  599.8 ps in run 6) and the partitions' `scan_clk` pins within 12 ps of their `core_clk` pins
-  (against 123 ps early), and routed globally with no overflow: setup +6.0 ps at SS, hold +7.8 ps
-  at SS and +4.6 ps at FF, core_clk skew over the registers 81.3 ps at SS (102.7 ps in run 6 at
-  global route); the clock leaves that the tree builder had spread over up to 134 um are split
-  before global route, so no clock pin is over 60 ps at TT on placement wires (41 before, worst
-  107.3 ps); detailed route, ECO and sign-off come next (`runs/closure_pass.rst`);
+- the views, pin order and wander run on the netlists of top run 7 were not made again; they
+  stand on release 1.0's databases;
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
