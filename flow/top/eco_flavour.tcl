@@ -13,8 +13,10 @@ proc svu_flavour {inst_name} {
   return [list $base $flavour]
 }
 
-# the master of the next flavour up (+1, faster) or down (-1, slower), or "" where none may be used
-proc svu_flavour_step {inst_name step} {
+# the master of the next flavour up (+1, faster) or down (-1, slower), or "" where none may be used. A placed
+# flop may take another flavour of its own cell although the list of cells not to use names it (SDF*, which
+# keeps synthesis and repair from choosing scan flops), so the launching flops' step passes placed = 1
+proc svu_flavour_step {inst_name step {placed 0}} {
   lassign [svu_flavour $inst_name] base flavour
   set rank [lsearch -exact $::svu_flavours $flavour]
   if {$base eq "" || $rank < 0} {
@@ -26,7 +28,7 @@ proc svu_flavour_step {inst_name step} {
   }
   set name "${base}_ASAP7_75t_[lindex $::svu_flavours $rank]"
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern $name] && !($placed && [string match $pattern [get_property [get_cells $inst_name] ref_name]])} {
       return ""
     }
   }
@@ -45,7 +47,8 @@ proc svu_flavour_free {inst_name} {
 # through the database, whose callbacks give the timer each corner's cell (replace_cell with one library's cell
 # misread the other corner)
 proc svu_swap {inst_name master} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+  # the timer's name, whose brackets the database keeps escaped (u_desc.desc\[308\]), through the timer's own cell
+  set inst [sta::sta_to_db_inst [get_cells $inst_name]]
   set cell [[ord::get_db] findMaster $master]
   if {$inst eq "NULL" || $cell eq "NULL"} {
     error "eco: no instance $inst_name or master $master"
@@ -54,7 +57,26 @@ proc svu_swap {inst_name master} {
 }
 
 # hold: cells on the data path of each missing endpoint go one flavour slower where their output keeps
-# min_setup_ps of setup slack, worst path first, a round at a time (the kit's time unit, and so the timer's, is ps)
+# min_setup_ps of setup slack, worst path first, a round at a time (the kit's time unit, and so the timer's, is ps).
+# A path with no such cell, such as a scan link from one flop's output straight to the next one's SI, takes its
+# launching flop one flavour slower instead, under the same setup floor at its output: the flavours of a flop
+# share its footprint, and its clock pin's load differs by under 4% (SDFHx1 at FF: R 0.520 fF, L 0.540 fF), so
+# the tree's balance stays (top run 7: the link from u_desc into u_regs, -4.6 ps in shift at SS)
+proc svu_flavour_register {inst_name} {
+  lassign [svu_flavour $inst_name] base flavour
+  return [expr {$base ne "" && [regexp {^(DFF|SDF)} $base]}]
+}
+
+proc svu_flavour_slower_ok {pin_name min_setup_ps} {
+  set pin [get_pins $pin_name]
+  set name [get_full_name [$pin instance]]
+  if {[svu_flavour_step $name -1] eq ""} {
+    return 0
+  }
+  set setup [get_property $pin slack_max]
+  return [expr {$setup ne "" && $setup ne "INF" && $setup >= $min_setup_ps}]
+}
+
 proc svu_flavour_hold {margin_ps min_setup_ps rounds} {
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -63,54 +85,96 @@ proc svu_flavour_hold {margin_ps min_setup_ps rounds} {
     if {[llength $ends] == 0} {
       break
     }
-    # the path ends belong to the timer's search and go stale at its next query: read their pins first
-    # of each path (its pins run from the end back), the drivers after its start: the launching register's output
-    # or the input port, so that
-    # the clock tree ahead of it keeps its flavours
-    set drivers {}
+    # the path ends belong to the timer's search and go stale at its next query: read their pins first.
+    # Of each path (its pins run from the end back), the drivers after its start: the launching register's output
+    # or the input port, so that the clock tree ahead of it keeps its flavours
+    set records {}
     foreach end $ends {
       set path_drivers {}
+      set launch ""
       foreach pin [lreverse [[$end path] pins]] {
         if {[$pin is_top_level_port]} {
           set path_drivers {}
+          set launch ""
         } elseif {[$pin is_driver]} {
           set name [get_full_name $pin]
           if {[svu_flavour_free [get_full_name [$pin instance]]]} {
             lappend path_drivers $name
           } else {
             set path_drivers {}
+            set launch ""
+            if {[svu_flavour_register [get_full_name [$pin instance]]]} {
+              set launch $name
+            }
           }
         }
       }
-      lappend drivers {*}$path_drivers
+      lappend records [list $path_drivers $launch]
     }
     set count [llength $ends]
+    # slack queries from here on
+    set drivers {}
+    set launches {}
+    foreach record $records {
+      lassign $record path_drivers launch
+      set open 0
+      foreach name $path_drivers {
+        if {[svu_flavour_slower_ok $name $min_setup_ps]} {
+          set open 1
+          break
+        }
+      }
+      if {$open} {
+        lappend drivers {*}$path_drivers
+      } elseif {$launch ne ""} {
+        lappend launches $launch
+      }
+    }
     set done {}
     set swaps 0
+    set flops 0
     foreach pin_name $drivers {
-      set pin [get_pins $pin_name]
-      set name [get_full_name [$pin instance]]
+      set name [get_full_name [[get_pins $pin_name] instance]]
       if {[dict exists $done $name] || ![svu_flavour_free $name]} {
         continue
       }
       dict set done $name 1
-      set master [svu_flavour_step $name -1]
-      if {$master eq ""} {
+      if {[svu_flavour_slower_ok $pin_name $min_setup_ps]} {
+        svu_swap $name [svu_flavour_step $name -1]
+        incr swaps
+      }
+    }
+    foreach pin_name $launches {
+      set name [get_full_name [[get_pins $pin_name] instance]]
+      if {[dict exists $done $name]} {
         continue
       }
-      set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup eq "INF" || $setup < $min_setup_ps} {
-        continue
+      dict set done $name 1
+      # every output of the flop keeps the floor, not only the one on this path, and so do its data inputs, since
+      # the slower flavour's setup time is longer
+      set ok 1
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin direction] eq "output" ||
+            ([get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "CLK")} {
+          # an input that no path reaches (INF) has nothing to lose
+          set setup [get_property $pin slack_max]
+          if {$setup eq "" || ($setup ne "INF" && $setup < $min_setup_ps)} {
+            set ok 0
+          }
+        }
       }
-      svu_swap $name $master
-      incr swaps
+      set master [svu_flavour_step $name -1 1]
+      if {$ok && $master ne ""} {
+        svu_swap $name $master
+        incr flops
+      }
     }
     # the timer's incremental update after a swap left stale required times (a setup slack of -4.3 ns that a full
     # update read as met, on the partition's database): each round ends with a full one
     sta::find_timing_cmd 1
-    puts "eco: hold round $round: $count endpoints under $margin_ps ps, $swaps cells one flavour slower"
-    incr swapped $swaps
-    if {$swaps == 0} {
+    puts "eco: hold round $round: $count endpoints under $margin_ps ps, $swaps cells and $flops launching flops one flavour slower"
+    incr swapped [expr {$swaps + $flops}]
+    if {$swaps + $flops == 0} {
       break
     }
   }
