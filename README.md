@@ -51,8 +51,8 @@ figure of its own.
 | clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its ECO round |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
 | gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on release 1.0's netlists | partition bench, `make wander` and `make wander-netlist` |
-| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on release 1.0's netlists | partition bench `offsets`, `make wander`, `make wander-netlist` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the netlists of top run 7 and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 7 and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (top run 7 sign-off), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its ECO round |
@@ -99,9 +99,9 @@ Closed:
   partition's timing view has no shift arc from those pins;
 - the hand-off of release 1.0: `make views` (both levels, with `files.txt`), the integration
   notes (`doc/integration.rst`) with a table of every exception and its reason,
-  `doc/pin_order.rst`, the wander run with every beat's latency on the RTL and on release 1.0's
-  netlists (7 core cycles at most, elastic-buffer peak 6), and the scan shift simulation through
-  all 16 chains, now also on partition run 17 and top run 7;
+  `doc/pin_order.rst`, the wander run with every beat's latency on the RTL and on the netlists
+  of release 1.0 and of top run 7 with partition run 17 (7 core cycles at most, elastic-buffer
+  peak 6), and the scan shift simulation through all 16 chains on both;
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
@@ -113,8 +113,10 @@ Open (each with its figure in `signoff/pending` or its record):
   `u_axi.queue_addr[393]`, behind four hold buffers already at the slowest flavour), shift/SS
   -2.8 ps on 1 (a scan link from `u_desc` to `u_regs` with no cell between). The ECO round's
   threshold swaps cannot slow a bare wire or a regular-threshold buffer; the ECO stage now takes
-  the launching flop one flavour slower where a link has no other cell, and the rest needs hold
-  buffers and so the router (`runs/closure_pass.rst`);
+  the launching flop one flavour slower where a path has no slower cell left (commit `2ace58a`:
+  on a copy of run 7's ECO inputs 1,309 endpoints under 10 ps fell to 871 and the scan link met,
+  not yet run on the signed database), and the port- and partition-fed misses need hold buffers,
+  and so the router, or earlier capture clocks on their gated branches (`runs/closure_pass.rst`);
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
@@ -146,8 +148,9 @@ Open (each with its figure in `signoff/pending` or its record):
   draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
   `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
   slot);
-- the views, pin order and wander run on the netlists of top run 7 were not made again; they
-  stand on release 1.0's databases;
+- the combined views (`make views`) and the pin table were not made again on top run 7, since
+  both targets run the ECO stage first, which the ECO change of commit `2ace58a` makes stale;
+  they stand on release 1.0's databases (the top's own views of run 7 are in `build/top/views`);
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
