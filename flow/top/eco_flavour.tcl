@@ -237,3 +237,181 @@ proc svu_flavour_slew {rounds} {
   }
   return $swapped
 }
+
+# hold on paths that start at a port or a partition pin, where no flop launches and no data-path cell has a
+# slower flavour left: the capturing flop's gated branch takes its own delay buffers (the single-load buffers
+# ahead of its clock gate, which the tree put in to balance the branch) one flavour faster, so that the gated group
+# is clocked earlier. A swap stays only if the group's data inputs keep min_setup_ps of setup and the hold at its
+# outputs stays at least what it was or the margin, whichever is less (top run 7: axi_araddr[13] into
+# u_axi.queue_addr[393] and the partitions' ret_data into u_reasm's arrival flops, -6.4 and -2.5 ps at FF, behind
+# five and one such buffers)
+proc svu_driver_of {pin} {
+  return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+}
+
+proc svu_loads_of {pin} {
+  return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+}
+
+# the clock gate above a flop's clock pin through buffers, and the single-load buffers ahead of that gate
+proc svu_branch {clock_pin} {
+  set gate ""
+  set pin $clock_pin
+  for {set depth 0} {$depth < 16 && $gate eq ""} {incr depth} {
+    set driver [svu_driver_of $pin]
+    if {[llength $driver] != 1} {
+      return [list "" {}]
+    }
+    set cell [get_full_name [$driver instance]]
+    set base [lindex [svu_flavour $cell] 0]
+    if {[regexp {^ICG} $base]} {
+      set gate $cell
+    } elseif {[regexp {^BUF} $base]} {
+      set pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+    } else {
+      return [list "" {}]
+    }
+  }
+  if {$gate eq ""} {
+    return [list "" {}]
+  }
+  set chain {}
+  set pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+  while {1} {
+    set driver [svu_driver_of $pin]
+    if {[llength $driver] != 1 || [llength [svu_loads_of $driver]] != 1} {
+      break
+    }
+    set cell [get_full_name [$driver instance]]
+    if {![regexp {^BUF} [lindex [svu_flavour $cell] 0]]} {
+      break
+    }
+    lappend chain $cell
+    set pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+  }
+  return [list $gate $chain]
+}
+
+# the flops under a clock gate, through its branch's buffers
+proc svu_gate_flops {gate} {
+  set flops {}
+  set waiting [get_pins -of_objects [get_cells $gate] -filter "direction == output"]
+  while {[llength $waiting]} {
+    set pin [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    foreach load [svu_loads_of $pin] {
+      set cell [get_full_name [$load instance]]
+      if {[svu_flavour_register $cell]} {
+        lappend flops $cell
+      } elseif {[regexp {^(BUF|INV)} [lindex [svu_flavour $cell] 0]]} {
+        lappend waiting {*}[get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# the worst setup slack at a group's data inputs and hold slack at its outputs, in ps
+proc svu_group_slack {flops} {
+  set setup 1e9
+  set hold 1e9
+  foreach flop $flops {
+    foreach pin [get_pins -of_objects [get_cells $flop]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "CLK"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $setup} {
+          set setup $slack
+        }
+      } elseif {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc svu_flavour_capture {margin_ps min_setup_ps} {
+  set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  # read the paths before any query. A path's pins begin with its launching clock's tree, so the start that counts
+  # is the last port or fixed cell on it: keep the paths whose data start at a port or at a partition's pin (a
+  # cell that is neither a register nor free), with the free drivers after that start
+  set records {}
+  foreach end $ends {
+    set pins [lreverse [[$end path] pins]]
+    set kind ""
+    set drivers {}
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} {
+        set kind port
+        set drivers {}
+      } elseif {[$pin is_driver]} {
+        set cell [get_full_name [$pin instance]]
+        if {[svu_flavour_free $cell]} {
+          lappend drivers [get_full_name $pin]
+        } else {
+          set kind [expr {[svu_flavour_register $cell] ? "register" : "fixed"}]
+          set drivers {}
+        }
+      }
+    }
+    if {$kind eq "register" || $kind eq ""} {
+      continue
+    }
+    set capture [get_full_name [[lindex $pins end] instance]]
+    lappend records [list $capture [get_full_name [lindex $pins end]] $drivers]
+  }
+  set done {}
+  set kept 0
+  foreach record $records {
+    lassign $record capture end_pin drivers
+    set open 0
+    foreach name $drivers {
+      if {[svu_flavour_slower_ok $name $min_setup_ps]} {
+        set open 1
+      }
+    }
+    if {$open || ![svu_flavour_register $capture]} {
+      continue
+    }
+    lassign [svu_branch [get_pins -of_objects [get_cells $capture] -filter "lib_pin_name == CLK"]] gate chain
+    if {$gate eq "" || [dict exists $done $gate]} {
+      continue
+    }
+    dict set done $gate 1
+    set flops [svu_gate_flops $gate]
+    lassign [svu_group_slack $flops] setup_before hold_before
+    set end_before [get_property [get_pins $end_pin] slack_min]
+    set swapped {}
+    foreach cell $chain {
+      set master [svu_flavour_step $cell 1]
+      if {$master ne ""} {
+        lappend swapped [list $cell [get_property [get_cells $cell] ref_name]]
+        svu_swap $cell $master
+      }
+    }
+    if {[llength $swapped] == 0} {
+      continue
+    }
+    sta::find_timing_cmd 1
+    lassign [svu_group_slack $flops] setup_after hold_after
+    set end_after [get_property [get_pins $end_pin] slack_min]
+    set floor [expr {min($hold_before, $margin_ps)}]
+    if {$setup_after < $min_setup_ps || $hold_after < $floor || $end_after <= $end_before} {
+      foreach swap $swapped {
+        svu_swap {*}$swap
+      }
+      sta::find_timing_cmd 1
+      set verdict "taken back"
+    } else {
+      incr kept [llength $swapped]
+      set verdict "kept"
+    }
+    puts [format "eco: capture branch of %s (%d flops): %d delay buffers one flavour faster, %s; %s hold %.1f to %.1f ps, the group's setup %.1f to %.1f ps and output hold %.1f to %.1f ps" \
+      $gate [llength $flops] [llength $swapped] $verdict $end_pin $end_before $end_after $setup_before $setup_after $hold_before $hold_after]
+  }
+  return $kept
+}

@@ -113,10 +113,12 @@ Open (each with its figure in `signoff/pending` or its record):
   `u_axi.queue_addr[393]`, behind four hold buffers already at the slowest flavour), shift/SS
   -2.8 ps on 1 (a scan link from `u_desc` to `u_regs` with no cell between). The ECO round's
   threshold swaps cannot slow a bare wire or a regular-threshold buffer; the ECO stage now takes
-  the launching flop one flavour slower where a path has no slower cell left (commit `2ace58a`:
-  on a copy of run 7's ECO inputs 1,309 endpoints under 10 ps fell to 871 and the scan link met,
-  not yet run on the signed database), and the port- and partition-fed misses need hold buffers,
-  and so the router, or earlier capture clocks on their gated branches (`runs/closure_pass.rst`);
+  the launching flop one flavour slower where a path has no slower cell left (commit `2ace58a`),
+  and a path from a port or a partition pin gets its gated branch's own delay buffers one flavour
+  faster where the group keeps its setup floor and output hold; on a copy of run 7's ECO inputs
+  the two steps took the flow's worst hold from -6.4 to -0.7 ps with setup unchanged and no net
+  to route again, but the round has not been run on the signed database nor signed off
+  (`runs/closure_pass.rst`);
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
