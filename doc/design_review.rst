@@ -183,7 +183,9 @@ bench) and ``tb/top/runs.txt`` (top bench).
        endpoints miss by at most 4.3 ps after an ECO round of threshold swaps alone: partition
        pins and ports wired to flops through bare wires or buffers already at the slowest
        flavour, and one scan link with no cell between. The ECO stage now takes a launching
-       flop one flavour slower where its link has no other cell; the rest needs hold buffers.
+       flop one flavour slower where its path has no slower cell left, and speeds the gated
+       branch's own delay buffers of a port- or partition-fed miss (flow's figures on a copy
+       of run 7's ECO inputs: -6.4 to -0.7 ps); not yet signed off.
      - top sign-off timing
    * - C4
      - Clock-pin slew at TT is 76.7 ps against 60 ps on 19 leaves of ``u_reasm`` channel 2's

@@ -115,7 +115,7 @@ Open (each with its figure in `signoff/pending` or its record):
   threshold swaps cannot slow a bare wire or a regular-threshold buffer; the ECO stage now takes
   the launching flop one flavour slower where a path has no slower cell left (commit `2ace58a`),
   and a path from a port or a partition pin gets its gated branch's own delay buffers one flavour
-  faster where the group keeps its setup floor and output hold; on a copy of run 7's ECO inputs
+  faster where the group keeps its setup floor and output hold (commit `f51f32f`); on a copy of run 7's ECO inputs
   the two steps took the flow's worst hold from -6.4 to -0.7 ps with setup unchanged and no net
   to route again, but the round has not been run on the signed database nor signed off
   (`runs/closure_pass.rst`);
