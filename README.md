@@ -117,7 +117,8 @@ Open (each with its figure in `signoff/pending` or its record):
   and a path from a port or a partition pin gets its gated branch's own delay buffers one flavour
   faster where the group keeps its setup floor and output hold (commit `f51f32f`); on a copy of run 7's ECO inputs
   the two steps took the flow's worst hold from -6.4 to -0.7 ps with setup unchanged and no net
-  to route again, but the round has not been run on the signed database nor signed off
+  to route again, and the same round on run 7's final database (`make top-eco`) ends at setup +10.2 ps and
+  hold -0.7 ps at FF in the flow's final report, which the sign-off command has not yet read
   (`runs/closure_pass.rst`);
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
