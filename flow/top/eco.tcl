@@ -73,6 +73,8 @@ if {!$::env(SVU_ECO_REROUTE)} {
   eco_figures "flavour swaps"
   svu_flavour_capture $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR)
   eco_figures "capture branches"
+  svu_flavour_below_gate $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR)
+  eco_figures "below the gates"
   report_checks -path_delay min -digits 1
   report_check_types -max_slew -violators
 }

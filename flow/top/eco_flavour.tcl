@@ -333,7 +333,8 @@ proc svu_group_slack {flops} {
   return [list $setup $hold]
 }
 
-proc svu_flavour_capture {margin_ps min_setup_ps} {
+# the hold paths under the margin whose data start at a port or at a partition's pin, as {capture endpoint drivers}
+proc svu_capture_records {margin_ps} {
   set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack]
   # read the paths before any query. A path's pins begin with its launching clock's tree, so the start that counts
@@ -364,6 +365,11 @@ proc svu_flavour_capture {margin_ps min_setup_ps} {
     set capture [get_full_name [[lindex $pins end] instance]]
     lappend records [list $capture [get_full_name [lindex $pins end]] $drivers]
   }
+  return $records
+}
+
+proc svu_flavour_capture {margin_ps min_setup_ps} {
+  set records [svu_capture_records $margin_ps]
   set done {}
   set kept 0
   foreach record $records {
@@ -412,6 +418,112 @@ proc svu_flavour_capture {margin_ps min_setup_ps} {
     }
     puts [format "eco: capture branch of %s (%d flops): %d delay buffers one flavour faster, %s; %s hold %.1f to %.1f ps, the group's setup %.1f to %.1f ps and output hold %.1f to %.1f ps" \
       $gate [llength $flops] [llength $swapped] $verdict $end_pin $end_before $end_after $setup_before $setup_after $hold_before $hold_after]
+  }
+  return $kept
+}
+
+# a second step for the paths still under the margin after the first: the capturing flop's own clock path below its
+# gate, the buffer nearest the flop first and then up to the gate itself, one flavour faster a cell at a time. A
+# swap stays only if the flops below that cell keep min_setup_ps of setup at their data inputs and at least what
+# they had or the margin, whichever is less, of hold at their outputs, the gate's own enable checks keep what they
+# had or those floors, and the endpoint improves (top run 7's second ECO round: u_chan3/ret_data[105] into
+# u_reasm's channel 3 arrival_data[105], -0.3 ps at FF, whose delay buffer ahead of the gate was at the fastest
+# flavour, under an ICGx2 and three BUFx12f of the low flavour)
+proc svu_clock_path_below_gate {clock_pin} {
+  set cells {}
+  set pin $clock_pin
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [svu_driver_of $pin]
+    if {[llength $driver] != 1} {
+      return {}
+    }
+    set cell [get_full_name [$driver instance]]
+    set base [lindex [svu_flavour $cell] 0]
+    lappend cells $cell
+    if {[regexp {^ICG} $base]} {
+      return $cells
+    } elseif {[regexp {^BUF} $base]} {
+      set pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# the worst setup and hold slack at a clock gate's enable pins, in ps
+proc svu_gate_slack {gate} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc svu_flavour_below_gate {margin_ps min_setup_ps} {
+  set records [svu_capture_records $margin_ps]
+  set tried {}
+  set kept 0
+  foreach record $records {
+    lassign $record capture end_pin drivers
+    if {![svu_flavour_register $capture]} {
+      continue
+    }
+    set cells [svu_clock_path_below_gate [get_pins -of_objects [get_cells $capture] -filter "lib_pin_name == CLK"]]
+    foreach cell $cells {
+      set end_before [get_property [get_pins $end_pin] slack_min]
+      if {$end_before eq "" || $end_before eq "INF" || $end_before >= $margin_ps} {
+        break
+      }
+      if {[dict exists $tried $cell]} {
+        continue
+      }
+      dict set tried $cell 1
+      set master [svu_flavour_step $cell 1 1]
+      if {$master eq ""} {
+        continue
+      }
+      set gate [regexp {^ICG} [lindex [svu_flavour $cell] 0]]
+      set flops [svu_gate_flops $cell]
+      lassign [svu_group_slack $flops] setup_before hold_before
+      lassign {1e9 1e9} gate_setup_before gate_hold_before
+      if {$gate} {
+        lassign [svu_gate_slack $cell] gate_setup_before gate_hold_before
+      }
+      set old [get_property [get_cells $cell] ref_name]
+      svu_swap $cell $master
+      sta::find_timing_cmd 1
+      lassign [svu_group_slack $flops] setup_after hold_after
+      lassign {1e9 1e9} gate_setup_after gate_hold_after
+      if {$gate} {
+        lassign [svu_gate_slack $cell] gate_setup_after gate_hold_after
+      }
+      set end_after [get_property [get_pins $end_pin] slack_min]
+      if {$setup_after < $min_setup_ps || $hold_after < min($hold_before, $margin_ps) ||
+          $gate_setup_after < min($gate_setup_before, $min_setup_ps) ||
+          $gate_hold_after < min($gate_hold_before, $margin_ps) || $end_after <= $end_before} {
+        svu_swap $cell $old
+        sta::find_timing_cmd 1
+        set verdict "taken back"
+      } else {
+        incr kept
+        set verdict "kept"
+      }
+      puts [format "eco: below the gate, %s (%s to %s, %d flops): %s; %s hold %.1f to %.1f ps, the flops' setup %.1f to %.1f ps and output hold %.1f to %.1f ps" \
+        $cell $old $master [llength $flops] $verdict $end_pin $end_before $end_after $setup_before $setup_after \
+        $hold_before $hold_after]
+    }
   }
   return $kept
 }
