@@ -61,6 +61,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run7``        svu_top  ECO, swaps   +10.2    0        -6.4 FF   0        0 (router) not read
 ``top_run7``        svu_top  sign-off     +10.2    0        -4.3 FF   0        pass       19,989
 ``top_run7``        svu_top  ECO, swaps   +10.2    0        -0.7 FF   0        0 (router) not read
+``top_run7``        svu_top  sign-off     +10.2    0        -0.26 FF  0        pass       19,989
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
