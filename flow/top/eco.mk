@@ -10,6 +10,11 @@ export SVU_ECO_HOLD_MARGIN = 10
 # again (three and a half hours at 45 GB); a hold swap to a slower flavour keeps this much setup slack at its output
 export SVU_ECO_REROUTE = 0
 export SVU_ECO_HOLD_SETUP_FLOOR = 40
+# a capture-side swap may take the hold at the moved flops' outputs down to this, from the margin: at the margin,
+# the third round on top run 7 kept u_chan2/ret_data[121] into u_reasm's channel 2 at +0.5 ps in the flow (-0.15 ps
+# in sign-off), since each faster buffer above it would have left 8.3 to 8.7 ps at the 136 flops' outputs, paths
+# between the top's own registers on which the flow and sign-off agree within a picosecond
+export SVU_ECO_HOLD_OUTPUT_FLOOR = 5
 
 # hand-off views: the typical corner as well
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_chan_typical.lib

@@ -71,9 +71,9 @@ if {!$::env(SVU_ECO_REROUTE)} {
   }
   svu_flavour_hold $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) 4
   eco_figures "flavour swaps"
-  svu_flavour_capture $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR)
+  svu_flavour_capture $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR)
   eco_figures "capture branches"
-  svu_flavour_below_gate $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR)
+  svu_flavour_below_gate $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR)
   eco_figures "below the gates"
   report_checks -path_delay min -digits 1
   report_check_types -max_slew -violators

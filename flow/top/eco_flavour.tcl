@@ -242,7 +242,7 @@ proc svu_flavour_slew {rounds} {
 # slower flavour left: the capturing flop's gated branch takes its own delay buffers (the single-load buffers
 # ahead of its clock gate, which the tree put in to balance the branch) one flavour faster, so that the gated group
 # is clocked earlier. A swap stays only if the group's data inputs keep min_setup_ps of setup and the hold at its
-# outputs stays at least what it was or the margin, whichever is less (top run 7: axi_araddr[13] into
+# outputs stays at least what it was or output_floor_ps, whichever is less (top run 7: axi_araddr[13] into
 # u_axi.queue_addr[393] and the partitions' ret_data into u_reasm's arrival flops, -6.4 and -2.5 ps at FF, behind
 # five and one such buffers)
 proc svu_driver_of {pin} {
@@ -368,7 +368,7 @@ proc svu_capture_records {margin_ps} {
   return $records
 }
 
-proc svu_flavour_capture {margin_ps min_setup_ps} {
+proc svu_flavour_capture {margin_ps min_setup_ps output_floor_ps} {
   set records [svu_capture_records $margin_ps]
   set done {}
   set kept 0
@@ -405,7 +405,7 @@ proc svu_flavour_capture {margin_ps min_setup_ps} {
     sta::find_timing_cmd 1
     lassign [svu_group_slack $flops] setup_after hold_after
     set end_after [get_property [get_pins $end_pin] slack_min]
-    set floor [expr {min($hold_before, $margin_ps)}]
+    set floor [expr {min($hold_before, $output_floor_ps)}]
     if {$setup_after < $min_setup_ps || $hold_after < $floor || $end_after <= $end_before} {
       foreach swap $swapped {
         svu_swap {*}$swap
@@ -425,7 +425,7 @@ proc svu_flavour_capture {margin_ps min_setup_ps} {
 # a second step for the paths still under the margin after the first: the capturing flop's own clock path below its
 # gate, the buffer nearest the flop first and then up to the gate itself, one flavour faster a cell at a time. A
 # swap stays only if the flops below that cell keep min_setup_ps of setup at their data inputs and at least what
-# they had or the margin, whichever is less, of hold at their outputs, the gate's own enable checks keep what they
+# they had or output_floor_ps, whichever is less, of hold at their outputs, the gate's own enable checks keep what they
 # had or those floors, and the endpoint improves (top run 7's second ECO round: u_chan3/ret_data[105] into
 # u_reasm's channel 3 arrival_data[105], -0.3 ps at FF, whose delay buffer ahead of the gate was at the fastest
 # flavour, under an ICGx2 and three BUFx12f of the low flavour)
@@ -471,7 +471,7 @@ proc svu_gate_slack {gate} {
   return [list $setup $hold]
 }
 
-proc svu_flavour_below_gate {margin_ps min_setup_ps} {
+proc svu_flavour_below_gate {margin_ps min_setup_ps output_floor_ps} {
   set records [svu_capture_records $margin_ps]
   set tried {}
   set kept 0
@@ -510,9 +510,9 @@ proc svu_flavour_below_gate {margin_ps min_setup_ps} {
         lassign [svu_gate_slack $cell] gate_setup_after gate_hold_after
       }
       set end_after [get_property [get_pins $end_pin] slack_min]
-      if {$setup_after < $min_setup_ps || $hold_after < min($hold_before, $margin_ps) ||
+      if {$setup_after < $min_setup_ps || $hold_after < min($hold_before, $output_floor_ps) ||
           $gate_setup_after < min($gate_setup_before, $min_setup_ps) ||
-          $gate_hold_after < min($gate_hold_before, $margin_ps) || $end_after <= $end_before} {
+          $gate_hold_after < min($gate_hold_before, $output_floor_ps) || $end_after <= $end_before} {
         svu_swap $cell $old
         sta::find_timing_cmd 1
         set verdict "taken back"
