@@ -614,6 +614,8 @@ signoff-scripts-fail:
 	  SVU_CHECKS=port_buffers $(LEVEL_SESSION) >> $(FAILS)/port_buffers.log 2>&1
 	! $(VERDICT) port_buffers --scopes svu_top $(FAILS)/port_buffers.txt > $(FAILS)/port_buffers.verdict
 	grep -q "unbuffered 4 ports at svu_top ch0_phy0_dq\[5\], limit 0 ports" $(FAILS)/port_buffers.verdict
+	! SVU_CASE_OUT=$(FAILS)/port_reference.sdc tclsh tests/cases/port_reference_missing.tcl > $(FAILS)/port_reference.log 2>&1
+	grep -q "no reference pin for scan_clk in the command's effective constraints" $(FAILS)/port_reference.log
 	! $(VERDICT) timing --scopes func/SS tests/cases/garbled_results.txt > $(FAILS)/garbled.verdict
 	grep -q "^FAIL timing: line not understood in tests/cases/garbled_results.txt" $(FAILS)/garbled.verdict
 	@echo "signoff-scripts-fail: every script fails on its bad input"

@@ -163,7 +163,17 @@ if {[catch {
   }
 
   set ::clock_tree_built 1
-  read_sdc [need $::env(SVU_SDC)]
+  if {[llength $copies]} {
+    # the top's port budgets refer to the register that the command's top-level session chose
+    source $here/port_reference.tcl
+    set references [svu_port_references $::env(SVU_TOP_SIGNOFF)/timing/$mode/$corner/effective.sdc]
+    dict for {clock pin} $references {
+      puts "port budgets of $clock refer to $pin, as in the command's $mode/$corner session"
+    }
+    read_sdc [svu_sdc_with_references [need $::env(SVU_SDC)] $references $::env(SVU_OUT)/constraints.sdc]
+  } else {
+    read_sdc [need $::env(SVU_SDC)]
+  }
   if {[info exists ::env(SVU_FLAT_SDC)] && $::env(SVU_FLAT_SDC) ne ""} {
     read_sdc [need $::env(SVU_FLAT_SDC)]
   }
