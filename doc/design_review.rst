@@ -179,13 +179,16 @@ bench) and ``tb/top/runs.txt`` (top bench).
        (shift/SS -3.9 ps). Repair before routing left them no margin.
      - medium
      - Hold margin at repair on port-fed endpoints and chain heads, and the ECO stage for
-       what remains on the routed database. Met on top run 6 (+0.5 ps); on top run 7, 21
-       endpoints miss by at most 4.3 ps after an ECO round of threshold swaps alone: partition
-       pins and ports wired to flops through bare wires or buffers already at the slowest
-       flavour, and one scan link with no cell between. The ECO stage now takes a launching
-       flop one flavour slower where its path has no slower cell left, and speeds the gated
-       branch's own delay buffers of a port- or partition-fed miss (flow's figures on a copy
-       of run 7's ECO inputs: -6.4 to -0.7 ps); not yet signed off.
+       what remains on the routed database. Met on top run 6 (+0.5 ps). On top run 7, 21
+       endpoints missed by at most 4.3 ps after a first ECO round of threshold swaps alone:
+       partition pins and ports wired to flops through bare wires or buffers already at the
+       slowest flavour, and one scan link with no cell between. The ECO stage now takes a
+       launching flop one flavour slower where its path has no slower cell left, and for a
+       port- or partition-fed miss speeds the capturing flop's clock: the gated branch's own
+       delay buffers, then the tree buffers below the gate and the gate itself, each swap kept
+       only where the moved flops keep their setup floor and at least 5 ps of output hold.
+       Met on top run 7's fourth ECO round (485 threshold swaps, no net routed again): the
+       command reads every hold check met in both modes at SS and FF.
      - top sign-off timing
    * - C4
      - Clock-pin slew at TT is 76.7 ps against 60 ps on 19 leaves of ``u_reasm`` channel 2's
@@ -196,7 +199,8 @@ bench) and ``tb/top/runs.txt`` (top bench).
        SRAM clock buffers hung on one branch net of the free flops' tree, so the SRAM buffers
        are fed from trunks of their own. Top run 7's tree left 11 leaf nets of small gated
        groups spread over up to 134 um (107.3 ps at TT), so such leaves are split into runs of
-       at most 30 um before global route. Met on top run 7: 59.8 ps at most in both modes.
+       at most 30 um before global route. Met on top run 7: 59.8 ps at most in both modes, and
+       the command's clocks check passes again on its fourth ECO round.
      - top sign-off clocks (the project's ``clock_slew`` script measures nothing, since the
        constraints set no clock-path limit for it)
    * - C5
@@ -223,8 +227,9 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - high
      - The ECO stage applies threshold swaps in a plain session, and both that session and
        the ECO's own detailed route check that every net keeps its wire before the database is
-       written. The check is seen to reject a placed database in CI. Top run 7's ECO round
-       kept every wire, and the command's routing, parasitics and LVS checks pass on it.
+       written. The check is seen to reject a placed database in CI. Each of top run 7's four
+       ECO rounds kept every wire, and the command's routing, parasitics and LVS checks pass on
+       the fourth.
      - top sign-off routing, parasitics and LVS, ``make check-flow-fails``
    * - D1
      - With the lane delay off the scan path, the core multiplexer's scan-input buffers are

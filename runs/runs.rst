@@ -65,6 +65,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run7``        svu_top  ECO, swaps   +10.2    0        -0.1 FF   0        0 (router) not read
 ``top_run7``        svu_top  review       +10.2    0        -0.15 FF  0        not run    not read
 ``top_run7``        svu_top  ECO, swaps   +10.2    0        +3.0 FF   0        0 (router) not read
+``top_run7``        svu_top  sign-off     +10.2    0        +3.0 FF   0        pass       19,989
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

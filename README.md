@@ -12,15 +12,19 @@ The design is **not signed off**. Release 1.0 is made from the best routed datab
 requirements allow where misses stay listed. The partition on the RTL with clock gates passes
 the command's whole sign-off run (partition run 16, and partition run 17 with its figures
 recorded: SIGNOFF PASS). The top's latest build (top run 7, on partition run 17's views) was
-routed clean and given an ECO round of threshold swaps alone. On that database the command's
-whole run (`--record`) ends SIGNOFF FAIL: setup is met in both modes at every corner, the
-clock-pin slew at TT (59.8 ps), the partition abstract and the slew limits now pass, and hold
-misses by at most 4.3 ps on 21 endpoints; the RTL comparison fails, and three pending rows are
-stale (rows with nothing failing under them, since removed). What still fails is listed under
-Open below and in `signoff/pending`, each with its cause and the fix that comes next.
+routed clean and closed by four ECO rounds of threshold swaps alone, with no net routed again.
+On the fourth round's database the command's whole run (`--record`) meets setup and hold in both
+modes at every corner, the clock-pin slew at TT (C4) and every layout, power and electrical
+limit; what it still reports open are the two `tool:` rows in `signoff/pending` (the RTL
+comparison, which passes when run alone, and the partition ports that it reads as unbuffered),
+so its verdict is SIGNOFF OPEN, not PASS. The project's flat timing through both levels still
+fails: in shift the partitions' flops are clocked about 218 ps after the top's reference
+register at SS, and their chain heads and tag inputs miss hold by up to 120 ps, which the
+partition's func-mode timing view hides from the top-level run. That fix needs both levels built
+again and is listed under Open below.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
-![svu_top routed, top run 7 after its ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
+![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
 ![svu_top, top run 6 at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
 
 ## Targets and measured results
@@ -30,25 +34,27 @@ clock gates and the flow of commit `605e558`, signed off by the command's whole 
 run 17 is the same RTL with the flow of commits `6e13780` and `3a8e346`, signed off by the
 command's whole run with `--record` (figures in `runs/signoff.csv`, `runs/closure_pass.rst`).
 Top run 7 is built on partition run 17's views with the flow of commit `b558dc8` through its
-clock tree and of commit `b7272ca` for its global route; its detailed route, final stage and ECO
-round (114 threshold swaps, no new route) ran with the flow of commit `6d309b4`. Its sign-off
-figures come from the command's whole run on that ECO database with the configuration and
-constraints of commit `175c790` (`--record`, in `runs/signoff.csv`), and its flat figures through
-both levels from `make signoff-scripts` on the same database with partition run 17. Top run 6
-(release 1.0's database) and top run 3 (the first pass's RTL) are kept where run 7 has no
-figure of its own.
+clock tree and of commit `b7272ca` for its global route; its detailed route and final stage ran
+with the flow of commit `6d309b4`. Its ECO rounds (threshold swaps alone, no net routed again)
+ran with the flows of commits `6d309b4` (first, 114 swaps), `f51f32f` (second, 395), `0365f92`
+(third, 481) and `f9ee3e0` (fourth, 485); the fourth round's database is the one signed off.
+Its sign-off figures come from the command's whole run on that database with the configuration
+and constraints of commit `175c790` and the pending rows of commit `d438e9b` (`--record`, in
+`runs/signoff.csv`), and its flat figures through both levels from `make signoff-scripts` (the
+scripts of commit `5574a97`) on the same database with partition run 17. Top run 6 (release 1.0's
+database) and top run 3 (the first pass's RTL) are kept where run 7 has no figure of its own.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 7 after its ECO round: +10.2 ps, met in both modes at every corner (run 6: +10.0 ps) | partition run 17 sign-off, top run 7 sign-off |
-| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its ECO round: **-4.3 ps**, 21 endpoints miss: func/FF -2.5 ps on 9, shift/FF -4.3 ps on 11, shift/SS -2.8 ps on 1 (run 6: +0.5 ps) | partition run 17 sign-off, top run 7 sign-off |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS (run 16) | run 7 after its ECO round, flat: 568.6 ps / 92.1 ps at SS (run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its ECO round with partition run 17 |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 7 after its ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps | partition run 16 (flow), `make signoff-scripts` |
-| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 7 after its ECO round with partition run 17 |
-| SLVT share of cells | <= 35% | 8.3% (run 17) | 3.7% | `make signoff-scripts`, partition run 17, top run 7 after its ECO round |
-| static IR drop | 1% partition, 2% top | 0.34% (run 16) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 16 sign-off, top run 7 sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 7 sign-off |
-| clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its ECO round |
+| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 7 after its fourth ECO round: +10.2 ps, met in both modes at every corner (run 6: +10.0 ps) | partition run 17 sign-off, top run 7 sign-off |
+| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its fourth ECO round: +3.0 ps, met in both modes at SS and FF (first round: -4.3 ps on 21 endpoints, second -0.26 ps and third -0.15 ps on one; run 6: +0.5 ps); flat through both levels: **-2.9 ps** func/FF and **-119.9 ps** shift/SS, under Open | partition run 17 sign-off, top run 7 sign-off, `make signoff-scripts` |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS (run 16) | run 7 after its fourth ECO round, flat: 568.6 ps / 95.2 ps at SS (first round: 568.6 / 92.1 ps; run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its fourth ECO round with partition run 17 |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 7 after its fourth ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps | partition run 16 (flow), `make signoff-scripts` |
+| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 7 after its fourth ECO round with partition run 17 |
+| SLVT share of cells | <= 35% | 8.3% (run 17) | 3.8% (5,051 of 133,323; 3.7% after the first round) | `make signoff-scripts`, partition run 17, top run 7 after its fourth ECO round |
+| static IR drop | 1% partition, 2% top | 0.34% (run 16) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 16 sign-off, top run 7 sign-off (fourth ECO round) |
+| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 7 sign-off (fourth ECO round) |
+| clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its first ECO round; the check passes again on the fourth |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
 | gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the netlists of top run 7 and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
@@ -57,9 +63,9 @@ figure of its own.
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (top run 7 sign-off), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its ECO round |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
-| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.5 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7 |
+| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7's fourth ECO round |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,489 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 7 |
-| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.97% (placed at 48%; run 6: 54.3%) | `make signoff-scripts` on partition run 17 and top run 7 after its ECO round |
+| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.97% (placed at 48%; run 6: 54.3%) | `make signoff-scripts` on partition run 17 and top run 7 after its fourth ECO round |
 | die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 7 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
@@ -86,55 +92,60 @@ Closed:
   their own and splits the leaves that the tree builder spread over small gated groups into runs
   of at most 30 um; the command's clocks check reads 59.8 ps at most, no pin over 60 ps in
   either mode (run 6: 188.8 ps on 41 pins);
-- core_clk flat through both levels: 568.6 ps insertion and 92.1 ps skew at SS on top run 7
-  (run 6: 585.9 ps and 124.4 ps);
+- hold at the top (C3): the command reads every hold check met in both modes at SS and FF on top
+  run 7's fourth ECO round, and setup at +10.2 ps. The ECO stage mends hold by threshold flavours
+  alone, with no net routed again: data-path cells one flavour slower, a launching flop one
+  flavour slower where its path has no slower cell left, and for a path from a port or a
+  partition pin the capturing flop's clock one step earlier (the gated branch's own delay
+  buffers, then the tree buffers below the gate and the gate), each swap kept only where the
+  moved flops keep a 40 ps setup floor and at least 5 ps of output hold; over the four rounds
+  the worst hold went from -4.3 ps on 21 endpoints to -0.26 and -0.15 ps on one and then to met
+  (`runs/closure_pass.rst`);
+- core_clk flat through both levels: 568.6 ps insertion and 95.2 ps skew at SS on top run 7's
+  fourth ECO round (run 6: 585.9 ps and 124.4 ps);
 - the top's utilization (C5): 51.97% of its core on top run 7's final database (placed at 48%;
   run 6: 54.3%), die 216.05 x 361.80 um within the ceiling;
 - the top's slew limits and its floorplan on the routed partition's abstract: both checks pass
   on top run 7 (run 6 had 35 to 65 pins over the slew limit on one net, and 12 differences in
   the partition's implant obstructions);
 - the top's detailed route: run 7 routed clean at a pinned twelve threads in 2 hours 36 minutes
-  (run 6: 3 hours 27 minutes), and every net keeps its wire after the ECO round (C7);
+  (run 6: 3 hours 27 minutes), and every net keeps its wire after each of its four ECO rounds,
+  which the command's routing, parasitics and LVS checks confirm on the fourth (C7);
 - the shift exceptions on the PHY ports stand in the flat constraints alone, since the
   partition's timing view has no shift arc from those pins;
-- the hand-off of release 1.0: `make views` (both levels, with `files.txt`), the integration
-  notes (`doc/integration.rst`) with a table of every exception and its reason,
-  `doc/pin_order.rst`, the wander run with every beat's latency on the RTL and on the netlists
-  of release 1.0 and of top run 7 with partition run 17 (7 core cycles at most, elastic-buffer
-  peak 6), and the scan shift simulation through all 16 chains on both;
+- the hand-off: `make views` (both levels, with `files.txt`) and `doc/pin_order.rst` made again
+  on partition run 17 and top run 7's fourth ECO round, the integration notes
+  (`doc/integration.rst`) with a table of every exception and its reason, the wander run with
+  every beat's latency on the RTL and on the netlists of release 1.0 and of top run 7 with
+  partition run 17 (WANDER_FIGURES), and the scan shift simulation through all 16 chains on
+  both (SCAN_FIGURES);
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
 
 Open (each with its figure in `signoff/pending` or its record):
-- hold at the top (C3), top run 7 after its ECO round: 21 endpoints miss by at most 4.3 ps in
-  the command's run, every setup met: func/FF -2.5 ps on 9 (the partitions' `ret_data` pins wired
-  straight to `u_reasm`'s `arrival_data` flops), shift/FF -4.3 ps on 11 (`axi_araddr[13]` into
-  `u_axi.queue_addr[393]`, behind four hold buffers already at the slowest flavour), shift/SS
-  -2.8 ps on 1 (a scan link from `u_desc` to `u_regs` with no cell between). The ECO round's
-  threshold swaps cannot slow a bare wire or a regular-threshold buffer; the ECO stage now takes
-  the launching flop one flavour slower where a path has no slower cell left (commit `2ace58a`),
-  and a path from a port or a partition pin gets its gated branch's own delay buffers one flavour
-  faster where the group keeps its setup floor and output hold (commit `f51f32f`); on a copy of run 7's ECO inputs
-  the two steps took the flow's worst hold from -6.4 to -0.7 ps with setup unchanged and no net
-  to route again, and the same round on run 7's final database (`make top-eco`) ends at setup +10.2 ps and
-  hold -0.7 ps at FF in the flow's final report, which the sign-off command has not yet read
-  (`runs/closure_pass.rst`);
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
-  database and configuration passes 7 of 7 items (7 of 81,261 compare points on random cycles,
-  `runs/rtl_compare.rst`); the check alone stands in, and the whole run's equiv check (final
-  netlist against the synthesized one) passes;
-- flat timing through both levels on top run 7 with partition run 17: func/FF hold -7.6 ps (TNS
-  -426.3 ps) on the same partition-to-`u_reasm` wires; shift/FF hold -24.9 ps (TNS -612.8 ps)
-  from the `ch*_ctl_tag` inputs straight into the partitions' flops, which now take `scan_clk`
-  with their `core_clk` feed, about 70 ps after the mean arrival that the input budget refers to;
-  shift/SS hold -38.4 ps (TNS -3.0 ns) at `scan_out` and `axi_rdata`, whose output budget in the
-  flat session refers to the flat netlist's mean `scan_clk` arrival (606 ps, a partition flop)
-  while the command's top-level run refers to the top's own and passes; setup is met in every
-  mode and corner (func/SS +8.0 ps). Run 6's flat shift miss (-82.8 ps into top flops fed by the
-  partitions) is gone with the partitions' new `scan_clk` feed;
+  database and configuration passes (7 of 7 items on the first round, 1 of 1 with version 1.6d on
+  the second; 7 of 81,261 compare points on random cycles, `runs/rtl_compare.rst`); tried again
+  in the whole runs on the second and fourth rounds with the same result; the check alone stands
+  in, and the whole run's equiv check (final netlist against the synthesized one) passes;
+- flat timing through both levels on top run 7's fourth ECO round with partition run 17, the
+  port budgets referred to the register that the command's top-level session chose: setup met in
+  every mode and corner (func/SS +8.0 ps); func/FF hold -2.9 ps on one endpoint (`u_chan1`'s
+  `untagged` flop into `u_core_regs.untagged_pulse[1]`, a partition-to-top path that the
+  top-level run reads met through the partition's view); shift hold -119.9 ps at SS and -55.8 ps
+  at FF from the `ch*_ctl_tag` inputs into the partitions' `post_tag` flops, and -59 to -85 ps at
+  SS at the partitions' chain heads (a diagnostic session through their `scan_in` pins). In shift
+  the partitions' flops take `scan_clk` about 218 ps at SS after the top's reference register,
+  and the partition's timing view is written in func mode, with no arc from `scan_in` or the
+  shift paths, so the top-level run cannot see these misses. The fix needs both levels built
+  again (a shift-mode view for the top-level run, and the partitions' shift clock brought near
+  the top's or hold delay at their chain heads and tag inputs). The ECO rounds took the earlier
+  flat func/FF misses into `u_reasm` (-7.6 ps) to met; under the earlier reference (the flat
+  netlist's own mean, a partition flop) the chain heads had passed and the top's `scan_out` had
+  failed by 38.4 ps (`runs/closure_pass.rst`);
 - the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
   and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
   slew limit is judged by the command's clocks check alone;
@@ -151,9 +162,6 @@ Open (each with its figure in `signoff/pending` or its record):
   draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
   `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
   slot);
-- the combined views (`make views`) and the pin table were not made again on top run 7, since
-  both targets run the ECO stage first, which the ECO change of commit `2ace58a` makes stale;
-  they stand on release 1.0's databases (the top's own views of run 7 are in `build/top/views`);
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
