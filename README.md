@@ -57,11 +57,11 @@ database) and top run 3 (the first pass's RTL) are kept where run 7 has no figur
 | clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its first ECO round; the check passes again on the fourth |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
 | gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the netlists of top run 7 and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
-| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 7 and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the netlists of top run 7 (fourth ECO round) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 7 (fourth ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (top run 7 sign-off), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its ECO round |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its fourth ECO round |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7's fourth ECO round |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,489 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 7 |
@@ -117,8 +117,9 @@ Closed:
   on partition run 17 and top run 7's fourth ECO round, the integration notes
   (`doc/integration.rst`) with a table of every exception and its reason, the wander run with
   every beat's latency on the RTL and on the netlists of release 1.0 and of top run 7 with
-  partition run 17 (WANDER_FIGURES), and the scan shift simulation through all 16 chains on
-  both (SCAN_FIGURES);
+  partition run 17, the latter again on its fourth ECO round (7 core cycles at most, 30,736 beats,
+  elastic-buffer peak 6), and the scan shift simulation through all 16 chains on both (again on
+  the fourth round: 8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
