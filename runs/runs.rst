@@ -87,6 +87,7 @@ Records:
   partition run 17 (chains by clock net, a core for 58% on the final database, the lanes'
   scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead), and top
   run 7's tree and global routes (the first stopped in its hold repair, the third with the
-  clock leaves split), its detailed route, final stage, ECO round and whole sign-off run.
+  clock leaves split), its detailed route, final stage, four ECO rounds with the command's
+  whole run on each signed one, and the flat sessions' port-budget reference.
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
   merged into twins), and the configuration entry under which the check passes on top run 6.

@@ -115,7 +115,9 @@ Closed:
   partition's timing view has no shift arc from those pins;
 - the hand-off: `make views` (both levels, with `files.txt`) and `doc/pin_order.rst` made again
   on partition run 17 and top run 7's fourth ECO round, the integration notes
-  (`doc/integration.rst`) with a table of every exception and its reason, the wander run with
+  (`doc/integration.rst`, which still describe release 1.0's databases, partition run 16 and top
+  run 6, and were not brought up to run 17 and run 7) with a table of every exception and its
+  reason, the wander run with
   every beat's latency on the RTL and on the netlists of release 1.0 and of top run 7 with
   partition run 17, the latter again on its fourth ECO round (7 core cycles at most, 30,736 beats,
   elastic-buffer peak 6), and the scan shift simulation through all 16 chains on both (again on
