@@ -19,6 +19,11 @@ export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(SVU_ROOT)/flow/top/cts_post.tcl
 export SVU_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export SVU_DELAY_CELL = BUFx2_ASAP7_75t_L
+# a partition's flops take scan_clk this much later after its scan_clk pin than core_clk after its core_clk pin, in
+# ps at the slow corner: 367.0 to 369.6 against 255.4 to 256.0 ps in the flat sessions on partition run 17 and top
+# run 7, whose feed brought the two pins together and so left the partitions' flops 125 to 135 ps after the top's
+# mean in shift
+export SVU_PARTITION_SCAN_LEAD = 112
 # gated branches are brought to within this much of the deepest gated subtree, in ps, so that the few deepest
 # (the gather and beat-former queues, 258 to 482 flops a gate) need no chain of their own
 export SVU_GATE_ALLOWANCE = 30

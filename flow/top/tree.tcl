@@ -397,10 +397,10 @@ foreach name $partition_pins mean $partition_before {
 }
 
 # partitions' scan clocks
-# in shift each partition clocks its flops from its scan_clk pin, which came straight from the port in top run 6,
-# about 160 ps ahead of the top's flops at FF, so that flat shift hold missed by 82.8 ps where the partitions feed
-# the top. The pins get a copy of the core_clk pins' feed, and chains bring each pair to the arrival of scan_clk
-# at its core_clk pins through the root mux
+# in shift each partition clocks its flops from its scan_clk pin, through an input buffer and the scan side of its
+# root mux, which take longer than its core_clk pin's path into the same mux (SVU_PARTITION_SCAN_LEAD at slow).
+# The pins get a copy of the core_clk pins' feed, and chains bring each pair to the arrival of scan_clk at its
+# core_clk pins through the root mux, less that lead, so that the partitions' flops shift with the top's
 set scan_pins [lmap name $partition_pins {string cat [file dirname $name] /scan_clk}]
 set scan_splits [split_pairs $scan_pins partition_scan]
 foreach entry $scan_splits {
@@ -412,7 +412,7 @@ foreach entry $scan_splits {
 estimate_parasitics -placement
 proc scan_target {pair} {
   set core_pins [lmap name $pair {string cat [file dirname $name] /core_clk}]
-  return [mean_arrival $core_pins scan_clk]
+  return [expr {[mean_arrival $core_pins scan_clk] - $::env(SVU_PARTITION_SCAN_LEAD)}]
 }
 set scan_before [lmap name $scan_pins {mean_arrival [list $name] scan_clk}]
 foreach round {1 2} {
@@ -427,7 +427,8 @@ foreach round {1 2} {
 }
 foreach name $scan_pins before $scan_before {
   set core_pin [string cat [file dirname $name] /core_clk]
-  set count [expr {int(floor(([mean_arrival [list $core_pin] scan_clk] - [mean_arrival [list $name] scan_clk]) / $step + 0.5))}]
+  set target [expr {[mean_arrival [list $core_pin] scan_clk] - $::env(SVU_PARTITION_SCAN_LEAD)}]
+  set count [expr {int(floor(($target - [mean_arrival [list $name] scan_clk]) / $step + 0.5))}]
   if {$count > 0} {
     lassign [pin_location $name] x y
     delay_pin $name $count $::env(SVU_DELAY_CELL) [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] partition_scan
@@ -436,8 +437,9 @@ foreach name $scan_pins before $scan_before {
 estimate_parasitics -placement
 foreach name $scan_pins before $scan_before {
   set core_pin [string cat [file dirname $name] /core_clk]
-  puts [format "cts: %s scan_clk %.1f ps at slow from the port, %.1f after its feed, against %.1f at %s" $name $before \
-    [mean_arrival [list $name] scan_clk] [mean_arrival [list $core_pin] scan_clk] $core_pin]
+  puts [format "cts: %s scan_clk %.1f ps at slow from the port, %.1f after its feed, against %.1f at %s less %.1f" \
+    $name $before [mean_arrival [list $name] scan_clk] [mean_arrival [list $core_pin] scan_clk] $core_pin \
+    $::env(SVU_PARTITION_SCAN_LEAD)]
 }
 
 # register file's tree
