@@ -16,6 +16,9 @@ export SLEW_MARGIN = 30
 # behind late gated branches (-16.3 ps) within 25 minutes, then spent 25 more buffering endpoints that already met
 # hold, one buffer a pass, without moving the total
 export HOLD_SLACK_MARGIN = 5
+# more hold uncertainty, in ps, at the top's registers behind the partitions' outputs: top run 7's fourth ECO round
+# met u_core_regs.untagged_pulse[1] by 3.0 ps at the top and missed it by 2.9 ps flat at FF
+export SVU_PARTITION_HOLD_EXTRA = 6
 
 # detailed route
 # the router's memory follows the routing state, not its threads (top run 6: 47.5 GB at six, 46.8 GB at twelve),
