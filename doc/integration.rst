@@ -8,27 +8,38 @@ abut it, and it holds the ten SRAMs of the line buffer and pointer cache. The ho
 port leaves on the north edge and the register port (APB) on the west edge. The signals are
 specified in the Interface manual and the budgets are derived in the Plan.
 
-Release 1.0 is made from partition run 16 and top run 6 after its ECO round, both described in
-Runs, Closure pass. Figures come from these two databases and name the run that made them. A
-figure that was not measured again on them keeps its earlier run, from the first pass recorded
-in Runs (partition runs 10 and 11, First pass of the partition, and top runs 1 to 3, Top first,
-second and third pass), and is marked as not measured again.
+Release 1.0 stays tagged at commit ``d79743d`` (``v1.0``). It is made from partition run 16 and
+top run 6 after its ECO round, and these notes no longer describe it.
 
-The partition passed the sign-off command (SIGNOFF PASS). The top is not signed off. The
-command's run on top run 6 after its ECO round ended SIGNOFF FAIL. Its slack and exceptions
-checks failed only because their rows in ``signoff/pending`` no longer matched a miss, and its
-setup and hold slack are met in both modes at every corner, by at least 10.0 ps and 0.5 ps
-(estimates). The open items are listed in ``signoff/pending``: clock-pin slew at TT of 188.8 ps
-on 41 pins, signal slew on the 90 loads of one net, the difference between the partition
-abstract that the top's floorplan read and the routed one that sign-off reads, flat timing
-(shift hold at FF, and functional hold at FF into the top's status flops), flat core_clk skew and
-utilization. The command's comparison of the final netlist with the RTL passes once the 33
-registers that synthesis merges into twins are listed as moved in the top's configuration.
+The notes follow the databases that came after the release, partition run 17 and top run 7 after
+its fourth ECO round, both described in Runs, Closure pass. Figures come from these two databases
+and name the run that made them. A figure that was not measured again on them keeps the run that
+made it, from the first pass recorded in Runs (partition runs 10 and 11, First pass of the
+partition, and top runs 1 to 3, Top first, second and third pass) or from release 1.0's
+databases, and is marked as not measured again.
 
-The flow for the next top build changes the clock tree. The SRAM clock buffers are fed from
-trunks of their own, and the partitions' ``scan_clk`` pins are balanced to the top's shift tree,
-so the top's clock figures below will change. Both levels are over their planned utilization,
-so a later build may also change the outlines and the pin positions.
+The partition is signed off. The sign-off command's whole run on partition run 17, with its
+figures recorded, ended SIGNOFF PASS with 26 checks passed. The top is not signed off. The
+command's whole run on top run 7 after its fourth ECO round ended SIGNOFF OPEN with 27 checks
+passed. Setup and hold are met in both modes at every corner, by at least 10.2 ps and 3.0 ps
+(estimates), and antennas are not judged, because the kit has no antenna rules. Two checks stay
+open, each on a row of ``signoff/pending`` whose reason starts with ``tool:``. The rtl check
+of the whole run finds 1,523 of 26,270 registers' next states and the two pointer RAMs'
+``ce_in`` inputs different from the RTL, while the same check run alone on the same
+configuration passed on the databases of the first and second ECO rounds (Runs, RTL comparison
+of the top). The electrical check reads the partition as an abstract and lists 763 channel
+ports as meeting logic with no buffer, although the partition's own port buffer stands behind
+each of them, as described under Floorplan.
+
+The third open item in ``signoff/pending`` is flat timing through both levels, on top run 7
+after its fourth ECO round with partition run 17. In shift, hold misses at the partitions' eight
+chain heads, by up to 85.4 ps at SS and 40.5 ps at FF, and in functional mode hold misses by
+2.9 ps at FF on one path from a partition into the top. Both are described under Test mode. The
+next top build (run 8) has a flow that addresses both: its tree aims the partitions' ``scan_clk``
+feed at the arrival at their ``core_clk`` pins less the partitions' own scan-entry lead of 112 ps
+at SS (commit ``b6d8923``), and its repair at global route gives the registers behind the
+partitions' outputs 6 ps more hold uncertainty (commit ``1997bf7``). Its clock and hold figures
+will differ from those below.
 
 Floorplan
 ---------
@@ -36,7 +47,7 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-The partition is routed on M1 to M6, and its abstract obstructs M1 to M6 over the whole outline,
+The partition is routed on M2 to M6, and its abstract obstructs M1 to M6 over the whole outline,
 so the top reaches it only through its pins and over it only on M7. The signal pins are on M5.
 The south edge faces the PHY and the controller. It carries lane 0 on the west, the controller
 ports in the middle and lane 1 on the east, each lane in the PHY's bit order with its ``rd_clk``
@@ -46,18 +57,21 @@ status and return ports, the reset and the test and scan pins.
 ================================== ======================================== ========================
 figure                             value                                    run
 ================================== ======================================== ========================
-die                                43.20 x 81.00 um                         partition run 16
-core                               41.04 x 78.84 um, 58% at placement,      partition run 16
-                                   71.2% on the final database (plan 58%)
-lane 0 pins, south edge            1.116 to 16.332 um, ``rd_clk0`` at 8.604 partition run 16
-controller pins, south edge        16.524 to 26.652 um                      partition run 16
-lane 1 pins, south edge            26.892 to 42.108 um, ``rd_clk1`` at      partition run 16
-                                   34.380
-``core_clk``, north edge           21.516 um                                partition run 16
+die                                45.36 x 88.56 um                         partition run 17
+core                               43.20 x 86.40 um, 50.0% at placement,    partition run 17
+                                   57.2% on the final database (plan 58%)
+lane 0 pins, south edge            1.116 to 17.148 um, ``rd_clk0`` at 8.988 partition run 17
+controller pins, south edge        17.340 to 27.996 um                      partition run 17
+lane 1 pins, south edge            28.236 to 44.268 um, ``rd_clk1`` at      partition run 17
+                                   36.156
+``core_clk``, north edge           22.572 um                                partition run 17
 ================================== ======================================== ========================
 
 Positions are pin centres from the die's west edge. The order within each lane is checked by
-``make pin-order`` against the floorplan hook and is tabled in Pin order.
+``make pin-order`` against the floorplan hook and is tabled in Pin order. The core is sized for
+58% on the final database rather than at placement, with an aspect ratio of 2.0. The cell area
+that the chain probe grew from synthesis to its final database sets the share at placement
+(Runs, Closure pass).
 
 Top
 ^^^
@@ -67,12 +81,13 @@ The partitions stand upright (R0) on the south edge of the top's core, ``u_chan0
 blockages keep placement out of the channels, which take repeaters only. Each channel port of
 the top (``ch<c>_phy*``, ``ch<c>_rd_clk*``, ``ch<c>_ctl_*``) stands on the die's south edge
 straight below the partition pin that it feeds, 1.08 um (the core margin) below it, on a bare
-wire. The partition's port buffer (for a read clock, the lane's root multiplexer) stands behind
-its pin, so nothing is inserted between the top's port and the partition. The project's own
-check (``make signoff-scripts``, top run 6 after its ECO round) reads the partition's database and
-finds such a buffer behind all 764 of these ports. The sign-off command reads the partition as an
-abstract instead and lists the same 764 ports as meeting logic with no buffer, a limit of the
-tool that ``signoff/pending`` records. The top routes on M2 to M7 and uses no layer above M7.
+wire. The partition's port buffer stands behind its pin (for a read clock, the first buffer of
+the lane delay, which stands ahead of the lane's test multiplexer), so nothing is inserted
+between the top's port and the partition. The project's own check (``make signoff-scripts``, top
+run 7 after its fourth ECO round with partition run 17) reads the partition's database and finds
+such a buffer behind all 764 of these ports. The sign-off command reads the partition as an
+abstract instead and lists 763 of them as meeting logic with no buffer, a limit of the tool that
+``signoff/pending`` records. The top routes on M2 to M7 and uses no layer above M7.
 
 =========== ==================================================================== =====
 edge        ports                                                                layer
@@ -89,21 +104,22 @@ east        ``scan_in[12]`` to ``scan_in[15]`` and ``scan_out[12]`` to          
             above the partitions
 =========== ==================================================================== =====
 
-================================== ======================================== ========================
+================================== ======================================== ============================
 figure                             value                                    run
-================================== ======================================== ========================
-die                                207.41 x 342.36 um                       top run 6 after its ECO
-                                                                            round
-core                               205.25 x 340.20 um                       top run 6 after its ECO
-                                                                            round
-utilization                        50% at placement, 54.3% on the final     top run 6 after its ECO
-                                   database (plan 52%)                      round
-``core_clk`` pin, south edge       103.692 um from the west edge            top run 6 after its ECO
-                                                                            round
-================================== ======================================== ========================
+================================== ======================================== ============================
+die                                216.05 x 361.80 um                       top run 7 after its fourth
+                                                                            ECO round
+core                               213.89 x 359.64 um                       top run 7 after its fourth
+                                                                            ECO round
+utilization                        48% at placement, 51.97% on the final    top run 7 after its fourth
+                                   database (plan 52%)                      ECO round
+``core_clk`` pin, south edge       108.012 um from the west edge            top run 7 after its fourth
+                                                                            ECO round
+================================== ======================================== ============================
 
-The top's width is four partitions and three channels, and its height follows from its cell
-area.
+The top's width is four partitions, three channels and one spare placement site, and its height
+follows from its cell and macro area at 48%, the share at placement that top run 6's growth
+from placement to its final database called for.
 
 M7 for the chip
 ^^^^^^^^^^^^^^^
@@ -111,54 +127,70 @@ M7 for the chip
 A third of the M7 tracks is kept free for the chip's routes over the top. 56 of every 168 M7
 tracks lie under obstructions that run the whole height of the block, and the top puts neither
 signal wire nor supply strap in them. The top's M7 supply straps and signal routes use the
-other two thirds. The reservation measured 34.34% of the tracks (1,113 of 3,241 in 20 bands),
-with no signal wire and no supply shape in it (top run 6 after its ECO round, ``make
+other two thirds. The reservation measured 33.65% of the tracks (1,136 of 3,376 in 21 bands),
+with no signal wire and no supply shape in it (top run 7 after its fourth ECO round, ``make
 signoff-scripts``).
 
 Clocks
 ------
 
 Each clock is driven at its port, as the constraints assume, by a BUFx8 that stands for the
-chip's tree. The port budgets below count from the clock's mean arrival at the level's
-registers, not from its pin. The chip must therefore clock the host's and the controllers'
-registers at the top's mean arrival of core_clk, or take the difference out of its share of the
-budget.
+chip's tree. The port budgets below count from the clock's arrival at the level's register
+nearest its mean arrival, not from its pin. At the top that mean is taken over the top's own
+registers, because the sign-off command's top-level session reads the partitions and SRAMs as
+blocks, and the project's flat sessions refer their budgets to the register that this session
+chose. The chip must therefore clock the host's and the controllers' registers at the top's mean
+arrival of core_clk, or take the difference out of its share of the budget.
 
 core_clk
 ^^^^^^^^
 
 core_clk enters the top on the south edge between ``u_chan1`` and ``u_chan2``. Its root
-multiplexer sits at that entry in the channel, ahead of the top's register tree and of the
-branch to the partitions' pins. Each partition takes it in the middle of its north edge. The
-top's flops and SRAM clock pins are balanced to the partitions' flops.
+multiplexer sits at that entry, at the head of the channel just north of the partitions, and a
+BUFx16f beside it drives the top's register tree and the clock gates' tree. Each partition takes
+core_clk in the middle of its north edge from a feed of its own, which starts at the root
+multiplexer and runs through a repeater halfway to a BUFx16f between the two pins of each pair.
+Each SRAM clock pin has a BUFx16f beside it, fed by a trunk of its own from the register tree's
+root, one trunk for each half of the SRAM row (88.9 and 137.4 um with two and three repeaters in
+top run 7's tree).
+
+The tree's target is the later of the partitions' flops and the deepest gated branches less 30 ps,
+and in top run 7 the partitions' flops set it. Chains of BUFx2 ahead of the clock gates and of the
+SRAM clock buffers, and BUFx16f after the register tree's root, bring the top's flops and SRAM
+clock pins to that target. Before global route, a leaf net whose flops see more than 55 ps of clock
+slew at SS on placement wires is split into runs of at most 30 um, each behind a BUFx12f. Top run
+7's ECO rounds then took some gated branches' delay buffers, tree buffers and clock gates one
+threshold flavour faster, to mend hold on paths from ports and partition pins (Runs, Closure pass).
 
 ======================================== ========================= =============================================
 figure                                   budget or limit           measured
 ======================================== ========================= =============================================
 top tree, root mux to the partition pins at most 250 ps            267 to 279 ps at SS (top run 1, not measured
                                                                    again)
-partition tree, pin to flops             about 200 ps              235.2 ps at SS, skew 33.0 ps (partition run
-                                                                   16)
-mean arrival at the top's flops          balanced to the           471.9 ps at SS and 296.2 ps at FF, against
-                                         partitions' flops         465.5 and 290.9 ps at the partitions' flops
-                                                                   (estimate), top run 6 after its ECO round
-latest sink, top's flow report           below 550 ps (limit       585.9 ps at SS with the late derate, at an
-                                         600 ps)                   SRAM clock pin (estimate). Latest mean
-                                                                   arrival 531.6 ps at the registers, 543.6 ps
-                                                                   at the SRAM pins (top run 6 after its ECO
-                                                                   round)
-insertion through both levels, flat      limit 600 ps              585.9 ps at SS, 398.4 ps at FF (top run 6
-                                                                   after its ECO round, estimate)
-skew through both levels, flat           limit 100 ps              124.4 ps at SS, 106.6 ps at FF (top run 6
-                                                                   after its ECO round, estimate)
+partition tree, pin to flops             about 200 ps              237.2 ps at SS, skew 34.6 ps (partition run
+                                                                   17)
+mean arrival at the top's flops          balanced to the           471.2 ps at SS and 297.1 ps at FF, against
+                                         partitions' flops         460.9 and 289.4 ps at the partitions' flops
+                                                                   (estimate), top run 7 after its fourth ECO
+                                                                   round
+latest sink, top's flow report           below 550 ps (limit       568.6 ps at SS with the late derate, at a
+                                         600 ps)                   flop. Latest mean arrival 526.2 ps at the
+                                                                   registers. The SRAM pins arrive at 459.0 ps
+                                                                   on average and 495.9 ps at the latest with
+                                                                   the late derate (top run 7 after its fourth
+                                                                   ECO round)
+insertion through both levels, flat      limit 600 ps              568.6 ps at SS, 376.5 ps at FF (top run 7
+                                                                   after its fourth ECO round)
+skew through both levels, flat           limit 100 ps              95.2 ps at SS, 79.5 ps at FF (top run 7
+                                                                   after its fourth ECO round)
 ======================================== ========================= =============================================
 
-The flat figures come from ``make signoff-scripts`` on top run 6 after its ECO round with
-partition run 16. The latest sink is an SRAM clock pin (``u_reasm.u_line_buffer.u_bank7``) and
-the earliest a flop of ``u_reasm``. The flow's own spread of mean arrivals is 104.0 ps at SS and
-91.3 ps at FF over the registers, and 116.0 ps and 98.6 ps with the SRAM pins. The skew misses
-its limit at both corners and is an open item. The next top build feeds the SRAM clock buffers
-from trunks of their own.
+The flat figures come from ``make signoff-scripts`` on top run 7 after its fourth ECO round with
+partition run 17, over the flops of both levels and the 18 SRAM clock pins. The latest sink is a
+flop of ``u_reasm`` (``u_reasm.g_channel[3].u_stage.ptr_beat_line[0]``) at both corners, and the
+earliest at SS is another (``u_reasm.g_channel[0].u_stage.arrival_data[43]``), so no SRAM clock
+pin sets either figure. The flow's own spread of mean arrivals is 88.2 ps at SS and 73.6 ps at
+FF, over the registers alone and with the SRAM pins and the partitions' flops as well.
 
 Read clocks
 ^^^^^^^^^^^
@@ -177,42 +209,53 @@ fall inside that window.
 ======================================== ========================= ===================================
 figure                                   plan or limit             measured
 ======================================== ========================= ===================================
-mean insertion ``L`` at SS               300 ps                    283.6 and 285.9 ps (partition run
-                                                                   16)
-latest arrival at SS with late derate    at most 335 ps (limit     313.2 and 317.8 ps from the top's
-                                         350 ps)                   port (top run 6 after its ECO
-                                                                   round, flat)
-mean insertion at FF                     171 ps (0.57 ``L``)       158.0 and 159.5 ps (partition run
-                                                                   16)
-skew within a lane                       plan 60 ps (limit 80 ps)  10.7 ps or less at SS, 8.0 ps at
-                                                                   FF (top run 6 after its ECO round,
-                                                                   flat)
+mean insertion ``L`` at SS               300 ps                    301.5 and 297.3 ps (partition run
+                                                                   17)
+latest arrival at SS with late derate    at most 335 ps (limit     334.6 and 330.2 ps from the top's
+                                         350 ps)                   port (top run 7 after its fourth
+                                                                   ECO round, flat)
+mean insertion at FF                     171 ps (0.57 ``L``)       168.0 and 166.9 ps (partition run
+                                                                   17)
+skew within a lane                       plan 60 ps (limit 80 ps)  11.3 and 13.3 ps at SS, 13.5 and
+                                                                   15.9 ps at FF (top run 7 after its
+                                                                   fourth ECO round, flat)
 ======================================== ========================= ===================================
 
 The two figures of a row are lanes 0 and 1, which are alike in every partition. The flat figures
-come from ``make signoff-scripts`` on top run 6 after its ECO round with partition run 16. The
-lane delay stands between the ``rd_clk`` pin and the functional input of the lane's test
-multiplexer, so scan_clk does not pass it. In the first pass it stood after the multiplexer,
-where the shift hold of the PHY inputs raised the lane target to 330 ps and the latest arrival
-went over the limit.
+come from ``make signoff-scripts`` on top run 7 after its fourth ECO round with partition run 17.
+The lane delay, five BUFx2 on each lane in partition run 17, stands between the ``rd_clk`` pin
+and the functional input of the lane's test multiplexer, so scan_clk does not pass it. In the
+first pass it stood after the multiplexer, where the shift hold of the PHY inputs raised the lane
+target to 330 ps and the latest arrival went over the limit.
 
 apb_clk and scan_clk
 ^^^^^^^^^^^^^^^^^^^^
 
 apb_clk (10 ns) clocks the register file and is asynchronous to core_clk. It enters on the west
 edge with the APB ports. Its tree is delayed to the core tree's arrival so that chain links
-between the two need no hold chains in shift. Over its 712 registers it arrives at 482.0 ps mean
-at SS (476.1 to 488.3 ps) and 276.1 ps at FF, against 471.9 ps and 296.2 ps for core_clk at the
-top's flops (top run 6 after its ECO round, flow's final report).
+between the two need no hold chains in shift. Over its 712 registers it arrives at 465.7 ps mean
+at SS (452.3 to 472.3 ps) and 269.5 ps at FF, against 471.2 ps and 297.1 ps for core_clk at the
+top's flops (top run 7 after its fourth ECO round, flow's final report).
 
 scan_clk (10 ns, 100 MHz) runs in shift mode only. It enters the top on the west edge and each
 partition on its north edge, and ``test_mode`` = 1 makes the root multiplexers of both levels
-pass it. In the partition it reaches the registers at 340.3 ps at SS with 33.4 ps of skew and
-at 181.2 ps at FF with 19.0 ps (partition run 16). At the top it reaches the 26,162 registers at
-559.8 ps mean at SS (514.7 to 618.7 ps) and 328.9 ps at FF (304.5 to 395.8 ps), from the flow's
-final report on top run 6 after its ECO round. The partitions take scan_clk straight from the
-top's port, not through the top's tree, so their flops are clocked well ahead of the top's in
-shift. The flat shift hold misses that this causes are described under Test mode.
+pass it. In the partition it reaches the registers at 329.3 ps at SS with 42.0 ps of skew and
+at 176.9 ps at FF with 21.6 ps (partition run 17). Each lane's multiplexer has a buffer on its
+scan input, set so that the lane registers take scan_clk about 12 ps ahead of the core registers
+at SS, and the read pointers that cross from the core into the lanes' synchronizers then need no
+hold buffer. At the top scan_clk reaches the 26,162 registers at 552.0 ps mean at SS (518.4 to
+606.6 ps) and 324.1 ps at FF (303.8 to 377.5 ps), from the flow's final report on top run 7
+after its fourth ECO round.
+
+The partitions' ``scan_clk`` pins have a copy of their ``core_clk`` pins' feed, taken from the
+``scan_clk`` port. The tree adds BUFx2 ahead of it where a pair stands more than half a delay
+buffer before the arrival of scan_clk at its ``core_clk`` pins through the root multiplexer. In
+top run 7's tree the pins stood 12 ps ahead of that arrival at SS, so no buffer was added. A
+partition's flops take scan_clk through an input buffer and the scan side of its root
+multiplexer, which take longer than its ``core_clk`` pin's path into the same multiplexer. In
+shift the partitions' flops are therefore clocked about 218 ps at SS after the top's reference
+register (top run 7 after its fourth ECO round with partition run 17, flat). The flat shift hold
+misses that this causes are described under Test mode.
 
 Resets
 ------
@@ -258,28 +301,57 @@ do the same.
 chains                      length                        ports
 =========================== ============================= ============================================
 0 to 7, the top's own       3,270 and 3,269 flops (top    ``scan_in`` on the west edge, ``scan_out``
-                            run 6 after its ECO round)    on the north edge
+                            run 7 after its fourth ECO    on the north edge
+                            round)
 ``8 + 2c + i``, chain ``i`` 1,577 and 1,576 flops         west edge for ``u_chan0`` and ``u_chan1``,
-of ``u_chan<c>``            (partition run 16)            east edge for ``u_chan2`` and ``u_chan3``
+of ``u_chan<c>``            (partition run 17)            east edge for ``u_chan2`` and ``u_chan3``
 =========================== ============================= ============================================
 
 A load of the longest chain takes 3,270 shift cycles, 32.7 us at 100 MHz. ``make scan-sim``
-shifted every chain on the netlists of top run 6 after its ECO round and partition run 16: the
-partition's 2 chains alone, and all 16 chains at the top, each with its stream unchanged.
+shifted every chain on the netlists of top run 7 after its fourth ECO round and partition run 17:
+the partition's 2 chains alone, and all 16 chains at the top, each with its stream unchanged.
 
-Flat timing through the partitions' netlists (``make signoff-scripts`` on top run 6 after its ECO
-round with partition run 16) misses in two places, and both are open items. In shift, hold misses
-by up to 82.8 ps at FF and 59.2 ps at SS on top flops fed by the partitions, such as
-``u_core_regs.overflow[0]``, because the partitions take scan_clk straight from the port while
-the top's flops take it through the top's tree. The command's shift timing reads the partitions'
-timing views, which are written from the functional constraints, so it does not see these paths.
-The next top build drives the partitions' ``scan_clk`` pins from a point of the top's shift tree
-that matches the arrival at the top's flops. In functional mode, the flat sessions read
-``svu_top.func_flat.sdc`` on top of the functional constraints. It takes ``scan_in`` off the read
-clocks, because the top's budget of ``scan_in`` carries the top's mean core_clk arrival, which the
-latency-free bound of one core period then counted against the lane capture flops' SI pins (up to
--241.1 ps at SS without it). ``scan_en`` holds those flops on D in this mode. With it, flat setup
-at func/SS on top run 6 after its ECO round is +8.2 ps.
+Flat timing through the partitions' netlists (``make signoff-scripts`` on top run 7 after its
+fourth ECO round with partition run 17) refers each port budget to the register that the
+command's top-level session of the same mode and corner chose. Setup is met in every mode and
+corner (func/SS +8.0 ps), and hold misses in two places, which ``signoff/pending`` lists as one
+open item.
+
+In shift, hold misses at the eight chain heads of the partitions, the SI pins of the lanes'
+first flops, which take the top's ``scan_in[8]`` to ``scan_in[15]``: by up to 85.4 ps at SS
+(``u_chan0``, chain 9) and 40.5 ps at FF. The partitions' flops take scan_clk 125 to 135 ps
+after the mean of the top's flops at SS, about 218 ps after the top's reference register. The
+top's tree brought each partition's ``scan_clk`` pin to the arrival of scan_clk at its
+``core_clk`` pin, but inside the partition the scan clock passes an input buffer and the scan
+side of the root multiplexer, 112 ps at SS longer than the ``core_clk`` pin's way into the same
+multiplexer (367.0 to 369.6 ps from the pin to the mean flop, against 255.4 to 256.0 ps). The
+command's shift timing reads the partitions' timing views, which are written in functional mode
+with no arc from ``scan_in`` and none of the shift paths, so it does not see these paths. Threshold
+swaps on the routed databases cannot close them: with the top's scan feed at its fastest flavour
+and the chain heads' buffers at the slowest in both levels, a trial in the flat session still
+left 11.0 ps at SS and 19.1 ps at FF. The flow of run 8 aims the feed at the lead instead.
+
+Paths through the partitions' functional pins in shift (the controller's tag and ready inputs,
+the request port, the return and status ports) end at D pins and gate enables that a shift never
+uses, and the flat shift constraints take their hold checks out (see Timing exceptions). Before
+that they missed by up to 119.9 ps at SS, from the ``ch*_ctl_tag`` inputs into the partitions'
+``u_tag_match.post_tag`` flops.
+
+In functional mode, hold misses by 2.9 ps at FF on one endpoint, from ``u_chan1``'s
+``untagged`` flop into ``u_core_regs.untagged_pulse[1]``. The partition's view reads that path
+about 6 ps slower than the flat netlist, so the command's top-level run reads it as met, by
+3.0 ps. The ECO stage's threshold swaps cannot reach it, because its launching flop is inside the
+partition, the one cell between is at the slowest flavour already and the capturing flop hangs on
+no clock gate. A hold buffer on that net, which the router would have to place, or a change inside
+the partition is left for the rebuild. The flow of run 8 gives the 628 registers behind the
+partitions' outputs 6 ps more hold uncertainty at its repair after global route, where the repair
+can still place buffers.
+
+The flat sessions in functional mode read ``svu_top.func_flat.sdc`` on top of the functional
+constraints. It takes ``scan_in`` off the read clocks, because the top's budget of ``scan_in``
+carries the top's mean core_clk arrival, which the latency-free bound of one core period then
+counted against the lane capture flops' SI pins (up to -241.1 ps at SS without it, top run 6
+after its ECO round, not measured again). ``scan_en`` holds those flops on D in this mode.
 
 Supplies
 --------
@@ -291,19 +363,19 @@ M4 pins. Static IR drop is divided between the levels, because the drops add up.
 ============ ========================================== ======== =================================
 level        supply pins                                IR share measured drop
 ============ ========================================== ======== =================================
-``svu_top``  M7, vertical straps 0.544 um wide at       2%       1.99% (VDD 1.12%, VSS 1.99%,
-             10.752 um pitch, 19 ``VDD`` and 19                  sign-off command on top run 6
-             ``VSS``, in the free two thirds of the M7           after its ECO round, estimate)
-             tracks
-``svu_chan`` M6, horizontal straps 0.288 um wide at     1%       0.34% (VDD 0.34%, VSS 0.33%,
-             5.4 um pitch, 15 of each                            partition run 16)
+``svu_top``  M7, vertical straps 0.544 um wide at       2%       1.57% (VDD 1.48%, VSS 1.57%,
+             10.752 um pitch, 20 ``VDD`` and 20                  sign-off command on top run 7
+             ``VSS``, in the free two thirds of the M7           after its fourth ECO round,
+             tracks                                              estimate)
+``svu_chan`` M6, horizontal straps 0.288 um wide at     1%       0.36% (VDD 0.36%, VSS 0.35%,
+             5.4 um pitch, 16 of each                            partition run 17)
 ============ ========================================== ======== =================================
 
 The strap counts are those of the hand-off LEF of each level. Both drops are static, with ideal
-supplies at the pins. The top's worst drop is at an SRAM clock buffer and leaves 0.01% of its
-share. The flow's own analysis of the top after its ECO round reads 0.82% on VDD
-and 0.95% on VSS. The sign-off command's figure is the one held against the share. It takes
-each partition at the power of its own run and each SRAM as set out under Estimates.
+supplies at the pins. The top's worst drop is on VSS at an SRAM clock buffer. The flow's own
+analysis of top run 7 after its fourth ECO round reads 0.71% on VDD and 0.90% on VSS. The
+sign-off command's figure is the one held against the share. It takes each partition at the
+power of its own run and each SRAM as set out under Estimates.
 
 The two shares add up to 3% from the top's pins to the partitions' cells.
 
@@ -354,10 +426,11 @@ period in half. The partition's timing views are written without drivers, becaus
 writer would fold the clock driver into every arc.
 
 The hand-off views of each level (``make views``) are its GDS, LEF and netlist, a Liberty view
-and a SPEF file for each of the slow, typical and fast corners, and the constraints of each mode.
-The flow's extraction has one set of RC rules, so the three SPEF files of a level are identical
-(partition run 16, top run 6 after its ECO round), and the wire parasitics are the same at
-every corner.
+and a SPEF file for each of the slow, typical and fast corners, and the constraints of each mode,
+at the top together with the two files that only the flat sessions read. ``files.txt`` names each
+file with the hash of the database that it came from. The flow's extraction has one set of RC
+rules, so the three SPEF files of a level are identical (partition run 17, top run 7 after its
+fourth ECO round), and the wire parasitics are the same at every corner.
 
 Timing exceptions
 -----------------
@@ -428,7 +501,7 @@ assertion and are open items.
        ``u_peak_sync.meta*``
      - The bits of a Gray pointer must reach their first stage within 250 ps of each other,
        and 150 ps of path leaves 100 ps for the launching tree's skew.
-     - ``make signoff-gray-skew``, 21.1 ps at SS (top run 6 after its ECO round, flat).
+     - ``make signoff-gray-skew``, 22.5 ps at SS (top run 7 after its fourth ECO round, flat).
    * - chan func
      - ``set_max_delay 150 -ignore_clock_latency``
      - from ``core_clk`` to the D pins of ``u_write.u_read_sync.meta*``
@@ -575,6 +648,18 @@ assertion and are open items.
        in ``svu_top.shift_flat.sdc``, which only timing through the partitions' netlists reads,
        because the partition's timing view has no shift arc from these pins.
      - ``make scan-sim``, as above.
+   * - top shift, flat
+     - ``set_false_path -hold``
+     - through the partitions' ``ctl_req_ready``, ``ctl_tag_valid``, ``ctl_tag[*]``, ``req_*``,
+       ``ret_*`` and ``stat_*`` pins
+     - Every path through these pins ends at a D pin or a clock gate's enable, which a shift
+       never uses (each scan flop takes SI, and ``scan_en`` holds every gate open). In shift the
+       partitions' flops take scan_clk about 125 ps after the top's at SS, so these unused checks
+       miss by up to 119.9 ps (top run 7). The chains cross the levels only at ``scan_in`` and
+       ``scan_out``, and the controller's request outputs keep their port budget. It stands in
+       ``svu_top.shift_flat.sdc``.
+     - ``make scan-sim``: every data input is driven at random in every shift cycle, and the
+       top's flops shift chain data onto the request port.
 
 The flow reads its own constraints from the clock tree on (``svu_chan.flow.sdc`` and
 ``svu_top.flow.sdc``). Each sources the level's functional constraints, with all their
@@ -610,18 +695,20 @@ Estimates
 The SRAMs (``fakeregfile_128x64`` and ``fakeram_256x64``) have a typical view only. Their arcs
 carry a 10% derate at each corner. Their power is what their Liberty views state and the 2.0 mW
 (128x64) or 2.5 mW (256x64) that the sign-off configuration sets, which the IR analysis of top
-run 6 after its ECO round put at 7.9 mW for each 128x64 macro (the line-buffer banks) and
+run 7 after its fourth ECO round put at 7.9 mW for each 128x64 macro (the line-buffer banks) and
 5.5 mW for each 256x64 macro (the pointer cache). The figures that rest on them are estimates:
 the top's setup and hold slack, the core_clk insertion and skew at the top and through both
-levels wherever the SRAM clock pins are among the sinks, and the top's IR drop.
+levels wherever an SRAM clock pin is the earliest or the latest sink, and the top's IR drop. On
+top run 7 after its fourth ECO round no SRAM clock pin is either.
 
 The top's own timing reads each partition as its abstract, the LEF and Liberty views of partition
-run 16, not as its netlist. The figures that rest on the abstract are estimates too: the top's
+run 17, not as its netlist. The figures that rest on the abstract are estimates too: the top's
 setup and hold slack, the partitions' core_clk arrival in the top's flow report (the arrival at
 the partition's pin plus the view's latency) and the top's IR drop, which counts each partition
 at the power of its own run. The flat figures of ``make signoff-scripts`` read the partitions'
-netlists instead. The top's floorplan read the abstract of the placed partition, which differs
-from that of the routed partition in 12 places, among them the obstructions on the threshold
-implant layers (LVTN to SLVTP). That is an open item, and the fix is to build the top's
-floorplan on the routed partition's views. The partition's own figures rest neither on the SRAMs
-nor on its abstract.
+netlists instead. The view reads the partition's ``ret_data`` outputs and the ``untagged`` path
+described under Test mode about 6 ps later than the flat netlist does, so on those paths the
+top's own hold slack is the more optimistic figure. Every stage of top run 7 reads the routed
+partition's views, and the sign-off command finds no difference between the partition's LEF and
+the one that the top's layout was made with. The partition's own figures rest neither on the
+SRAMs nor on its abstract.

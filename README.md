@@ -18,10 +18,10 @@ modes at every corner, the clock-pin slew at TT (C4) and every layout, power and
 limit; what it still reports open are the two `tool:` rows in `signoff/pending` (the RTL
 comparison, which passes when run alone, and the partition ports that it reads as unbuffered),
 so its verdict is SIGNOFF OPEN, not PASS. The project's flat timing through both levels still
-fails: in shift the partitions' flops are clocked about 218 ps after the top's reference
-register at SS, and their chain heads and tag inputs miss hold by up to 120 ps, which the
-partition's func-mode timing view hides from the top-level run. That fix needs both levels built
-again and is listed under Open below.
+fails: in shift the partitions' flops are clocked 125 to 135 ps after the top's at SS, and
+their eight chain heads miss hold by up to 85.4 ps, which the partition's func-mode timing view
+hides from the top-level run. Top run 8, with a flow that aims the partitions' scan clock at
+their own scan-entry lead, is under way and listed under Open below.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
@@ -47,7 +47,7 @@ database) and top run 3 (the first pass's RTL) are kept where run 7 has no figur
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
 | setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 7 after its fourth ECO round: +10.2 ps, met in both modes at every corner (run 6: +10.0 ps) | partition run 17 sign-off, top run 7 sign-off |
-| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its fourth ECO round: +3.0 ps, met in both modes at SS and FF (first round: -4.3 ps on 21 endpoints, second -0.26 ps and third -0.15 ps on one; run 6: +0.5 ps); flat through both levels: **-2.9 ps** func/FF and **-119.9 ps** shift/SS, under Open | partition run 17 sign-off, top run 7 sign-off, `make signoff-scripts` |
+| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its fourth ECO round: +3.0 ps, met in both modes at SS and FF (first round: -4.3 ps on 21 endpoints, second -0.26 ps and third -0.15 ps on one; run 6: +0.5 ps); flat through both levels: **-2.9 ps** func/FF and **-85.4 ps** shift/SS (**-40.5 ps** FF), under Open | partition run 17 sign-off, top run 7 sign-off, `make signoff-scripts` |
 | core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS (run 16) | run 7 after its fourth ECO round, flat: 568.6 ps / 95.2 ps at SS (first round: 568.6 / 92.1 ps; run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its fourth ECO round with partition run 17 |
 | rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 7 after its fourth ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps | partition run 16 (flow), `make signoff-scripts` |
 | Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 7 after its fourth ECO round with partition run 17 |
@@ -112,12 +112,15 @@ Closed:
   (run 6: 3 hours 27 minutes), and every net keeps its wire after each of its four ECO rounds,
   which the command's routing, parasitics and LVS checks confirm on the fourth (C7);
 - the shift exceptions on the PHY ports stand in the flat constraints alone, since the
-  partition's timing view has no shift arc from those pins;
+  partition's timing view has no shift arc from those pins; beside them the flat shift
+  constraints take out the hold checks through the partitions' functional pins (controller
+  inputs, request, return and status ports), whose paths end at D pins and gate enables that a
+  shift never uses, with `make scan-sim` driving every data input at random in every shift cycle
+  (before: -119.9 ps at SS from `ch*_ctl_tag` into the partitions' `post_tag` flops);
 - the hand-off: `make views` (both levels, with `files.txt`) and `doc/pin_order.rst` made again
   on partition run 17 and top run 7's fourth ECO round, the integration notes
-  (`doc/integration.rst`, which still describe release 1.0's databases, partition run 16 and top
-  run 6, and were not brought up to run 17 and run 7) with a table of every exception and its
-  reason, the wander run with
+  (`doc/integration.rst`, brought to partition run 17 and top run 7's fourth ECO round) with a
+  table of every exception and its reason, the wander run with
   every beat's latency on the RTL and on the netlists of release 1.0 and of top run 7 with
   partition run 17, the latter again on its fourth ECO round (7 core cycles at most, 30,736 beats,
   elastic-buffer peak 6), and the scan shift simulation through all 16 chains on both (again on
@@ -135,20 +138,20 @@ Open (each with its figure in `signoff/pending` or its record):
   in the whole runs on the second and fourth rounds with the same result; the check alone stands
   in, and the whole run's equiv check (final netlist against the synthesized one) passes;
 - flat timing through both levels on top run 7's fourth ECO round with partition run 17, the
-  port budgets referred to the register that the command's top-level session chose: setup met in
-  every mode and corner (func/SS +8.0 ps); func/FF hold -2.9 ps on one endpoint (`u_chan1`'s
-  `untagged` flop into `u_core_regs.untagged_pulse[1]`, a partition-to-top path that the
-  top-level run reads met through the partition's view); shift hold -119.9 ps at SS and -55.8 ps
-  at FF from the `ch*_ctl_tag` inputs into the partitions' `post_tag` flops, and -59 to -85 ps at
-  SS at the partitions' chain heads (a diagnostic session through their `scan_in` pins). In shift
-  the partitions' flops take `scan_clk` about 218 ps at SS after the top's reference register,
-  and the partition's timing view is written in func mode, with no arc from `scan_in` or the
-  shift paths, so the top-level run cannot see these misses. The fix needs both levels built
-  again (a shift-mode view for the top-level run, and the partitions' shift clock brought near
-  the top's or hold delay at their chain heads and tag inputs). The ECO rounds took the earlier
-  flat func/FF misses into `u_reasm` (-7.6 ps) to met; under the earlier reference (the flat
-  netlist's own mean, a partition flop) the chain heads had passed and the top's `scan_out` had
-  failed by 38.4 ps (`runs/closure_pass.rst`);
+  port budgets referred to the register that the command's top-level session chose, with the
+  flat shift constraints of commit `6e86d90`: setup met in every mode and corner (func/SS
+  +8.0 ps); shift hold -85.4 ps at SS and -40.5 ps at FF at the partitions' eight chain heads
+  (`scan_in[8]` to `scan_in[15]` into the lanes' first flops), and func/FF hold -2.9 ps on one
+  endpoint (`u_chan1`'s `untagged` flop into `u_core_regs.untagged_pulse[1]`, +3.0 ps at the
+  top through the partition's view). In shift the partitions' flops take `scan_clk` 125 to 135 ps
+  after the top's mean at SS: the top's tree brought their `scan_clk` pins to their `core_clk`
+  pins' arrival, and inside the partition the scan clock's way into the root multiplexer is
+  112 ps longer. The partition's view is written in func mode, with no shift arc, so the
+  top-level run cannot see these misses. Threshold swaps on the routed databases of both levels
+  left -11.0 ps at SS and -19.1 ps at FF in a flat trial, so the fix is in the flow of top run 8:
+  the tree aims the feed at the lead (commit `b6d8923`), and repair after global route gives the
+  628 registers behind the partitions' outputs 6 ps more hold uncertainty (commit `1997bf7`)
+  (`runs/closure_pass.rst`);
 - the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
   and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
   slew limit is judged by the command's clocks check alone;
