@@ -707,8 +707,8 @@ ports stand elsewhere, near their flops: each of the top's eight chains ends at 
 above its stripe, where its ``scan_out`` leaves, and the chains of ``u_chan2`` and ``u_chan3``
 enter and leave on the east edge just above the partitions. Utilization counts
 standard cells, SRAMs and partitions over the core area, at 52% on the final database. The
-floorplan is sized at 50%, because the tree's, repair's and hold buffers added 2.3 points in
-top run 3. The top routes on M2 to M7,
+floorplan is sized at 48%, because the tree's, repair's and hold buffers added 4.1 points in
+top run 6. The top routes on M2 to M7,
 and 56 of every 168 M7 tracks lie under obstructions, keeping a third free for the chip's
 routes.
 
@@ -722,18 +722,23 @@ plan estimate               20,000 cells                     18,000 cells
 first pass, synthesis       19,441 cells (3,159 flops)       152,056 cells (26,162 flops)
 clock gates, synthesis      11,138 cells (3,159 flops,       110,503 cells (26,162 flops, 562 gates),
                             41 gates)                        plus 4 partitions and 10 SRAMs
-die                         43.20 x 81.00 um (limit          207.41 x 342.36 um (limit 91,500 um2)
+die                         45.36 x 88.56 um (limit          216.05 x 361.80 um (limit 91,500 um2)
                             4,925 um2)
-core                        41.04 x 78.84 um                 205.25 x 340.20 um
+core                        43.20 x 86.40 um                 213.89 x 359.64 um
 =========================== ================================ ===========================================
 
+The outlines are those of partition run 17 and top run 7.
+
 The first pass's counts come from partition run 11 and top run 3, and the gated counts from the
-flow's synthesis of the RTL with clock gates (partition run 16 and top run 4, ``runs/closure_pass.rst``),
-which also gives the outlines. Utilization follows the definitions above: standard cells over the
-core at the partition, and standard cells, SRAMs and partitions over the core at the top. The
-partition's core is sized for 58% from the synthesized netlist. The top's width is set by four
-partitions and three channels (4 x 43.20 + 3 x 10.8 um, and one site to spare), and its height
-by its cell area at 50%.
+flow's synthesis of the RTL with clock gates (partition run 16 and top run 4, ``runs/closure_pass.rst``).
+Utilization follows the definitions above: standard cells over the core at the partition, and
+standard cells, SRAMs and partitions over the core at the top. The partition's core is sized for
+58% on the final database: the synthesized cells take 50% of it, because a probe of the
+partition's chain change grew its cells 1.147 times from synthesis to the final database
+(``runs/closure_pass.rst``). The top's width is set by four
+partitions and three channels (4 x 45.36 + 3 x 10.8 um, and one site to spare), and its height by
+its cell area at 48%, because top run 6 grew from 50.2% at placement to 54.3% on its final
+database. Partition run 17 ended at 57.2% and top run 7 at 51.97%.
 
 The gates took out the enable multiplexer of every gated flop, 43% of the partition's cells and
 27% of the top's. The top stays far above the plan's estimate of 18,000 cells, because the
@@ -839,7 +844,18 @@ partitions                      a buffer of their own on the multiplexer's outpu
                                 buffer between the pair's pins, with a chain ahead of it;
                                 a partition's flops are its pin's arrival plus the view's
                                 pin-to-flop latency
+partitions' ``scan_clk`` pins   a copy of the partitions' feed from the ``scan_clk`` port,
+                                with a chain ahead of each pair's buffer that brings the
+                                pins to the arrival of scan_clk at the ``core_clk`` pins,
+                                less the partition's scan-entry lead
 =============================== ==========================================================
+
+Inside the partition, scan_clk passes an input buffer and the scan side of the root multiplexer,
+which is 112 ps longer at SS than the ``core_clk`` pin's way into the same multiplexer (367.0 to
+369.6 against 255.4 to 256.0 ps from the pin to the mean flop, partition run 17). Top run 7
+brought the two pins together, so in shift the partitions' flops took scan_clk 125 to 135 ps after
+the mean of the top's flops at SS and the partitions' chain heads missed hold. From top run 8 the
+``scan_clk`` pins are aimed 112 ps ahead of the ``core_clk`` pins.
 
 The target is the later of two figures: the mean of the deepest gated groups, less 30 ps, so
 that the five gather-queue and two beat-former groups of 258 to 482 flops need no chain, and
