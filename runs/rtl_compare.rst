@@ -146,3 +146,11 @@ point rests on random cycles. The check alone on the same database and configura
 The same configuration gives two verdicts on one database, so the item is a ``tool:`` row in
 ``signoff/pending``; the check alone stands in. Why the whole run leaves the entry out was not
 found, and the command was not looked into.
+
+On top run 7's fourth ECO round, the signed database, the whole run (``--record``) failed the
+check with 1,523 of 26,270 registers and both ``ce_in`` inputs, and the check alone
+(``signoff run signoff/svu_top.toml --only rtl -j 4``, version 1.6d, its own ``--out``) passes
+again::
+
+    PASS  rtl          7 of 7 items passed, 582 s
+            note: not a full proof: 7 of 81261 compare points rest on 20000 random cycles

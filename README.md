@@ -134,7 +134,8 @@ Open (each with its figure in `signoff/pending` or its record):
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
   database and configuration passes (7 of 7 items on the first round, 1 of 1 with version 1.6d on
-  the second; 7 of 81,261 compare points on random cycles, `runs/rtl_compare.rst`); tried again
+  the second, 7 of 7 with version 1.6d on the fourth; 7 of 81,261 compare points on random
+  cycles, `runs/rtl_compare.rst`); tried again
   in the whole runs on the second and fourth rounds with the same result; the check alone stands
   in, and the whole run's equiv check (final netlist against the synthesized one) passes;
 - flat timing through both levels on top run 7's fourth ECO round with partition run 17, the
