@@ -248,14 +248,16 @@ hold buffer. At the top scan_clk reaches the 26,162 registers at 552.0 ps mean a
 after its fourth ECO round.
 
 The partitions' ``scan_clk`` pins have a copy of their ``core_clk`` pins' feed, taken from the
-``scan_clk`` port. The tree adds BUFx2 ahead of it where a pair stands more than half a delay
-buffer before the arrival of scan_clk at its ``core_clk`` pins through the root multiplexer. In
-top run 7's tree the pins stood 12 ps ahead of that arrival at SS, so no buffer was added. A
-partition's flops take scan_clk through an input buffer and the scan side of its root
-multiplexer, which take longer than its ``core_clk`` pin's path into the same multiplexer. In
-shift the partitions' flops are therefore clocked about 218 ps at SS after the top's reference
-register (top run 7 after its fourth ECO round with partition run 17, flat). The flat shift hold
-misses that this causes are described under Test mode.
+``scan_clk`` port. In top run 7 the tree put a chain of BUFx2 ahead of each pair's buffer (seven
+in each) to bring the pins to the arrival of scan_clk at their ``core_clk`` pins through the
+root multiplexer: 250.3 to 255.9 ps at SS before the chains, 373.6 to 379.5 ps after, against
+385.5 to 391.5 ps (the tree's own estimate at placement). A partition's flops take scan_clk
+through an input buffer and the scan side of its root multiplexer, which take 112 ps longer at
+SS than its ``core_clk`` pin's path into the same multiplexer. In shift the partitions' flops
+are therefore clocked 125 to 135 ps after the mean of the top's flops at SS, about 218 ps after
+the top's reference register (top run 7 after its fourth ECO round with partition run 17, flat).
+The flat shift hold misses that this causes are described under Test mode. From top run 8 the
+tree aims the pins 112 ps ahead of the ``core_clk`` pins' arrival.
 
 Resets
 ------
