@@ -66,6 +66,8 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run7``        svu_top  review       +10.2    0        -0.15 FF  0        not run    not read
 ``top_run7``        svu_top  ECO, swaps   +10.2    0        +3.0 FF   0        0 (router) not read
 ``top_run7``        svu_top  sign-off     +10.2    0        +3.0 FF   0        pass       19,989
+``top_run8``        svu_top  clock tree   -2.0     -0.002   -30.2 SS  n/a      n/a        not read
+``top_run8``        svu_top  global route +9.7     0        +4.0 FF   0        n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
