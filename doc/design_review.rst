@@ -188,7 +188,10 @@ bench) and ``tb/top/runs.txt`` (top bench).
        delay buffers, then the tree buffers below the gate and the gate itself, each swap kept
        only where the moved flops keep their setup floor and at least 5 ps of output hold.
        Met on top run 7's fourth ECO round (485 threshold swaps, no net routed again): the
-       command reads every hold check met in both modes at SS and FF.
+       command reads every hold check met in both modes at SS and FF. Flat through both
+       levels, the partitions' chain heads (fed from ``scan_in[8]`` to ``scan_in[15]``) still
+       miss shift hold by up to 85.4 ps at SS, and one partition-fed path func/FF hold by
+       2.9 ps; the flow of top run 8 carries their fix.
      - top sign-off timing
    * - C4
      - Clock-pin slew at TT is 76.7 ps against 60 ps on 19 leaves of ``u_reasm`` channel 2's
@@ -204,7 +207,7 @@ bench) and ``tb/top/runs.txt`` (top bench).
      - top sign-off clocks (the project's ``clock_slew`` script measures nothing, since the
        constraints set no clock-path limit for it)
    * - C5
-     - The top's final utilization is 54.2% against 52%, after the tree's and repair's
+     - The top's final utilization is 54.2% against 52% (top run 3), after the tree's and repair's
        buffers.
      - low
      - The outline is sized from the new netlist for 52% on the final database, within the

@@ -8,7 +8,7 @@ order. The unit walks the row-pointer and column-index arrays itself, through fo
 x16 channels at 8533 MT/s. Its ports, registers and view are specified in the Interface
 manual, and the units of the top in Units of the top.
 
-The design is signed off in ASAP7 at 1,067 MHz (core_clk period 0.937 ns) on two levels.
+The design is taken to sign-off in ASAP7 at 1,067 MHz (core_clk period 0.937 ns) on two levels.
 
 ===================== ====================================================================
 level                 contents
@@ -845,14 +845,15 @@ partitions                      a buffer of their own on the multiplexer's outpu
                                 a partition's flops are its pin's arrival plus the view's
                                 pin-to-flop latency
 partitions' ``scan_clk`` pins   a copy of the partitions' feed from the ``scan_clk`` port,
-                                with a chain ahead of each pair's buffer that brings the
+                                with a chain ahead of each pair's buffer, where needed, that brings the
                                 pins to the arrival of scan_clk at the ``core_clk`` pins,
                                 less the partition's scan-entry lead
 =============================== ==========================================================
 
 Inside the partition, scan_clk passes an input buffer and the scan side of the root multiplexer,
 which is 112 ps longer at SS than the ``core_clk`` pin's way into the same multiplexer (367.0 to
-369.6 against 255.4 to 256.0 ps from the pin to the mean flop, partition run 17). Top run 7
+369.6 against 255.4 to 256.0 ps from the pin to the mean flop, in the flat sessions on partition
+run 17 within top run 7). Top run 7
 brought the two pins together, so in shift the partitions' flops took scan_clk 125 to 135 ps after
 the mean of the top's flops at SS and the partitions' chain heads missed hold. From top run 8 the
 ``scan_clk`` pins are aimed 112 ps ahead of the ``core_clk`` pins.
@@ -869,7 +870,10 @@ Placement reads the functional constraints, in which ``test_mode`` and ``scan_en
 ``svu_top.flow.sdc``), which leave both pins free and add scan_clk with the shift mode's port
 budgets, so that timing repair fixes hold on shift paths too. The sign-off modes hold the pins
 by case analysis. Hold misses that repair leaves (RSZ-0064) are buffered at their pins by a
-mend pass, and where the pin's setup is tight, at its driver's input.
+mend pass, and where the pin's setup is tight, at its driver's input. From top run 8 the repair
+after global route gives the top's registers behind the partitions' outputs 6 ps more hold
+uncertainty, because the partition's view gives those outputs' clock-to-output about 6 ps later
+at FF than the flat netlists.
 
 Hand-off views
 ^^^^^^^^^^^^^^

@@ -111,8 +111,8 @@ Not checked
 
 * Seven compare points of the value stream (``check_line[16]``, ``head_rest[38]``,
   ``hold_line[16]`` and four more) rest on the check's 20,000 random cycles, as its note says.
-* The whole sign-off run with the new entry has not been made. Top run 7 is compared when its
-  final database exists.
+* The whole sign-off runs with the new entry came later, on top run 7 (below), and fail the check
+  that passes alone.
 * The RTL before the clock gates had the same twins, and the check passed on top run 3's
   floorplan database, yet failed on the same netlist after its ECO round. That difference is
   not explained here.
@@ -147,8 +147,10 @@ The same configuration gives two verdicts on one database, so the item is a ``to
 ``signoff/pending``; the check alone stands in. Why the whole run leaves the entry out was not
 found, and the command was not looked into.
 
-On top run 7's fourth ECO round, the signed database, the whole run (``--record``) failed the
-check with 1,523 of 26,270 registers and both ``ce_in`` inputs, and the check alone
+On the second ECO round the whole run failed the check with 1,521 registers and both ``ce_in``
+inputs, and the check alone (version 1.6d, its own ``--out``) passed 7 of 7 items in 551 s. On the
+fourth round, the database that the recorded whole run read, the whole run (``--record``) failed
+the check with 1,523 of 26,270 registers and both ``ce_in`` inputs, and the check alone
 (``signoff run signoff/svu_top.toml --only rtl -j 4``, version 1.6d, its own ``--out``) passes
 again::
 

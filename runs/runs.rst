@@ -90,6 +90,9 @@ Records:
   scan_clk ahead of the core's; ``chan_run17a`` is its first build, before that lead), and top
   run 7's tree and global routes (the first stopped in its hold repair, the third with the
   clock leaves split), its detailed route, final stage, four ECO rounds with the command's
-  whole run on each signed one, and the flat sessions' port-budget reference.
+  whole run on the first, second and fourth, the flat sessions' port-budget reference, the
+  flat shift analysis (the partitions' scan-entry lead, the flat shift constraints), and top run
+  8's tree and global route.
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
-  merged into twins), and the configuration entry under which the check passes on top run 6.
+  merged into twins), and the configuration entry under which the check passes on top run 6; on top run 7 the
+  whole runs fail it while the check alone passes (the ``tool:`` row).

@@ -12,7 +12,8 @@ The design is **not signed off**. Release 1.0 is made from the best routed datab
 requirements allow where misses stay listed. The partition on the RTL with clock gates passes
 the command's whole sign-off run (partition run 16, and partition run 17 with its figures
 recorded: SIGNOFF PASS). The top's latest build (top run 7, on partition run 17's views) was
-routed clean and closed by four ECO rounds of threshold swaps alone, with no net routed again.
+routed clean, and four ECO rounds of threshold swaps alone, with no net routed again, met its
+setup and hold at the top level.
 On the fourth round's database the command's whole run (`--record`) meets setup and hold in both
 modes at every corner, the clock-pin slew at TT (C4) and every layout, power and electrical
 limit; what it still reports open are the two `tool:` rows in `signoff/pending` (the RTL
@@ -37,22 +38,24 @@ Top run 7 is built on partition run 17's views with the flow of commit `b558dc8`
 clock tree and of commit `b7272ca` for its global route; its detailed route and final stage ran
 with the flow of commit `6d309b4`. Its ECO rounds (threshold swaps alone, no net routed again)
 ran with the flows of commits `6d309b4` (first, 114 swaps), `f51f32f` (second, 395), `0365f92`
-(third, 481) and `f9ee3e0` (fourth, 485); the fourth round's database is the one signed off.
+(third, 481) and `f9ee3e0` (fourth, 485); the fourth round's database is the one that the
+command's recorded whole run read.
 Its sign-off figures come from the command's whole run on that database with the configuration
 and constraints of commit `175c790` and the pending rows of commit `d438e9b` (`--record`, in
 `runs/signoff.csv`), and its flat figures through both levels from `make signoff-scripts` (the
-scripts of commit `5574a97`) on the same database with partition run 17. Top run 6 (release 1.0's
+scripts of commit `5574a97`, the flat shift constraints of commit `6e86d90`) on the same database
+with partition run 17. Top run 6 (release 1.0's
 database) and top run 3 (the first pass's RTL) are kept where run 7 has no figure of its own.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
 | setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 7 after its fourth ECO round: +10.2 ps, met in both modes at every corner (run 6: +10.0 ps) | partition run 17 sign-off, top run 7 sign-off |
 | hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its fourth ECO round: +3.0 ps, met in both modes at SS and FF (first round: -4.3 ps on 21 endpoints, second -0.26 ps and third -0.15 ps on one; run 6: +0.5 ps); flat through both levels: **-2.9 ps** func/FF and **-85.4 ps** shift/SS (**-40.5 ps** FF), under Open | partition run 17 sign-off, top run 7 sign-off, `make signoff-scripts` |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 235.2 ps / 33.0 ps at SS (run 16) | run 7 after its fourth ECO round, flat: 568.6 ps / 95.2 ps at SS (first round: 568.6 / 92.1 ps; run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its fourth ECO round with partition run 17 |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 237.2 ps / 34.6 ps at SS (run 17; run 16: 235.2 / 33.0 ps) | run 7 after its fourth ECO round, flat: 568.6 ps / 95.2 ps at SS (first round: 568.6 / 92.1 ps; run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its fourth ECO round with partition run 17 |
 | rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 7 after its fourth ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps | partition run 16 (flow), `make signoff-scripts` |
 | Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 7 after its fourth ECO round with partition run 17 |
 | SLVT share of cells | <= 35% | 8.3% (run 17) | 3.8% (5,051 of 133,323; 3.7% after the first round) | `make signoff-scripts`, partition run 17, top run 7 after its fourth ECO round |
-| static IR drop | 1% partition, 2% top | 0.34% (run 16) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 16 sign-off, top run 7 sign-off (fourth ECO round) |
+| static IR drop | 1% partition, 2% top | 0.36% (run 17; run 16: 0.34%) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 17 sign-off, top run 7 sign-off (fourth ECO round) |
 | DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 7 sign-off (fourth ECO round) |
 | clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its first ECO round; the check passes again on the fourth |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
@@ -64,7 +67,7 @@ database) and top run 3 (the first pass's RTL) are kept where run 7 has no figur
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its fourth ECO round |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
 | power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7's fourth ECO round |
-| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,489 synthesized on the gated RTL (152,056 before) | flow synthesis, partition run 16 and top run 7 |
+| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,489 synthesized on the gated RTL (the command's figure on top run 7; the flow's synthesis of top run 4 counted 110,503; 152,056 before the gates) | flow synthesis, partition run 16; top run 7 sign-off |
 | utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.97% (placed at 48%; run 6: 54.3%) | `make signoff-scripts` on partition run 17 and top run 7 after its fourth ECO round |
 | die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 7 |
 
@@ -92,8 +95,9 @@ Closed:
   their own and splits the leaves that the tree builder spread over small gated groups into runs
   of at most 30 um; the command's clocks check reads 59.8 ps at most, no pin over 60 ps in
   either mode (run 6: 188.8 ps on 41 pins);
-- hold at the top (C3): the command reads every hold check met in both modes at SS and FF on top
-  run 7's fourth ECO round, and setup at +10.2 ps. The ECO stage mends hold by threshold flavours
+- hold at the top (C3) as the command reads it: every hold check met in both modes at SS and FF
+  on top run 7's fourth ECO round, and setup at +10.2 ps (the flat misses at the partitions'
+  chain heads and on one partition-fed path stay open, below). The ECO stage mends hold by threshold flavours
   alone, with no net routed again: data-path cells one flavour slower, a launching flop one
   flavour slower where its path has no slower cell left, and for a path from a port or a
   partition pin the capturing flop's clock one step earlier (the gated branch's own delay
@@ -131,10 +135,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or its record):
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
-  merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 registers,
+  merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 to 1,523 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
-  database and configuration passes (7 of 7 items on the first round, 1 of 1 with version 1.6d on
-  the second, 7 of 7 with version 1.6d on the fourth; 7 of 81,261 compare points on random
+  database and configuration passes (7 of 7 items on the first round, and 7 of 7 with version 1.6d on
+  the second and on the fourth; 7 of 81,261 compare points on random
   cycles, `runs/rtl_compare.rst`); tried again
   in the whole runs on the second and fourth rounds with the same result; the check alone stands
   in, and the whole run's equiv check (final netlist against the synthesized one) passes;
@@ -153,6 +157,12 @@ Open (each with its figure in `signoff/pending` or its record):
   the tree aims the feed at the lead (commit `b6d8923`), and repair after global route gives the
   628 registers behind the partitions' outputs 6 ps more hold uncertainty (commit `1997bf7`)
   (`runs/closure_pass.rst`);
+- the shift-mode exceptions on the resets (`core_rst_n`, `apb_rst_n`: one scan period and no hold
+  check) rest on the tester holding them through a shift, which no proof or testbench assertion
+  shows (the integration notes, Timing exceptions);
+- top run 8, the flow of commits `b6d8923` and `1997bf7` from the clock tree on: tree and global
+  route done (no overflow, setup +9.7 ps, hold +4.0 ps FF with the partition-fed margin), detailed
+  route under way; its final stage, ECO round, sign-off and flat sessions are the next pass's;
 - the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
   and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
   slew limit is judged by the command's clocks check alone;
