@@ -11,18 +11,18 @@ project's own Tcl hooks.
 The design is **not signed off**. Release 1.0 is made from the best routed databases, as the
 requirements allow where misses stay listed. The partition on the RTL with clock gates passes
 the command's whole sign-off run (partition run 16, and partition run 17 with its figures
-recorded: SIGNOFF PASS). The top's latest build (top run 7, on partition run 17's views) was
-routed clean, and four ECO rounds of threshold swaps alone, with no net routed again, met its
-setup and hold at the top level.
-On the fourth round's database the command's whole run (`--record`) meets setup and hold in both
-modes at every corner, the clock-pin slew at TT (C4) and every layout, power and electrical
-limit; what it still reports open are the two `tool:` rows in `signoff/pending` (the RTL
-comparison, which passes when run alone, and the partition ports that it reads as unbuffered),
-so its verdict is SIGNOFF OPEN, not PASS. The project's flat timing through both levels still
-fails: in shift the partitions' flops are clocked 125 to 135 ps after the top's at SS, and
-their eight chain heads miss hold by up to 85.4 ps, which the partition's func-mode timing view
-hides from the top-level run. Top run 8, with a flow that aims the partitions' scan clock at
-their own scan-entry lead, is under way and listed under Open below.
+recorded: SIGNOFF PASS). The top's latest finished build (top run 7, on partition run 17's
+views) was routed clean, and four ECO rounds of threshold swaps alone, with no net routed again,
+met its setup and hold at the top level. On the fourth round's database the command's whole run
+(`--record`) meets setup and hold in both modes at every corner, the clock-pin slew at TT (C4)
+and every layout, power and electrical limit; what it still reports open are the two `tool:`
+rows in `signoff/pending` (the RTL comparison, which passes when run alone, and the partition
+ports that it reads as unbuffered), so its verdict is SIGNOFF OPEN, not PASS. The project's flat
+timing through both levels still fails: in shift the partitions' flops are clocked 125 to 135 ps
+after the top's at SS, and their eight chain heads miss hold by up to 85.4 ps, which the
+partition's func-mode timing view hides from the top-level run. Top run 8, with a flow that aims
+the partitions' scan clock at their own scan-entry lead, is under way and listed under Open
+below.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
