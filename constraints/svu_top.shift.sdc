@@ -58,8 +58,8 @@ set_output_delay {*}$outside -max 4000 [get_ports {axi_arready axi_rvalid axi_rd
 set_output_delay {*}$outside -min 0 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast apb_prdata[*] apb_pready apb_pslverr ch*_ctl_req_valid ch*_ctl_req_addr[*] ch*_ctl_req_tag[*]}]
 
 # resets
-# in test mode both reset pins pass their synchronizers and reach every flop; the tester holds them through a
-# shift, so they get one scan period and no hold check
+# in test mode both reset pins pass their synchronizers and reach the D side of every flop, which a shift does not
+# use. make scan-sim drives them at random in every shift cycle, so they get one scan period and no hold check
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # asserted without regard to scan_clk
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

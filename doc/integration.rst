@@ -292,9 +292,9 @@ Test mode
 
 ``test_mode`` = 1 makes the clock roots of both levels pass ``scan_clk``, and ``scan_en`` = 1
 makes the scan flops take their scan inputs. In functional operation both must be held at 0, which
-the functional constraints assume. In shift the chip must hold the eight read clocks low and
-both resets steady, because the resets bypass their synchronizers in test mode and reach every
-flop. In shift each port but the PHY ports is timed against scan_clk with 4.0 ns of the 10 ns
+the functional constraints assume. In shift the chip must hold the eight read clocks low. Both
+resets bypass their synchronizers in test mode and reach the D side of every flop, which a shift
+does not use, so a shift does not depend on them. In shift each port but the PHY ports is timed against scan_clk with 4.0 ns of the 10 ns
 period outside and a hold budget of 0 ps. The PHY ports, like the resets, get one scan period and
 no hold check, because their capture flops take SI in shift. Every gate is open in shift
 (``scan_en`` is the gates' test enable). An OpenSTA session that holds ``scan_en`` at 1 by case
@@ -536,15 +536,15 @@ assertion and are open items.
    * - chan shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - from ``core_rst_n``
-     - In test mode the reset bypasses the synchronizers and reaches every flop. The tester
-       holds it through a shift, so it gets one scan period.
-     - Open item. No proof or testbench assertion shows the reset steady through a shift. The
-       scan simulation ties it high.
+     - In test mode the reset bypasses the synchronizers and reaches the D side of every flop,
+       which a shift does not use (``scan_en`` selects SI), so it gets one scan period.
+     - ``make scan-sim``, which drives the reset at random in every shift cycle.
    * - chan shift
      - ``set_false_path -hold``
      - from ``core_rst_n``
-     - The reset is asserted without regard to scan_clk.
-     - Open item, as above.
+     - The reset is asserted without regard to scan_clk, and in shift it reaches only D pins
+       that a shift does not use.
+     - ``make scan-sim``, as above.
    * - chan shift
      - ``set_max_delay 10000 -ignore_clock_latency``, ``set_false_path -hold``
      - from ``phy0_*``, ``phy1_*``
@@ -628,15 +628,15 @@ assertion and are open items.
    * - top shift
      - ``set_max_delay 10000 -ignore_clock_latency``
      - from ``core_rst_n``, ``apb_rst_n``
-     - In test mode both resets bypass their synchronizers and reach every flop. The tester
-       holds them through a shift, so they get one scan period.
-     - Open item. No proof or testbench assertion shows the resets steady through a shift. The
-       scan simulation ties them high.
+     - In test mode both resets bypass their synchronizers and reach the D side of every flop,
+       which a shift does not use (``scan_en`` selects SI), so they get one scan period.
+     - ``make scan-sim``, which drives both resets at random in every shift cycle.
    * - top shift
      - ``set_false_path -hold``
      - from ``core_rst_n``, ``apb_rst_n``
-     - The resets are asserted without regard to scan_clk.
-     - Open item, as above.
+     - The resets are asserted without regard to scan_clk, and in shift they reach only D pins
+       that a shift does not use.
+     - ``make scan-sim``, as above.
    * - top func, flat
      - ``set_false_path``
      - from ``scan_in[*]`` to ``ch*_rd_clk*``

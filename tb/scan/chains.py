@@ -452,8 +452,9 @@ def trace_level(module, cells, blocks):
 NOISE_BITS = 4096
 
 
-# the level under test, with its scan pins on the bench, test pins high, resets released, functional clocks low
-# and every other input on the bench's noise, which changes in every shift cycle: no data input may reach a chain
+# the level under test, with its scan pins on the bench, test pins high, functional clocks low and every other
+# input on the bench's noise, which changes in every shift cycle: no data input may reach a chain. The resets are
+# noise too, since in test mode they bypass their synchronizers and the shift constraints give them no hold check
 def write_hookup(module, path):
     chains = len(module.bits("scan_in"))
     lines = [
@@ -474,7 +475,7 @@ def write_hookup(module, path):
             value = port
         elif direction == "output":
             value = ""
-        elif port in ("test_mode", "scan_en") or port.endswith("rst_n"):
+        elif port in ("test_mode", "scan_en"):
             value = f"{{{width}{{1'b1}}}}"
         elif "clk" in port:
             value = f"{{{width}{{1'b0}}}}"

@@ -129,6 +129,10 @@ Closed:
   partition run 17, the latter again on its fourth ECO round (7 core cycles at most, 30,736 beats,
   elastic-buffer peak 6), and the scan shift simulation through all 16 chains on both (again on
   the fourth round: 8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
+- the shift-mode exceptions on the resets (`core_rst_n`, `apb_rst_n`: one scan period and no hold
+  check): in test mode the resets reach only the D side of the flops, which a shift does not use,
+  and `make scan-sim` now drives both at random in every shift cycle; both chains of partition
+  run 17, rebuilt on the new machine, pass so (the top's chains on the next top database);
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
@@ -157,9 +161,6 @@ Open (each with its figure in `signoff/pending` or its record):
   the tree aims the feed at the lead (commit `b6d8923`), and repair after global route gives the
   628 registers behind the partitions' outputs 6 ps more hold uncertainty (commit `1997bf7`)
   (`runs/closure_pass.rst`);
-- the shift-mode exceptions on the resets (`core_rst_n`, `apb_rst_n`: one scan period and no hold
-  check) rest on the tester holding them through a shift, which no proof or testbench assertion
-  shows (the integration notes, Timing exceptions);
 - top run 8, the flow of commits `b6d8923` and `1997bf7` from the clock tree on: tree and global
   route done (no overflow, setup +9.7 ps, hold +4.0 ps FF with the partition-fed margin), detailed
   route under way; its final stage, ECO round, sign-off and flat sessions are the next pass's;
