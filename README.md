@@ -131,8 +131,9 @@ Closed:
   the fourth round: 8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
 - the shift-mode exceptions on the resets (`core_rst_n`, `apb_rst_n`: one scan period and no hold
   check): in test mode the resets reach only the D side of the flops, which a shift does not use,
-  and `make scan-sim` now drives both at random in every shift cycle; both chains of partition
-  run 17, rebuilt on the new machine, pass so (the top's chains on the next top database);
+  and `make scan-sim` now drives both at random in every shift cycle; every chain passes so, on
+  partition run 17's final database (rebuilt on the replaced machine) and on top run 8's
+  placement (8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
 - the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
   releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
   open one cycle early; mutant draws at both levels on the final benches, all within the bars.
