@@ -724,3 +724,31 @@ pin-order-fails: chan-final
 	  $(PIN_ORDER_CASES)/pin_order.log
 	test ! -e $(PIN_ORDER_CASES)/pin_order.rst
 	@echo "pin-order-fails: the script refuses the lost pin, the pin inside the die and the swapped lane bits"
+
+# mutant proofs, outside make test and CI: each .sby of formal/mutants is a miter of the RTL against one survivor
+# of the closure pass's mutant draws that the record judged unobservable by reading, at the module whose ports
+# decide it, with the interface's assumptions (runs/closure_pass.rst, Mutant survivors by proof). run.sh applies
+# the survivor's sed script of tests/cases to a copy under build/mutant-proofs and fails unless the proof's
+# outcome is the expected one: an undecided or timed-out proof fails, and so does a counterexample to a claim.
+# Each proof takes one thread (k-induction two, for seconds), MUTANT_PROOF_JOBS at once; a proof that runs out
+# of its time (480 s for the large miters) is undecided. Row 13 has no miter: only svu_top decides it
+MUTANT_PROOFS = row05_stored_reset row09_uncorr_gate row04_overflow_accept row08_opened_stuck \
+  row12_free_valid_reset row06_walker_first_beat row07_bank_arb_lane1 row01_entry_reset_bit17
+MUTANT_PROOF_JOBS = 4
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+mutant-proofs:
+	@mkdir -p build/mutant-proofs
+	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -n 1 formal/mutants/run.sh \
+	  > build/mutant-proofs/summary.txt 2>&1; status=$$?; cat build/mutant-proofs/summary.txt; \
+	  [ $$status = 0 ] || { echo "mutant-proofs: a proof failed or is undecided"; exit 1; }
+	@echo "mutant-proofs: $(words $(MUTANT_PROOFS)) miters decided as expected"
+
+# the same miter must fail on a mutant that the benches catch: startup[2] stuck at 1 in svu_chan_control opens
+# the write sides four cycles early
+mutant-proofs-fails:
+	@mkdir -p build/mutant-proofs
+	formal/mutants/run.sh fails_startup_bit2
+	grep -q "failed assertion .* at miter.sv" build/mutant-proofs/fails_startup_bit2/proof.log
+	@echo "mutant-proofs-fails: the miter shows the caught mutant observable"

@@ -175,12 +175,18 @@ Open (each with its figure in `signoff/pending` or its record):
   buffer (763 on top run 7), tried again on run 6's ECO database, also with the command's
   version 1.6d, with the same result; the project's own check (`port_buffers`) stands in and
   passes (764 partition ports, none unbuffered);
-- the top bench's eleven runs at 42 s against the command's guidance of 40 s; mutant
-  survivors without a test, each judged unobservable at the ports by reading, not by a proof
-  (`runs/closure_pass.rst`): the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's
-  draw 2 rows 6 to 10, and the top default draw's two (the reset value of `free_valid` in
-  `u_view.u_idx_reader.u_stream`, and `gather_free` stuck at 0 in `u_view`'s release of one
-  slot);
+- the top bench's eleven runs at 42 s against the command's guidance of 40 s;
+- mutant survivors without a test, judged unobservable at the ports (`runs/closure_pass.rst`):
+  the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's draw 2 rows 6 to 10, and the
+  top default draw's two (the reset value of `free_valid` in `u_view.u_idx_reader.u_stream`, and
+  `gather_free` stuck at 0 in `u_view`'s release of one slot). `make mutant-proofs` (outside CI,
+  18 minutes at four threads) proves two of them equivalent to the RTL: row 5 (`stored` without
+  its reset) and row 9 (the uncorrectable counter's gate enable). Its miters of rows 1, 4, 6, 7, 8
+  and 12 are undecided within 480 s, so the target fails and those rows stay judged by reading;
+  row 13 has no miter, and row 10 is the slot-depth bound. Reading row 7 again for its miter
+  found a case that the record's reading leaves out (a value request that starts at lane 1 of
+  half 0 loses its bank 1 read), which no run has shown: a bounded run of 13 cycles found no
+  difference;
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
@@ -203,7 +209,7 @@ Open above, with its figure and cause.
 
 Tools the project needs, as installed on the build machine: the sign-off command
 `signoff`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-state simulation loads a small VPI module that watches every clock gate), for `make model` the Debian package `rumur`, and for `make pictures` and `make picture-units` `xvfb-run` and ImageMagick.
+Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-state simulation loads a small VPI module that watches every clock gate), for `make model` the Debian package `rumur`, for `make mutant-proofs` SBY with z3, and for `make pictures` and `make picture-units` `xvfb-run` and ImageMagick.
 
 | command | what it does |
 |---|---|
@@ -218,5 +224,6 @@ Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-stat
 | `make pin-order` | `doc/pin_order.rst` from the routed databases |
 | `make pictures`, `make picture-units` | the layout pictures in `doc/images` from both levels' final databases, and the top's units picture from its global route |
 | `make model` | the protocol models |
+| `make mutant-proofs`, `make mutant-proofs-fails` | miters of the RTL against the mutant survivors judged unobservable, which fail while any proof is undecided, and their failing case on a mutant that the benches catch |
 
 `build/` holds every result and is not committed.
