@@ -5,8 +5,9 @@ One row per run that decided something. Slack is the worst of the slow corner (S
 10% on the SRAMs' typical views) and the fast corner, from the flow's own report unless the
 sign-off command is named. Before the clock tree the clocks are ideal, and before routing the
 wires are estimated. A review row gives the command's checks run on a database that it does not
-sign off, and an ECO row the repairs' own figures before their routing. Area is the standard-cell
-area of the level.
+sign off, an ECO row the repairs' own figures before their routing, and a flat probe row the
+flat sessions' figures on a global route's estimated wires. Area is the standard-cell area of the
+level.
 
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow DRC        area (um2)
@@ -68,6 +69,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run7``        svu_top  sign-off     +10.2    0        +3.0 FF   0        pass       19,989
 ``top_run8``        svu_top  clock tree   -2.0     -0.002   -30.2 SS  n/a      n/a        not read
 ``top_run8``        svu_top  global route +9.7     0        +4.0 FF   0        n/a        not read
+``top_run8``        svu_top  flat probe   +8.0     0        -4.1 FF   n/a      n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -91,8 +93,10 @@ Records:
   run 7's tree and global routes (the first stopped in its hold repair, the third with the
   clock leaves split), its detailed route, final stage, four ECO rounds with the command's
   whole run on the first, second and fourth, the flat sessions' port-budget reference, the
-  flat shift analysis (the partitions' scan-entry lead, the flat shift constraints), and top run
-  8's tree and global route.
+  flat shift analysis (the partitions' scan-entry lead, the flat shift constraints), top run
+  8's tree and global route, both levels built again on a replaced machine (partition run 17
+  signed off again, top run 8 to global route with the same figures), a flat probe of run 8
+  before routing, and the mutant survivors taken to formal proof.
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
   merged into twins), and the configuration entry under which the check passes on top run 6; on top run 7 the
   whole runs fail it while the check alone passes (the ``tool:`` row).

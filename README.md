@@ -21,8 +21,10 @@ ports that it reads as unbuffered), so its verdict is SIGNOFF OPEN, not PASS. Th
 timing through both levels still fails: in shift the partitions' flops are clocked 125 to 135 ps
 after the top's at SS, and their eight chain heads miss hold by up to 85.4 ps, which the
 partition's func-mode timing view hides from the top-level run. Top run 8, with a flow that aims
-the partitions' scan clock at their own scan-entry lead, is under way and listed under Open
-below.
+the partitions' scan clock at their own scan-entry lead, has reached global route; the build
+machine was replaced during its detailed route, and both levels were built again to the same
+figures (partition run 17 signed off again, top run 8 to global route). Its detailed route,
+final stage, ECO round and sign-off are listed under Open below.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
@@ -46,6 +48,11 @@ and constraints of commit `175c790` and the pending rows of commit `d438e9b` (`-
 scripts of commit `5574a97`, the flat shift constraints of commit `6e86d90`) on the same database
 with partition run 17. Top run 6 (release 1.0's
 database) and top run 3 (the first pass's RTL) are kept where run 7 has no figure of its own.
+After the build machine was replaced, partition run 17 was built again from the flow of commit
+`1997bf7` (unchanged since) and the command's whole run on it, without `--record`, gave SIGNOFF
+PASS with every recorded figure the same; top run 8 was built again to global route with the
+same figures as before (`runs/closure_pass.rst`, Both levels built again on a replaced machine).
+Top run 7's databases were not built again, so its figures stand as recorded.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
@@ -163,8 +170,16 @@ Open (each with its figure in `signoff/pending` or its record):
   628 registers behind the partitions' outputs 6 ps more hold uncertainty (commit `1997bf7`)
   (`runs/closure_pass.rst`);
 - top run 8, the flow of commits `b6d8923` and `1997bf7` from the clock tree on: tree and global
-  route done (no overflow, setup +9.7 ps, hold +4.0 ps FF with the partition-fed margin), detailed
-  route under way; its final stage, ECO round, sign-off and flat sessions are the next pass's;
+  route done, and done again with the same figures on the replaced machine (no overflow, setup
+  +9.7 ps, hold +4.0 ps FF with the partition-fed margin, 250 hold buffers). Its detailed route
+  (about 2 hours 40 minutes) was not started again, because it could not end within the session;
+  the route, final stage, ECO round, sign-off and flat sessions are the next pass's. A flat probe
+  at its global route, with reference registers chosen by a top-level session of the project's
+  own, reads the chain heads at +73.9 ps SS and +45.4 ps FF and shift hold met, but func/FF hold
+  -4.1 ps on nine paths from `ch2_ctl_tag` and `ch3_ctl_tag` into the partitions' `u_tag_match`
+  registers. That session's shift reference sits at the mean of the top's flops, while on run 7
+  the command's was clocked 86 ps before it, which here would leave the chain heads at about
+  -12 ps SS, so both figures wait for the command's run on the routed database;
 - the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
   and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
   slew limit is judged by the command's clocks check alone;
