@@ -201,7 +201,9 @@ Open (each with its figure in `signoff/pending` or its record):
   row 13 has no miter, and row 10 is the slot-depth bound. Reading row 7 again for its miter
   found a case that the record's reading leaves out (a value request that starts at lane 1 of
   half 0 loses its bank 1 read), which no run has shown: a bounded run of 13 cycles found no
-  difference;
+  difference. Row 6's miter also showed that a job kind of 3 would pass the walker's error and
+  zero path and the planner's default arm as dense work; only the splitter's encoding, which
+  never sends it, keeps it out, and no bench drives it;
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
