@@ -42,7 +42,7 @@ channel line ``A``      ``L[27:2]`` (26 bits, ``ctl_req_addr``)
 ======================= ======================================
 
 Every read is one full line. The unit also reads the next row-pointer line of a region
-ahead of need (only lines that hold a pointer of a row below ``num_rows``), so a
+ahead of need (only lines that hold ``row_ptr[r]`` of an ``r`` up to ``num_rows``), so a
 controller can see a read that no host read needs yet. The controller never merges two reads, so two nonzeros that
 gather from one x line cause two reads of that line, and their order is free.
 
@@ -273,7 +273,8 @@ SS) falls inside the window. Outside the window they are unknown. A zero-delay s
 has no clock tree, so there the window is referred to the capture flops: valid from
 ``L - 60`` ps before to ``450 - L`` ps after the capturing edge. A beat is one cycle with
 ``valid`` high. Both lanes of a channel carry the same beats in the same order, with a
-phase between them below one read-clock period.
+phase between them below one read-clock period. Each read clock runs without stopping
+while ``core_rst_n`` is high, outside shift.
 
 Controller
 ^^^^^^^^^^
@@ -290,7 +291,8 @@ on:
   and lines in any order, but never interleaves two lines.
 * It posts each line's tag (``ctl_tag_valid`` for one cycle) in the order in which the
   lines return, no later than the cycle in which the line's first beat crosses the PHY
-  pins.
+  pins. A beat crosses the PHY pins at the ``rd_clk`` edge that captures it on the earlier
+  lane, and a tag posted in the core cycle that holds that edge is in time.
 * At most 16 tags are posted and not yet returned, a line counting as returned when its
   last beat has crossed the PHY pins.
 * It is reset by ``core_rst_n`` together with the unit, and returns every read that it
@@ -328,20 +330,22 @@ reset            clears                                        minimum length
                  disabled and every descriptor field reads 0
 ================ ============================================= ======================
 
-Every clock runs while either reset is asserted. While ``core_rst_n`` is low, and until
-the unit is ready after it, ``axi_arready``, ``axi_rvalid``, ``req_ready`` and
+Every clock runs while either reset is asserted. From the first core_clk edge after
+``core_rst_n`` falls until the unit is ready after it, ``axi_arready``, ``axi_rvalid``, ``req_ready`` and
 ``ctl_req_valid`` are low, and the partitions ignore ``ctl_tag_valid``. The unit takes its
 first AR at most 32 core cycles after ``core_rst_n`` rises. The partitions ignore
 ``phy<l>_valid`` until they open their elastic buffers, 8 core cycles after their own
 synchronized reset ends (10 to 11 cycles after ``core_rst_n`` rises). The PHY is idle then,
 because the controllers are in reset too.
 
-While ``apb_rst_n`` is low ``apb_pready`` is low. The core sees every region disabled
+From the first apb_clk edge after ``apb_rst_n`` falls, ``apb_pready`` is low. The core sees every region disabled
 from at most 4 core cycles after ``apb_rst_n`` falls, so new ARs get SLVERR. Bursts that
 the core has started keep their descriptor copy and complete normally.
 
 An APB read of a register kept on core_clk (``0x004`` to ``0x04C``) while the core is in
-reset completes with ``apb_pslverr`` and zero data. A reset of ``core_rst_n`` alone keeps
+reset completes with ``apb_pslverr`` and zero data. A core-register read that overlaps an
+edge of ``core_rst_n`` completes within the 12 wait states, with ``apb_pslverr`` and zero
+data or with a value that the register held during the read. A reset of ``core_rst_n`` alone keeps
 every descriptor and enable. After it, each enabled region takes its copy again.
 
 Registers
@@ -355,10 +359,13 @@ offset        name             acc  fields
 ============= ================ ==== ============================================================
 ``0x000``     ``ID``           RO   ``0x53560100``
 ``0x004``     ``STATUS``       RO   bit ``2c+l``: overflow of channel ``c`` lane ``l``;
-                                    bit ``8+c``: underflow of channel ``c``; bit 16: core ready
+                                    bit ``8+c``: underflow of channel ``c``; bit 16: core ready,
+                                    1 once the unit takes ARs after ``core_rst_n``
 ``0x008``     ``PEAK``         RO   bits ``4(2c+l)+3`` to ``4(2c+l)``: ``stat_peak<l>`` of channel ``c``
-``0x010+4c``  ``CORR<c>``      RO   corrected lane words of channel ``c``, 16 bits, saturating
-``0x020+4c``  ``UNCORR<c>``    RO   uncorrectable lane words of channel ``c``, 16 bits, saturating
+``0x010+4c``  ``CORR<c>``      RO   corrected lane words of channel ``c``, including the words of
+                                    beats dropped for lack of a tag, 16 bits, saturating
+``0x020+4c``  ``UNCORR<c>``    RO   uncorrectable lane words of channel ``c``, including the words
+                                    of beats dropped for lack of a tag, 16 bits, saturating
 ``0x030+4c``  ``UNTAGGED<c>``  RO   beats dropped for lack of a tag, 16 bits, saturating
 ``0x040+4c``  ``TAGLOST<c>``   RO   tags dropped, 16 bits, saturating
 ``0x100+64n`` ``CTRL<n>``      RW   bit 0: enable; bit 1: mode (0 dense, 1 gather);
@@ -373,15 +380,18 @@ offset        name             acc  fields
 
 ``STATUS`` to ``TAGLOST<c>`` are kept on core_clk. Registers on core_clk are read through a request and acknowledge handshake, so such a
 read takes wait states (``apb_pready`` low) of up to 12 apb_clk cycles. Counters and
-sticky flags clear only on ``core_rst_n``. A ``pitch_log2`` below 6 is taken as 6, above
-15 as 15.
+sticky flags clear only on ``core_rst_n``. A ``pitch_log2`` below 6 is taken as 6, and the
+field reads back as written. A write to an RO register completes with ``apb_pslverr`` and
+no effect.
 
 Descriptor changes
 ^^^^^^^^^^^^^^^^^^
 
 A descriptor is programmed while its region is disabled. A write to ``ROWS`` to
 ``XBASE`` of an enabled region completes with ``apb_pslverr`` and no effect. A write to
-``CTRL`` of an enabled region may clear ``enable``, and changes nothing else.
+``CTRL`` of an enabled region may clear ``enable``. It changes nothing else and
+completes without ``apb_pslverr``. The core sees a write to ``CTRL`` before its APB
+transfer completes.
 
 The core keeps its own copy of each descriptor. It takes the copy when it sees the
 region's enable high and the region has no work in flight. Work in flight is every burst
@@ -391,7 +401,9 @@ pointer-cache lines. An AR of a region that is enabled but has no copy yet waits
 head of the AR queue until the copy is taken. An AR of a disabled region gets SLVERR on
 every beat. A burst keeps the copy that it started with, so disabling and reprogramming a
 region while a burst of it is in flight never mixes two descriptors in one burst, and a
-row pointer cached under the old descriptor is never used under the new one.
+row pointer cached under the old descriptor is never used under the new one. The pointer
+cache keeps lines per region and does not see DRAM writes, so after row pointers change,
+every region that reads them is disabled and enabled again.
 
 Where requests meet
 -------------------
