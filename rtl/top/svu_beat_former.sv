@@ -11,6 +11,12 @@ module svu_beat_former
   input  row_record_t      row,
   input  desc_t [3:0]      desc,
 
+  input  logic             record_valid,
+  output logic             record_ready,
+  input  logic [3:0]       record_words,
+  output logic             record_done,
+  output logic             record_stopped,
+
   input  logic             col_valid,
   input  logic [3:0][68:0] col_data,
   output logic             col_pop,
@@ -34,6 +40,7 @@ module svu_beat_former
   typedef struct packed {
     logic        first;
     logic        last;
+    logic        record_end;
     logic [11:0] first_beat;
     logic [11:0] last_beat;
   } row_info_t;
@@ -85,6 +92,35 @@ module svu_beat_former
   );
 
   assign row_ready = (row_count != 3'd4);
+
+  // word rows of each dense record. A record without words after the row's first one
+  // closes a row whose walk was cut short
+  logic [3:0] record_count;
+  logic       record_queued;
+  logic [3:0] record_head;
+  logic       record_pop;
+  logic       record_empty;
+  logic [3:0] record_taken;
+  logic       record_end;
+
+  svu_view_fifo #(
+    .WIDTH(4),
+    .DEPTH(8)
+  ) u_records (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .push(record_valid && record_ready),
+    .push_data(record_words),
+    .count(record_count),
+    .pop_valid(record_queued),
+    .pop(record_pop),
+    .pop_data(record_head)
+  );
+
+  assign record_ready = (record_count != 4'd8);
+  assign record_empty = record_queued && (record_head == '0);
+  assign record_end = (record_taken + 4'd1 == record_head);
 
   // next row, with its column count looked up
   logic        next_valid;
@@ -141,6 +177,7 @@ module svu_beat_former
   logic [11:0] current_last_beat;
   logic [23:0] current_num_cols;
   logic        take_empty;
+  logic        take_close;
   logic        take_words;
   logic        take;
   logic        words_last;
@@ -153,8 +190,11 @@ module svu_beat_former
   assign words_last = col_data[0][67] || col_data[1][67] || col_data[2][67] || col_data[3][67];
 
   assign take_empty = compare_load && !row_open && next_valid && next_empty;
-  assign take_words = compare_load && current_valid && !(!row_open && next_empty) && col_valid && val_valid;
-  assign take = take_empty || take_words;
+  assign take_close = compare_load && row_open && record_empty;
+  assign take_words = compare_load && current_valid && !(!row_open && next_empty) && !record_empty
+                      && col_valid && val_valid;
+  assign take = take_empty || take_close || take_words;
+  assign record_pop = take_empty || take_close || (take_words && record_end);
   assign col_pop = take_words;
   assign val_pop = take_words;
   assign next_take = take && !row_open;
@@ -164,6 +204,14 @@ module svu_beat_former
       row_open <= 1'b0;
     end else if (take) begin
       row_open <= take_words && !words_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_taken <= '0;
+    end else if (take_words) begin
+      record_taken <= record_end ? 4'd0 : record_taken + 4'd1;
     end
   end
 
@@ -217,7 +265,8 @@ module svu_beat_former
 
   always_ff @(posedge compare_clk) begin
     compare_info.first <= !row_open;
-    compare_info.last <= take_empty || words_last;
+    compare_info.last <= take_empty || take_close || words_last;
+    compare_info.record_end <= take_empty || take_close || record_end;
     compare_info.first_beat <= current_first_beat;
     compare_info.last_beat <= current_last_beat;
   end
@@ -373,6 +422,21 @@ module svu_beat_former
     end else if (place_load && rank_valid) begin
       cursor <= cursor_out;
       stopped <= stopped_in || rank_any_stop;
+    end
+  end
+
+  // records examined, each with whether its row had stopped by its last word row
+  logic record_examined;
+
+  assign record_examined = place_load && rank_valid && rank_info.record_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_done <= 1'b0;
+      record_stopped <= 1'b0;
+    end else begin
+      record_done <= record_examined;
+      record_stopped <= record_examined && (stopped_in || rank_any_stop);
     end
   end
 

@@ -29,7 +29,9 @@ module svu_planner
 
   output logic                         work_valid,
   input  logic                         work_ready,
-  output work_t                        work
+  output work_t                        work,
+  input  logic                         dense_done,
+  input  logic                         dense_stopped
 );
 
   typedef enum logic [2:0] {
@@ -60,6 +62,13 @@ module svu_planner
   logic [2:0]   chunk_line_count;
   logic [2:0]   chunk_output_count;
   work_kind_e   chunk_kind;
+
+  // dense records not yet examined by the view, and those of earlier rows among them
+  logic [4:0]   unresolved;
+  logic [4:0]   earlier;
+  logic [4:0]   row_unresolved;
+  logic         row_stopped;
+  logic         dense_hold;
 
   // chunk ready for allocation
   logic         chunk_valid;
@@ -124,6 +133,32 @@ module svu_planner
   assign walk_ready = bound_state == BOUND_IDLE || (bound_state == BOUND_COUNT && !chunk_valid && !continuing);
   assign accept = walk_valid && walk_ready;
 
+  // a dense row keeps at most one record beyond the last one examined, and the record
+  // after a stop is left empty and closes the row. A row also waits while the count of
+  // unexamined records is full, so that it never wraps
+  assign row_unresolved = unresolved - earlier;
+  assign dense_hold = row_dense && ((!row_stopped && row_unresolved > 5'd1) || unresolved == '1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unresolved <= '0;
+      earlier <= '0;
+      row_stopped <= 1'b0;
+    end else begin
+      unresolved <= unresolved + 5'(chunk_build && row_dense) - 5'(dense_done);
+      if (accept) begin
+        earlier <= unresolved + 5'(chunk_build && row_dense) - 5'(dense_done);
+        row_stopped <= 1'b0;
+      end else if (dense_done) begin
+        if (earlier != '0) begin
+          earlier <= earlier - 5'd1;
+        end else if (dense_stopped) begin
+          row_stopped <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bound_state <= BOUND_IDLE;
@@ -144,7 +179,9 @@ module svu_planner
           bound_state <= BOUND_HIGH_CLAMP;
         end
         BOUND_HIGH_CLAMP: begin
-          bound_state <= BOUND_COUNT;
+          if (!dense_hold) begin
+            bound_state <= BOUND_COUNT;
+          end
         end
         BOUND_COUNT: begin
           if (!chunk_valid) begin
@@ -187,8 +224,8 @@ module svu_planner
     end else if (bound_state == BOUND_COUNT && !chunk_valid) begin
       chunk_first <= 1'b0;
     end
-    if (bound_state == BOUND_HIGH_CLAMP) begin
-      chunk_last <= row_gather || row_end <= chunk_high;
+    if (bound_state == BOUND_HIGH_CLAMP && !dense_hold) begin
+      chunk_last <= row_gather || row_end <= chunk_high || row_stopped;
     end
   end
 
@@ -229,8 +266,8 @@ module svu_planner
           end
         end
         BOUND_HIGH_CLAMP: begin
-          high_load = 1'b1;
-          if (row_end <= chunk_low) begin
+          high_load = !dense_hold;
+          if (row_end <= chunk_low || row_stopped) begin
             high_next = chunk_low;
           end else if (row_end < chunk_high) begin
             high_next = row_end;

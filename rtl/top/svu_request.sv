@@ -15,6 +15,8 @@ module svu_request
   output logic                           work_valid,
   input  logic                           work_ready,
   output work_t                          work,
+  input  logic                           dense_done,
+  input  logic                           dense_stopped,
   output logic                           slot_alloc_valid,
   output logic [6:0]                     slot_alloc,
   input  logic [NUM_SLOTS-1:0]           slot_free,
@@ -199,7 +201,9 @@ module svu_request
     .line_pop(line_pop),
     .work_valid(work_valid),
     .work_ready(work_ready),
-    .work(work)
+    .work(work),
+    .dense_done(dense_done),
+    .dense_stopped(dense_stopped)
   );
 
   svu_req_issue u_issue (

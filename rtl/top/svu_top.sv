@@ -134,6 +134,8 @@ module svu_top
   logic        work_valid;
   logic        work_ready;
   work_t       work;
+  logic        dense_done;
+  logic        dense_stopped;
   logic        slot_alloc_valid;
   logic [6:0]  slot_alloc;
   logic [127:0] slot_free;
@@ -516,6 +518,8 @@ module svu_top
     .work_valid(work_valid),
     .work_ready(work_ready),
     .work(work),
+    .dense_done(dense_done),
+    .dense_stopped(dense_stopped),
     .slot_alloc_valid(slot_alloc_valid),
     .slot_alloc(slot_alloc),
     .slot_free(slot_free),
@@ -586,7 +590,9 @@ module svu_top
     .beat_data(beat_data),
     .beat_err(beat_err),
     .job_done(job_done),
-    .job_done_region(job_done_region)
+    .job_done_region(job_done_region),
+    .dense_done(dense_done),
+    .dense_stopped(dense_stopped)
   );
 
 endmodule

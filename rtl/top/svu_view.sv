@@ -30,7 +30,10 @@ module svu_view
   output logic                   beat_err,
 
   output logic                   job_done,
-  output logic [1:0]             job_done_region
+  output logic [1:0]             job_done_region,
+
+  output logic                   dense_done,
+  output logic                   dense_stopped
 );
 
   // work record register
@@ -123,6 +126,11 @@ module svu_view
   logic needs_gather;
   logic needs_row;
   logic needs_job;
+  logic words_ready;
+  logic [3:0] words;
+
+  // half-line word rows of a dense record
+  assign words = empty ? 4'd0 : last_element[6:3] - held.elem_lo[6:3] + 4'd1;
 
   assign needs_index = is_dense || is_gather;
   assign needs_value = is_dense;
@@ -135,7 +143,8 @@ module svu_view
                     && (!needs_value || value_ready)
                     && (!needs_gather || gather_ready)
                     && (!needs_row || row_ready)
-                    && (!needs_job || job_ready);
+                    && (!needs_job || job_ready)
+                    && (!is_dense || words_ready);
 
   // line buffer words are read only from slots whose four bank pairs are written
   logic [127:0] line_full;
@@ -274,6 +283,11 @@ module svu_view
     .row_ready(row_ready),
     .row(row_record),
     .desc(desc),
+    .record_valid(dispatch && is_dense),
+    .record_ready(words_ready),
+    .record_words(words),
+    .record_done(dense_done),
+    .record_stopped(dense_stopped),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_pop(col_pop),
