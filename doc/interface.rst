@@ -42,9 +42,11 @@ channel line ``A``      ``L[27:2]`` (26 bits, ``ctl_req_addr``)
 ======================= ======================================
 
 Every read is one full line. The unit also reads the next row-pointer line of a region
-ahead of need (only lines that hold a pointer of a row below ``num_rows``), so a
-controller can see a read that no host read needs yet. The controller never merges two reads, so two nonzeros that
-gather from one x line cause two reads of that line, and their order is free.
+ahead of need (only lines that hold a pointer of a row below ``num_rows``), and a dense
+burst can read index and value lines past the nonzero at which its placement stops, within
+the bound given under Dense mode. A controller can therefore see reads that no host read
+needs. The controller never merges two reads, so two nonzeros that gather from one x line
+cause two reads of that line, and their order is free.
 
 Byte order across the lanes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -133,6 +135,11 @@ beats ``b0`` to ``b1`` of the row (the part of the burst in that row).
 A nonzero whose column lies below the beat being formed is dropped (columns ``[9, 3]``
 read column 9 only; ``[3, 3]`` reads the second value in column 3). Each nonzero is
 counted by the loop exactly once, even where it is not placed.
+
+Index and value lines are read in groups of four consecutive lines, starting at the line
+that holds ``row_ptr[r]``. The unit reads at most one group past the group that holds the
+nonzero at which the procedure stops, and no line past the one that holds
+``row_ptr[r+1]-1``.
 
 Gather mode
 ^^^^^^^^^^^

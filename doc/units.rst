@@ -82,6 +82,14 @@ line that it touches, each later one the next 64 nonzeros, line-aligned. A row w
 nonzeros gives one dense record with ``elem_lo = elem_hi``. ZERO, ERROR and GATHER
 records have ``first_chunk`` and ``last_chunk`` both set.
 
+The view reports every dense record in order once the beat former has examined its last
+half-line (``dense_done``), together with whether the row's placement had stopped by then
+(``dense_stopped``). The planner builds record ``N + 1`` of a row only after records 0 to
+``N - 1`` are reported, so a row has at most two records that are not yet reported. When a
+record of the row is reported stopped, the planner ends the walk with an empty record
+(``elem_lo = elem_hi``, no slots, ``last_chunk`` set), which closes the row in the beat
+former. Reports that belong to an earlier row are counted off and never end a later row.
+
 Slots are allocated in record order, one at a time, and a record is passed on when all
 its slots are allocated. Every older record already holds all its slots and finishes
 without any newer one, so allocation never deadlocks. A record that finds no free slot
@@ -117,6 +125,8 @@ port                   dir type                      function
 ``work_valid``         out 1
 ``work_ready``         in  1
 ``work``               out ``work_t``
+``dense_done``         in  1                         a dense record has been examined
+``dense_stopped``      in  1                         its row had stopped by then
 ``slot_alloc_valid``   out 1                         a slot is allocated this cycle
 ``slot_alloc``         out 7
 ``slot_free``          in  128                       slots released this cycle
@@ -186,6 +196,8 @@ port                   dir type                      function
 ``beat_err``           out 1                         SLVERR
 ``job_done``           out 1                         last beat of a record with ``last_chunk``
 ``job_done_region``    out 2
+``dense_done``         out 1                         a dense record has been examined, in order
+``dense_stopped``      out 1                         its row had stopped by then
 ====================== === ========================= ========================================
 
 Bank reads go to the gather output reader first, then the value reader, then the index
