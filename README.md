@@ -141,11 +141,15 @@ Closed:
   and `make scan-sim` now drives both at random in every shift cycle; every chain passes so, on
   partition run 17's final database (rebuilt on the replaced machine) and on top run 8's
   placement (8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
-- the benches: a slots run holds 110 line-buffer slots (`make slots`); the top's resets run
-  releases `core_rst_n` late in a core period with the PHY busy, which catches write sides that
-  open one cycle early; mutant draws at both levels on the final benches, all within the bars.
+- the benches: the top's resets run releases `core_rst_n` late in a core period with the PHY
+  busy, which catches write sides that open one cycle early; mutant draws at both levels on the
+  final benches, all within the bars.
 
 Open (each with its figure in `signoff/pending` or its record):
+- the slots run (`make slots`) holds 94 line-buffer slots at its peak, below its bound of 108.
+  Its dense row waits behind gather jobs with R held, so the beat former does not examine the
+  row's first record, and the planner, which keeps a dense row at most one record ahead of the
+  records examined, holds that row and the seven gather reads behind it;
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 to 1,523 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
