@@ -161,6 +161,7 @@ module svu_top_tb;
   bit four_state;
   int fail_count;
   int max_fails;
+  string fail_label;
   bit finished;
   longint watchdog_us;
 
@@ -192,7 +193,7 @@ module svu_top_tb;
   function automatic void fail(string message);
     fail_count++;
     if (fail_count <= max_fails) begin
-      $display("FAIL cycle %0d: %s", cycle, message);
+      $display("FAIL cycle %0d: %s%s", cycle, fail_label, message);
     end
     if (fail_count == max_fails && !finished) begin
       finished = 1'b1;
@@ -400,6 +401,7 @@ module svu_top_tb;
   longint last_return_cycle [4];
   longint last_request_cycle [4];
   longint lines_served;
+  int line_reads [logic [27:0]];
 
   // error injection
   bit stuck_on;
@@ -814,6 +816,7 @@ module svu_top_tb;
       tags_out_peak[c] = tags_out[c];
     end
     last_request_cycle[c] = cycle;
+    line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
     entry.tag = tag;
     entry.line = line;
     entry.accept_cycle = cycle;
@@ -3091,6 +3094,102 @@ module svu_top_tb;
       rready_hold = 1'b0;
       wait_idle();
     endtask
+
+    // reads of the lines from first to first + count - 1 since line_reads was last cleared
+    function automatic int unsigned reads_of(logic [27:0] first, int unsigned count);
+      int unsigned total;
+      total = 0;
+      foreach (line_reads[line]) begin
+        if (28'(line - first) < 28'(count)) begin
+          total += line_reads[line];
+        end
+      end
+      return total;
+    endfunction
+
+    // The unit may go on reading after the last R beat, so the lines of the read stay needed until the controllers
+    // have been quiet for 200 cycles. Every line read in that time is counted for this read alone.
+    task automatic read_alone(tb_read read);
+      line_reads.delete();
+      add_lines(read);
+      issue(read);
+      wait_idle();
+      wait_fills(200);
+      retire_lines(read);
+    endtask
+
+    // index or value lines that a dense burst ending at last_beat may read: whole groups of four lines from the
+    // row's first line, up to the group after the one that holds the nonzero where placement stops, within the row
+    function automatic int unsigned dense_line_bound(matrix_t m, int unsigned row, int unsigned last_beat);
+      logic [31:0] start;
+      logic [31:0] stop;
+      logic [31:0] k;
+      int unsigned row_lines;
+      int unsigned group;
+      start = memory.read_element(m.ptr_base, row);
+      stop = memory.read_element(m.ptr_base, row + 1);
+      if (stop <= start) begin
+        return 0;
+      end
+      row_lines = int'(memory.element_line(m.idx_base, stop - 1) - memory.element_line(m.idx_base, start)) + 1;
+      k = start;
+      while (k < stop && !memory.element_poisoned(m.idx_base, k)
+             && memory.read_element(m.idx_base, k) < 8 * (last_beat + 1)) begin
+        k++;
+      end
+      if (k == stop) begin
+        return row_lines;
+      end
+      group = int'(memory.element_line(m.idx_base, k) - memory.element_line(m.idx_base, start)) / 4;
+      return (4 * (group + 2) < row_lines) ? 4 * (group + 2) : row_lines;
+    endfunction
+
+    // single-beat dense bursts, each alone, on a row whose index and value arrays run far past the beat read
+    task automatic test_dense_stop();
+      matrix_t m;
+      int unsigned columns [$];
+      int unsigned beats [3] = '{0, 5, 100};
+      tb_read read;
+      int unsigned bound;
+      int unsigned index_reads;
+      int unsigned value_reads;
+      if (!$test$plusargs("max_fails=")) begin
+        max_fails = 40;
+      end
+      progress("dense stop: row 0 of 4000 nonzeros in columns 2k + (k mod 2), beats 0, 5 and 100 read alone");
+      m = make_matrix(28'h160_0000, 28'h161_0000, 28'h162_0000, 28'h163_0000, 2, 8192, 0);
+      clear_rows();
+      for (int unsigned k = 0; k < 4000; k++) begin
+        columns.push_back(2 * k + k % 2);
+      end
+      listed_row(columns);
+      columns.delete();
+      listed_row(columns);
+      void'(write_matrix(m));
+      program_region(0, desc_of(m, 1'b0, 15));
+      latency_min = 5;
+      latency_max = 20;
+      held_limit = 40;
+
+      foreach (beats[i]) begin
+        fail_label = $sformatf("dense stop: beat %0d: ", beats[i]);
+        read = make_read(0, row_offset(0, 0, beats[i]), 0);
+        read_alone(read);
+        bound = dense_line_bound(m, 0, beats[i]);
+        index_reads = reads_of(m.idx_base, 32'h1_0000);
+        value_reads = reads_of(m.val_base, 32'h1_0000);
+        progress($sformatf("dense stop: beat %0d: %0d index and %0d value lines read, bound %0d; R beat %0d cycles after the AR",
+                           beats[i], index_reads, value_reads, bound, read.done_cycle - read.accept_cycle));
+        if (index_reads > bound) begin
+          fail($sformatf("%0d index lines read, at most %0d allowed", index_reads, bound));
+        end
+        if (value_reads > bound) begin
+          fail($sformatf("%0d value lines read, at most %0d allowed", value_reads, bound));
+        end
+      end
+      fail_label = "";
+      controllers_default();
+    endtask
   endclass
 
   tb_sequences sequences;
@@ -3226,6 +3325,7 @@ module svu_top_tb;
       "wander": sequences.test_wander();
       "axi": sequences.test_axi();
       "slots": sequences.test_slots();
+      "dense_stop": sequences.test_dense_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     sequences.finish_run();
