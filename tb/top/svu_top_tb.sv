@@ -410,6 +410,7 @@ module svu_top_tb;
   int stuck_bit;
   bit stuck_value;
   int stuck_remaining;
+  logic [1:0][71:0] forced_flips [logic [29:0]];
 
   function automatic void fill_slot(int c, longint n);
     int index;
@@ -495,13 +496,14 @@ module svu_top_tb;
     return result;
   endfunction
 
-  function automatic queued_beat_t make_beat(int c, logic [127:0] data, bit poisoned, bit correctable);
+  function automatic queued_beat_t make_beat(int c, logic [127:0] data, bit poisoned, bit correctable,
+                                             logic [1:0][71:0] flips = '0);
     queued_beat_t beat;
     logic [71:0] code [2];
     int lane;
     int choice;
     for (int l = 0; l < 2; l++) begin
-      code[l] = {ecc_encode(lane_word(data, l)), lane_word(data, l)};
+      code[l] = {ecc_encode(lane_word(data, l)), lane_word(data, l)} ^ flips[l];
     end
     if (poisoned) begin
       choice = int'(step_rng.below(3));
@@ -540,6 +542,7 @@ module svu_top_tb;
     logic [3:0] poison;
     logic [3:0] correctable;
     queued_beat_t beat;
+    logic [1:0][71:0] flips;
     longint release_time;
     data = memory.read_line(entry.line);
     poison = memory.poison_of(entry.line);
@@ -549,7 +552,9 @@ module svu_top_tb;
       release_time += (entry.ready_cycle - cycle) * period_ps;
     end
     for (int b = 0; b < 4; b++) begin
-      beat = make_beat(c, data[128*b +: 128], poison[b], correctable[b]);
+      // a beat with forced flips carries them in place of a random uncorrectable pattern
+      flips = forced_flips.exists({entry.line, 2'(b)}) ? forced_flips[{entry.line, 2'(b)}] : '0;
+      beat = make_beat(c, data[128*b +: 128], poison[b] && flips == '0, correctable[b], flips);
       if (b > 0 && gap_percent > 0 && step_rng.chance(gap_percent)) begin
         release_time += period_ps * longint'(step_rng.range(1, 2));
       end
@@ -645,6 +650,7 @@ module svu_top_tb;
     svu_ref_burst options [$];
     bit alive [$];
     logic [27:0] lines [$];
+    logic [1:0] responses [$];
     int beat;
     longint accept_cycle;
     longint done_cycle;
@@ -776,6 +782,7 @@ module svu_top_tb;
                      describe_beat(expected), describe_beat(seen), lanes));
       read.alive[first] = 1'b1;
     end
+    read.responses.push_back(seen.resp);
     read.beat++;
     beats_received++;
     last_progress_cycle = cycle;
@@ -3118,6 +3125,15 @@ module svu_top_tb;
       retire_lines(read);
     endtask
 
+    function automatic string response_text(tb_read read);
+      string text;
+      text = "";
+      foreach (read.responses[i]) begin
+        text = {text, (read.responses[i] == RESP_OKAY) ? "O" : (read.responses[i] == RESP_SLVERR) ? "S" : "?"};
+      end
+      return text;
+    endfunction
+
     // index or value lines that a dense burst ending at last_beat may read: whole groups of four lines from the
     // row's first line, up to the group after the one that holds the nonzero where placement stops, within the row
     function automatic int unsigned dense_line_bound(matrix_t m, int unsigned row, int unsigned last_beat);
@@ -3189,6 +3205,102 @@ module svu_top_tb;
       end
       fail_label = "";
       controllers_default();
+    endtask
+
+    // one row at element 0 whose index beat 1 (k = 4 to 7) is poisoned by a double error in lane 0 (data bits 10
+    // and 11)
+    function automatic matrix_t cut_matrix(logic [27:0] base, int unsigned count, int unsigned step);
+      matrix_t m;
+      int unsigned columns [$];
+      m = make_matrix(base, base + 28'h1_0000, base + 28'h2_0000, base + 28'h3_0000, 1, 2000, 0);
+      clear_rows();
+      for (int unsigned k = 0; k < count; k++) begin
+        columns.push_back(step * k);
+      end
+      listed_row(columns);
+      void'(write_matrix(m));
+      write_vector(m.x_base, 2000);
+      memory.poison[m.idx_base] = 4'b0010;
+      forced_flips[{m.idx_base, 2'd1}] = {72'd0, 72'h000_0000_0000_0000_0c00};
+      return m;
+    endfunction
+
+    // One gather burst of row 0 alone. The x lines of every nonzero of the burst are allowed at the controller, so
+    // that reads past the cut are counted here in one line and not failed once a read.
+    task automatic cut_case(string name, matrix_t m, int unsigned first_beat, int unsigned arlen);
+      tb_read read;
+      logic [31:0] start;
+      logic [31:0] stop;
+      logic [31:0] cut;
+      logic [27:0] line;
+      int allowed [logic [27:0]];
+      int unsigned excess;
+      longint low;
+      longint high;
+      fail_label = $sformatf("gather cut: %s: ", name);
+      start = memory.read_element(m.ptr_base, 0) + 8 * first_beat;
+      stop = memory.read_element(m.ptr_base, 1);
+      if (stop > start + 8 * (arlen + 1)) begin
+        stop = start + 8 * (arlen + 1);
+      end
+      cut = start;
+      while (cut < stop && !memory.element_poisoned(m.idx_base, cut)) begin
+        cut++;
+      end
+
+      read = make_read(3, row_offset(3, 0, first_beat), arlen);
+      for (logic [31:0] k = start; k < stop; k++) begin
+        read.options[0].reads.push_back(memory.element_line(m.x_base, memory.read_element(m.idx_base, k)));
+      end
+      read_alone(read);
+
+      // one x read for each nonzero ahead of the cut, none for the cut or later
+      for (logic [31:0] k = start; k < cut; k++) begin
+        line = memory.element_line(m.x_base, memory.read_element(m.idx_base, k));
+        allowed[line] = allowed.exists(line) ? allowed[line] + 1 : 1;
+      end
+      excess = 0;
+      foreach (line_reads[x_line]) begin
+        if (28'(x_line - m.x_base) < 28'h1_0000 && line_reads[x_line] > (allowed.exists(x_line) ? allowed[x_line] : 0)) begin
+          excess += line_reads[x_line] - (allowed.exists(x_line) ? allowed[x_line] : 0);
+        end
+      end
+      low = -1;
+      high = -1;
+      for (logic [31:0] k = cut; k < stop; k++) begin
+        line = memory.element_line(m.x_base, memory.read_element(m.idx_base, k));
+        if (line_reads.exists(line) && line_reads[line] > (allowed.exists(line) ? allowed[line] : 0)) begin
+          low = (low < 0) ? longint'(k) : low;
+          high = longint'(k);
+        end
+      end
+      progress($sformatf("gather cut: %s: responses %s (S SLVERR, O OKAY), %0d x reads, %s", name, response_text(read),
+                         reads_of(m.x_base, 32'h1_0000),
+                         (cut < stop) ? $sformatf("index poisoned from k = %0d", cut) : "no poisoned index beat"));
+      if (excess > 0) begin
+        fail($sformatf("%0d x reads at or past the poisoned index beat (k = %0d), lines of k = %0d to %0d read", excess,
+                       cut, low, high));
+      end
+      fail_label = "";
+    endtask
+
+    task automatic test_gather_cut();
+      matrix_t m;
+      int unsigned counts [2] = '{20, 100};
+      int unsigned steps [2] = '{1, 16};
+      string cases [2] = '{"case A", "case B"};
+      if (!$test$plusargs("max_fails=")) begin
+        max_fails = 40;
+      end
+      foreach (counts[i]) begin
+        progress($sformatf("gather cut: %0d nonzeros in columns %sk, index beat of k = 4 to 7 poisoned", counts[i],
+                           (steps[i] == 1) ? "" : $sformatf("%0d", steps[i])));
+        m = cut_matrix(28'h170_0000 + 28'(i) * 28'h10_0000, counts[i], steps[i]);
+        program_region(3, desc_of(m, 1'b1, 9));
+        cut_case(cases[i], m, 0, 15);
+        cut_case($sformatf("case C, %0d nonzeros, beats 0 to 7", counts[i]), m, 0, 7);
+        cut_case($sformatf("case C, %0d nonzeros, beats 8 to 15", counts[i]), m, 8, 7);
+      end
     endtask
   endclass
 
@@ -3326,6 +3438,7 @@ module svu_top_tb;
       "axi": sequences.test_axi();
       "slots": sequences.test_slots();
       "dense_stop": sequences.test_dense_stop();
+      "gather_cut": sequences.test_gather_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     sequences.finish_run();
