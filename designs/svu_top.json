@@ -140,7 +140,8 @@
       "+test=stress +seed=8",
       "+test=wander +seed=9",
       "+test=axi +seed=10",
-      "+test=slots +seed=12"
+      "+test=slots +seed=12",
+      "+test=stops +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

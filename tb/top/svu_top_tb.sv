@@ -3439,6 +3439,10 @@ module svu_top_tb;
       "slots": sequences.test_slots();
       "dense_stop": sequences.test_dense_stop();
       "gather_cut": sequences.test_gather_cut();
+      "stops": begin
+        sequences.test_dense_stop();
+        sequences.test_gather_cut();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     sequences.finish_run();
