@@ -161,6 +161,7 @@ module svu_top_tb;
   bit four_state;
   int fail_count;
   int max_fails;
+  string fail_label;
   bit finished;
   longint watchdog_us;
 
@@ -192,7 +193,7 @@ module svu_top_tb;
   function automatic void fail(string message);
     fail_count++;
     if (fail_count <= max_fails) begin
-      $display("FAIL cycle %0d: %s", cycle, message);
+      $display("FAIL cycle %0d: %s%s", cycle, fail_label, message);
     end
     if (fail_count == max_fails && !finished) begin
       finished = 1'b1;
@@ -400,6 +401,7 @@ module svu_top_tb;
   longint last_return_cycle [4];
   longint last_request_cycle [4];
   longint lines_served;
+  int line_reads [logic [27:0]];
 
   // error injection
   bit stuck_on;
@@ -408,6 +410,7 @@ module svu_top_tb;
   int stuck_bit;
   bit stuck_value;
   int stuck_remaining;
+  logic [1:0][71:0] forced_flips [logic [29:0]];
 
   function automatic void fill_slot(int c, longint n);
     int index;
@@ -493,13 +496,14 @@ module svu_top_tb;
     return result;
   endfunction
 
-  function automatic queued_beat_t make_beat(int c, logic [127:0] data, bit poisoned, bit correctable);
+  function automatic queued_beat_t make_beat(int c, logic [127:0] data, bit poisoned, bit correctable,
+                                             logic [1:0][71:0] flips = '0);
     queued_beat_t beat;
     logic [71:0] code [2];
     int lane;
     int choice;
     for (int l = 0; l < 2; l++) begin
-      code[l] = {ecc_encode(lane_word(data, l)), lane_word(data, l)};
+      code[l] = {ecc_encode(lane_word(data, l)), lane_word(data, l)} ^ flips[l];
     end
     if (poisoned) begin
       choice = int'(step_rng.below(3));
@@ -538,6 +542,7 @@ module svu_top_tb;
     logic [3:0] poison;
     logic [3:0] correctable;
     queued_beat_t beat;
+    logic [1:0][71:0] flips;
     longint release_time;
     data = memory.read_line(entry.line);
     poison = memory.poison_of(entry.line);
@@ -547,7 +552,9 @@ module svu_top_tb;
       release_time += (entry.ready_cycle - cycle) * period_ps;
     end
     for (int b = 0; b < 4; b++) begin
-      beat = make_beat(c, data[128*b +: 128], poison[b], correctable[b]);
+      // a beat with forced flips carries them in place of a random uncorrectable pattern
+      flips = forced_flips.exists({entry.line, 2'(b)}) ? forced_flips[{entry.line, 2'(b)}] : '0;
+      beat = make_beat(c, data[128*b +: 128], poison[b] && flips == '0, correctable[b], flips);
       if (b > 0 && gap_percent > 0 && step_rng.chance(gap_percent)) begin
         release_time += period_ps * longint'(step_rng.range(1, 2));
       end
@@ -643,6 +650,7 @@ module svu_top_tb;
     svu_ref_burst options [$];
     bit alive [$];
     logic [27:0] lines [$];
+    logic [1:0] responses [$];
     int beat;
     longint accept_cycle;
     longint done_cycle;
@@ -774,6 +782,7 @@ module svu_top_tb;
                      describe_beat(expected), describe_beat(seen), lanes));
       read.alive[first] = 1'b1;
     end
+    read.responses.push_back(seen.resp);
     read.beat++;
     beats_received++;
     last_progress_cycle = cycle;
@@ -814,6 +823,7 @@ module svu_top_tb;
       tags_out_peak[c] = tags_out[c];
     end
     last_request_cycle[c] = cycle;
+    line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
     entry.tag = tag;
     entry.line = line;
     entry.accept_cycle = cycle;
@@ -3091,6 +3101,207 @@ module svu_top_tb;
       rready_hold = 1'b0;
       wait_idle();
     endtask
+
+    // reads of the lines from first to first + count - 1 since line_reads was last cleared
+    function automatic int unsigned reads_of(logic [27:0] first, int unsigned count);
+      int unsigned total;
+      total = 0;
+      foreach (line_reads[line]) begin
+        if (28'(line - first) < 28'(count)) begin
+          total += line_reads[line];
+        end
+      end
+      return total;
+    endfunction
+
+    // The unit may go on reading after the last R beat, so the lines of the read stay needed until the controllers
+    // have been quiet for 200 cycles. Every line read in that time is counted for this read alone.
+    task automatic read_alone(tb_read read);
+      line_reads.delete();
+      add_lines(read);
+      issue(read);
+      wait_idle();
+      wait_fills(200);
+      retire_lines(read);
+    endtask
+
+    function automatic string response_text(tb_read read);
+      string text;
+      text = "";
+      foreach (read.responses[i]) begin
+        text = {text, (read.responses[i] == RESP_OKAY) ? "O" : (read.responses[i] == RESP_SLVERR) ? "S" : "?"};
+      end
+      return text;
+    endfunction
+
+    // index or value lines that a dense burst ending at last_beat may read: whole groups of four lines from the
+    // row's first line, up to the group after the one that holds the nonzero where placement stops, within the row
+    function automatic int unsigned dense_line_bound(matrix_t m, int unsigned row, int unsigned last_beat);
+      logic [31:0] start;
+      logic [31:0] stop;
+      logic [31:0] k;
+      int unsigned row_lines;
+      int unsigned group;
+      start = memory.read_element(m.ptr_base, row);
+      stop = memory.read_element(m.ptr_base, row + 1);
+      if (stop <= start) begin
+        return 0;
+      end
+      row_lines = int'(memory.element_line(m.idx_base, stop - 1) - memory.element_line(m.idx_base, start)) + 1;
+      k = start;
+      while (k < stop && !memory.element_poisoned(m.idx_base, k)
+             && memory.read_element(m.idx_base, k) < 8 * (last_beat + 1)) begin
+        k++;
+      end
+      if (k == stop) begin
+        return row_lines;
+      end
+      group = int'(memory.element_line(m.idx_base, k) - memory.element_line(m.idx_base, start)) / 4;
+      return (4 * (group + 2) < row_lines) ? 4 * (group + 2) : row_lines;
+    endfunction
+
+    // single-beat dense bursts, each alone, on a row whose index and value arrays run far past the beat read
+    task automatic test_dense_stop();
+      matrix_t m;
+      int unsigned columns [$];
+      int unsigned beats [3] = '{0, 5, 100};
+      tb_read read;
+      int unsigned bound;
+      int unsigned index_reads;
+      int unsigned value_reads;
+      if (!$test$plusargs("max_fails=")) begin
+        max_fails = 40;
+      end
+      progress("dense stop: row 0 of 4000 nonzeros in columns 2k + (k mod 2), beats 0, 5 and 100 read alone");
+      m = make_matrix(28'h160_0000, 28'h161_0000, 28'h162_0000, 28'h163_0000, 2, 8192, 0);
+      clear_rows();
+      for (int unsigned k = 0; k < 4000; k++) begin
+        columns.push_back(2 * k + k % 2);
+      end
+      listed_row(columns);
+      columns.delete();
+      listed_row(columns);
+      void'(write_matrix(m));
+      program_region(0, desc_of(m, 1'b0, 15));
+      latency_min = 5;
+      latency_max = 20;
+      held_limit = 40;
+
+      foreach (beats[i]) begin
+        fail_label = $sformatf("dense stop: beat %0d: ", beats[i]);
+        read = make_read(0, row_offset(0, 0, beats[i]), 0);
+        read_alone(read);
+        bound = dense_line_bound(m, 0, beats[i]);
+        index_reads = reads_of(m.idx_base, 32'h1_0000);
+        value_reads = reads_of(m.val_base, 32'h1_0000);
+        progress($sformatf("dense stop: beat %0d: %0d index and %0d value lines read, bound %0d; R beat %0d cycles after the AR",
+                           beats[i], index_reads, value_reads, bound, read.done_cycle - read.accept_cycle));
+        if (index_reads > bound) begin
+          fail($sformatf("%0d index lines read, at most %0d allowed", index_reads, bound));
+        end
+        if (value_reads > bound) begin
+          fail($sformatf("%0d value lines read, at most %0d allowed", value_reads, bound));
+        end
+      end
+      fail_label = "";
+      controllers_default();
+    endtask
+
+    // one row at element 0 whose index beat 1 (k = 4 to 7) is poisoned by a double error in lane 0 (data bits 10
+    // and 11)
+    function automatic matrix_t cut_matrix(logic [27:0] base, int unsigned count, int unsigned step);
+      matrix_t m;
+      int unsigned columns [$];
+      m = make_matrix(base, base + 28'h1_0000, base + 28'h2_0000, base + 28'h3_0000, 1, 2000, 0);
+      clear_rows();
+      for (int unsigned k = 0; k < count; k++) begin
+        columns.push_back(step * k);
+      end
+      listed_row(columns);
+      void'(write_matrix(m));
+      write_vector(m.x_base, 2000);
+      memory.poison[m.idx_base] = 4'b0010;
+      forced_flips[{m.idx_base, 2'd1}] = {72'd0, 72'h000_0000_0000_0000_0c00};
+      return m;
+    endfunction
+
+    // One gather burst of row 0 alone. The x lines of every nonzero of the burst are allowed at the controller, so
+    // that reads past the cut are counted here in one line and not failed once a read.
+    task automatic cut_case(string name, matrix_t m, int unsigned first_beat, int unsigned arlen);
+      tb_read read;
+      logic [31:0] start;
+      logic [31:0] stop;
+      logic [31:0] cut;
+      logic [27:0] line;
+      int allowed [logic [27:0]];
+      int unsigned excess;
+      longint low;
+      longint high;
+      fail_label = $sformatf("gather cut: %s: ", name);
+      start = memory.read_element(m.ptr_base, 0) + 8 * first_beat;
+      stop = memory.read_element(m.ptr_base, 1);
+      if (stop > start + 8 * (arlen + 1)) begin
+        stop = start + 8 * (arlen + 1);
+      end
+      cut = start;
+      while (cut < stop && !memory.element_poisoned(m.idx_base, cut)) begin
+        cut++;
+      end
+
+      read = make_read(3, row_offset(3, 0, first_beat), arlen);
+      for (logic [31:0] k = start; k < stop; k++) begin
+        read.options[0].reads.push_back(memory.element_line(m.x_base, memory.read_element(m.idx_base, k)));
+      end
+      read_alone(read);
+
+      // one x read for each nonzero ahead of the cut, none for the cut or later
+      for (logic [31:0] k = start; k < cut; k++) begin
+        line = memory.element_line(m.x_base, memory.read_element(m.idx_base, k));
+        allowed[line] = allowed.exists(line) ? allowed[line] + 1 : 1;
+      end
+      excess = 0;
+      foreach (line_reads[x_line]) begin
+        if (28'(x_line - m.x_base) < 28'h1_0000 && line_reads[x_line] > (allowed.exists(x_line) ? allowed[x_line] : 0)) begin
+          excess += line_reads[x_line] - (allowed.exists(x_line) ? allowed[x_line] : 0);
+        end
+      end
+      low = -1;
+      high = -1;
+      for (logic [31:0] k = cut; k < stop; k++) begin
+        line = memory.element_line(m.x_base, memory.read_element(m.idx_base, k));
+        if (line_reads.exists(line) && line_reads[line] > (allowed.exists(line) ? allowed[line] : 0)) begin
+          low = (low < 0) ? longint'(k) : low;
+          high = longint'(k);
+        end
+      end
+      progress($sformatf("gather cut: %s: responses %s (S SLVERR, O OKAY), %0d x reads, %s", name, response_text(read),
+                         reads_of(m.x_base, 32'h1_0000),
+                         (cut < stop) ? $sformatf("index poisoned from k = %0d", cut) : "no poisoned index beat"));
+      if (excess > 0) begin
+        fail($sformatf("%0d x reads at or past the poisoned index beat (k = %0d), lines of k = %0d to %0d read", excess,
+                       cut, low, high));
+      end
+      fail_label = "";
+    endtask
+
+    task automatic test_gather_cut();
+      matrix_t m;
+      int unsigned counts [2] = '{20, 100};
+      int unsigned steps [2] = '{1, 16};
+      string cases [2] = '{"case A", "case B"};
+      if (!$test$plusargs("max_fails=")) begin
+        max_fails = 40;
+      end
+      foreach (counts[i]) begin
+        progress($sformatf("gather cut: %0d nonzeros in columns %sk, index beat of k = 4 to 7 poisoned", counts[i],
+                           (steps[i] == 1) ? "" : $sformatf("%0d", steps[i])));
+        m = cut_matrix(28'h170_0000 + 28'(i) * 28'h10_0000, counts[i], steps[i]);
+        program_region(3, desc_of(m, 1'b1, 9));
+        cut_case(cases[i], m, 0, 15);
+        cut_case($sformatf("case C, %0d nonzeros, beats 0 to 7", counts[i]), m, 0, 7);
+        cut_case($sformatf("case C, %0d nonzeros, beats 8 to 15", counts[i]), m, 8, 7);
+      end
+    endtask
   endclass
 
   tb_sequences sequences;
@@ -3226,6 +3437,12 @@ module svu_top_tb;
       "wander": sequences.test_wander();
       "axi": sequences.test_axi();
       "slots": sequences.test_slots();
+      "dense_stop": sequences.test_dense_stop();
+      "gather_cut": sequences.test_gather_cut();
+      "stops": begin
+        sequences.test_dense_stop();
+        sequences.test_gather_cut();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     sequences.finish_run();
