@@ -497,8 +497,8 @@ bench-fails:
 	@echo "bench-fails: the partition's resets run rejects write sides that open four cycles early"
 	$(call bench_fail_run,bench_chan_early_reset,rtl/chan/svu_chan_control.sv,reads [1-9][0-9]* after 0 beats since reset,top,resets)
 	@echo "bench-fails: the top's resets run rejects write sides that open one cycle early"
-	$(call bench_fail_run,bench_dense_full_row,rtl/top/svu_planner.sv,dense stop:,top,dense_stop)
-	@echo "bench-fails: the top's dense_stop run rejects a planner that walks a dense row past its stop"
+	$(call bench_fail_run,bench_dense_full_row,rtl/top/svu_planner.sv,dense stop:,top,stops)
+	@echo "bench-fails: the top's stops run rejects a planner that walks a dense row past its stop"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
