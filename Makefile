@@ -251,9 +251,49 @@ early-chan: chan-global-place
 early-top: top-synth
 	signoff run signoff/svu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_CI)/svu_top-early
 
-# the top's early check needs the partition's placement and the top's synthesis, which CI leaves to make signoff
-test: signoff-design check-chan check-fails check-flow-fails early-chan
-	@echo "test: 5 passed, 0 failed"
+# the top for CI, synthesized on a stub of the partition with its RTL's ports, so that it needs none of the
+# partition's views. The kit's clock gate is read as a cell because the partition's RTL instantiates it
+TOP_CI = build/top-ci
+TOP_CI_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ci/top.mk WORK_HOME=$(CURDIR)/$(TOP_CI)
+TOP_CI_NETLIST = $(TOP_CI)/results/asap7/svu_top/base/1_2_yosys.v
+GATE_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+
+.PHONY: top-ci-synth chan-placed-views early-top-ci early-top-ci-fails
+
+top-ci-synth:
+	scripts/stage $(TOP_CI)/synth.stamp $(TOP_RTL) flow/top/config.mk flow/ci/top.mk scripts/design_files.py -- \
+	  "yosys -q -p 'read_liberty -lib $(GATE_LIBERTY)' -p 'read_slang $(CHAN_RTL) --top svu_chan' -p 'blackbox svu_chan' \
+	     -p 'select =svu_chan' -p 'write_verilog -noattr -blackboxes -selected $(TOP_CI)/svu_chan.v' && \
+	   $(TOP_CI_ORFS) do-yosys-canonicalize && $(TOP_CI_ORFS) do-yosys"
+
+# timing views of the partition's global placement, in a folder of their own beside the routed views. Without a
+# Liberty view the command takes the partition's PHY pins as timed in shift mode, which they are not, and it
+# cannot tell whether the exceptions toward the partitions' read clocks match a path
+CHAN_VIEWS_PLACED = $(CHAN)/views/placed
+
+chan-placed-views: chan-global-place
+	scripts/stage $(CHAN)/views_placed.stamp $(CHAN)/global_place.stamp flow/views.tcl constraints/svu_chan.func.sdc -- \
+	  "$(foreach corner,slow typical fast,$(CHAN_ORFS) run CORNERS=$(corner) SVU_VIEW_SOURCE=3_3_place_gp \
+	     SVU_VIEW_DIR=$(CURDIR)/$(CHAN_VIEWS_PLACED) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=3_views_$(corner) && ) true"
+
+TOP_CI_EARLY = signoff run signoff/svu_top.toml --early $(TOP_CI_NETLIST) -D chan_views=$(CHAN_VIEWS_PLACED)
+
+early-top-ci: top-ci-synth chan-placed-views
+	$(TOP_CI_EARLY) --out $(SIGNOFF_CI)/svu_top-early-ci
+
+# the check must fail on functional constraints with a false path to a pin that the top does not have, both as a
+# name that matches nothing and as an exception that matches no path
+early-top-ci-fails: top-ci-synth chan-placed-views
+	mkdir -p $(SIGNOFF_CI)
+	! $(TOP_CI_EARLY) -D func_sdc=tests/cases/top_unknown_pin.sdc --out $(SIGNOFF_CI)/svu_top-early-fails \
+	  > $(SIGNOFF_CI)/svu_top-early-fails.log 2>&1
+	grep -q "^ *fail read/func: tests/cases/top_unknown_pin.sdc:4: pin 'u_desc.u_enable_sync.stale\*/D' not found" \
+	  $(SIGNOFF_CI)/svu_top-early-fails.log
+	grep -q "match no path in any mode: set_false_path at tests/cases/top_unknown_pin.sdc:4" $(SIGNOFF_CI)/svu_top-early-fails.log
+	@echo "early-top-ci-fails: the top's early check rejects a false path to a pin that does not exist"
+
+test: signoff-design check-chan check-fails check-flow-fails early-chan early-top-ci
+	@echo "test: 6 passed, 0 failed"
 
 # protocol models, outside CI
 .PHONY: model

@@ -1,6 +1,11 @@
 include = "signoff/svu_top.limits.toml"
 design = "designs/svu_top.json"
 
+# set by CI's early check to the placed partition's views, and by its failing case to a file of tests/cases
+[vars]
+chan_views = "build/chan/views/final"
+func_sdc = "constraints/svu_top.func.sdc"
+
 [files]
 synth = "build/top/results/asap7/svu_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/svu_top/eco/6_final.odb"
@@ -8,7 +13,7 @@ gds = "build/top/results/asap7/svu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/svu_top.func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -25,9 +30,9 @@ model = ["sim/fakeram_256x64.v"]
 # views of the routed partition
 [[macro]]
 name = "svu_chan"
-lef = "build/chan/views/final/svu_chan.lef"
+lef = "$chan_views/svu_chan.lef"
 gds = "build/chan/results/asap7/svu_chan/base/6_final.gds"
-lib = { slow = "build/chan/views/final/svu_chan_slow.lib", typical = "build/chan/views/final/svu_chan_typical.lib", fast = "build/chan/views/final/svu_chan_fast.lib" }
+lib = { slow = "$chan_views/svu_chan_slow.lib", typical = "$chan_views/svu_chan_typical.lib", fast = "$chan_views/svu_chan_fast.lib" }
 
 # port budgets beyond the specification's: the chain ends in functional mode, and every port in shift mode
 [[timing.port]]

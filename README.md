@@ -230,12 +230,13 @@ Verilator, Icarus Verilog 13 with `iverilog-vpi` and a C compiler (the four-stat
 
 | command | what it does |
 |---|---|
-| `make -j2 test` | what CI runs (`.ci/run`): sign-off lock, design, bench, coverage and mutants at both levels, and beside them the partition through global placement with its early constraint check and the floorplan and scan check with its failing cases |
+| `make -j2 test` | what CI runs (`.ci/run`): sign-off lock, design, bench, coverage and mutants at both levels, the partition through global placement with its early constraint check and the floorplan and scan check with its failing cases, and the top's early constraint check on a synthesis of its own in `build/top-ci`, with a stub of the partition's ports and the timing views of its global placement |
 | `make chan-final chan-views` | the partition to GDS and its hand-off views in `build/chan/views/final` |
 | `make top-final` | the top to GDS on those views |
 | `make top-eco top-views` | the top's ECO round on its routed database (variant `eco`, which sign-off reads) and its hand-off views in `build/top/views` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/views`, with `files.txt` naming each file and the database it came from |
 | `make signoff` | both levels from a clean checkout to GDS, the top's early check, the sign-off command on the partition and then the top, and the project's own scripts with their failing cases |
+| `make early-top-ci-fails` | the top's early check on functional constraints with a false path to a pin that does not exist, which must fail |
 | `make signoff-scripts`, `make scan-sim`, `make xprop`, `make wander` | the project's own sign-off scripts, the scan shift simulation, the four-state simulation and the wander run with its latency probe, each with a `-fails` target that must fail on a bad input |
 | `make slots`, `make bench-fails` | the top bench's slots run with its probe of the line-buffer slots in use, and the benches' failing cases at both levels |
 | `make pin-order` | `doc/pin_order.rst` from the routed databases |
