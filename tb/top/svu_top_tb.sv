@@ -3073,12 +3073,14 @@ module svu_top_tb;
       rready_percent = 100;
     endtask
 
-    // with R held, 16 gather row jobs and the first record of a dense row fill the view's 17 jobs, and the dense row's
-    // later records, which take no job of their own, fill both line streams behind them. The planner and the view hold
-    // three records more. The gather rows start one element into a line, so each of their records holds five index
-    // lines and four output slots
+    // with R held, 16 gather row jobs and the first record of a dense row fill the view's 17 jobs. The planner keeps
+    // the dense row at most one record ahead of those examined, so it holds the row and the gather reads behind it.
+    // The gather rows start one element into a line, so each of their records holds five index lines and four
+    // output slots
     task automatic test_slots();
       matrix_t m;
+      matrix_t d;
+      int unsigned columns [$];
       progress({"slots: 8 gather reads of 16 beats, a dense row of 312 nonzeros and 7 more gather reads behind a held ",
                 "R channel"});
       m = make_matrix(28'h150_0000, 28'h151_0000, 28'h152_0000, 28'h153_0000, 16, 1024, 1);
@@ -3095,6 +3097,32 @@ module svu_top_tb;
       end
       send_row(0, 15, 0, 127);
       for (int r = 8; r < 15; r++) begin
+        send_row(1, r, 0, 15);
+      end
+      wait_fills(300);
+      rready_hold = 1'b0;
+      wait_idle();
+
+      // 15 gather jobs fill the view's jobs ahead of a dense row of two records, which the beat former cannot reach
+      // with R held. The gather reads behind it then wait with all nine of their slots, in the index stream and in
+      // the planner
+      progress({"slots: 15 gather jobs, a dense row of 128 nonzeros in two records and 4 more gather reads behind a ",
+                "held R channel"});
+      d = make_matrix(28'h158_0000, 28'h159_0000, 28'h15a_0000, 28'h15b_0000, 1, 1024, 0);
+      clear_rows();
+      for (int unsigned k = 0; k < 128; k++) begin
+        columns.push_back(8 * k);
+      end
+      listed_row(columns);
+      void'(write_matrix(d));
+      program_region(2, desc_of(d, 1'b0, 12));
+      rready_hold = 1'b1;
+      for (int r = 0; r < 7; r++) begin
+        send_row(1, r, 0, 15);
+      end
+      send_row(1, 14, 0, 7);
+      send_row(2, 0, 0, 127);
+      for (int r = 0; r < 4; r++) begin
         send_row(1, r, 0, 15);
       end
       wait_fills(300);
