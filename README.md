@@ -146,10 +146,14 @@ Closed:
   final benches, all within the bars.
 
 Open (each with its figure in `signoff/pending` or its record):
-- the slots run (`make slots`) holds 94 line-buffer slots at its peak, below its bound of 108.
-  Its dense row waits behind gather jobs with R held, so the beat former does not examine the
-  row's first record, and the planner, which keeps a dense row at most one record ahead of the
-  records examined, holds that row and the seven gather reads behind it;
+- the slots run (`make slots`) peaks at 107 line-buffer slots (highest slot 106), below its
+  bound of 108, so `make slots` fails. Its first phase alone reads 94, because the planner keeps
+  its long dense row at most one record ahead of the records that the beat former has examined.
+  The second phase reads 107: 15 gather jobs, a dense row of two records that the beat former
+  cannot reach with R held, and gather reads that wait behind it with all their slots. The view's
+  17 jobs, the line streams, which read part of the dense row's 16 lines ahead and free their
+  slots, and the gather output reader's read-ahead bound that phase; no other mix of gather
+  reads, dense rows and controller latencies that was tried went higher;
 - the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
   merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 to 1,523 registers,
   as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
