@@ -469,10 +469,10 @@ group                                         module               bits         
                                                                                             ``take_row)``
 ``cut_beat``, ``cut_left``, ``cut_remaining`` ``svu_splitter``     30              core_clk ``start_go |``
                                                                                             ``cut_emit``
-``job``                                       ``svu_splitter``     49              core_clk ``out_free &``
+``job``, ``job_first``                        ``svu_splitter``     50              core_clk ``out_free &``
                                                                                             ``(spare_valid |``
                                                                                             ``cut_emit)``
-``spare_job``                                 ``svu_splitter``     49              core_clk ``~out_free &``
+``spare_job``, ``spare_first``                ``svu_splitter``     50              core_clk ``~out_free &``
                                                                                             ``cut_emit``
 ``num_rows[n]`` to ``x_base[n]``, 6 a region  ``svu_regfile``      24 or 28        apb_clk  ``rst`` or a write of
                                                                                             the field while the
@@ -483,11 +483,11 @@ group                                         module               bits         
 ``reg_data``                                  ``svu_core_regs``    32              core_clk ``req_seen &``
                                                                                             ``~reg_ack``
 ``desc[n]`` fields, n = 0 to 3                ``svu_desc_copy``    165 each        core_clk ``take_copy``
-``waiting_job``                               ``svu_walker``       49              core_clk ``job_valid &``
+``waiting_job``, ``waiting_first``            ``svu_walker``       50              core_clk ``job_valid &``
                                                                                             ``job_ready``
-``current_*``, ``look_*``, ``read_address``   ``svu_walker``       119             core_clk ``load_current``
-``reading_*``                                 ``svu_walker``       27              core_clk ``read_valid``
-``walk_*``                                    ``svu_walker``       89              core_clk ``reading | emit``
+``current_*``, ``look_*``, ``read_address``   ``svu_walker``       120             core_clk ``load_current``
+``reading_*``                                 ``svu_walker``       28              core_clk ``read_valid``
+``walk_*``                                    ``svu_walker``       90              core_clk ``reading | emit``
 ``beat_data[e][b]``, e = 0, 1, b = 0 to 3     ``svu_ptr_cache``    128 each        core_clk ``beat_arrival[e] &``
                                                                                             ``(arrival_index[e]``
                                                                                             ``== b)``
@@ -498,7 +498,7 @@ group                                         module               bits         
 ``line_tag[l]``, l = 0 to 63                  ``svu_ptr_cache``    16 each         core_clk ``fill_done &``
                                                                                             ``(fill_done_line``
                                                                                             ``== l)``
-``row_*``                                     ``svu_planner``      58              core_clk ``accept``
+``row_*``                                     ``svu_planner``      59              core_clk ``accept``
 ``chunk_low``                                 ``svu_planner``      33              core_clk ``accept``, low clamp
                                                                                             state, count state
                                                                                             without ``chunk_valid``
@@ -547,10 +547,10 @@ group                                         module               bits         
 ``u_words`` rows, 4 lanes of 4 entries        ``svu_view_stream``  69 (index) or   core_clk ``write_lane[lane]``
                                                                    65 (value) each          ``& (write_ptr ==``
                                                                                             ``entry)``
-``stage_*``                                   ``svu_idx_reader``   108             core_clk ``pick``
+``stage_*``                                   ``svu_idx_reader``   109             core_clk ``pick``
 ``add_*``                                     ``svu_idx_reader``   58              core_clk ``stage_done &``
                                                                                             ``stage_send``
-``u_records`` entries, 4                      ``svu_idx_reader``   41 each         core_clk ``push &``
+``u_records`` entries, 4                      ``svu_idx_reader``   42 each         core_clk ``push &``
                                                                                             ``(write_ptr == i)``
 ``u_requests`` entries, 3                     ``svu_idx_reader``   43 each         core_clk the same
 ``next_*``                                    ``svu_gather_out``   19              core_clk ``next_take``
@@ -582,7 +582,7 @@ group                                                         keeps its multiple
 ``beat_count``                                                8 bits under ``beat_take``
 ``slot_id``, ``slot_resp``, ``slot_last``                     9 bits a slot, each with its reset
 ``held``, slot selects, ``axi_rvalid``, ``axi_arready``       2 bits and fewer
-``*_valid`` of the splitter's stages                          1 bit each
+``*_valid`` of the splitter's stages, ``cut_first``           1 bit each
 ``enable``, ``gather``, ``pitch_log2`` of a region            6 bits under a write of ``CTRL``
 APB handshake (``active`` to ``core_addr``)                   5 bits and fewer
 ``peak``, ``*_pulse``, ``overflow``, ``underflow``            load every cycle: no enable
@@ -609,6 +609,7 @@ FIFO pointers and counts                                      5 bits and fewer e
 ``free_slot`` (streams and gather output)                     load every cycle: no enable
 ``lead``, ``allowed``                                         5 bits and fewer (``svu_val_reader``)
 ``element_ptr``, ``element_index``, ``stop_index``            9 bits and fewer (``svu_idx_reader``)
+``stopped``, ``part_error``                                   1 bit each
 ``wait_count_low``, ``wait_count_high``, ``wait_poison``      8 bits
 ``claim_*`` (gather output)                                   15 bits under ``issue``
 ``read_*``, ``data_*`` (gather output)                        8 bits each, load every cycle

@@ -80,7 +80,15 @@ kind            meaning
 The first dense record of a row covers ``row_ptr[r]`` up to the end of the fourth index
 line that it touches, each later one the next 64 nonzeros, line-aligned. A row with no
 nonzeros gives one dense record with ``elem_lo = elem_hi``. ZERO, ERROR and GATHER
-records have ``first_chunk`` and ``last_chunk`` both set.
+records have ``last_chunk`` set. Their ``first_chunk`` is set only on the record that
+begins the row's part of the burst, because in gather mode the splitter cuts that part into
+jobs of 8 beats.
+
+The index reader issues no x read from the first element of a poisoned index beat on, and
+marks the record poisoned from that element's beat. A GATHER record without
+``first_chunk`` that follows a poisoned record is poisoned from its first beat and issues
+no x read. The error therefore holds to the end of the row's part of the burst and never
+reaches the next burst. The gather output reader returns the poisoned beats as SLVERR.
 
 Slots are allocated in record order, one at a time, and a record is passed on when all
 its slots are allocated. Every older record already holds all its slots and finishes
@@ -111,6 +119,7 @@ port                   dir type                      function
 ``job_valid``          in  1
 ``job_ready``          out 1
 ``job``                in  ``row_job_t``             from the splitter
+``job_first``          in  1                         the job begins its row's part of the burst
 ``desc``               in  ``desc_t [3:0]``          copies, static while work is in flight
 ``cache_clear``        in  4                         pulse: invalidate the region's lines
 ``ptr_pending``        out 4                         a pointer read of the region is out

@@ -173,8 +173,11 @@ module svu_idx_reader
   logic [6:0]      stage_count;
   logic [3:0][6:0] stage_slot;
   logic [27:0]     stage_base;
+  logic            stage_first;
   logic            stopped;
   logic [5:0]      stop_index;
+  logic            part_error;
+  logic            carried;
   logic            stage_stop;
   logic            stage_send;
   logic            stage_summary;
@@ -182,8 +185,10 @@ module svu_idx_reader
   logic            credit;
   logic            stage_clk;
 
-  assign stage_stop = stage_valid && !stage_empty && stage_poison && !stopped;
-  assign stage_send = stage_valid && !stage_empty && !stage_poison && !stopped;
+  // a record that continues its row's part of the burst takes on the error of the record before it
+  assign carried = part_error && !stage_first;
+  assign stage_stop = stage_valid && !stage_empty && stage_poison && !stopped && !carried;
+  assign stage_send = stage_valid && !stage_empty && !stage_poison && !stopped && !carried;
   assign stage_summary = stage_valid && (stage_empty || stage_end);
   assign stage_done = stage_valid && (!stage_send || credit) && (!stage_summary || summary_ready);
   assign stage_free = !stage_valid || stage_done;
@@ -192,6 +197,7 @@ module svu_idx_reader
     if (rst) begin
       stage_valid <= 1'b0;
       stopped <= 1'b0;
+      part_error <= 1'b0;
     end else begin
       if (pick) begin
         stage_valid <= 1'b1;
@@ -202,6 +208,9 @@ module svu_idx_reader
         stopped <= 1'b0;
       end else if (stage_done && stage_stop) begin
         stopped <= 1'b1;
+      end
+      if (stage_done && stage_summary) begin
+        part_error <= summary.poisoned;
       end
     end
   end
@@ -223,6 +232,7 @@ module svu_idx_reader
     stage_count <= pending.count;
     stage_slot <= pending.slot;
     stage_base <= desc[pending.region].x_base;
+    stage_first <= pending.first;
   end
 
   always_ff @(posedge clk) begin
@@ -231,12 +241,13 @@ module svu_idx_reader
     end
   end
 
-  // no request for the poisoned element or any later element of its record
+  // no request for the poisoned element or any later element of its row's part of the burst
   assign summary_valid = stage_summary && (!stage_send || credit);
   assign summary.num_beats = stage_num_beats;
   assign summary.count = stage_count;
-  assign summary.requested = stopped ? {1'b0, stop_index} : (stage_stop ? {1'b0, stage_index} : stage_count);
-  assign summary.poisoned = stopped || stage_stop;
+  assign summary.requested = carried ? '0
+                             : (stopped ? {1'b0, stop_index} : (stage_stop ? {1'b0, stage_index} : stage_count));
+  assign summary.poisoned = carried || stopped || stage_stop;
   assign summary.slot = stage_slot;
 
   // x line address, added in two halves over two cycles

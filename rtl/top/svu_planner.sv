@@ -12,6 +12,7 @@ module svu_planner
   input  logic                         walk_gather,
   input  logic [10:0]                  walk_first_beat,
   input  logic [8:0]                   walk_num_beats,
+  input  logic                         walk_first,
   input  logic [31:0]                  walk_start,
   input  logic [31:0]                  walk_end,
   input  logic [NUM_REGIONS-1:0][27:0] idx_base,
@@ -47,6 +48,7 @@ module svu_planner
   logic         row_gather;
   logic [10:0]  row_first_beat;
   logic [8:0]   row_num_beats;
+  logic         row_first;
   logic [32:0]  row_end;
   logic [32:0]  chunk_low;
   logic [32:0]  chunk_high;
@@ -178,6 +180,7 @@ module svu_planner
     row_gather <= walk_gather;
     row_first_beat <= walk_first_beat;
     row_num_beats <= walk_num_beats;
+    row_first <= walk_first;
     row_end <= {1'b0, walk_end};
   end
 
@@ -314,7 +317,7 @@ module svu_planner
     chunk_work.num_beats <= row_num_beats;
     chunk_work.elem_lo <= chunk_low[31:0];
     chunk_work.elem_hi <= chunk_high[31:0];
-    chunk_work.first_chunk <= chunk_first || !row_dense;
+    chunk_work.first_chunk <= row_dense ? chunk_first : row_first;
     chunk_work.last_chunk <= chunk_last || !row_dense;
     chunk_index_count <= chunk_line_count;
     chunk_data_count <= row_gather ? chunk_output_count : chunk_line_count;

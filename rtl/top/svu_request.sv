@@ -8,6 +8,7 @@ module svu_request
   input  logic                           job_valid,
   output logic                           job_ready,
   input  row_job_t                       job,
+  input  logic                           job_first,
   input  desc_t [NUM_REGIONS-1:0]        desc,
   input  logic [NUM_REGIONS-1:0]         cache_clear,
   output logic [NUM_REGIONS-1:0]         ptr_pending,
@@ -71,6 +72,7 @@ module svu_request
   logic             walk_gather;
   logic [10:0]      walk_first_beat;
   logic [8:0]       walk_num_beats;
+  logic             walk_first;
   logic [31:0]      walk_start;
   logic [31:0]      walk_end;
 
@@ -108,6 +110,7 @@ module svu_request
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job(job),
+    .job_first(job_first),
     .ptr_base(ptr_base),
     .last_line(last_line),
     .look_line(look_line),
@@ -135,6 +138,7 @@ module svu_request
     .walk_gather(walk_gather),
     .walk_first_beat(walk_first_beat),
     .walk_num_beats(walk_num_beats),
+    .walk_first(walk_first),
     .walk_start(walk_start),
     .walk_end(walk_end)
   );
@@ -185,6 +189,7 @@ module svu_request
     .walk_gather(walk_gather),
     .walk_first_beat(walk_first_beat),
     .walk_num_beats(walk_num_beats),
+    .walk_first(walk_first),
     .walk_start(walk_start),
     .walk_end(walk_end),
     .idx_base(idx_base),

@@ -20,7 +20,8 @@ module svu_splitter
 
   output logic             job_valid,
   input  logic             job_ready,
-  output row_job_t         job
+  output row_job_t         job,
+  output logic             job_first
 );
 
   localparam logic [3:0] BEAT_SHIFT = 4'd5;
@@ -74,6 +75,7 @@ module svu_splitter
   logic [10:0] cut_left;
   logic [8:0]  cut_remaining;
   logic [11:0] cut_excess;
+  logic        cut_first;
   logic        cut_emit;
   logic        cut_free;
   logic        take_all;
@@ -87,6 +89,7 @@ module svu_splitter
   // output with a spare register
   logic        spare_valid;
   row_job_t    spare_job;
+  logic        spare_first;
   logic        out_free;
 
   // gated clocks
@@ -281,6 +284,15 @@ module svu_splitter
     end
   end
 
+  // first job of each row's part of the burst
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cut_first <= 1'b0;
+    end else if (cut_beat_load) begin
+      cut_first <= start_go | take_row;
+    end
+  end
+
   assign new_job.kind = cut_error ? JOB_ERROR : (row_over ? JOB_ZERO : JOB_NORMAL);
   assign new_job.region = cut_region;
   assign new_job.gather = cut_gather;
@@ -314,6 +326,7 @@ module svu_splitter
 
   always_ff @(posedge job_clk) begin
     job <= spare_valid ? spare_job : new_job;
+    job_first <= spare_valid ? spare_first : cut_first;
   end
 
   assign spare_load = ~out_free & cut_emit;
@@ -327,6 +340,7 @@ module svu_splitter
 
   always_ff @(posedge spare_clk) begin
     spare_job <= new_job;
+    spare_first <= cut_first;
   end
 
   // bursts started and jobs not yet passed on, per region

@@ -128,6 +128,7 @@ module svu_top
   logic        job_valid;
   logic        job_ready;
   row_job_t    job;
+  logic        job_first;
   logic        job_done;
   logic [1:0]  job_done_region;
 
@@ -440,7 +441,8 @@ module svu_top
     .region_busy(region_busy),
     .job_valid(job_valid),
     .job_ready(job_ready),
-    .job(job)
+    .job(job),
+    .job_first(job_first)
   );
 
   // registers
@@ -510,6 +512,7 @@ module svu_top
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job(job),
+    .job_first(job_first),
     .desc(desc),
     .cache_clear(cache_clear),
     .ptr_pending(ptr_pending),

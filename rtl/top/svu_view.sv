@@ -92,6 +92,7 @@ module svu_view
     index_record.slot = held.idx_slot;
     value_record = index_record;
     value_record.slot = {7'd0, held.data_slot};
+    gather_record.first = held.first_chunk;
     gather_record.region = held.region;
     gather_record.num_beats = held.num_beats[3:0];
     gather_record.count = count;

@@ -41,6 +41,7 @@ package svu_view_pkg;
 
   // gather record, first for the x request generator, then for the output reader
   typedef struct packed {
+    logic            first;
     logic [1:0]      region;
     logic [3:0]      num_beats;
     logic [6:0]      count;

@@ -8,6 +8,7 @@ module svu_walker
   input  logic                         job_valid,
   output logic                         job_ready,
   input  row_job_t                     job,
+  input  logic                         job_first,
   input  logic [NUM_REGIONS-1:0][27:0] ptr_base,
   input  logic [NUM_REGIONS-1:0][19:0] last_line,
 
@@ -40,6 +41,7 @@ module svu_walker
   output logic                         walk_gather,
   output logic [10:0]                  walk_first_beat,
   output logic [8:0]                   walk_num_beats,
+  output logic                         walk_first,
   output logic [31:0]                  walk_start,
   output logic [31:0]                  walk_end
 );
@@ -47,6 +49,7 @@ module svu_walker
   // job waiting for the walker
   logic        waiting_valid;
   row_job_t    waiting_job;
+  logic        waiting_first;
   logic [19:0] waiting_row_line;
   logic [19:0] waiting_next_line;
   logic [3:0]  waiting_offset;
@@ -64,6 +67,7 @@ module svu_walker
   logic             current_gather;
   logic [10:0]      current_first_beat;
   logic [8:0]       current_num_beats;
+  logic             current_first;
   logic [27:0]      line_address;
   logic             need_next;
   logic             prefetch_wanted;
@@ -90,6 +94,7 @@ module svu_walker
   logic             reading_gather;
   logic [10:0]      reading_first_beat;
   logic [8:0]       reading_num_beats;
+  logic             reading_first;
   logic             reading_start_macro;
   logic             reading_start_half;
   logic             reading_end_macro;
@@ -129,6 +134,7 @@ module svu_walker
 
   always_ff @(posedge waiting_clk) begin
     waiting_job <= job;
+    waiting_first <= job_first;
   end
 
   // pointer r is in line r / 16, word (r mod 16) / 2. Words alternate between the
@@ -166,6 +172,7 @@ module svu_walker
     current_gather <= waiting_job.gather;
     current_first_beat <= waiting_job.first_beat;
     current_num_beats <= waiting_job.num_beats;
+    current_first <= waiting_first;
     look_line[0] <= waiting_cache_line;
     look_line[1] <= waiting_next_cache_line;
     look_tag[0] <= {waiting_job.region, waiting_row_line[19:6]};
@@ -256,6 +263,7 @@ module svu_walker
     reading_gather <= current_gather;
     reading_first_beat <= current_first_beat;
     reading_num_beats <= current_num_beats;
+    reading_first <= current_first;
     reading_start_macro <= start_macro;
     reading_start_half <= start_half;
     reading_end_macro <= end_macro;
@@ -292,6 +300,7 @@ module svu_walker
       walk_gather <= reading_gather;
       walk_first_beat <= reading_first_beat;
       walk_num_beats <= reading_num_beats;
+      walk_first <= reading_first;
       walk_start <= reading_start_half ? start_word[63:32] : start_word[31:0];
       walk_end <= reading_end_half ? end_word[63:32] : end_word[31:0];
     end else begin
@@ -304,6 +313,7 @@ module svu_walker
       walk_gather <= current_gather;
       walk_first_beat <= current_first_beat;
       walk_num_beats <= current_num_beats;
+      walk_first <= current_first;
       walk_start <= '0;
       walk_end <= '0;
     end

@@ -204,6 +204,11 @@ Open (each with its figure in `signoff/pending` or its record):
   difference. Row 6's miter also showed that a job kind of 3 would pass the walker's error and
   zero path and the planner's default arm as dense work; only the splitter's encoding, which
   never sends it, keeps it out, and no bench drives it;
+- in gather mode the jobs that the splitter cuts from one row's part of a burst each look up
+  the row's pointer line again, so a pointer-line error that one job sees and a later job of the
+  same part does not would give the part mixed responses; if that part's first gather record
+  then never reached the index reader, a poisoned record before it would pass its index error on.
+  Every bench poisons lines for good, so no run has shown either;
 - `make signoff` from a clean checkout has not been run on the gated RTL: a top build takes
   longer than the machine's sessions, so its stages were run one at a time.
 
