@@ -497,6 +497,8 @@ bench-fails:
 	@echo "bench-fails: the partition's resets run rejects write sides that open four cycles early"
 	$(call bench_fail_run,bench_chan_early_reset,rtl/chan/svu_chan_control.sv,reads [1-9][0-9]* after 0 beats since reset,top,resets)
 	@echo "bench-fails: the top's resets run rejects write sides that open one cycle early"
+	$(call bench_fail_run,bench_gather_cut_error,rtl/top/svu_idx_reader.sv,gather cut:,top,gather_cut)
+	@echo "bench-fails: the top's gather_cut run rejects an index error that stops at the splitter's cut"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
