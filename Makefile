@@ -539,6 +539,8 @@ bench-fails:
 	@echo "bench-fails: the top's resets run rejects write sides that open one cycle early"
 	$(call bench_fail_run,bench_dense_full_row,rtl/top/svu_planner.sv,dense stop:,top,stops)
 	@echo "bench-fails: the top's stops run rejects a planner that walks a dense row past its stop"
+	$(call bench_fail_run,bench_gather_cut_error,rtl/top/svu_idx_reader.sv,gather cut:,top,stops)
+	@echo "bench-fails: the top's stops run rejects an index error that stops at the splitter's cut"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
