@@ -562,10 +562,11 @@ group                                         module               bits         
 ``u_rows`` entries, 4                         ``svu_beat_former``  27 each         core_clk ``push &``
                                                                                             ``(write_ptr == i)``
 ``u_beats`` entries, 2                        ``svu_beat_former``  258 each        core_clk the same
+``u_records`` entries, 8                      ``svu_beat_former``  4 each          core_clk the same
 ``next_*``                                    ``svu_beat_former``  49              core_clk ``row_pop``
 ``open_first_beat`` to ``open_num_cols``      ``svu_beat_former``  48              core_clk ``next_take``
-compare stage                                 ``svu_beat_former``  542             core_clk ``compare_load``
-rank stage                                    ``svu_beat_former``  489             core_clk ``rank_load``
+compare stage                                 ``svu_beat_former``  543             core_clk ``compare_load``
+rank stage                                    ``svu_beat_former``  490             core_clk ``rank_load``
 place stage                                   ``svu_beat_former``  488             core_clk ``place_load``
 ``waiting[i]``, i = 0, 1                      ``svu_beat_former``  475 each        core_clk ``incoming &``
                                                                                             ``(write_slot == i)``
@@ -595,6 +596,7 @@ walker flags (``waiting_valid`` to ``walk_valid``)            1 bit each
 ``beat_arrived``, ``beats_written``, ``fetch_active*``        4 bits and fewer (pointer cache)
 ``bound_state``, ``chunk_first``, ``chunk_last``              3 bits and fewer
 planner flags (``chunk_valid`` to ``work_valid``)             1 bit each
+``unresolved``, ``earlier``, ``row_stopped`` (planner)        5 bits and fewer
 ``slot_alloc``                                                load every cycle: no enable
 free lists (``released`` to ``head_valid``)                   load every cycle: no enable
 FIFO pointers and counts                                      5 bits and fewer each
@@ -620,6 +622,7 @@ FIFO pointers and counts                                      5 bits and fewer e
 ``next_beat``, ``at_last``                                    13 bits
 ``open_lanes``, ``open_error``                                9 bits
 assembly flags and ``segment_ptr``                            4 bits and fewer (``svu_beat_former``)
+``record_taken``, ``record_done``, ``record_stopped``         4 bits and fewer (``svu_beat_former``)
 synchronizers                                                 load every cycle: no enable
 ============================================================= ===========================================
 

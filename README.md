@@ -212,10 +212,12 @@ Open (each with its figure in `signoff/pending` or its record):
   difference. Row 6's miter also showed that a job kind of 3 would pass the walker's error and
   zero path and the planner's default arm as dense work; only the splitter's encoding, which
   never sends it, keeps it out, and no bench drives it;
-- `make bench-fails` fails at `bench_gather_cut_error`, because the top bench has no `gather_cut`
-  run yet (a 16-beat gather burst with an index error before the cut at 8 beats, whose misses it
-  prints with `gather cut:`); the sed script, run against a copy of the bench with such a case,
-  brings back OKAY beats after the cut (the first six misses, beats 8 to 13, before the bench stops);
+- a dense burst deep in a long row now waits for the records ahead of it: the planner keeps a
+  row at most one record ahead of the records that the beat former has examined, so a one-beat
+  burst at beat 100 of the stops run's 4,000-nonzero row, which reads 32 index and 32 value lines,
+  returned 553 cycles after its AR in a probe with the same controller latencies, against 290
+  when the walk ran to the row's end (and read all 250 lines of each). The in-order AR queue
+  waits that long too. The workload's dense figure (1.061 cycles a beat) is unchanged;
 - in gather mode the jobs that the splitter cuts from one row's part of a burst each look up
   the row's pointer line again, so a pointer-line error that one job sees and a later job of the
   same part does not would give the part mixed responses; if that part's first gather record
