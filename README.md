@@ -213,11 +213,12 @@ Open (each with its figure in `signoff/pending` or its record):
   zero path and the planner's default arm as dense work; only the splitter's encoding, which
   never sends it, keeps it out, and no bench drives it;
 - a dense burst deep in a long row now waits for the records ahead of it: the planner keeps a
-  row at most one record ahead of the records that the beat former has examined, so a one-beat
-  burst at beat 100 of the stops run's 4,000-nonzero row, which reads 32 index and 32 value lines,
-  returned 553 cycles after its AR in a probe with the same controller latencies, against 290
-  when the walk ran to the row's end (and read all 250 lines of each). The in-order AR queue
-  waits that long too. The workload's dense figure (1.061 cycles a beat) is unchanged;
+  row at most one record ahead of the records that the beat former has examined. In the top
+  bench's stops run (controller latency 5 to 20 cycles) a one-beat burst at beat 100 of a
+  4,000-nonzero row reads 32 index and 32 value lines and returns 257 cycles after its AR, where
+  the RTL that walked the whole row read all 250 lines of each and returned in 135; beats 0 and 5
+  return in 106 and 74 cycles (106 and 68 before). The in-order AR queue waits that long too. The
+  workload's dense figure (1.061 cycles a beat) is unchanged;
 - in gather mode the jobs that the splitter cuts from one row's part of a burst each look up
   the row's pointer line again, so a pointer-line error that one job sees and a later job of the
   same part does not would give the part mixed responses; if that part's first gather record
