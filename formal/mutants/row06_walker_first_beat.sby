@@ -58,24 +58,24 @@ latch_open.v
 
 [file miter.sv]
 
-module gold_pair (input logic clk, input logic rst, input logic [0:0] job_valid, input logic [48:0] job, input logic [111:0] ptr_base, input logic [79:0] last_line, input logic [1:0] look_present, input logic [1:0] look_pending, input logic [1:0] look_busy, input logic [0:0] fetch_full, input logic [0:0] fill_busy, input logic [127:0] read_data, input logic [0:0] fill_done, input logic [5:0] fill_done_line, input logic [15:0] fill_done_tag, input logic [0:0] fill_done_poison, input logic [111:0] idx_base, input logic [111:0] val_base, input logic [127:0] slot_free, input logic [0:0] line_pop, input logic [0:0] work_ready, output logic [0:0] job_ready, output logic [11:0] look_line, output logic [31:0] look_tag, output logic [0:0] fetch_valid, output logic [5:0] fetch_line, output logic [15:0] fetch_tag, output logic [27:0] fetch_address, output logic [0:0] read_valid, output logic [15:0] read_address, output logic [0:0] slot_alloc_valid, output logic [6:0] slot_alloc, output logic [0:0] line_valid, output logic [1:0] line_kind, output logic [6:0] line_slot, output logic [27:0] line_address, output logic [0:0] work_valid, output logic [152:0] work);
-  logic walk_valid, walk_ready, walk_gather;
+module gold_pair (input logic clk, input logic rst, input logic [0:0] job_valid, input logic [48:0] job, input logic [111:0] ptr_base, input logic [79:0] last_line, input logic [1:0] look_present, input logic [1:0] look_pending, input logic [1:0] look_busy, input logic [0:0] fetch_full, input logic [0:0] fill_busy, input logic [127:0] read_data, input logic [0:0] fill_done, input logic [5:0] fill_done_line, input logic [15:0] fill_done_tag, input logic [0:0] fill_done_poison, input logic [111:0] idx_base, input logic [111:0] val_base, input logic [127:0] slot_free, input logic [0:0] line_pop, input logic [0:0] work_ready, input logic [0:0] job_first, input logic [0:0] dense_done, input logic [0:0] dense_stopped, output logic [0:0] job_ready, output logic [11:0] look_line, output logic [31:0] look_tag, output logic [0:0] fetch_valid, output logic [5:0] fetch_line, output logic [15:0] fetch_tag, output logic [27:0] fetch_address, output logic [0:0] read_valid, output logic [15:0] read_address, output logic [0:0] slot_alloc_valid, output logic [6:0] slot_alloc, output logic [0:0] line_valid, output logic [1:0] line_kind, output logic [6:0] line_slot, output logic [27:0] line_address, output logic [0:0] work_valid, output logic [152:0] work);
+  logic walk_valid, walk_ready, walk_gather, walk_first;
   logic [1:0] walk_kind, walk_region;
   logic [10:0] walk_first_beat;
   logic [8:0] walk_num_beats;
   logic [31:0] walk_start, walk_end;
-  gold u_walker (.job_valid, .job_ready, .job, .ptr_base, .last_line, .look_line, .look_tag, .look_present, .look_pending, .look_busy, .fetch_full, .fetch_valid, .fetch_line, .fetch_tag, .fetch_address, .fill_busy, .read_valid, .read_address, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .clk, .rst, .scan_en(1'b0));
-  svu_planner u_planner (.walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .idx_base, .val_base, .slot_free, .slot_alloc_valid, .slot_alloc, .line_valid, .line_kind, .line_slot, .line_address, .line_pop, .work_valid, .work_ready, .work, .clk, .rst, .scan_en(1'b0));
+  gold u_walker (.job_valid, .job_ready, .job, .ptr_base, .last_line, .look_line, .look_tag, .look_present, .look_pending, .look_busy, .fetch_full, .fetch_valid, .fetch_line, .fetch_tag, .fetch_address, .fill_busy, .read_valid, .read_address, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .job_first, .walk_first, .clk, .rst, .scan_en(1'b0));
+  svu_planner u_planner (.walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .idx_base, .val_base, .slot_free, .slot_alloc_valid, .slot_alloc, .line_valid, .line_kind, .line_slot, .line_address, .line_pop, .work_valid, .work_ready, .work, .walk_first, .dense_done, .dense_stopped, .clk, .rst, .scan_en(1'b0));
 endmodule
 
-module gate_pair (input logic clk, input logic rst, input logic [0:0] job_valid, input logic [48:0] job, input logic [111:0] ptr_base, input logic [79:0] last_line, input logic [1:0] look_present, input logic [1:0] look_pending, input logic [1:0] look_busy, input logic [0:0] fetch_full, input logic [0:0] fill_busy, input logic [127:0] read_data, input logic [0:0] fill_done, input logic [5:0] fill_done_line, input logic [15:0] fill_done_tag, input logic [0:0] fill_done_poison, input logic [111:0] idx_base, input logic [111:0] val_base, input logic [127:0] slot_free, input logic [0:0] line_pop, input logic [0:0] work_ready, output logic [0:0] job_ready, output logic [11:0] look_line, output logic [31:0] look_tag, output logic [0:0] fetch_valid, output logic [5:0] fetch_line, output logic [15:0] fetch_tag, output logic [27:0] fetch_address, output logic [0:0] read_valid, output logic [15:0] read_address, output logic [0:0] slot_alloc_valid, output logic [6:0] slot_alloc, output logic [0:0] line_valid, output logic [1:0] line_kind, output logic [6:0] line_slot, output logic [27:0] line_address, output logic [0:0] work_valid, output logic [152:0] work);
-  logic walk_valid, walk_ready, walk_gather;
+module gate_pair (input logic clk, input logic rst, input logic [0:0] job_valid, input logic [48:0] job, input logic [111:0] ptr_base, input logic [79:0] last_line, input logic [1:0] look_present, input logic [1:0] look_pending, input logic [1:0] look_busy, input logic [0:0] fetch_full, input logic [0:0] fill_busy, input logic [127:0] read_data, input logic [0:0] fill_done, input logic [5:0] fill_done_line, input logic [15:0] fill_done_tag, input logic [0:0] fill_done_poison, input logic [111:0] idx_base, input logic [111:0] val_base, input logic [127:0] slot_free, input logic [0:0] line_pop, input logic [0:0] work_ready, input logic [0:0] job_first, input logic [0:0] dense_done, input logic [0:0] dense_stopped, output logic [0:0] job_ready, output logic [11:0] look_line, output logic [31:0] look_tag, output logic [0:0] fetch_valid, output logic [5:0] fetch_line, output logic [15:0] fetch_tag, output logic [27:0] fetch_address, output logic [0:0] read_valid, output logic [15:0] read_address, output logic [0:0] slot_alloc_valid, output logic [6:0] slot_alloc, output logic [0:0] line_valid, output logic [1:0] line_kind, output logic [6:0] line_slot, output logic [27:0] line_address, output logic [0:0] work_valid, output logic [152:0] work);
+  logic walk_valid, walk_ready, walk_gather, walk_first;
   logic [1:0] walk_kind, walk_region;
   logic [10:0] walk_first_beat;
   logic [8:0] walk_num_beats;
   logic [31:0] walk_start, walk_end;
-  gate u_walker (.job_valid, .job_ready, .job, .ptr_base, .last_line, .look_line, .look_tag, .look_present, .look_pending, .look_busy, .fetch_full, .fetch_valid, .fetch_line, .fetch_tag, .fetch_address, .fill_busy, .read_valid, .read_address, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .clk, .rst, .scan_en(1'b0));
-  svu_planner u_planner (.walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .idx_base, .val_base, .slot_free, .slot_alloc_valid, .slot_alloc, .line_valid, .line_kind, .line_slot, .line_address, .line_pop, .work_valid, .work_ready, .work, .clk, .rst, .scan_en(1'b0));
+  gate u_walker (.job_valid, .job_ready, .job, .ptr_base, .last_line, .look_line, .look_tag, .look_present, .look_pending, .look_busy, .fetch_full, .fetch_valid, .fetch_line, .fetch_tag, .fetch_address, .fill_busy, .read_valid, .read_address, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .job_first, .walk_first, .clk, .rst, .scan_en(1'b0));
+  svu_planner u_planner (.walk_valid, .walk_ready, .walk_kind, .walk_region, .walk_gather, .walk_first_beat, .walk_num_beats, .walk_start, .walk_end, .idx_base, .val_base, .slot_free, .slot_alloc_valid, .slot_alloc, .line_valid, .line_kind, .line_slot, .line_address, .line_pop, .work_valid, .work_ready, .work, .walk_first, .dense_done, .dense_stopped, .clk, .rst, .scan_en(1'b0));
 endmodule
 
 module miter (
@@ -100,7 +100,10 @@ module miter (
   input logic [111:0] val_base,
   input logic [127:0] slot_free,
   input logic [0:0] line_pop,
-  input logic [0:0] work_ready
+  input logic [0:0] work_ready,
+  input logic [0:0] job_first,
+  input logic [0:0] dense_done,
+  input logic [0:0] dense_stopped
 );
   (* keep *) wire mutant_init = $initstate;  // equal_init.py: both sides start from the same state
 
@@ -141,8 +144,8 @@ module miter (
   logic [0:0] gold_work_valid, gate_work_valid;
   logic [152:0] gold_work, gate_work;
 
-  gold_pair u_gold (.clk, .rst, .job_valid, .job(job_eff), .ptr_base, .last_line, .look_present, .look_pending, .look_busy, .fetch_full, .fill_busy, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .idx_base, .val_base, .slot_free, .line_pop, .work_ready, .job_ready(gold_job_ready), .look_line(gold_look_line), .look_tag(gold_look_tag), .fetch_valid(gold_fetch_valid), .fetch_line(gold_fetch_line), .fetch_tag(gold_fetch_tag), .fetch_address(gold_fetch_address), .read_valid(gold_read_valid), .read_address(gold_read_address), .slot_alloc_valid(gold_slot_alloc_valid), .slot_alloc(gold_slot_alloc), .line_valid(gold_line_valid), .line_kind(gold_line_kind), .line_slot(gold_line_slot), .line_address(gold_line_address), .work_valid(gold_work_valid), .work(gold_work));
-  gate_pair u_gate (.clk, .rst, .job_valid, .job(job_eff), .ptr_base, .last_line, .look_present, .look_pending, .look_busy, .fetch_full, .fill_busy, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .idx_base, .val_base, .slot_free, .line_pop, .work_ready, .job_ready(gate_job_ready), .look_line(gate_look_line), .look_tag(gate_look_tag), .fetch_valid(gate_fetch_valid), .fetch_line(gate_fetch_line), .fetch_tag(gate_fetch_tag), .fetch_address(gate_fetch_address), .read_valid(gate_read_valid), .read_address(gate_read_address), .slot_alloc_valid(gate_slot_alloc_valid), .slot_alloc(gate_slot_alloc), .line_valid(gate_line_valid), .line_kind(gate_line_kind), .line_slot(gate_line_slot), .line_address(gate_line_address), .work_valid(gate_work_valid), .work(gate_work));
+  gold_pair u_gold (.clk, .rst, .job_valid, .job(job_eff), .ptr_base, .last_line, .look_present, .look_pending, .look_busy, .fetch_full, .fill_busy, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .idx_base, .val_base, .slot_free, .line_pop, .work_ready, .job_first, .dense_done, .dense_stopped, .job_ready(gold_job_ready), .look_line(gold_look_line), .look_tag(gold_look_tag), .fetch_valid(gold_fetch_valid), .fetch_line(gold_fetch_line), .fetch_tag(gold_fetch_tag), .fetch_address(gold_fetch_address), .read_valid(gold_read_valid), .read_address(gold_read_address), .slot_alloc_valid(gold_slot_alloc_valid), .slot_alloc(gold_slot_alloc), .line_valid(gold_line_valid), .line_kind(gold_line_kind), .line_slot(gold_line_slot), .line_address(gold_line_address), .work_valid(gold_work_valid), .work(gold_work));
+  gate_pair u_gate (.clk, .rst, .job_valid, .job(job_eff), .ptr_base, .last_line, .look_present, .look_pending, .look_busy, .fetch_full, .fill_busy, .read_data, .fill_done, .fill_done_line, .fill_done_tag, .fill_done_poison, .idx_base, .val_base, .slot_free, .line_pop, .work_ready, .job_first, .dense_done, .dense_stopped, .job_ready(gate_job_ready), .look_line(gate_look_line), .look_tag(gate_look_tag), .fetch_valid(gate_fetch_valid), .fetch_line(gate_fetch_line), .fetch_tag(gate_fetch_tag), .fetch_address(gate_fetch_address), .read_valid(gate_read_valid), .read_address(gate_read_address), .slot_alloc_valid(gate_slot_alloc_valid), .slot_alloc(gate_slot_alloc), .line_valid(gate_line_valid), .line_kind(gate_line_kind), .line_slot(gate_line_slot), .line_address(gate_line_address), .work_valid(gate_work_valid), .work(gate_work));
 
   // work_t: kind [152:151] (WORK_DENSE = 2), first_beat [148:138]. Every output agrees in every cycle from
   // the first release of reset on, the work record's first_beat where the work is dense
