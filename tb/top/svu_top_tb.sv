@@ -2464,6 +2464,67 @@ module svu_top_tb;
       memory.poison[line] = memory.poison_of(line) | (4'd1 << k[3:2]);
     endfunction
 
+    // Dense rows whose beats take nonzeros from two word rows of eight. Row 0 carries the last nonzero of each word
+    // row into the next beat, row 1 merges every second word row into the beat that the one before opened, and row
+    // 2 places three nonzeros a beat. The listed value beats of each row, four nonzeros each, are poisoned.
+    function automatic matrix_t straddle_matrix(logic [27:0] base);
+      matrix_t m;
+      int unsigned columns [$];
+      int unsigned poisoned [3][$] = '{'{1, 9, 15}, '{3, 8}, '{2, 5, 11}};
+      logic [31:0] start;
+      m = make_matrix(base, base + 28'h0_1000, base + 28'h0_2000, base + 28'h0_3000, 3, 512, 0);
+      clear_rows();
+      for (int unsigned k = 0; k < 64; k++) begin
+        columns.push_back(k + 1);
+      end
+      listed_row(columns);
+      columns.delete();
+      for (int unsigned k = 0; k < 64; k++) begin
+        columns.push_back(8 + k / 2);
+      end
+      listed_row(columns);
+      columns.delete();
+      for (int unsigned k = 0; k < 48; k++) begin
+        columns.push_back(8 * (k / 3) + k % 3);
+      end
+      listed_row(columns);
+      void'(write_matrix(m));
+      foreach (poisoned[r]) begin
+        start = memory.read_element(m.ptr_base, r);
+        foreach (poisoned[r][i]) begin
+          poison_element(m.val_base, start + 32'(4 * poisoned[r][i]));
+        end
+      end
+      return m;
+    endfunction
+
+    // The three rows back to back from beat 0, with R held for the first hold cycles and then ready in ready_percent
+    // of the cycles, so that the beat former stalls with a beat open. The responses are also held against those
+    // worked out by hand from the dense procedure.
+    task automatic straddle_reads(string name, int hold, int ready_percent);
+      string expected [3] = '{"SSOOSSOSSO", "OSOSOO", "OOSSOOSSOOOOOOSS"};
+      tb_read reads [3];
+      fail_label = $sformatf("ecc: dense poison, %s: ", name);
+      rready_hold = (hold > 0);
+      rready_percent = ready_percent;
+      foreach (reads[r]) begin
+        reads[r] = make_read(2, row_offset(2, r, 0), expected[r].len() - 1);
+        issue(reads[r]);
+      end
+      cycles(hold);
+      rready_hold = 1'b0;
+      wait_idle();
+      rready_percent = 100;
+      foreach (reads[r]) begin
+        progress($sformatf("ecc: dense poison, %s: row %0d: responses %s (S SLVERR, O OKAY)", name, r,
+                           response_text(reads[r])));
+        if (response_text(reads[r]) != expected[r]) begin
+          fail($sformatf("row %0d: responses %s, expected %s", r, response_text(reads[r]), expected[r]));
+        end
+      end
+      fail_label = "";
+    endtask
+
     task automatic test_ecc();
       matrix_t m;
       int row;
@@ -2543,6 +2604,12 @@ module svu_top_tb;
       send_row(0, 3, 0, 127);
       send_row(1, 2, 0, 255);
       wait_idle();
+
+      progress("ecc: poisoned values in dense beats that straddle word rows, R ready, held and slow");
+      program_region(2, desc_of(straddle_matrix(28'h098_0000), 1'b0, 11));
+      straddle_reads("R ready", 0, 100);
+      straddle_reads("R held 400 cycles", 400, 100);
+      straddle_reads("R ready 25 %", 0, 25);
     endtask
 
     task automatic wait_first_beat();
