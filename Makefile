@@ -541,6 +541,8 @@ bench-fails:
 	@echo "bench-fails: the top's stops run rejects a planner that walks a dense row past its stop"
 	$(call bench_fail_run,bench_gather_cut_error,rtl/top/svu_idx_reader.sv,gather cut:,top,stops)
 	@echo "bench-fails: the top's stops run rejects an index error that stops at the splitter's cut"
+	$(call bench_fail_run,bench_open_error_step,rtl/top/svu_beat_former.sv,^FAIL cycle [0-9]*: ecc: dense poison,top,ecc)
+	@echo "bench-fails: the top's ecc run rejects an open beat whose error flag loads only outside the assembly step"
 
 VERDICT_TIMING = $(VERDICT) timing --scopes func/SS,func/FF,shift/SS,shift/FF $(FLAT_ALL)
 VERDICT_CORE_CLOCK = $(VERDICT) core_clock --scopes func/SS,func/FF $(FLAT_FUNC)
