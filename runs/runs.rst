@@ -97,6 +97,9 @@ Records:
   8's tree and global route, both levels built again on a replaced machine (partition run 17
   signed off again, top run 8 to global route with the same figures), a flat probe of run 8
   before routing, and the mutant survivors taken to formal proof.
+* ``view_mend_pass.rst``: the view's two mends (a dense burst's walk ends past its stop, a gather
+  index error holds past the cut at 8 beats), the benches on the mended RTL, CI's early check of
+  the top, partition run 17 built on the next machine, and top run 9 on the mended RTL.
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
   merged into twins), and the configuration entry under which the check passes on top run 6; on top run 7 the
   whole runs fail it while the check alone passes (the ``tool:`` row).

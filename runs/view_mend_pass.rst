@@ -1,0 +1,111 @@
+View mend pass
+==============
+
+Two faults of the view changed the top's RTL after its layout, and CI gained the top's early
+constraint check. The partition's RTL did not change. This record gives the faults, their
+mends, the bench figures before and after, and top run 9, the top of the mended RTL.
+
+Dense walk
+----------
+
+A dense burst read every index and value line of its row. The planner walked a dense row record
+by record to its end, since nothing told it where the placement procedure of the Interface
+manual (The view, Dense mode) stops. On a row of 4,000 nonzeros in columns ``2k + (k mod 2)``,
+a one-beat burst at beat 0 read 250 index and 250 value lines, and so did bursts at beats 5 and
+100, which need 2 and 26 index lines.
+
+The view now reports each dense record to the planner once the beat former has examined it, in
+record order, with whether the row's placement had stopped by then. The planner keeps a row at
+most one record ahead of the records reported, and after a stop it closes the row with an empty
+record. So a burst reads at most one group of four index and four value lines past the group
+that holds the stopping nonzero. The top bench's ``stops`` run checks that bound:
+
+============================ ===================== =====================
+one-beat burst               lines read, before    lines read, after
+============================ ===================== =====================
+beat 0 (bound 8)             250 / 250             8 / 8
+beat 5 (bound 8)             250 / 250             8 / 8
+beat 100 (bound 32)          250 / 250             32 / 32
+============================ ===================== =====================
+
+The R beat of the burst at beat 100 now comes 257 cycles after its AR (135 before), because the
+walk waits for the beat former's reports. The bursts at beats 0 and 5 take 106 and 74 cycles
+(106 and 68 before). The workload's throughput did not change.
+
+Gather index error at the cut
+-----------------------------
+
+The splitter cuts a gather job at 8 beats, and the index reader cleared its stop state with each
+record, so an index error before the cut did not reach the beats after it. A 16-beat burst of a
+row with a poisoned index beat at ``k = 4`` to ``7`` returned beats 8 to 15 OKAY, and on a row of
+100 nonzeros the unit issued x reads for ``k = 64`` to 99.
+
+The splitter now marks the first job of each row's part of a burst, and that mark reaches the
+work record's ``first_chunk``. A gather record without it takes on the error of the record before
+it, issues no x read and reports its beats poisoned. The ``stops`` run's 16-beat bursts now
+return 16 SLVERR beats with 4 x reads (``k = 0`` to 3), and two 8-beat bursts to the same row keep
+their own responses.
+
+``make bench-fails`` runs the ``stops`` run on two broken copies, a planner that walks dense rows
+to their end and an index reader without the carry, and both fail with the run's own messages.
+
+Benches on the mended RTL
+-------------------------
+
+=================================== ==================== ====================
+figure                              before the mends     mended RTL
+=================================== ==================== ====================
+dense, cycles a beat                1.061                1.061
+gather, cycles a beat               6.070                6.070
+wander latency, core cycles         7                    7
+elastic buffer peak                 6                    6
+coverage, lines / branches          99.90% / 99.34%      99.90% / 99.36%
+mutants, all / control              28 of 30 / 20 of 20  28 of 30 / 19 of 20
+slots run peak                      110                  107 (bound 108)
+cells after synthesis               110,503 (run 4)      110,242
+=================================== ==================== ====================
+
+The figures are the top bench's ``workload`` run, ``make wander``, the command's coverage and
+mutant checks in CI's early run on commit ``43f9565``, ``make slots`` and the flow's synthesis.
+The control draw's survivor on the mended RTL (``open_error`` loaded outside the beat former's
+step) now has a test, a phase of the ``ecc`` run with poisoned values in dense beats that
+straddle word rows, and ``make bench-fails`` shows the run failing on that mutant.
+
+The slots run fell below its bound, because its long dense row can no longer run ahead of the
+beat former. A second phase, which queues gather work around a dense row of two records with R
+held, reached 107 and nothing tried went higher, so ``make slots`` fails and stays listed.
+
+CI's early check of the top
+---------------------------
+
+``make test`` now synthesizes the top in ``build/top-ci`` on a stub of ``svu_chan`` with its RTL's
+ports, writes timing views of the partition's global placement, and runs the command's early
+check on that netlist with those views. Without a Liberty view the check took the partition's
+PHY pins as timed in shift mode (584 inputs without an input delay) and could not tell whether
+an exception matches a path. On a clean clone with an empty HOME, CI took 12 minutes 27 seconds
+on commit ``43f9565``::
+
+    PASS  constrained  19 of 19 items passed, 94 s
+    PASS  exceptions   3 of 3 items passed, 94 s
+    PASS  sdc          30 of 30 items passed, 95 s
+    test: 6 passed, 0 failed
+
+``make early-top-ci-fails`` shows the check failing on a false path to a pin that does not
+exist. The check reads the functional and shift constraints. The flow's constraints and the
+flat files are still read by no CI target.
+
+Partition run 17 on the next machine
+------------------------------------
+
+The build machine was replaced again, so partition run 17 was built once more (``make chan-final
+chan-views``, the flow of commit ``1997bf7``). Its final report reads setup +8.01 ps again, and the
+command's whole run on it (``-j 4``, without ``--record``) ends ``SIGNOFF PASS svu_chan: 28
+passed`` with every figure of ``runs/signoff.csv`` the same.
+
+Top run 9
+---------
+
+Top run 9 is the mended RTL (commit ``5aa6fdf``) on partition run 17's views, with the flow of
+commit ``1997bf7``, the flow of top run 8. Synthesis gives 110,242 cells, and ``make check-top``
+passes on the global placement: 48.2% of the core, 26,231 scan flops in chains of 3,279 and
+3,278.

@@ -11,8 +11,13 @@ project's own Tcl hooks.
 The design is **not signed off**. Release 1.0 is made from the best routed databases, as the
 requirements allow where misses stay listed. The partition on the RTL with clock gates passes
 the command's whole sign-off run (partition run 16, and partition run 17 with its figures
-recorded: SIGNOFF PASS). The top's latest finished build (top run 7, on partition run 17's
-views) was routed clean, and four ECO rounds of threshold swaps alone, with no net routed again,
+recorded: SIGNOFF PASS). The top's RTL changed after its layout: a dense burst now stops reading
+its row one group of lines past the nonzero at which its placement stops, and a gather index
+error now holds past the splitter's cut at 8 beats (commits `52dc900` and `5aa6fdf`). The
+partition's RTL is unchanged. Top run 9, the top of the mended RTL on partition run 17's views
+with the flow of top run 8, is being laid out (see Open), so every layout figure of the top
+below comes from a database of the RTL before the mends. The top's latest finished build (top
+run 7, on partition run 17's views) was routed clean, and four ECO rounds of threshold swaps alone, with no net routed again,
 met its setup and hold at the top level. On the fourth round's database the command's whole run
 (`--record`) meets setup and hold in both modes at every corner, the clock-pin slew at TT (C4)
 and every layout, power and electrical limit; what it still reports open are the two `tool:`
@@ -21,10 +26,8 @@ ports that it reads as unbuffered), so its verdict is SIGNOFF OPEN, not PASS. Th
 timing through both levels still fails: in shift the partitions' flops are clocked 125 to 135 ps
 after the top's at SS, and their eight chain heads miss hold by up to 85.4 ps, which the
 partition's func-mode timing view hides from the top-level run. Top run 8, with a flow that aims
-the partitions' scan clock at their own scan-entry lead, has reached global route; the build
-machine was replaced during its detailed route, and both levels were built again to the same
-figures (partition run 17 signed off again, top run 8 to global route). Its detailed route,
-final stage, ECO round and sign-off are listed under Open below.
+the partitions' scan clock at their own scan-entry lead, reached global route on the RTL before
+the mends, and its flow now builds top run 9.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
@@ -52,7 +55,13 @@ After the build machine was replaced, partition run 17 was built again from the 
 `1997bf7` (unchanged since) and the command's whole run on it, without `--record`, gave SIGNOFF
 PASS with every recorded figure the same; top run 8 was built again to global route with the
 same figures as before (`runs/closure_pass.rst`, Both levels built again on a replaced machine).
-Top run 7's databases were not built again, so its figures stand as recorded.
+Top run 7's databases were not built again, so its figures stand as recorded. Top runs 3 to 8
+are all of the RTL before the view's two mends. On the next replaced machine partition run 17
+was built once more (the same flow, final setup +8.01 ps again) and the command's whole run on
+it, without `--record`, gave SIGNOFF PASS with the same figures; top run 9 is the mended RTL
+(commit `5aa6fdf`) on it with the flow of commit `1997bf7`
+(`runs/view_mend_pass.rst`). The bench, coverage, mutant, wander, four-state and size figures
+below are of the mended RTL where the row says so.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
@@ -65,16 +74,16 @@ Top run 7's databases were not built again, so its figures stand as recorded.
 | static IR drop | 1% partition, 2% top | 0.36% (run 17; run 16: 0.34%) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 17 sign-off, top run 7 sign-off (fourth ECO round) |
 | DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 7 sign-off (fourth ECO round) |
 | clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its first ECO round; the check passes again on the fourth |
-| dense throughput | <= 2.0 cycles a beat | | 1.061 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
-| gather throughput | <= 12.0 cycles a beat | | 6.07 | top bench `+test=workload`, gated RTL, top run 7 sign-off |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the RTL and on the netlists of top run 7 (fourth ECO round) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
+| dense throughput | <= 2.0 cycles a beat | | 1.061 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
+| gather throughput | <= 12.0 cycles a beat | | 6.07 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the mended RTL, and on the netlists of top run 7 (fourth ECO round, RTL before the mends) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 7 (fourth ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
-| coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.34% | sign-off coverage, gated RTL |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw (top run 7 sign-off), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`) | sign-off mutants, gated RTL |
+| coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.36% | sign-off coverage, mended RTL (commit `43f9565`) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 19 default draw on the mended RTL (commit `43f9565`; 28 / 20 on top run 7's RTL), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`, RTL before the mends) | sign-off mutants |
 | scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its fourth ECO round |
-| four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, gated RTL |
+| four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, mended RTL |
 | power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7's fourth ECO round |
-| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,489 synthesized on the gated RTL (the command's figure on top run 7; the flow's synthesis of top run 4 counted 110,503; 152,056 before the gates) | flow synthesis, partition run 16; top run 7 sign-off |
+| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,242 synthesized on the mended RTL (the flow's synthesis of top run 9; 110,489 on the RTL before the mends, the command's figure on top run 7; 152,056 before the gates) | flow synthesis, partition run 16 and top run 9 |
 | utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.97% (placed at 48%; run 6: 54.3%) | `make signoff-scripts` on partition run 17 and top run 7 after its fourth ECO round |
 | die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 7 |
 
