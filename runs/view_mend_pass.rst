@@ -60,16 +60,18 @@ gather, cycles a beat               6.070                6.070
 wander latency, core cycles         7                    7
 elastic buffer peak                 6                    6
 coverage, lines / branches          99.90% / 99.34%      99.90% / 99.36%
-mutants, all / control              28 of 30 / 20 of 20  28 of 30 / 19 of 20
+mutants, all / control              28 of 30 / 20 of 20  28 of 30 / 20 of 20
 slots run peak                      110                  107 (bound 108)
 cells after synthesis               110,503 (run 4)      110,242
 =================================== ==================== ====================
 
 The figures are the top bench's ``workload`` run, ``make wander``, the command's coverage and
-mutant checks in CI's early run on commit ``43f9565``, ``make slots`` and the flow's synthesis.
-The control draw's survivor on the mended RTL (``open_error`` loaded outside the beat former's
-step) now has a test, a phase of the ``ecc`` run with poisoned values in dense beats that
-straddle word rows, and ``make bench-fails`` shows the run failing on that mutant.
+mutant checks (``--only lock,design,bench,coverage,mutants``) on commit ``49dbfc9``, ``make
+slots`` and the flow's synthesis. On commit ``43f9565`` the control draw kept one survivor on the
+mended RTL (``open_error`` loaded outside the beat former's step, 19 of 20). It now has a test, a
+phase of the ``ecc`` run with poisoned values in dense beats that straddle word rows, the draw
+catches 20 of 20, and ``make bench-fails`` shows the run failing on that mutant. The twelve runs
+take 54 s.
 
 The slots run fell below its bound, because its long dense row can no longer run ahead of the
 beat former. A second phase, which queues gather work around a dense row of two records with R

@@ -78,9 +78,9 @@ below are of the mended RTL where the row says so.
 | gather throughput | <= 12.0 cycles a beat | | 6.07 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
 | beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the mended RTL, and on the netlists of top run 7 (fourth ECO round, RTL before the mends) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
 | elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 7 (fourth ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
-| coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.36% | sign-off coverage, mended RTL (commit `43f9565`) |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 19 default draw on the mended RTL (commit `43f9565`; 28 / 20 on top run 7's RTL), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`, RTL before the mends) | sign-off mutants |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,270 and 3,269 flops and 8 through the partitions | `make scan-sim` on partition run 17 and top run 7 after its fourth ECO round |
+| coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.36% | sign-off coverage, mended RTL (commits `43f9565` and `49dbfc9`) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw on the mended RTL with the bench of commit `49dbfc9` (28 / 20 on top run 7's RTL), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`, RTL before the mends) | sign-off mutants |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,279 and 3,278 flops and 8 through the partitions (top run 9's placement, mended RTL; 3,270 and 3,269 on top run 7) | `make scan-sim` on partition run 17 and top run 9's placement |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, mended RTL |
 | power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7's fourth ECO round |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,242 synthesized on the mended RTL (the flow's synthesis of top run 9; 110,489 on the RTL before the mends, the command's figure on top run 7; 152,056 before the gates) | flow synthesis, partition run 16 and top run 9 |
@@ -207,7 +207,7 @@ Open (each with its figure in `signoff/pending` or its record):
   buffer (763 on top run 7), tried again on run 6's ECO database, also with the command's
   version 1.6d, with the same result; the project's own check (`port_buffers`) stands in and
   passes (764 partition ports, none unbuffered);
-- the top bench's eleven runs at 42 s against the command's guidance of 40 s;
+- the top bench's twelve runs at 54 s against the command's guidance of 40 s (commit `49dbfc9`);
 - mutant survivors without a test, judged unobservable at the ports (`runs/closure_pass.rst`):
   the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's draw 2 rows 6 to 10, and the
   top default draw's two (the reset value of `free_valid` in `u_view.u_idx_reader.u_stream`, and
