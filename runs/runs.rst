@@ -70,6 +70,9 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run8``        svu_top  clock tree   -2.0     -0.002   -30.2 SS  n/a      n/a        not read
 ``top_run8``        svu_top  global route +9.7     0        +4.0 FF   0        n/a        not read
 ``top_run8``        svu_top  flat probe   +8.0     0        -4.1 FF   n/a      n/a        not read
+``top_run9``        svu_top  placed       -238     -135.7   n/a       n/a      n/a        not read
+``top_run9``        svu_top  clock tree   +15.7    0        -41.1 FF  n/a      n/a        not read
+``top_run9``        svu_top  global route +3.9     0        +3.3 FF   0        n/a        not read
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

@@ -111,3 +111,45 @@ Top run 9 is the mended RTL (commit ``5aa6fdf``) on partition run 17's views, wi
 commit ``1997bf7``, the flow of top run 8. Synthesis gives 110,242 cells, and ``make check-top``
 passes on the global placement: 48.2% of the core, 26,231 scan flops in chains of 3,279 and
 3,278.
+``make scan-sim`` passes on that placement, with all 16 chains shifting and both resets at random
+in every shift cycle.
+
+The clock tree took 48 minutes, beside a CI run and the command's mutant check. The partitions'
+``scan_clk`` pins stand at 266.2 to 270.8 ps at SS on placement wires, against an aim of 273.3
+to 277.9 ps (run 8: 269.4 to 275.3). The repair at the tree found 10,214 endpoints with hold
+violations and stopped with 3,714 hold buffers at -40.9 ps SS and -41.1 ps FF (run 8: -30.2 and
+-25.1 ps). The worst endpoints are a scan link into ``u_request.u_issue``'s tag free list and
+the SRAMs' write data pins::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 3714 hold buffers.
+    corners: slow setup 15.7 tns 0.0 hold -40.9 hold_tns -100.5
+    corners: fast setup 38.5 tns 0.0 hold -41.1 hold_tns -9693.1
+
+The global route took 54 minutes, 23 of them in the router's extra iterations after it took the
+non-default rule off two of the partitions' feeds (GRT-0273). It ended with no overflow and
+1,196,108 um of wire. Its repair found 1,068 endpoints under the hold margin, stayed at -19.4 ps
+on the same scan link for a while, and met hold with 976 buffers. Setup repair reported misses
+against its 15 ps margin (RSZ-0062), and the stage's report reads setup met::
+
+    [INFO RSZ-0032] Inserted 976 hold buffers.
+    corners: slow setup 3.9 tns 0.0 hold 5.2 hold_tns 0.0
+    corners: fast setup 38.4 tns 0.0 hold 3.3 hold_tns 0.0
+    corners: slow core_clk registers 25525 insertion 504.4 min 471.0 max 556.2 skew 85.2
+
+==================================== ================== ==================
+figure (flow's report, global route) top run 8          top run 9
+==================================== ================== ==================
+setup SS / FF                        +9.7 / +38.4 ps    +3.9 / +38.4 ps
+hold SS / FF                         +7.6 / +4.0 ps     +5.2 / +3.3 ps
+hold buffers at global route         250                976
+core_clk skew SS / FF, registers     81.1 / 70.0 ps     85.2 / 59.2 ps
+overflow                             0                  0
+==================================== ================== ==================
+
+Run 9 needs four times the hold buffers of run 8 at global route, and setup has 5.8 ps less
+margin, on the same flow and partition views. Which paths the extra buffers sit on, and
+whether the mended RTL or a different placement put them there, was not read. With no overflow and setup and hold
+met, run 9 is ready for its detailed route, which, with the final stage, the ECO round and the
+command's whole run, was not started because it could not end within the session. No flat probe
+was run on it. ``doc/images/svu_top_units.png`` is drawn from its global route.

@@ -15,8 +15,8 @@ recorded: SIGNOFF PASS). The top's RTL changed after its layout: a dense burst n
 its row one group of lines past the nonzero at which its placement stops, and a gather index
 error now holds past the splitter's cut at 8 beats (commits `52dc900` and `5aa6fdf`). The
 partition's RTL is unchanged. Top run 9, the top of the mended RTL on partition run 17's views
-with the flow of top run 8, is being laid out (see Open), so every layout figure of the top
-below comes from a database of the RTL before the mends. The top's latest finished build (top
+with the flow of top run 8, has reached global route (see Open), so every routed figure of
+the top below comes from a database of the RTL before the mends. The top's latest finished build (top
 run 7, on partition run 17's views) was routed clean, and four ECO rounds of threshold swaps alone, with no net routed again,
 met its setup and hold at the top level. On the fourth round's database the command's whole run
 (`--record`) meets setup and hold in both modes at every corner, the clock-pin slew at TT (C4)
@@ -31,7 +31,7 @@ the mends, and its flow now builds top run 9.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
-![svu_top, top run 6 at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
+![svu_top, top run 9 (mended RTL) at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
 
 ## Targets and measured results
 
@@ -152,7 +152,26 @@ Closed:
   placement (8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
 - the benches: the top's resets run releases `core_rst_n` late in a core period with the PHY
   busy, which catches write sides that open one cycle early; mutant draws at both levels on the
-  final benches, all within the bars.
+  final benches, all within the bars;
+- the dense walk's stop: a dense burst reads at most one group of four index and four value lines
+  past the group that holds the nonzero at which its placement stops, and no line past its row
+  (Interface manual, Dense mode). The top bench's `stops` run reads 8, 8 and 32 lines of each for
+  one-beat bursts at beats 0, 5 and 100 of a 4,000-nonzero row, where the RTL before the mend read
+  all 250 of each, and `make bench-fails` shows the run failing on a planner that walks the row to
+  its end (`runs/view_mend_pass.rst`);
+- a gather index error holds to the end of the row's part of the burst across the splitter's cut
+  at 8 beats: the `stops` run's 16-beat bursts return 16 SLVERR beats and issue no x read from the
+  poisoned nonzero on (before: OKAY from beat 8, and 36 x reads on the 100-nonzero row), two
+  8-beat bursts to the same row keep their own responses, and `make bench-fails` shows the run
+  failing on an index reader without the carry;
+- CI's early check of the top: `make test` synthesizes the top on a stub of the partition with
+  its RTL's ports and runs the command's early check (`--early`) on that netlist with timing views
+  of the partition's global placement, in both modes; `make early-top-ci-fails` shows it failing
+  on a false path to a pin that does not exist. CI took 12 minutes 27 seconds on a clean clone
+  with an empty HOME (commit `43f9565`);
+- the control draw's survivor on the mended RTL (`open_error` in the beat former loaded outside
+  its step): the `ecc` run now reads dense beats that straddle word rows with poisoned values,
+  and catches it (20 of 20 in the draw, and in `make bench-fails`).
 
 Open (each with its figure in `signoff/pending` or its record):
 - the slots run (`make slots`) peaks at 107 line-buffer slots (highest slot 106), below its
@@ -186,17 +205,23 @@ Open (each with its figure in `signoff/pending` or its record):
   the tree aims the feed at the lead (commit `b6d8923`), and repair after global route gives the
   628 registers behind the partitions' outputs 6 ps more hold uncertainty (commit `1997bf7`)
   (`runs/closure_pass.rst`);
-- top run 8, the flow of commits `b6d8923` and `1997bf7` from the clock tree on: tree and global
-  route done, and done again with the same figures on the replaced machine (no overflow, setup
-  +9.7 ps, hold +4.0 ps FF with the partition-fed margin, 250 hold buffers). Its detailed route
-  (about 2 hours 40 minutes) was not started again, because it could not end within the session;
-  the route, final stage, ECO round, sign-off and flat sessions are the next pass's. A flat probe
-  at its global route, with reference registers chosen by a top-level session of the project's
-  own, reads the chain heads at +73.9 ps SS and +45.4 ps FF and shift hold met, but func/FF hold
-  -4.1 ps on nine paths from `ch2_ctl_tag` and `ch3_ctl_tag` into the partitions' `u_tag_match`
-  registers. That session's shift reference sits at the mean of the top's flops, while on run 7
-  the command's was clocked 86 ps before it, which here would leave the chain heads at about
-  -12 ps SS, so both figures wait for the command's run on the routed database;
+- top run 9, the mended RTL on partition run 17's views with the flow of top run 8 (commits
+  `b6d8923` and `1997bf7` from the clock tree on): global route done with no overflow, setup
+  +3.9 ps SS and +38.4 ps FF, hold +5.2 ps SS and +3.3 ps FF with the partition-fed margin, 976
+  hold buffers, core_clk skew 85.2 ps SS (`runs/view_mend_pass.rst`). Its detailed route (about
+  2 hours 40 minutes), final stage, ECO round, the command's whole run with `--record`, the flat
+  sessions, views, pin order, routed picture and `make wander-netlist` are the next pass's, so
+  the top is not signed off on the mended RTL, and the two `tool:` rows could not be tried again
+  on a database of it. The fix of the flat chain-head misses rides in this flow and is judged
+  only on the routed database: a flat probe of run 8 at global route, with reference registers
+  chosen by a top-level session of the project's own, read the chain heads at +73.9 ps SS and
+  +45.4 ps FF, but func/FF hold -4.1 ps on nine paths from `ch2_ctl_tag` and `ch3_ctl_tag` into
+  the partitions' `u_tag_match` registers, and with the command's shift reference as on run 7
+  (86 ps before that mean) the chain heads would stand near -12 ps SS. No flat probe was run on
+  run 9;
+- CI's early check reads the top's functional and shift constraints; its flow constraints
+  (`svu_top.flow.sdc`) and the flat files are read by no CI target, only by the layout stages
+  and the flat sessions;
 - the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
   and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
   slew limit is judged by the command's clocks check alone;
@@ -247,7 +272,9 @@ a clean checkout was not run, and the figures come from the stage runs named abo
 | `svu_chan` | partition run 16, flow of commit `605e558` | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks |
 | `svu_top` | top run 6 after its ECO round, flow of commit `d19d6b4` | SIGNOFF FAIL: 23 passed; slack and exceptions failed only on the stale rows for them in `signoff/pending`, since removed; open: rtl, macros, clocks, electrical | SIGNOFF FAIL: 26 passed; failed: rtl, macros, clocks, electrical, the four checks with open items, which the release bars fail; slack and exceptions pass |
 
-The hand-off views come from `make views` on those databases (`build/views/files.txt` names each
+Release 1.0's RTL holds both faults of the view that were mended later (a dense burst read its
+whole row, and a gather index error stopped at the cut at 8 beats), so its views describe a
+top that behaves so. The hand-off views come from `make views` on those databases (`build/views/files.txt` names each
 file and the hash of the database that it came from). Every item still open is listed under
 Open above, with its figure and cause.
 
