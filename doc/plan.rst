@@ -562,7 +562,6 @@ group                                         module               bits         
 ``u_rows`` entries, 4                         ``svu_beat_former``  27 each         core_clk ``push &``
                                                                                             ``(write_ptr == i)``
 ``u_beats`` entries, 2                        ``svu_beat_former``  258 each        core_clk the same
-``u_records`` entries, 8                      ``svu_beat_former``  4 each          core_clk the same
 ``next_*``                                    ``svu_beat_former``  49              core_clk ``row_pop``
 ``open_first_beat`` to ``open_num_cols``      ``svu_beat_former``  48              core_clk ``next_take``
 compare stage                                 ``svu_beat_former``  543             core_clk ``compare_load``
@@ -623,6 +622,7 @@ FIFO pointers and counts                                      5 bits and fewer e
 ``open_lanes``, ``open_error``                                9 bits
 assembly flags and ``segment_ptr``                            4 bits and fewer (``svu_beat_former``)
 ``record_taken``, ``record_done``, ``record_stopped``         4 bits and fewer (``svu_beat_former``)
+``u_records`` entries (``svu_beat_former``)                   4 bits an entry
 synchronizers                                                 load every cycle: no enable
 ============================================================= ===========================================
 
