@@ -73,6 +73,9 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run9``        svu_top  placed       -238     -135.7   n/a       n/a      n/a        not read
 ``top_run9``        svu_top  clock tree   +15.7    0        -41.1 FF  n/a      n/a        not read
 ``top_run9``        svu_top  global route +3.9     0        +3.3 FF   0        n/a        not read
+``top_run9``        svu_top  detailed     n/a      n/a      n/a       0        0 (router) not read
+``top_run9``        svu_top  final        -12.8    -0.043   -11.7 FF  0        0 (router) 20,120
+``top_run9``        svu_top  ECO, swaps   +10.3    0        -3.2 FF   0        0 (router) 20,120
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

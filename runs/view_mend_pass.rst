@@ -150,6 +150,78 @@ overflow                             0                  0
 Run 9 needs four times the hold buffers of run 8 at global route, and setup has 5.8 ps less
 margin, on the same flow and partition views. Which paths the extra buffers sit on, and
 whether the mended RTL or a different placement put them there, was not read. With no overflow and setup and hold
-met, run 9 is ready for its detailed route, which, with the final stage, the ECO round and the
-command's whole run, was not started because it could not end within the session. No flat probe
-was run on it. ``doc/images/svu_top_units.png`` is drawn from its global route.
+met, run 9 went on to its detailed route (below). No flat probe was run at global route.
+``doc/images/svu_top_units.png`` is drawn from its global route.
+Top run 9, detailed route and final stage
+-----------------------------------------
+
+``make top-route`` routed run 9's global route in detail at the pinned twelve threads, alone on
+the machine with the 16 GiB swap file on. The router ended clean after its stubborn tiles' pass
+(pass 7), in 2 h 53 min, with 963,138 um of wire and 1,393,581 vias:
+
+========== ================ ============ ============ ================
+pass       violations after elapsed      CPU time     peak memory
+========== ================ ============ ============ ================
+0          45,576           32 minutes   5 h 43 min   46,037 MB
+1          7,237            45 minutes   8 h 1 min    47,806 MB
+2          5,311            35 minutes   5 h 48 min   47,806 MB
+3          280              22 minutes   3 h 22 min   47,806 MB
+4          54               7 minutes    30 min       47,806 MB
+5          20               10 minutes   12 min       47,806 MB
+6          20               7 minutes    8 min        47,806 MB
+7          0                15 minutes   2 h 46 min   47,806 MB
+========== ================ ============ ============ ================
+
+The peak, 47,806 MB, is run 7's within 100 MB; C6 stays unmet.
+
+The final stage (``make top-final``, 15 minutes) extracted the routed top and timed it on
+partition run 17's views::
+
+    corners: slow setup -12.8 tns -43.0 hold -1.2 hold_tns -1.8
+    corners: fast setup 38.6 tns 0.0 hold -11.7 hold_tns -789.8
+    corners: slow core_clk registers 25525 insertion 473.0 min 432.2 max 535.5 skew 103.3
+    corners: fast core_clk registers 25525 insertion 296.5 min 271.6 max 340.5 skew 68.9
+
+Setup misses at SS by 12.8 ps, and hold by 11.7 ps at FF on far more endpoints than run 7's
+final stage (TNS -789.8 ps against -44.6 ps). The skew over the top's registers at SS grew from
+85.2 ps at global route to 103.3 ps (run 7's final stage: 85.7 ps). A session of the project's
+own on this database, outside the flow, listed each register's mean core_clk arrival at SS: 97
+of 25,525 stand at 520 ps or later, almost all in the tag table's gated entry groups
+(``u_request.u_tag_table.g_bank[3].entries[136]`` to ``[152]`` at 533.6 to 535.5 ps, bank 2
+entries 119 to 135 and bank 0 entries 510 to 526 at 522 to 531 ps), and the earliest are
+``u_axi.slot_data`` at 436 ps and one ``u_view.u_view_out`` flop at 432.2 ps. The remaining
+25,428 registers span 432 to 520 ps. Why routing put about 18 ps on those branches was not read.
+
+Top run 9, ECO round
+--------------------
+
+The ECO stage (``make top-eco``, 56 minutes, the stage of commit ``f9ee3e0``, as in top run 7's fourth
+round) read the final database with its extraction and stayed off the router.
+It made 722 threshold swaps (173 cells to SL, 547 to R, 2 to L) and routed no net again; every
+signal net kept its wire::
+
+    eco: before: setup -12.8 ps (TNS -43.0 ps), hold -11.7 ps, 0 slew violations
+    eco: threshold swaps: setup 10.3 ps (TNS 0.0 ps), hold -11.7 ps, 0 slew violations
+    eco: hold round 1: 1736 endpoints under 10 ps, 39 cells and 463 launching flops one flavour slower
+    eco: hold round 4: 613 endpoints under 10 ps, 0 cells and 1 launching flops one flavour slower
+    eco: flavour swaps: setup 10.3 ps (TNS 0.0 ps), hold -11.5 ps, 0 slew violations
+    eco: capture branches: setup 10.3 ps (TNS 0.0 ps), hold -8.1 ps, 0 slew violations
+    eco: below the gates: setup 10.3 ps (TNS 0.0 ps), hold -3.2 ps, 0 slew violations
+    eco: 0 nets to route again, 0 of them from the router's violations
+    eco: every signal net has its wire
+
+The capture-branch step kept 5 of its branch changes and the step below the gates 45 of 49, all
+on ``u_reasm``'s arrival stages, whose flops capture the partitions' ``ret_data`` pins, and on
+one request-queue entry. The stage's report on the ECO database, in the flow's constraints with
+``scan_en`` free::
+
+    corners: slow setup 10.3 tns 0.0 hold 11.6 hold_tns 0.0
+    corners: fast setup 38.6 tns 0.0 hold -3.2 hold_tns -12.2
+    corners: slow core_clk registers 25525 insertion 472.6 min 432.2 max 535.5 skew 103.3
+
+The misses left at FF are eight ``ret_data`` paths of partition 2 into
+``u_reasm.g_channel[2].u_stage.arrival_data`` (worst -2.45 ps at ``arrival_data[115]``), and two
+scan links (``arrival_data[50]/SI`` at -3.17 ps, ``u_request.u_tag_table.g_bank[0].entries[263]/SI``
+at -2.09 ps). The ECO changed no clock buffer on the tag table's branches, so the skew stays at
+103.3 ps.
+

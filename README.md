@@ -30,7 +30,7 @@ the partitions' scan clock at their own scan-entry lead, reached global route on
 the mends, and its flow now builds top run 9.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
-![svu_top routed, top run 7 after its fourth ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
+![svu_top routed, top run 9 (mended RTL) after its ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
 ![svu_top, top run 9 (mended RTL) at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
 
 ## Targets and measured results
