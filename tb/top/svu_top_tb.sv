@@ -552,8 +552,13 @@ module svu_top_tb;
       release_time += (entry.ready_cycle - cycle) * period_ps;
     end
     for (int b = 0; b < 4; b++) begin
-      // a beat with forced flips carries them in place of a random uncorrectable pattern
-      flips = forced_flips.exists({entry.line, 2'(b)}) ? forced_flips[{entry.line, 2'(b)}] : '0;
+      // a beat with forced flips carries them in place of a random uncorrectable pattern. Associative arrays
+      // are read only inside an if on exists(): read in an arm of a conditional, a missing key was added with
+      // a random value under Verilator's random initialization, and every beat got random flips
+      flips = '0;
+      if (forced_flips.exists({entry.line, 2'(b)})) begin
+        flips = forced_flips[{entry.line, 2'(b)}];
+      end
       beat = make_beat(c, data[128*b +: 128], poison[b] && flips == '0, correctable[b], flips);
       if (b > 0 && gap_percent > 0 && step_rng.chance(gap_percent)) begin
         release_time += period_ps * longint'(step_rng.range(1, 2));
@@ -823,7 +828,11 @@ module svu_top_tb;
       tags_out_peak[c] = tags_out[c];
     end
     last_request_cycle[c] = cycle;
-    line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
+    if (line_reads.exists(line)) begin
+      line_reads[line]++;
+    end else begin
+      line_reads[line] = 1;
+    end
     entry.tag = tag;
     entry.line = line;
     entry.accept_cycle = cycle;
@@ -3330,6 +3339,7 @@ module svu_top_tb;
       logic [27:0] line;
       int allowed [logic [27:0]];
       int unsigned excess;
+      int unsigned allowed_here;
       longint low;
       longint high;
       fail_label = $sformatf("gather cut: %s: ", name);
@@ -3352,21 +3362,35 @@ module svu_top_tb;
       // one x read for each nonzero ahead of the cut, none for the cut or later
       for (logic [31:0] k = start; k < cut; k++) begin
         line = memory.element_line(m.x_base, memory.read_element(m.idx_base, k));
-        allowed[line] = allowed.exists(line) ? allowed[line] + 1 : 1;
+        if (allowed.exists(line)) begin
+          allowed[line]++;
+        end else begin
+          allowed[line] = 1;
+        end
       end
       excess = 0;
       foreach (line_reads[x_line]) begin
-        if (28'(x_line - m.x_base) < 28'h1_0000 && line_reads[x_line] > (allowed.exists(x_line) ? allowed[x_line] : 0)) begin
-          excess += line_reads[x_line] - (allowed.exists(x_line) ? allowed[x_line] : 0);
+        allowed_here = 0;
+        if (allowed.exists(x_line)) begin
+          allowed_here = allowed[x_line];
+        end
+        if (28'(x_line - m.x_base) < 28'h1_0000 && line_reads[x_line] > allowed_here) begin
+          excess += line_reads[x_line] - allowed_here;
         end
       end
       low = -1;
       high = -1;
       for (logic [31:0] k = cut; k < stop; k++) begin
         line = memory.element_line(m.x_base, memory.read_element(m.idx_base, k));
-        if (line_reads.exists(line) && line_reads[line] > (allowed.exists(line) ? allowed[line] : 0)) begin
-          low = (low < 0) ? longint'(k) : low;
-          high = longint'(k);
+        allowed_here = 0;
+        if (allowed.exists(line)) begin
+          allowed_here = allowed[line];
+        end
+        if (line_reads.exists(line)) begin
+          if (line_reads[line] > allowed_here) begin
+            low = (low < 0) ? longint'(k) : low;
+            high = longint'(k);
+          end
         end
       end
       progress($sformatf("gather cut: %s: responses %s (S SLVERR, O OKAY), %0d x reads, %s", name, response_text(read),
