@@ -76,6 +76,7 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run9``        svu_top  detailed     n/a      n/a      n/a       0        0 (router) not read
 ``top_run9``        svu_top  final        -12.8    -0.043   -11.7 FF  0        0 (router) 20,120
 ``top_run9``        svu_top  ECO, swaps   +10.3    0        -3.2 FF   0        0 (router) 20,120
+``top_run9``        svu_top  sign-off     +10.3    0        -2.1 FF   0        pass       19,851
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:

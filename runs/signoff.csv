@@ -22,16 +22,16 @@ svu_top,bench_gather64_cycles_per_beat,11.244
 svu_top,bench_gather_cycles_per_beat,6.07
 svu_top,bench_gathermix_cycles_per_beat,8.289
 svu_top,bench_wander_eb_peak,6
-svu_top,cell_area_um2,19989.3
+svu_top,cell_area_um2,19851.2
 svu_top,core_area_um2,76924.8
 svu_top,die_area_um2,78168.3
-svu_top,excepted_endpoints,11058
+svu_top,excepted_endpoints,11096
 svu_top,exceptions,15
-svu_top,hold_slack_ns,0.00299
+svu_top,hold_slack_ns,-0.002089
 svu_top,max_delays_ns,10.937
 svu_top,period_ns,0.937
-svu_top,power_mw,130.619
-svu_top,setup_slack_ns,0.010163
-svu_top,synth_cells,110489
-svu_top,timed_endpoints,110200
-svu_top,wire_length_um,982273
+svu_top,power_mw,130.545
+svu_top,setup_slack_ns,0.010271
+svu_top,synth_cells,110228
+svu_top,timed_endpoints,110500
+svu_top,wire_length_um,963139

@@ -225,3 +225,82 @@ scan links (``arrival_data[50]/SI`` at -3.17 ps, ``u_request.u_tag_table.g_bank[
 at -2.09 ps). The ECO changed no clock buffer on the tag table's branches, so the skew stays at
 103.3 ps.
 
+Top run 9, sign-off
+-------------------
+
+The command's whole run on run 9's ECO database (``signoff run signoff/svu_top.toml --record
+-j 10``, 48 minutes, at commit ``e6a9317``, with ``make pictures``, ``make pin-order``, ``make
+views``, ``make scan-sim`` and ``make wander-netlist`` beside it) ended::
+
+    FAIL  slack        41 of 42 items passed, 577 s
+            fail hold/shift/FF: -0.002089 ns (at least 0), u_regs.prdata[2]$_SDFF_PP0_/QN to u_request.u_tag_table.g_bank[0].entries[263]$_DFF_P_/SI; 1 of 54490 endpoints miss, by 0.002089 ns in all
+    FAIL  gatesim      0 of 24 items passed, 1022 s
+    OPEN  electrical   12 of 13 items passed, 569 s
+    OPEN  rtl          5 of 6 items passed, 2905 s
+    SIGNOFF FAIL svu_top (not signed off): 25 passed; failed: gatesim, slack; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: clocks (13 of 13), macros, routing, parasitics, LVS, DRC on the
+deck's sample of 163 of 814 windows, grid, IR (1.50% on VSS, 1.03% on VDD), power (130.5 mW),
+mutants (2 of 2) and the rest. Setup is +10.3 ps, met in both modes at every corner, and the
+recorded figures (``runs/signoff.csv``) give 19,851 um2 of cells, 963,139 um of wire and
+110,228 synthesized cells. The open items are the two ``tool:`` rows: the partition ports that
+the command reads as unbuffered (764 listed), and the RTL comparison, which in the whole run now
+fails 1,379 of 26,345 registers and lists 47 RTL registers with no partner.
+
+The one hold miss is a scan link with no logic but two hold buffers: ``u_regs.prdata[2]`` is
+clocked from the APB branch (``u_regs.u_data_gate``, the ``scan_clk`` path through the APB
+root's 14 delay buffers), the tag table entry from the core root, and the launching flop and
+both hold buffers are already at the slowest flavour (R). The ECO stage's capture steps take
+only paths from a port or a partition pin, so none of its steps could reach this link; it is a
+pending row with that cause.
+
+Every gate-level simulation failed from the first AR, on the flow's synthesized netlist and on
+the final one alike, with every seed and with all flops at one: the beats came back SLVERR, or
+OKAY with zero data. The top bench's RTL runs, built the same way, failed alike once started with
+``+verilator+rand+reset+2``, on the mended RTL and with the mends taken out again (the index
+reader's carry forced to 0, and the planner's first-chunk flag as before), and passed on the same
+RTL with the bench of commit ``4ca10a5``. The bench of commit ``504b6bc`` (the gather cut
+case) read its table of forced bit flips as ``forced_flips.exists(key) ? forced_flips[key] :
+'0``; under random initialization every beat then carried random flips, which fits a read of a
+missing key that adds the key with a random value, though Verilator's code for it was not read.
+Commit ``6ec3503`` reads every associative array of the bench only inside an ``if`` on
+``exists()``; the twelve runs then pass on the RTL with random seeds 1 and 2 and without random
+initialization. With all flops at one, six of the twelve RTL runs stop at 10 ns on the
+assertion ``send_head`` of ``svu_stage``, on the RTL before the mends too; a gate-level run has
+no assertion, and this was not looked into further.
+
+Flat timing through both levels
+-------------------------------
+
+``make signoff-scripts`` at commit ``e6a9317`` on run 9's ECO database with partition run 17
+(the flat shift constraints of commit ``6e86d90``)::
+
+    FAIL timing: setup_wns 8.0 ps at func/SS u_chan0/g_lane[1].u_write.u_read_sync.meta[1]$_SDFF_PP0_/D, limit 0 ps; setup_tns 0.0 ps at func/SS, limit 0 ps; hold_wns -2.1 ps at shift/FF u_request.u_tag_table.g_bank[0].entries[263]$_DFF_P_/SI, limit 0 ps (2 over); hold_tns -7.7 ps at func/FF, limit 0 ps (2 over)
+    FAIL core_clock: insertion 576.2 ps at func/SS u_request.u_tag_table.g_bank[3].entries[136]$_DFF_P_/CLK, limit 600 ps; skew 109.1 ps at func/SS u_view.u_view_out.beat_data[97]$_SDFF_PN0_/CLK, limit 100 ps
+    PASS read_clock: insertion 334.6 ps at func/SS u_chan0/lane0, limit 350 ps; skew 15.9 ps at func/FF u_chan0/lane1, limit 80 ps
+    PASS gray_skew: spread 22.5 ps at func/SS u_chan0/lane1/u_read_sync, limit 250 ps
+    PASS slvt_share: share 8.3 % at svu_chan 1061/12774, limit 35 %
+    PASS utilization: utilization 51.8 % at svu_top core, limit 52 %
+    PASS port_buffers: partition_ports 764 ports at svu_top; unbuffered 0 ports at svu_top, limit 0 ports
+
+=============== ======================= ======================= ========================
+mode / corner   setup                   hold                    run 7, fourth ECO round
+=============== ======================= ======================= ========================
+func/SS         +8.0 ps                 +16.1 ps                setup +8.0 ps
+func/FF         +29.1 ps                -1.6 ps, TNS -7.7 ps    hold -2.9 ps
+shift/SS        met                     +13.9 ps                hold -85.4 ps
+shift/FF        met                     -2.1 ps, one endpoint   hold -40.5 ps
+=============== ======================= ======================= ========================
+
+The partitions' chain heads meet shift hold now: the flow of top run 8 aims the partitions'
+``scan_clk`` at their scan-entry lead, and run 9 is its first routed result. The func/FF misses
+are partition 2's ``ret_data`` pins into ``u_reasm.g_channel[2].u_stage.arrival_data`` (worst
+``[43]``), which the top-level run passes through the partition's view; the flow's report with
+its 6 ps margin for those registers reads them at -2.45 ps. The top's SLVT share is 4.0% (5,217
+of 131,226 cells). The skew miss comes from the tag table's gated groups read in the final
+stage's section above. ``make wander-netlist`` on run 9's and partition run 17's netlists reads
+7 cycles of latency at most and an elastic-buffer peak of 6; ``make scan-sim`` on run 9's ECO
+database passes all 16 chains (3,279 and 3,278 flops on the top's own); ``make pin-order`` left
+``doc/pin_order.rst`` unchanged; ``make views`` wrote both levels' views from run 9's ECO
+database and partition run 17.
+
