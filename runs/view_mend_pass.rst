@@ -245,7 +245,10 @@ mutants (2 of 2) and the rest. Setup is +10.3 ps, met in both modes at every cor
 recorded figures (``runs/signoff.csv``) give 19,851 um2 of cells, 963,139 um of wire and
 110,228 synthesized cells. The open items are the two ``tool:`` rows: the partition ports that
 the command reads as unbuffered (764 listed), and the RTL comparison, which in the whole run now
-fails 1,379 of 26,345 registers and lists 47 RTL registers with no partner.
+fails 1,379 of 26,345 registers and lists 47 RTL registers with no partner. The same check
+alone (``signoff run signoff/svu_top.toml --only rtl`` with its own ``--out``, ``-j 4``) on the
+same database passes 7 of 7 items in 850 s, with 7 of 81,486 compare points resting on 20,000
+random cycles, as on top run 7.
 
 The one hold miss is a scan link with no logic but two hold buffers: ``u_regs.prdata[2]`` is
 clocked from the APB branch (``u_regs.u_data_gate``, the ``scan_clk`` path through the APB
@@ -265,7 +268,9 @@ case) read its table of forced bit flips as ``forced_flips.exists(key) ? forced_
 missing key that adds the key with a random value, though Verilator's code for it was not read.
 Commit ``6ec3503`` reads every associative array of the bench only inside an ``if`` on
 ``exists()``; the twelve runs then pass on the RTL with random seeds 1 and 2 and without random
-initialization. With all flops at one, six of the twelve RTL runs stop at 10 ns on the
+initialization. The command's gate-level check alone (``--only gatesim``, its own ``--out``,
+``-j 4``) on run 9's ECO database with that bench then passes 24 of 24 items in 1,590 s, on the
+synthesized and the final netlist, every seed and all flops at one. With all flops at one, six of the twelve RTL runs stop at 10 ns on the
 assertion ``send_head`` of ``svu_stage``, on the RTL before the mends too; a gate-level run has
 no assertion, and this was not looked into further.
 

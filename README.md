@@ -11,23 +11,19 @@ project's own Tcl hooks.
 The design is **not signed off**. Release 1.0 is made from the best routed databases, as the
 requirements allow where misses stay listed. The partition on the RTL with clock gates passes
 the command's whole sign-off run (partition run 16, and partition run 17 with its figures
-recorded: SIGNOFF PASS). The top's RTL changed after its layout: a dense burst now stops reading
-its row one group of lines past the nonzero at which its placement stops, and a gather index
-error now holds past the splitter's cut at 8 beats (commits `52dc900` and `5aa6fdf`). The
-partition's RTL is unchanged. Top run 9, the top of the mended RTL on partition run 17's views
-with the flow of top run 8, has reached global route (see Open), so every routed figure of
-the top below comes from a database of the RTL before the mends. The top's latest finished build (top
-run 7, on partition run 17's views) was routed clean, and four ECO rounds of threshold swaps alone, with no net routed again,
-met its setup and hold at the top level. On the fourth round's database the command's whole run
-(`--record`) meets setup and hold in both modes at every corner, the clock-pin slew at TT (C4)
-and every layout, power and electrical limit; what it still reports open are the two `tool:`
-rows in `signoff/pending` (the RTL comparison, which passes when run alone, and the partition
-ports that it reads as unbuffered), so its verdict is SIGNOFF OPEN, not PASS. The project's flat
-timing through both levels still fails: in shift the partitions' flops are clocked 125 to 135 ps
-after the top's at SS, and their eight chain heads miss hold by up to 85.4 ps, which the
-partition's func-mode timing view hides from the top-level run. Top run 8, with a flow that aims
-the partitions' scan clock at their own scan-entry lead, reached global route on the RTL before
-the mends, and its flow now builds top run 9.
+recorded: SIGNOFF PASS). The top's RTL changed after release 1.0: a dense burst now stops
+reading its row one group of lines past the nonzero at which its placement stops, and a gather
+index error now holds past the splitter's cut at 8 beats (commits `52dc900` and `5aa6fdf`); the
+partition's RTL is unchanged. Top run 9 is that RTL on partition run 17's views, routed clean,
+with one ECO round of threshold swaps alone that kept every wire. The command's whole run on it
+(`--record`) meets setup in both modes at every corner (+10.3 ps), every layout, power and clock
+limit, and every hold check but one: a scan link into the tag table misses shift hold at FF by
+2.1 ps, so its verdict is SIGNOFF FAIL. Its gate-level simulation failed too, on a fault of the
+top bench that commit `6ec3503` mends, after which the check alone passes (see Open); its other
+open items are the two `tool:` rows in `signoff/pending`. The project's flat timing through both levels now meets shift hold at the
+partitions' chain heads, which missed by up to 85.4 ps on top run 7, and still misses func/FF
+hold by 1.6 ps on partition 2's return data, the same scan link, and the core_clk skew limit
+(109.1 ps against 100 ps).
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
 ![svu_top routed, top run 9 (mended RTL) after its ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
@@ -59,33 +55,37 @@ Top run 7's databases were not built again, so its figures stand as recorded. To
 are all of the RTL before the view's two mends. On the next replaced machine partition run 17
 was built once more (the same flow, final setup +8.01 ps again) and the command's whole run on
 it, without `--record`, gave SIGNOFF PASS with the same figures; top run 9 is the mended RTL
-(commit `5aa6fdf`) on it with the flow of commit `1997bf7`
-(`runs/view_mend_pass.rst`). The bench, coverage, mutant, wander, four-state and size figures
-below are of the mended RTL where the row says so.
+(commit `5aa6fdf`) on it with the flow of commit `1997bf7`, which its route, final stage and
+ECO round (the stage of commit `f9ee3e0`) ran unchanged. Its sign-off figures come from the
+command's whole run on its ECO database at commit `e6a9317` (`--record`, in `runs/signoff.csv`),
+and its flat figures from `make signoff-scripts` at the same commit on that database with
+partition run 17 (`runs/view_mend_pass.rst`). The top column gives run 9's figure where it has
+one; the rows that still name top run 7 have no run 9 figure. The bench, coverage, mutant,
+wander, four-state and size figures below are of the mended RTL where the row says so.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 7 after its fourth ECO round: +10.2 ps, met in both modes at every corner (run 6: +10.0 ps) | partition run 17 sign-off, top run 7 sign-off |
-| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 7 after its fourth ECO round: +3.0 ps, met in both modes at SS and FF (first round: -4.3 ps on 21 endpoints, second -0.26 ps and third -0.15 ps on one; run 6: +0.5 ps); flat through both levels: **-2.9 ps** func/FF and **-85.4 ps** shift/SS (**-40.5 ps** FF), under Open | partition run 17 sign-off, top run 7 sign-off, `make signoff-scripts` |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 237.2 ps / 34.6 ps at SS (run 17; run 16: 235.2 / 33.0 ps) | run 7 after its fourth ECO round, flat: 568.6 ps / 95.2 ps at SS (first round: 568.6 / 92.1 ps; run 6: 585.9 ps / 124.4 ps) | `make signoff-scripts` on top run 7 after its fourth ECO round with partition run 17 |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 7 after its fourth ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps | partition run 16 (flow), `make signoff-scripts` |
-| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 7 after its fourth ECO round with partition run 17 |
-| SLVT share of cells | <= 35% | 8.3% (run 17) | 3.8% (5,051 of 133,323; 3.7% after the first round) | `make signoff-scripts`, partition run 17, top run 7 after its fourth ECO round |
-| static IR drop | 1% partition, 2% top | 0.36% (run 17; run 16: 0.34%) | 1.57% (VSS; VDD 1.48%), the SRAMs' power from their typical views | partition run 17 sign-off, top run 7 sign-off (fourth ECO round) |
-| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 7 sign-off (fourth ECO round) |
-| clock-pin slew at TT | <= 60 ps | passes | 59.8 ps, no pin of 26,162 over, in both modes (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 7 after its first ECO round; the check passes again on the fourth |
+| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 9 after its ECO round: +10.3 ps, met in both modes at every corner (run 7: +10.2 ps); flat through both levels +8.0 ps func/SS | partition run 17 sign-off, top run 9 sign-off, `make signoff-scripts` |
+| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 9 after its ECO round: **-2.1 ps** shift/FF on one scan link, every other hold check met (run 7 after four ECO rounds: +3.0 ps); flat through both levels: **-1.6 ps** func/FF, **-2.1 ps** shift/FF, shift/SS +13.9 ps (run 7: -2.9 ps func/FF, -85.4 ps shift/SS at the chain heads), under Open | partition run 17 sign-off, top run 9 sign-off, `make signoff-scripts` |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 237.2 ps / 34.6 ps at SS (run 17; run 16: 235.2 / 33.0 ps) | run 9 after its ECO round, flat: 576.2 ps / **109.1 ps** at SS (run 7 after its fourth ECO round: 568.6 / 95.2 ps), under Open | `make signoff-scripts` on top run 9 after its ECO round with partition run 17 |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 9 after its ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps (as on run 7) | partition run 16 (flow), `make signoff-scripts` |
+| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 9 after its ECO round with partition run 17 |
+| SLVT share of cells | <= 35% | 8.3% (run 17) | 4.0% (5,217 of 131,226; run 7: 3.8%) | `make signoff-scripts`, partition run 17, top run 9 after its ECO round |
+| static IR drop | 1% partition, 2% top | 0.36% (run 17; run 16: 0.34%) | 1.50% (VSS; VDD 1.03%), the SRAMs' power from their typical views | partition run 17 sign-off, top run 9 sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 9 sign-off |
+| clock-pin slew at TT | <= 60 ps | passes | the clocks check passes on run 9 (13 of 13 items); on run 7 it read 59.8 ps at most, no pin of 26,162 over (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 9; figure of top run 7 after its first ECO round |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
 | gather throughput | <= 12.0 cycles a beat | | 6.07 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the mended RTL, and on the netlists of top run 7 (fourth ECO round, RTL before the mends) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
-| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 7 (fourth ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the mended RTL and on the netlists of top run 9 (after its ECO round) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 9 (after its ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.36% | sign-off coverage, mended RTL (commits `43f9565` and `49dbfc9`) |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw on the mended RTL with the bench of commit `49dbfc9` (28 / 20 on top run 7's RTL), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`, RTL before the mends) | sign-off mutants |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,279 and 3,278 flops and 8 through the partitions (top run 9's placement, mended RTL; 3,270 and 3,269 on top run 7) | `make scan-sim` on partition run 17 and top run 9's placement |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,279 and 3,278 flops and 8 through the partitions (top run 9 after its ECO round, mended RTL; 3,270 and 3,269 on top run 7) | `make scan-sim` on partition run 17 and top run 9's ECO database |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, mended RTL |
-| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 7's fourth ECO round |
-| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,242 synthesized on the mended RTL (the flow's synthesis of top run 9; 110,489 on the RTL before the mends, the command's figure on top run 7; 152,056 before the gates) | flow synthesis, partition run 16 and top run 9 |
-| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.97% (placed at 48%; run 6: 54.3%) | `make signoff-scripts` on partition run 17 and top run 7 after its fourth ECO round |
-| die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 7 |
+| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.5 mW (run 7: 130.6 mW; 185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 9 |
+| cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,228 synthesized on the mended RTL, the command's figure on top run 9 (110,242 in the flow's synthesis; 110,489 on the RTL before the mends; 152,056 before the gates) | flow synthesis, partition run 16, top run 9 sign-off |
+| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.8% (placed at 48.2%; run 7: 51.97%) | `make signoff-scripts` on partition run 17 and top run 9 after its ECO round |
+| die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 9 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
 former, tag table, staging and queues are flops, 26,162 of them. The clock gates took out the
@@ -103,48 +103,42 @@ Closed:
 - the lane delay ahead of the lane's test multiplexer, on `rd_clk` only, and the lane target of
   300 ps set from the functional window alone; no shift-only hold buffer is left on a PHY input,
   and the latest lane arrival is 291.5 ps before derate in partition run 16 and 334.6 ps derated
-  flat through top run 7 with partition run 17, within the 335 ps asked (C2);
+  flat through top run 9 with partition run 17 (as through top run 7), within the 335 ps asked
+  (C2);
 - the partition on the new RTL, signed off by the command's whole run and its release run
   (partition run 16), and partition run 17 (chains by clock net, outline from the final area,
   57.2% of its core with 513 hold buffers) signed off with its figures recorded (SIGNOFF PASS);
-- the top's clock-pin slew at TT (C4): top run 7 feeds the SRAM clock buffers from trunks of
+- the top's clock-pin slew at TT (C4): the tree feeds the SRAM clock buffers from trunks of
   their own and splits the leaves that the tree builder spread over small gated groups into runs
-  of at most 30 um; the command's clocks check reads 59.8 ps at most, no pin over 60 ps in
-  either mode (run 6: 188.8 ps on 41 pins);
-- hold at the top (C3) as the command reads it: every hold check met in both modes at SS and FF
-  on top run 7's fourth ECO round, and setup at +10.2 ps (the flat misses at the partitions'
-  chain heads and on one partition-fed path stay open, below). The ECO stage mends hold by threshold flavours
-  alone, with no net routed again: data-path cells one flavour slower, a launching flop one
-  flavour slower where its path has no slower cell left, and for a path from a port or a
-  partition pin the capturing flop's clock one step earlier (the gated branch's own delay
-  buffers, then the tree buffers below the gate and the gate), each swap kept only where the
-  moved flops keep a 40 ps setup floor and at least 5 ps of output hold; over the four rounds
-  the worst hold went from -4.3 ps on 21 endpoints to -0.26 and -0.15 ps on one and then to met
-  (`runs/closure_pass.rst`);
-- core_clk flat through both levels: 568.6 ps insertion and 95.2 ps skew at SS on top run 7's
-  fourth ECO round (run 6: 585.9 ps and 124.4 ps);
-- the top's utilization (C5): 51.97% of its core on top run 7's final database (placed at 48%;
-  run 6: 54.3%), die 216.05 x 361.80 um within the ceiling;
-- the top's slew limits and its floorplan on the routed partition's abstract: both checks pass
-  on top run 7 (run 6 had 35 to 65 pins over the slew limit on one net, and 12 differences in
-  the partition's implant obstructions);
-- the top's detailed route: run 7 routed clean at a pinned twelve threads in 2 hours 36 minutes
-  (run 6: 3 hours 27 minutes), and every net keeps its wire after each of its four ECO rounds,
-  which the command's routing, parasitics and LVS checks confirm on the fourth (C7);
+  of at most 30 um; the command's clocks check passes on top run 9 (13 of 13 items), and on top
+  run 7 it read 59.8 ps at most, no pin over 60 ps in either mode (run 6: 188.8 ps on 41 pins);
+- the partitions' chain heads in shift, flat through both levels: top run 9, on the flow of top
+  run 8 that aims the partitions' scan clock at their scan-entry lead, meets shift hold at SS
+  (+13.9 ps at the worst endpoint) and at FF everywhere but on one scan link of the top's own
+  (below), where top run 7 missed by 85.4 ps at SS and 40.5 ps at FF at the chain heads;
+- setup at the top: +10.3 ps on top run 9 after its ECO round, met in both modes at every corner
+  in the command's run, and +8.0 ps flat through both levels (func/SS);
+- the top's utilization (C5): 51.8% of its core on top run 9's ECO database (placed at 48.2%;
+  run 7: 51.97%, run 6: 54.3%), die 216.05 x 361.80 um within the ceiling;
+- the top's slew limits and its floorplan on the routed partition's abstract: the command's
+  electrical slew items and its macros check pass on top run 9 (run 6 had 35 to 65 pins over the
+  slew limit on one net, and 12 differences in the partition's implant obstructions);
+- the top's detailed route: run 9 routed clean at a pinned twelve threads in 2 hours 53 minutes
+  (run 7: 2 hours 36 minutes, run 6: 3 hours 27 minutes), and its ECO round of 722 threshold
+  swaps kept every wire, which the command's routing, parasitics and LVS checks confirm (C7);
 - the shift exceptions on the PHY ports stand in the flat constraints alone, since the
   partition's timing view has no shift arc from those pins; beside them the flat shift
   constraints take out the hold checks through the partitions' functional pins (controller
   inputs, request, return and status ports), whose paths end at D pins and gate enables that a
   shift never uses, with `make scan-sim` driving every data input at random in every shift cycle
   (before: -119.9 ps at SS from `ch*_ctl_tag` into the partitions' `post_tag` flops);
-- the hand-off: `make views` (both levels, with `files.txt`) and `doc/pin_order.rst` made again
-  on partition run 17 and top run 7's fourth ECO round, the integration notes
-  (`doc/integration.rst`, brought to partition run 17 and top run 7's fourth ECO round) with a
-  table of every exception and its reason, the wander run with
-  every beat's latency on the RTL and on the netlists of release 1.0 and of top run 7 with
-  partition run 17, the latter again on its fourth ECO round (7 core cycles at most, 30,736 beats,
-  elastic-buffer peak 6), and the scan shift simulation through all 16 chains on both (again on
-  the fourth round: 8 own chains of 3,270 and 3,269 flops and 8 through the partitions);
+- the hand-off: `make views` (both levels, with `files.txt`) and `doc/pin_order.rst` (unchanged)
+  made again on partition run 17 and top run 9 after its ECO round, the integration notes
+  (`doc/integration.rst`, of partition run 17 and top run 7's fourth ECO round) with a table of
+  every exception and its reason, the wander run with every beat's latency on the RTL and on the
+  netlists of top run 9 with partition run 17 (7 core cycles at most, 30,736 beats,
+  elastic-buffer peak 6), and the scan shift simulation through all 16 chains on top run 9's ECO
+  database (8 own chains of 3,279 and 3,278 flops and 8 through the partitions);
 - the shift-mode exceptions on the resets (`core_rst_n`, `apb_rst_n`: one scan period and no hold
   check): in test mode the resets reach only the D side of the flops, which a shift does not use,
   and `make scan-sim` now drives both at random in every shift cycle; every chain passes so, on
@@ -182,57 +176,58 @@ Open (each with its figure in `signoff/pending` or its record):
   17 jobs, the line streams, which read part of the dense row's 16 lines ahead and free their
   slots, and the gather output reader's read-ahead bound that phase; no other mix of gather
   reads, dense rows and controller latencies that was tried went higher;
-- the command's RTL comparison on top run 7 (a `tool:` row): in the whole run it lists the 33
-  merged twins under `[[retimed]]` as RTL registers with no partner and fails 1,520 to 1,523 registers,
-  as on run 6 before the entry was made, while the same check alone (`--only rtl`) on the same
-  database and configuration passes (7 of 7 items on the first round, and 7 of 7 with version 1.6d on
-  the second and on the fourth; 7 of 81,261 compare points on random
-  cycles, `runs/rtl_compare.rst`); tried again
-  in the whole runs on the second and fourth rounds with the same result; the check alone stands
-  in, and the whole run's equiv check (final netlist against the synthesized one) passes;
-- flat timing through both levels on top run 7's fourth ECO round with partition run 17, the
-  port budgets referred to the register that the command's top-level session chose, with the
-  flat shift constraints of commit `6e86d90`: setup met in every mode and corner (func/SS
-  +8.0 ps); shift hold -85.4 ps at SS and -40.5 ps at FF at the partitions' eight chain heads
-  (`scan_in[8]` to `scan_in[15]` into the lanes' first flops), and func/FF hold -2.9 ps on one
-  endpoint (`u_chan1`'s `untagged` flop into `u_core_regs.untagged_pulse[1]`, +3.0 ps at the
-  top through the partition's view). In shift the partitions' flops take `scan_clk` 125 to 135 ps
-  after the top's mean at SS: the top's tree brought their `scan_clk` pins to their `core_clk`
-  pins' arrival, and inside the partition the scan clock's way into the root multiplexer is
-  112 ps longer. The partition's view is written in func mode, with no shift arc, so the
-  top-level run cannot see these misses. Threshold swaps on the routed databases of both levels
-  left -11.0 ps at SS and -19.1 ps at FF in a flat trial, so the fix is in the flow of top run 8:
-  the tree aims the feed at the lead (commit `b6d8923`), and repair after global route gives the
-  628 registers behind the partitions' outputs 6 ps more hold uncertainty (commit `1997bf7`)
-  (`runs/closure_pass.rst`);
-- top run 9, the mended RTL on partition run 17's views with the flow of top run 8 (commits
-  `b6d8923` and `1997bf7` from the clock tree on): global route done with no overflow, setup
-  +3.9 ps SS and +38.4 ps FF, hold +5.2 ps SS and +3.3 ps FF with the partition-fed margin, 976
-  hold buffers, core_clk skew 85.2 ps SS (`runs/view_mend_pass.rst`). Its detailed route (about
-  2 hours 40 minutes), final stage, ECO round, the command's whole run with `--record`, the flat
-  sessions, views, pin order, routed picture and `make wander-netlist` are the next pass's, so
-  the top is not signed off on the mended RTL, and the two `tool:` rows could not be tried again
-  on a database of it. The fix of the flat chain-head misses rides in this flow and is judged
-  only on the routed database: a flat probe of run 8 at global route, with reference registers
-  chosen by a top-level session of the project's own, read the chain heads at +73.9 ps SS and
-  +45.4 ps FF, but func/FF hold -4.1 ps on nine paths from `ch2_ctl_tag` and `ch3_ctl_tag` into
-  the partitions' `u_tag_match` registers, and with the command's shift reference as on run 7
-  (86 ps before that mean) the chain heads would stand near -12 ps SS. No flat probe was run on
-  run 9;
+- the command's RTL comparison (a `tool:` row): in the whole run on top run 9 it fails 1,379 of
+  26,345 registers and lists 47 RTL registers with no partner, as the whole runs on top run 7
+  failed 1,520 to 1,523 with the 33 merged twins under `[[retimed]]` listed without partner,
+  while the same check alone (`--only rtl`) on the same database and configuration passes (7 of
+  7 items on top run 9, 7 of 81,486 compare points on random cycles; 7 of 7 on top run 7's first,
+  second and fourth rounds, `runs/rtl_compare.rst`); the check alone stands in, and the whole run's equiv check
+  (final netlist against the synthesized one) passes;
+- hold at the top (C3) on top run 9 after its ECO round: the command's run misses shift hold at
+  FF by 2.1 ps on one endpoint, the scan link from `u_regs.prdata[2]` to
+  `u_request.u_tag_table.g_bank[0].entries[263]/SI`, and meets every other hold check (a pending
+  row). The ECO stage mends hold by threshold flavours alone, with no net routed again: data-path
+  cells one flavour slower, a launching flop one flavour slower where its path has no slower cell
+  left, and for a path from a port or a partition pin the capturing flop's clock one step earlier
+  (the gated branch's own delay buffers, then the tree buffers below the gate and the gate), each
+  swap kept only where the moved flops keep a 40 ps setup floor and at least 5 ps of output hold.
+  On this link the launching flop and its two hold buffers are already at the slowest flavour and
+  the capture steps do not take scan links, so it needs one more hold buffer, which needs the
+  router, or a capture step for scan links. Top run 7 met every hold check after four rounds of
+  the same stage (`runs/closure_pass.rst`);
+- flat timing through both levels on top run 9 after its ECO round with partition run 17 (the
+  port budgets referred to the register that the command's top-level session chose, the flat
+  shift constraints of commit `6e86d90`): func/FF hold -1.6 ps, TNS -7.7 ps, on partition 2's
+  `ret_data` paths into `u_reasm.g_channel[2].u_stage.arrival_data` (the flow's report with its
+  6 ps margin reads -2.45 ps there, the command's top-level run through the partition's view
+  passes them), and shift/FF -2.1 ps on the scan link above; the core_clk skew is 109.1 ps at SS
+  against 100 ps (insertion 576.2 ps): the tag table's gated entry groups (bank 3 entries 136 to
+  152, bank 2 entries 119 to 135, bank 0 entries 510 to 526) stand 18 ps later after routing than
+  at global route, and no step of the ECO stage moves a clock for skew
+  (`runs/view_mend_pass.rst`);
+- the command's gate-level simulation (`gatesim`) failed all 24 items in the whole run on top run
+  9: the top bench read an associative array in an arm of a conditional, which under Verilator's
+  random initialization added entries with random values, so every beat got random bit flips and
+  every run failed from its first AR, on the RTL too once it starts from random values. Commit
+  `6ec3503` mends the bench, and the check alone (`--only gatesim`) then passes 24 of 24 items
+  on both netlists of top run 9. It stays open here until a whole run reads it;
+- the integration notes (`doc/integration.rst`) still give the figures of top run 7 after its
+  fourth ECO round, not those of top run 9;
 - CI's early check reads the top's functional and shift constraints; its flow constraints
   (`svu_top.flow.sdc`) and the flat files are read by no CI target, only by the layout stages
   and the flat sessions;
 - the project's own clock-slew script (`clock_slew` in `make signoff-scripts`) measures nothing
   and says SKIP, since the constraints set no clock-path limit for it to read; the clock-pin
   slew limit is judged by the command's clocks check alone;
-- the router's peak (C6): 47,706 MB at twelve threads on top run 7, 0.6 GiB free against the
-  6 GiB asked, after three attempts (thread count, two C library arenas, a lower placement
+- the router's peak (C6): 47,806 MB at twelve threads on top run 9 (47,706 MB on top run 7),
+  under 1 GiB free against the 6 GiB asked, after three attempts (thread count, two C library arenas, a lower placement
   density); the route finishes only with a 16 GiB swap file on the machine;
 - the `tool:` row for the partition ports that the command reads as meeting logic with no
-  buffer (763 on top run 7), tried again on run 6's ECO database, also with the command's
-  version 1.6d, with the same result; the project's own check (`port_buffers`) stands in and
-  passes (764 partition ports, none unbuffered);
-- the top bench's twelve runs at 54 s against the command's guidance of 40 s (commit `49dbfc9`);
+  buffer (764 in the whole run on top run 9, 763 on top run 7), tried again on run 6's ECO
+  database, also with the command's version 1.6d, with the same result; the project's own check
+  (`port_buffers`) stands in and passes on top run 9 (764 partition ports, none unbuffered);
+- the top bench's twelve runs take 63 s in the command's run on top run 9 (54 s at commit
+  `49dbfc9`) against its guidance of 40 s;
 - mutant survivors without a test, judged unobservable at the ports (`runs/closure_pass.rst`):
   the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's draw 2 rows 6 to 10, and the
   top default draw's two (the reset value of `free_valid` in `u_view.u_idx_reader.u_stream`, and
