@@ -162,7 +162,8 @@ Closed:
   its RTL's ports and runs the command's early check (`--early`) on that netlist with timing views
   of the partition's global placement, in both modes; `make early-top-ci-fails` shows it failing
   on a false path to a pin that does not exist. CI took 12 minutes 27 seconds on a clean clone
-  with an empty HOME (commit `43f9565`);
+  with an empty HOME (commit `43f9565`), and 16 minutes 51 seconds on commit `39e6d8f`, with two
+  runs of the command on the same machine beside it;
 - the control draw's survivor on the mended RTL (`open_error` in the beat former loaded outside
   its step): the `ecc` run now reads dense beats that straddle word rows with poisoned values,
   and catches it (20 of 20 in the draw, and in `make bench-fails`).
@@ -213,6 +214,10 @@ Open (each with its figure in `signoff/pending` or its record):
   on both netlists of top run 9. It stays open here until a whole run reads it;
 - the integration notes (`doc/integration.rst`) still give the figures of top run 7 after its
   fourth ECO round, not those of top run 9;
+- started with every flop at one (`+verilator+rand+reset+1`), six of the top bench's twelve RTL
+  runs stop at 10 ns on the assertion `send_head` of `svu_stage`, on the RTL before the mends as
+  well; the gate-level runs have no assertion and pass so. Why the assertion is not held off
+  until the reset takes effect was not looked into;
 - CI's early check reads the top's functional and shift constraints; its flow constraints
   (`svu_top.flow.sdc`) and the flat files are read by no CI target, only by the layout stages
   and the flat sessions;
