@@ -190,7 +190,8 @@ of 25,525 stand at 520 ps or later, almost all in the tag table's gated entry gr
 (``u_request.u_tag_table.g_bank[3].entries[136]`` to ``[152]`` at 533.6 to 535.5 ps, bank 2
 entries 119 to 135 and bank 0 entries 510 to 526 at 522 to 531 ps), and the earliest are
 ``u_axi.slot_data`` at 436 ps and one ``u_view.u_view_out`` flop at 432.2 ps. The remaining
-25,428 registers span 432 to 520 ps. Why routing put about 18 ps on those branches was not read.
+25,428 registers span 432 to 520 ps. Why the skew grew in routing, and whether those groups
+were as late at global route, was not read.
 
 Top run 9, ECO round
 --------------------

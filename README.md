@@ -181,9 +181,9 @@ Open (each with its figure in `signoff/pending` or its record):
   26,345 registers and lists 47 RTL registers with no partner, as the whole runs on top run 7
   failed 1,520 to 1,523 with the 33 merged twins under `[[retimed]]` listed without partner,
   while the same check alone (`--only rtl`) on the same database and configuration passes (7 of
-  7 items on top run 9, 7 of 81,486 compare points on random cycles; 7 of 7 on top run 7's first,
-  second and fourth rounds, `runs/rtl_compare.rst`); the check alone stands in, and the whole run's equiv check
-  (final netlist against the synthesized one) passes;
+  7 items on top run 9, 7 of 81,486 compare points on random cycles; 7 of 7 on top run 7's
+  first, second and fourth rounds, `runs/rtl_compare.rst`); the check alone stands in, and the
+  whole run's equiv check (final netlist against the synthesized one) passes;
 - hold at the top (C3) on top run 9 after its ECO round: the command's run misses shift hold at
   FF by 2.1 ps on one endpoint, the scan link from `u_regs.prdata[2]` to
   `u_request.u_tag_table.g_bank[0].entries[263]/SI`, and meets every other hold check (a pending
@@ -202,14 +202,16 @@ Open (each with its figure in `signoff/pending` or its record):
   `ret_data` paths into `u_reasm.g_channel[2].u_stage.arrival_data` (the flow's report with its
   6 ps margin reads -2.45 ps there, the command's top-level run through the partition's view
   passes them), and shift/FF -2.1 ps on the scan link above; the core_clk skew is 109.1 ps at SS
-  against 100 ps (insertion 576.2 ps): the tag table's gated entry groups (bank 3 entries 136 to
-  152, bank 2 entries 119 to 135, bank 0 entries 510 to 526) stand 18 ps later after routing than
-  at global route, and no step of the ECO stage moves a clock for skew
+  against 100 ps (insertion 576.2 ps): the skew over the top's registers grew from 85.2 ps at
+  global route to 103.3 ps after routing, the latest registers being the tag table's gated entry
+  groups (bank 3 entries 136 to 152, bank 2 entries 119 to 135, bank 0 entries 510 to 526), and
+  no step of the ECO stage moves a clock for skew; why routing made them later was not read
   (`runs/view_mend_pass.rst`);
 - the command's gate-level simulation (`gatesim`) failed all 24 items in the whole run on top run
-  9: the top bench read an associative array in an arm of a conditional, which under Verilator's
-  random initialization added entries with random values, so every beat got random bit flips and
-  every run failed from its first AR, on the RTL too once it starts from random values. Commit
+  9: the top bench read an associative array of forced bit flips in an arm of a conditional, and
+  under Verilator's random initialization every beat then got random flips, so every run failed
+  from its first AR, on the RTL too once it starts from random values (a read of a missing key
+  that adds it with a random value fits; Verilator's code was not read). Commit
   `6ec3503` mends the bench, and the check alone (`--only gatesim`) then passes 24 of 24 items
   on both netlists of top run 9. It stays open here until a whole run reads it;
 - the integration notes (`doc/integration.rst`) still give the figures of top run 7 after its
