@@ -34,13 +34,24 @@ each of them, as described under Floorplan.
 The third open item in ``signoff/pending`` is flat timing through both levels, on top run 7
 after its fourth ECO round with partition run 17. In shift, hold misses at the partitions' eight
 chain heads, by up to 85.4 ps at SS and 40.5 ps at FF, and in functional mode hold misses by
-2.9 ps at FF on one path from a partition into the top. Both are described under Test mode. The
-next top build (run 8) has a flow that addresses both: its tree aims the partitions' ``scan_clk``
-feed at the arrival at their ``core_clk`` pins less the partitions' own scan-entry lead of 112 ps
-at SS (commit ``b6d8923``), and its repair at global route gives the registers behind the
-partitions' outputs 6 ps more hold uncertainty (commit ``1997bf7``). Its clock tree and global
-route are done (no overflow, setup +9.7 ps, hold +4.0 ps at FF in the flow's report) and its
-detailed route is under way, so the figures below stay those of run 7.
+2.9 ps at FF on one path from a partition into the top. Both are described under Test mode.
+
+Top run 9 is the latest build: the top's RTL after the view's two mends (a dense burst stops
+reading its row past the nonzero at which its placement stops, and a gather index error holds
+past the splitter's cut at 8 beats; the partition's RTL and ports are unchanged), on partition
+run 17's views, with the flow that aims the partitions' ``scan_clk`` feed at their scan-entry
+lead (commit ``b6d8923``) and gives the registers behind the partitions' outputs 6 ps more hold
+uncertainty at global route (commit ``1997bf7``). It is routed, has had one ECO round, and is
+described in Runs, View mend pass. The command's whole run on it ended SIGNOFF FAIL: setup met
+in both modes at every corner (+10.3 ps), hold/shift/FF missed by 2.1 ps on one scan link of the
+top's own (``u_regs.prdata[2]`` to ``u_request.u_tag_table.g_bank[0].entries[263]``), and the
+gate-level simulation failed on a fault of the top bench that was mended after the run (the
+check alone then passed); the two ``tool:`` rows stand as above. Flat through both levels it
+meets shift hold at the partitions' chain heads (+13.9 ps at SS), and misses func/FF hold by
+1.6 ps on partition 2's ``ret_data`` paths and the core_clk skew limit (109.1 ps at SS against
+100 ps). Its pin placement is that of run 7 (``doc/pin_order.rst`` came out unchanged), and its
+die, core and floorplan are the same. The figures below stay those of top run 7 and have not
+been brought to run 9; the README gives run 9's figures against each target.
 
 Floorplan
 ---------

@@ -214,8 +214,8 @@ Open (each with its figure in `signoff/pending` or its record):
   that adds it with a random value fits; Verilator's code was not read). Commit
   `6ec3503` mends the bench, and the check alone (`--only gatesim`) then passes 24 of 24 items
   on both netlists of top run 9. It stays open here until a whole run reads it;
-- the integration notes (`doc/integration.rst`) still give the figures of top run 7 after its
-  fourth ECO round, not those of top run 9;
+- the integration notes (`doc/integration.rst`) name top run 9 and its verdict, but their tables
+  still give the figures of top run 7 after its fourth ECO round;
 - started with every flop at one (`+verilator+rand+reset+1`), six of the top bench's twelve RTL
   runs stop at 10 ns on the assertion `send_head` of `svu_stage`, on the RTL before the mends as
   well; the gate-level runs have no assertion and pass so. Why the assertion is not held off
