@@ -162,8 +162,8 @@ Closed:
   its RTL's ports and runs the command's early check (`--early`) on that netlist with timing views
   of the partition's global placement, in both modes; `make early-top-ci-fails` shows it failing
   on a false path to a pin that does not exist. CI took 12 minutes 27 seconds on a clean clone
-  with an empty HOME (commit `43f9565`), and 16 minutes 51 seconds on commit `39e6d8f`, with two
-  runs of the command on the same machine beside it;
+  with an empty HOME (commit `43f9565`), 16 minutes 51 seconds on commit `39e6d8f`, with two runs
+  of the command on the same machine beside it, and 13 minutes 2 seconds on commit `2e8eff2`;
 - the control draw's survivor on the mended RTL (`open_error` in the beat former loaded outside
   its step): the `ecc` run now reads dense beats that straddle word rows with poisoned values,
   and catches it (20 of 20 in the draw, and in `make bench-fails`).
