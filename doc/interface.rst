@@ -166,6 +166,10 @@ row ``r >= num_rows``                                   OKAY, zero (per row of t
 a row pointer from a pointer line with a poisoned beat  SLVERR (per row of the burst)
 ======================================================= =================================
 
+In gather mode each 8 beats of a row's part of a burst read the row's pointer line again.
+Where only an earlier read of the line saw the error, the later beats read their index lines
+and are either OKAY with their data, or SLVERR with no x read.
+
 Responses come in the order in which their AR was accepted, with ``rid = arid``, no
 interleaving, and ``rlast`` on beat ``arlen``. Accepted ARs do not wait on each other's
 regions: an AR is handled when all ARs before it have been.
