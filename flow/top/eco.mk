@@ -15,6 +15,9 @@ export SVU_ECO_HOLD_SETUP_FLOOR = 40
 # in sign-off), since each faster buffer above it would have left 8.3 to 8.7 ps at the 136 flops' outputs, paths
 # between the top's own registers on which the flow and sign-off agree within a picosecond
 export SVU_ECO_HOLD_OUTPUT_FLOOR = 5
+# core_clk skew at the slow corner, with the derates, among the top's own sinks: 8 ps under the specification's
+# 100 ps for the swaps' change of pin loads, which the final extraction reads
+export SVU_ECO_SKEW = 92
 
 # hand-off views: the typical corner as well
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(CHAN_VIEWS)/svu_chan_typical.lib

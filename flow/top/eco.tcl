@@ -69,12 +69,20 @@ if {!$::env(SVU_ECO_REROUTE)} {
   if {[sta::max_slew_violation_count] > 0} {
     svu_flavour_slew 3
   }
+  if {[info commands ::clock_arrival::edges] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  svu_flavour_skew $::env(SVU_ECO_SKEW) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR)
+  eco_figures skew
   svu_flavour_hold $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) 4
   eco_figures "flavour swaps"
-  svu_flavour_capture $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR)
+  svu_flavour_capture $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR) 1
   eco_figures "capture branches"
-  svu_flavour_below_gate $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR)
+  svu_flavour_below_gate $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR) 1
   eco_figures "below the gates"
+  svu_flavour_above_gate $::env(SVU_ECO_HOLD_MARGIN) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR) 1
+  eco_figures "above the gates"
+  svu_flavour_skew $::env(SVU_ECO_SKEW) $::env(SVU_ECO_HOLD_SETUP_FLOOR) $::env(SVU_ECO_HOLD_OUTPUT_FLOOR)
   report_checks -path_delay min -digits 1
   report_check_types -max_slew -violators
 }

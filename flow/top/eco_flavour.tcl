@@ -294,21 +294,7 @@ proc svu_branch {clock_pin} {
 
 # the flops under a clock gate, through its branch's buffers
 proc svu_gate_flops {gate} {
-  set flops {}
-  set waiting [get_pins -of_objects [get_cells $gate] -filter "direction == output"]
-  while {[llength $waiting]} {
-    set pin [lindex $waiting 0]
-    set waiting [lrange $waiting 1 end]
-    foreach load [svu_loads_of $pin] {
-      set cell [get_full_name [$load instance]]
-      if {[svu_flavour_register $cell]} {
-        lappend flops $cell
-      } elseif {[regexp {^(BUF|INV)} [lindex [svu_flavour $cell] 0]]} {
-        lappend waiting {*}[get_pins -of_objects [get_cells $cell] -filter "direction == output"]
-      }
-    }
-  }
-  return [lsort -unique $flops]
+  return [lindex [svu_tree_below $gate 0] 0]
 }
 
 # the worst setup slack at a group's data inputs and hold slack at its outputs, in ps
@@ -333,8 +319,11 @@ proc svu_group_slack {flops} {
   return [list $setup $hold]
 }
 
-# the hold paths under the margin whose data start at a port or at a partition's pin, as {capture endpoint drivers}
-proc svu_capture_records {margin_ps} {
+# the hold paths under the margin whose data start at a port or at a partition's pin, as {capture endpoint drivers}.
+# With links set, also the paths from a register that still miss hold after the launching steps, such as a scan link
+# whose launching flop and hold buffers are at the slowest flavour (top run 9: u_regs.prdata[2] into the tag
+# table's entries[263], -2.1 ps in shift at FF, where the tag table's branch takes scan_clk 84 ps after the APB one)
+proc svu_capture_records {margin_ps {links 0}} {
   set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack]
   # read the paths before any query. A path's pins begin with its launching clock's tree, so the start that counts
@@ -359,7 +348,7 @@ proc svu_capture_records {margin_ps} {
         }
       }
     }
-    if {$kind eq "register" || $kind eq ""} {
+    if {$kind eq "" || ($kind eq "register" && !($links && [$end slack] < 0))} {
       continue
     }
     set capture [get_full_name [[lindex $pins end] instance]]
@@ -368,8 +357,28 @@ proc svu_capture_records {margin_ps} {
   return $records
 }
 
-proc svu_flavour_capture {margin_ps min_setup_ps output_floor_ps} {
-  set records [svu_capture_records $margin_ps]
+# each cell one flavour faster where it has one, as {cell old_master} pairs for taking back
+proc svu_swap_faster {cells placed} {
+  set swapped {}
+  foreach cell $cells {
+    set master [svu_flavour_step $cell 1 $placed]
+    if {$master ne ""} {
+      lappend swapped [list $cell [get_property [get_cells $cell] ref_name]]
+      svu_swap $cell $master
+    }
+  }
+  return $swapped
+}
+
+proc svu_take_back {swapped} {
+  foreach swap $swapped {
+    svu_swap {*}$swap
+  }
+  sta::find_timing_cmd 1
+}
+
+proc svu_flavour_capture {margin_ps min_setup_ps output_floor_ps {links 0}} {
+  set records [svu_capture_records $margin_ps $links]
   set done {}
   set kept 0
   foreach record $records {
@@ -391,14 +400,7 @@ proc svu_flavour_capture {margin_ps min_setup_ps output_floor_ps} {
     set flops [svu_gate_flops $gate]
     lassign [svu_group_slack $flops] setup_before hold_before
     set end_before [get_property [get_pins $end_pin] slack_min]
-    set swapped {}
-    foreach cell $chain {
-      set master [svu_flavour_step $cell 1]
-      if {$master ne ""} {
-        lappend swapped [list $cell [get_property [get_cells $cell] ref_name]]
-        svu_swap $cell $master
-      }
-    }
+    set swapped [svu_swap_faster $chain 0]
     if {[llength $swapped] == 0} {
       continue
     }
@@ -407,10 +409,7 @@ proc svu_flavour_capture {margin_ps min_setup_ps output_floor_ps} {
     set end_after [get_property [get_pins $end_pin] slack_min]
     set floor [expr {min($hold_before, $output_floor_ps)}]
     if {$setup_after < $min_setup_ps || $hold_after < $floor || $end_after <= $end_before} {
-      foreach swap $swapped {
-        svu_swap {*}$swap
-      }
-      sta::find_timing_cmd 1
+      svu_take_back $swapped
       set verdict "taken back"
     } else {
       incr kept [llength $swapped]
@@ -471,8 +470,8 @@ proc svu_gate_slack {gate} {
   return [list $setup $hold]
 }
 
-proc svu_flavour_below_gate {margin_ps min_setup_ps output_floor_ps} {
-  set records [svu_capture_records $margin_ps]
+proc svu_flavour_below_gate {margin_ps min_setup_ps output_floor_ps {links 0}} {
+  set records [svu_capture_records $margin_ps $links]
   set tried {}
   set kept 0
   foreach record $records {
@@ -524,6 +523,218 @@ proc svu_flavour_below_gate {margin_ps min_setup_ps output_floor_ps} {
         $cell $old $master [llength $flops] $verdict $end_pin $end_before $end_after $setup_before $setup_after \
         $hold_before $hold_after]
     }
+  }
+  return $kept
+}
+
+# core_clk skew through both levels: the latest gated groups of the top take their branch one flavour faster, until
+# every top flop's late arrival at the slow corner is within skew_ps of the earliest top flop or SRAM clock pin
+# (top run 9: the tag table's groups at up to 576.2 ps against 467.2 ps at u_view_out.beat_data[97], 109.1 ps in
+# the flat session, whose arrivals this session's equal at the top's own sinks). The branch ahead of the gate goes
+# first, then the gate and the buffers below it, and each swap stays under the floors of the capture steps
+proc svu_core_arrival {pin_name} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+  set times [::clock_arrival::edges $vertex rise max]
+  set key [list core_clk slow rise]
+  if {![dict exists $times $key]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $key]]
+}
+
+proc svu_core_sinks {} {
+  set sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {$cell eq $::env(SVU_PARTITION)} {
+      continue
+    }
+    set name [sta::get_full_name $pin]
+    set arrival [svu_core_arrival $name]
+    if {$arrival ne ""} {
+      lappend sinks [list $arrival $name [expr {$cell in {fakeregfile_128x64 fakeram_256x64}}]]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "eco: core_clk reaches no register of the top"
+  }
+  return [lsort -real -index 0 $sinks]
+}
+
+proc svu_flavour_skew {skew_ps min_setup_ps output_floor_ps} {
+  sta::find_timing_cmd 1
+  set sinks [svu_core_sinks]
+  set earliest [lindex $sinks 0 0]
+  set bound [expr {$earliest + $skew_ps}]
+  puts [format "eco: skew: %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s, bound %.1f ps" [llength $sinks] \
+    $earliest [lindex $sinks 0 1] [lindex $sinks end 0] [lindex $sinks end 1] $bound]
+  set tried {}
+  set kept 0
+  foreach sink [lreverse $sinks] {
+    lassign $sink arrival pin memory
+    if {$arrival <= $bound} {
+      break
+    }
+    if {$memory} {
+      continue
+    }
+    set below [svu_clock_path_below_gate $pin]
+    lassign [svu_branch $pin] gate chain
+    if {$gate eq ""} {
+      puts "eco: skew: $pin at [format %.1f $arrival] ps has no gated branch"
+      continue
+    }
+    set flops [svu_gate_flops $gate]
+    # the branch ahead of the gate together, then one cell at a time from the gate down
+    set steps [list $chain]
+    foreach cell [lreverse $below] {
+      lappend steps [list $cell]
+    }
+    foreach cells $steps {
+      set arrival [svu_core_arrival $pin]
+      if {$arrival <= $bound} {
+        break
+      }
+      set group $flops
+      if {[llength $cells] == 1 && [lindex $cells 0] ne $gate} {
+        set group [svu_gate_flops [lindex $cells 0]]
+      }
+      lassign [svu_group_slack $group] setup_before hold_before
+      lassign [svu_gate_slack $gate] gate_setup_before gate_hold_before
+      set fresh {}
+      foreach cell $cells {
+        if {![dict exists $tried $cell]} {
+          dict set tried $cell 1
+          lappend fresh $cell
+        }
+      }
+      set swapped [svu_swap_faster $fresh 1]
+      if {[llength $swapped] == 0} {
+        continue
+      }
+      sta::find_timing_cmd 1
+      lassign [svu_group_slack $group] setup_after hold_after
+      lassign [svu_gate_slack $gate] gate_setup_after gate_hold_after
+      set after [svu_core_arrival $pin]
+      if {$setup_after < min($setup_before, $min_setup_ps) || $hold_after < min($hold_before, $output_floor_ps) ||
+          $gate_setup_after < min($gate_setup_before, $min_setup_ps) ||
+          $gate_hold_after < min($gate_hold_before, $output_floor_ps) || $after >= $arrival} {
+        svu_take_back $swapped
+        set verdict "taken back"
+      } else {
+        incr kept [llength $swapped]
+        set verdict "kept"
+      }
+      puts [format "eco: skew: %s, %d cells one flavour faster (%s), %s; arrival %.1f to %.1f ps, %d flops' setup %.1f to %.1f ps and output hold %.1f to %.1f ps" \
+        $gate [llength $swapped] [lindex $swapped 0 0] $verdict $arrival $after [llength $group] $setup_before $setup_after \
+        $hold_before $hold_after]
+    }
+  }
+  set sinks [svu_core_sinks]
+  puts [format "eco: skew: earliest %.1f ps at %s, latest %.1f ps at %s, %.1f ps" [lindex $sinks 0 0] [lindex $sinks 0 1] \
+    [lindex $sinks end 0] [lindex $sinks end 1] [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]]
+  return $kept
+}
+
+# a third step for capture paths still under output_floor_ps: the shared clock buffer that feeds the capturing
+# gate's branch, one flavour faster, kept under the same floors over every flop and gate below it, and only where no
+# flop below it comes earlier at SS than the top's earliest sink, which sets the skew (top run 9:
+# u_chan2/ret_data[43] into u_reasm's channel 2 arrival_data[43], -1.6 ps at FF in the flat session, with the
+# branch from its gate down at the fastest flavour and the leaf above it, clkbuf_leaf_116_core_clk_root, at
+# 51 ps at FF)
+proc svu_tree_below {cell {through_gates 1}} {
+  set flops {}
+  set gates {}
+  set waiting [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+  while {[llength $waiting]} {
+    set pin [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    foreach load [svu_loads_of $pin] {
+      set name [get_full_name [$load instance]]
+      set base [lindex [svu_flavour $name] 0]
+      if {[svu_flavour_register $name]} {
+        lappend flops $name
+      } elseif {[regexp {^(BUF|INV)} $base] || ($through_gates && [regexp {^ICG} $base])} {
+        if {[regexp {^ICG} $base]} {
+          lappend gates $name
+        }
+        lappend waiting {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      }
+    }
+  }
+  return [list [lsort -unique $flops] [lsort -unique $gates]]
+}
+
+proc svu_flavour_above_gate {margin_ps min_setup_ps output_floor_ps {links 0}} {
+  set records [svu_capture_records $margin_ps $links]
+  set earliest [lindex [svu_core_sinks] 0 0]
+  set tried {}
+  set kept 0
+  foreach record $records {
+    lassign $record capture end_pin drivers
+    if {![svu_flavour_register $capture]} {
+      continue
+    }
+    set end_before [get_property [get_pins $end_pin] slack_min]
+    if {$end_before eq "" || $end_before eq "INF" || $end_before >= $output_floor_ps} {
+      continue
+    }
+    lassign [svu_branch [get_pins -of_objects [get_cells $capture] -filter "lib_pin_name == CLK"]] gate chain
+    if {$gate eq ""} {
+      continue
+    }
+    set top [expr {[llength $chain] ? [lindex $chain end] : $gate}]
+    set input [get_pins -of_objects [get_cells $top] -filter "direction == input && lib_pin_name != ENA && lib_pin_name != SE"]
+    set driver [svu_driver_of $input]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_full_name [$driver instance]]
+    if {[dict exists $tried $cell] || ![regexp {^BUF} [lindex [svu_flavour $cell] 0]]} {
+      continue
+    }
+    dict set tried $cell 1
+    set master [svu_flavour_step $cell 1]
+    if {$master eq ""} {
+      continue
+    }
+    lassign [svu_tree_below $cell] flops gates
+    lassign [svu_group_slack $flops] setup_before hold_before
+    set gate_before [lmap name $gates {svu_gate_slack $name}]
+    set old [get_property [get_cells $cell] ref_name]
+    svu_swap $cell $master
+    sta::find_timing_cmd 1
+    lassign [svu_group_slack $flops] setup_after hold_after
+    set end_after [get_property [get_pins $end_pin] slack_min]
+    set ok [expr {$setup_after >= min($setup_before, $min_setup_ps) && $hold_after >= min($hold_before, $output_floor_ps) &&
+      $end_after > $end_before}]
+    set low 1e9
+    foreach flop $flops {
+      set arrival [svu_core_arrival [get_full_name [get_pins -of_objects [get_cells $flop] -filter "lib_pin_name == CLK"]]]
+      if {$arrival ne "" && $arrival < $low} {
+        set low $arrival
+      }
+    }
+    if {$low < $earliest} {
+      set ok 0
+    }
+    foreach name $gates before $gate_before {
+      lassign $before gate_setup_before gate_hold_before
+      lassign [svu_gate_slack $name] gate_setup_after gate_hold_after
+      if {$gate_setup_after < min($gate_setup_before, $min_setup_ps) || $gate_hold_after < min($gate_hold_before, $output_floor_ps)} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      incr kept
+      set verdict "kept"
+    } else {
+      svu_take_back [list [list $cell $old]]
+      set verdict "taken back"
+    }
+    puts [format "eco: above the gate, %s (%s to %s, %d flops, %d gates): %s; %s hold %.1f to %.1f ps, the flops' setup %.1f to %.1f ps and output hold %.1f to %.1f ps, earliest at SS %.1f ps" \
+      $cell $old $master [llength $flops] [llength $gates] $verdict $end_pin $end_before $end_after $setup_before $setup_after \
+      $hold_before $hold_after $low]
   }
   return $kept
 }
