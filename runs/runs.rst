@@ -77,6 +77,8 @@ run                 level    stage        WNS (ps) TNS (ns) hold (ps) overflow D
 ``top_run9``        svu_top  final        -12.8    -0.043   -11.7 FF  0        0 (router) 20,120
 ``top_run9``        svu_top  ECO, swaps   +10.3    0        -3.2 FF   0        0 (router) 20,120
 ``top_run9``        svu_top  sign-off     +10.3    0        -2.1 FF   0        pass       19,851
+``top_run9b``       svu_top  ECO, swaps   +10.3    0        -0.0 FF   0        0 (router) 20,120
+``top_run9b``       svu_top  sign-off     +10.3    0        +4.0 FF   0        pass       19,851
 =================== ======== ============ ======== ======== ========= ======== ========== ===============
 
 Records:
@@ -106,7 +108,9 @@ Records:
   before routing, and the mutant survivors taken to formal proof.
 * ``view_mend_pass.rst``: the view's two mends (a dense burst's walk ends past its stop, a gather
   index error holds past the cut at 8 beats), the benches on the mended RTL, CI's early check of
-  the top, partition run 17 built on the next machine, and top run 9 on the mended RTL.
+  the top, partition run 17 built on the next machine, and top run 9 on the mended RTL with its
+  two ECO rounds (``top_run9b`` is the second, with the skew step and the capture steps for scan
+  links and shared leaves).
 * ``rtl_compare.rst``: the cause of the top's failing RTL comparison (flops that synthesis
   merged into twins), and the configuration entry under which the check passes on top run 6; on top run 7 the
   whole runs fail it while the check alone passes (the ``tool:`` row).

@@ -27,10 +27,10 @@ svu_top,core_area_um2,76924.8
 svu_top,die_area_um2,78168.3
 svu_top,excepted_endpoints,11096
 svu_top,exceptions,15
-svu_top,hold_slack_ns,-0.002089
+svu_top,hold_slack_ns,0.004031
 svu_top,max_delays_ns,10.937
 svu_top,period_ns,0.937
-svu_top,power_mw,130.545
+svu_top,power_mw,130.559
 svu_top,setup_slack_ns,0.010271
 svu_top,synth_cells,110228
 svu_top,timed_endpoints,110500

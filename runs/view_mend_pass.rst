@@ -310,3 +310,111 @@ database passes all 16 chains (3,279 and 3,278 flops on the top's own); ``make p
 ``doc/pin_order.rst`` unchanged; ``make views`` wrote both levels' views from run 9's ECO
 database and partition run 17.
 
+
+Top run 9, second ECO round
+---------------------------
+
+The first round left three causes, each read from its paths. The scan link into the tag table
+starts at a flop on the APB branch and ends at a tag-table entry whose gated branch takes
+``scan_clk`` 84 ps later at FF; the launching flop and both hold buffers were already at the
+slowest flavour, and the capture steps took only paths from a port or a partition pin. The
+``ret_data`` paths of partition 2 end at ``u_reasm.g_channel[2].u_stage.arrival_data``, whose
+branch from its gate down was already at the fastest flavour, under a shared leaf
+(``clkbuf_leaf_116_core_clk_root``) of 51 ps at FF. The core_clk skew came from ten gated groups,
+six of the tag table and four of ``u_reasm.g_channel[0]``'s staging entries, at 559.9 to 576.2 ps
+late arrival at SS against 467.2 ps at the earliest flop, ``u_view.u_view_out.beat_data[97]``.
+Their gates sit behind chains of two to six BUFx2 delay buffers of the low flavour, which the
+tree stage put there to balance them. A session of the project's own on the final
+database, with the flow's constraints and derates, gave the same earliest and latest arrivals
+as the flat session.
+
+The ECO stage of commit ``075f36e`` adds three steps, all threshold swaps. A skew step takes the
+latest gated groups' delay chains, then their gate and the buffers below it, one flavour
+faster until every top flop's late arrival at SS is within 92 ps of the earliest top sink, under
+the capture steps' floors (40 ps of setup at the moved flops' inputs, and at their outputs at
+least the hold they had or 5 ps). The capture steps also take paths from a register that still
+miss after the launching steps, such as scan links. A step above the gate takes the shared
+buffer that feeds a capturing gate's branch one flavour faster, under the same floors over every
+flop and gate below it, and only where none of those flops then comes earlier at SS than the
+earliest top sink. The round again started from the final database and routed no net again::
+
+    eco: skew: 25535 sinks, earliest 467.2 ps at u_view.u_view_out.beat_data[97]$_SDFF_PN0_/CLK, latest 576.2 ps at u_request.u_tag_table.g_bank[3].entries[136]$_DFF_P_/CLK, bound 559.2 ps
+    eco: skew: earliest 467.2 ps at u_view.u_view_out.beat_data[97]$_SDFF_PN0_/CLK, latest 556.8 ps at u_request.u_tag_table.g_bank[3].entries[384]$_DFF_P_/CLK, 89.6 ps
+    eco: capture branch of u_request.u_tag_table.g_bank[0].g_entry[15].u_gate.u_icg (17 flops): 6 delay buffers one flavour faster, kept; u_request.u_tag_table.g_bank[0].entries[263]$_DFF_P_/SI hold -2.1 to 7.2 ps, the group's setup 97.3 to 72.9 ps and output hold 15.0 to 11.7 ps
+    eco: above the gate, clkbuf_leaf_116_core_clk_root (BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, 351 flops, 4 gates): kept; u_reasm.g_channel[2].u_stage.arrival_data[50]$_DFF_P_/SI hold -3.2 to 0.0 ps, the flops' setup 88.6 to 80.2 ps and output hold 6.2 to 6.3 ps, earliest at SS 481.5 ps
+    eco: above the gates: setup 10.3 ps (TNS 0.0 ps), hold -0.0 ps, 0 slew violations
+    eco: 765 threshold swaps for the routed database
+
+The skew step kept all of its 11 changes (43 cells, in the ten groups), which moved those groups
+7.7 to 30.8 ps earlier at SS. The capture steps kept 6 of 7 branch changes and 45 of 49 below the gates, as
+in the first round, plus the tag-table branch of the scan link; the step above the gate kept
+``clkbuf_leaf_116`` and took back two leaves whose flops would have lost output hold. In all,
+765 swaps (223 to SL, 540 to R, 2 to L) on the final database, 43 more than the first round. The
+stage's report::
+
+    corners: slow setup 10.3 tns 0.0 hold 11.6 hold_tns 0.0
+    corners: fast setup 38.6 tns 0.0 hold -0.0 hold_tns -0.0
+    corners: slow core_clk registers 25525 insertion 472.2 min 432.2 max 516.7 skew 84.5
+
+The figure of -0.0 ps at FF includes the flow's 6 ps of extra hold margin on the registers that
+capture the partitions' pins. The skew of the report's own measure (mean arrivals) fell from
+103.3 ps to 84.5 ps.
+
+===================================== ===================== =====================
+figure (flow's report, ECO database)  first round           second round
+===================================== ===================== =====================
+setup SS / FF                         +10.3 / +38.6 ps      +10.3 / +38.6 ps
+hold SS / FF                          +11.6 / -3.2 ps       +11.6 / -0.0 ps
+threshold swaps                       722                   765
+core_clk skew, top registers, SS      103.3 ps              84.5 ps
+standard-cell area                    20,120 um2            20,120 um2
+===================================== ===================== =====================
+
+Top run 9, sign-off of the second ECO round
+-------------------------------------------
+
+The command's whole run on the second round's database (``signoff run signoff/svu_top.toml
+--record -j 10``, 56 minutes, with ``make views``, ``make pictures``, ``make pin-order``, ``make
+scan-sim``, ``make wander-netlist`` and then ``make signoff-scripts`` beside it). A first start
+of the run was stopped after its slack check, which passed every timing item and failed only on
+the pending hold row, now stale; the row was taken out and the run started again::
+
+    PASS  slack        42 of 42 items passed, 656 s
+    PASS  gatesim      24 of 24 items passed, 1653 s
+    OPEN  rtl          5 of 6 items passed, 3272 s
+    OPEN  electrical   12 of 13 items passed, 643 s
+    SIGNOFF OPEN svu_top (not signed off): 27 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +10.3 ps and hold +4.0 ps at worst (shift/FF, ``axi_arvalid`` into
+``u_axi.write_ptr[0]``; func/FF +5.4 ps), met in both modes at every corner. The gate-level
+simulation passes all 24 items in the whole run, on the synthesized and the final netlist. Every
+other check passes: clocks (13 of 13, the slowest clock pin at TT at 51.6 ps), DRC on the deck's
+sample of 163 of 814 windows, LVS, routing, parasitics, macros, grid, IR (1.50% on VSS, 1.03% on
+VDD), power (130.6 mW), mutants (28 of 30 and 20 of 20). The two open items are the ``tool:``
+rows: the port-buffer item lists the same 764 partition ports, and the RTL comparison fails 1,380
+of 26,345 registers in the whole run.
+
+``make signoff-scripts`` at commit ``075f36e`` on the same database with partition run 17::
+
+    FAIL timing: setup_wns 8.0 ps at func/SS u_chan0/g_lane[1].u_write.u_read_sync.meta[1]$_SDFF_PP0_/D, limit 0 ps; setup_tns 0.0 ps at func/SS, limit 0 ps; hold_wns -0.8 ps at func/FF u_reasm.g_channel[3].u_stage.arrival_data[5]$_DFF_P_/D, limit 0 ps; hold_tns -0.8 ps at func/FF, limit 0 ps
+    PASS core_clock: insertion 556.8 ps at func/SS u_request.u_tag_table.g_bank[3].entries[384]$_DFF_P_/CLK, limit 600 ps; skew 89.6 ps at func/SS u_view.u_view_out.beat_data[97]$_SDFF_PN0_/CLK, limit 100 ps
+
+=============== ======================= ======================= ========================
+mode / corner   setup                   hold                    first ECO round
+=============== ======================= ======================= ========================
+func/SS         +8.0 ps                 +16.1 ps                hold +16.1 ps
+func/FF         +29.1 ps                -0.8 ps, one endpoint   hold -1.6 ps, TNS -7.7 ps
+shift/SS        met                     +12.7 ps                hold +13.9 ps
+shift/FF        met                     +4.0 ps                 hold -2.1 ps
+=============== ======================= ======================= ========================
+
+The flat skew, 89.6 ps, is the figure that the ECO session read for the top's sinks. The scan
+link and partition 2's ``ret_data`` paths meet hold. One path misses, partition 3's
+``u_tag_match.ret_data[5]`` into ``u_reasm.g_channel[3].u_stage.arrival_data[5]``, by 0.8 ps at
+FF: its gate's branch is at the fastest flavour, and the step above the gate took its leaf
+(``clkbuf_leaf_107_core_clk_root``) back because 323 flops below it would have kept 3.1 ps of
+output hold against the floor of 5 ps. Read-clock insertion (334.6 ps), lane skew (15.9 ps),
+Gray skew (22.5 ps), SLVT share (4.0% at the top) and utilization (51.8%) are as in the first
+round. ``make wander-netlist`` reads 7 cycles at most and a buffer peak of 6, ``make scan-sim``
+passes all 16 chains, ``make pin-order`` left ``doc/pin_order.rst`` unchanged, ``make pictures``
+drew the same routed pictures, and ``make views`` wrote both levels' views again.
