@@ -41,15 +41,13 @@ reading its row past the nonzero at which its placement stops, and a gather inde
 past the splitter's cut at 8 beats; the partition's RTL and ports are unchanged), on partition
 run 17's views, with the flow that aims the partitions' ``scan_clk`` feed at their scan-entry
 lead (commit ``b6d8923``) and gives the registers behind the partitions' outputs 6 ps more hold
-uncertainty at global route (commit ``1997bf7``). It is routed, has had one ECO round, and is
-described in Runs, View mend pass. The command's whole run on it ended SIGNOFF FAIL: setup met
-in both modes at every corner (+10.3 ps), hold/shift/FF missed by 2.1 ps on one scan link of the
-top's own (``u_regs.prdata[2]`` to ``u_request.u_tag_table.g_bank[0].entries[263]``), and the
-gate-level simulation failed on a fault of the top bench that was mended after the run (the
-check alone then passed); the two ``tool:`` rows stand as above. Flat through both levels it
-meets shift hold at the partitions' chain heads (+13.9 ps at SS), and misses func/FF hold by
-1.6 ps on partition 2's ``ret_data`` paths and the core_clk skew limit (109.1 ps at SS against
-100 ps). Its pin placement is that of run 7 (``doc/pin_order.rst`` came out unchanged), and its
+uncertainty at global route (commit ``1997bf7``). It is routed and is described in Runs, View
+mend pass. The command's whole run on its second ECO round ended SIGNOFF OPEN with 27 checks
+passed: setup (+10.3 ps) and hold (+4.0 ps) met in both modes at every corner, the gate-level
+simulation passing, and only the two ``tool:`` rows above open. Flat through both levels it
+meets shift hold at the partitions' chain heads and the core_clk skew limit (89.6 ps at SS), and
+misses func/FF hold by 0.8 ps on one path, partition 3's ``ret_data[5]`` into the top's arrival
+register. Its pin placement is that of run 7 (``doc/pin_order.rst`` came out unchanged), and its
 die, core and floorplan are the same. The figures below stay those of top run 7 and have not
 been brought to run 9; the README gives run 9's figures against each target.
 

@@ -15,18 +15,15 @@ recorded: SIGNOFF PASS). The top's RTL changed after release 1.0: a dense burst 
 reading its row one group of lines past the nonzero at which its placement stops, and a gather
 index error now holds past the splitter's cut at 8 beats (commits `52dc900` and `5aa6fdf`); the
 partition's RTL is unchanged. Top run 9 is that RTL on partition run 17's views, routed clean,
-with one ECO round of threshold swaps alone that kept every wire. The command's whole run on it
-(`--record`) meets setup in both modes at every corner (+10.3 ps), every layout, power and clock
-limit, and every hold check but one: a scan link into the tag table misses shift hold at FF by
-2.1 ps, so its verdict is SIGNOFF FAIL. Its gate-level simulation failed too, on a fault of the
-top bench that commit `6ec3503` mends, after which the check alone passes (see Open); its other
-open items are the two `tool:` rows in `signoff/pending`. The project's flat timing through both levels now meets shift hold at the
-partitions' chain heads, which missed by up to 85.4 ps on top run 7, and still misses func/FF
-hold by 1.6 ps on partition 2's return data, the same scan link, and the core_clk skew limit
-(109.1 ps against 100 ps).
+with ECO rounds of threshold swaps alone that kept every wire. The command's whole run on its
+second ECO round (`--record`) meets setup (+10.3 ps) and hold (+4.0 ps) in both modes at every
+corner, every layout, power and clock limit, and the gate-level simulation, and ends SIGNOFF OPEN
+with only the two `tool:` rows of `signoff/pending` open. The project's flat timing through both
+levels meets the core_clk skew limit (89.6 ps) and every setup and hold check but one: partition
+3's return data bit 5 into the top's arrival register misses func/FF hold by 0.8 ps.
 
 ![svu_chan routed, partition run 17: lane 0 on the west, the controller ports in the middle and lane 1 on the east of the south edge](doc/images/svu_chan_routed.png)
-![svu_top routed, top run 9 (mended RTL) after its ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
+![svu_top routed, top run 9 (mended RTL) after its second ECO round: the four partitions on the south edge and the ten SRAMs above them, under the top's logic](doc/images/svu_top_routed.png)
 ![svu_top, top run 9 (mended RTL) at global route: four partitions on the south edge, the ten SRAMs in a row above them, and the cells of each main unit (u_view, u_request, u_reasm, u_axi with u_split, u_regs with u_desc and u_core_regs) in a colour of its own, labelled at its centre](doc/images/svu_top_units.png)
 
 ## Targets and measured results
@@ -56,35 +53,39 @@ are all of the RTL before the view's two mends. On the next replaced machine par
 was built once more (the same flow, final setup +8.01 ps again) and the command's whole run on
 it, without `--record`, gave SIGNOFF PASS with the same figures; top run 9 is the mended RTL
 (commit `5aa6fdf`) on it with the flow of commit `1997bf7`, which its route, final stage and
-ECO round (the stage of commit `f9ee3e0`) ran unchanged. Its sign-off figures come from the
-command's whole run on its ECO database at commit `e6a9317` (`--record`, in `runs/signoff.csv`),
-and its flat figures from `make signoff-scripts` at the same commit on that database with
-partition run 17 (`runs/view_mend_pass.rst`). The top column gives run 9's figure where it has
+first ECO round (the stage of commit `f9ee3e0`) ran unchanged. The first round was read by the
+command's whole run at commit `e6a9317` (`--record`) and by `make signoff-scripts` at the same
+commit with partition run 17 (`runs/view_mend_pass.rst`). Run 9's second ECO round ran the ECO stage of
+commit `075f36e` on the same final database (765 threshold swaps, with the skew step and the
+capture steps for scan links and shared leaves); the command's whole run on it used the
+configuration and pending rows of commit `c924f95` (`--record`), and `make signoff-scripts` ran
+at commit `075f36e` on it with partition run 17. Run 9's figures below are of the second ECO
+round unless the row says otherwise. The top column gives run 9's figure where it has
 one; the rows that still name top run 7 have no run 9 figure. The bench, coverage, mutant,
 wander, four-state and size figures below are of the mended RTL where the row says so.
 
 | target | limit | svu_chan | svu_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 9 after its ECO round: +10.3 ps, met in both modes at every corner (run 7: +10.2 ps); flat through both levels +8.0 ps func/SS | partition run 17 sign-off, top run 9 sign-off, `make signoff-scripts` |
-| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 9 after its ECO round: **-2.1 ps** shift/FF on one scan link, every other hold check met (run 7 after four ECO rounds: +3.0 ps); flat through both levels: **-1.6 ps** func/FF, **-2.1 ps** shift/FF, shift/SS +13.9 ps (run 7: -2.9 ps func/FF, -85.4 ps shift/SS at the chain heads), under Open | partition run 17 sign-off, top run 9 sign-off, `make signoff-scripts` |
-| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 237.2 ps / 34.6 ps at SS (run 17; run 16: 235.2 / 33.0 ps) | run 9 after its ECO round, flat: 576.2 ps / **109.1 ps** at SS (run 7 after its fourth ECO round: 568.6 / 95.2 ps), under Open | `make signoff-scripts` on top run 9 after its ECO round with partition run 17 |
-| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 9 after its ECO round and partition run 17: latest derated 334.6 ps, skew 15.9 ps (as on run 7) | partition run 16 (flow), `make signoff-scripts` |
-| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 9 after its ECO round with partition run 17 |
-| SLVT share of cells | <= 35% | 8.3% (run 17) | 4.0% (5,217 of 131,226; run 7: 3.8%) | `make signoff-scripts`, partition run 17, top run 9 after its ECO round |
+| setup, SS with 5% OCV, and FF | >= 0 | run 17: +8.0 ps (run 16: +8.2 ps SS, +19.5 ps FF) | run 9: +10.3 ps, met in both modes at every corner (run 7: +10.2 ps); flat through both levels +8.0 ps func/SS | partition run 17 sign-off, top run 9 sign-off, `make signoff-scripts` |
+| hold, SS and FF, both modes | >= 0 | run 17: +7.3 ps (run 16: func +37.1 ps SS and +12.6 ps FF, shift +8.8 ps FF) | run 9: +4.0 ps shift/FF, +5.4 ps func/FF (first ECO round: -2.1 ps shift/FF on one scan link; run 7 after four ECO rounds: +3.0 ps); flat through both levels: **-0.8 ps** func/FF on one endpoint, shift/FF +4.0 ps, shift/SS +12.7 ps (first ECO round: -1.6 ps func/FF, -2.1 ps shift/FF; run 7: -85.4 ps shift/SS at the chain heads), under Open | partition run 17 sign-off, top run 9 sign-off, `make signoff-scripts` |
+| core_clk insertion / skew, flat through both levels | <= 600 ps / 100 ps | partition tree 237.2 ps / 34.6 ps at SS (run 17; run 16: 235.2 / 33.0 ps) | run 9, flat: 556.8 ps / 89.6 ps at SS (first ECO round: 576.2 / 109.1 ps; run 7 after its fourth ECO round: 568.6 / 95.2 ps) | `make signoff-scripts` on top run 9 with partition run 17 |
+| rd_clk insertion / skew per lane | <= 350 ps / 80 ps | 283.6 and 285.9 ps mean, latest 291.5 ps (before derate), 131.4 ps FF; skew 8.2 and 9.4 ps (run 16) | flat on run 9 and partition run 17: latest derated 334.6 ps, skew 15.9 ps (as on run 7) | partition run 16 (flow), `make signoff-scripts` |
+| Gray pointer bit-to-bit skew | <= 250 ps | 22.5 ps SS | | `make signoff-scripts`, top run 9 with partition run 17 |
+| SLVT share of cells | <= 35% | 8.3% (run 17) | 4.0% (5,267 of 131,226; first ECO round 5,217; run 7: 3.8%) | `make signoff-scripts`, partition run 17, top run 9 |
 | static IR drop | 1% partition, 2% top | 0.36% (run 17; run 16: 0.34%) | 1.50% (VSS; VDD 1.03%), the SRAMs' power from their typical views | partition run 17 sign-off, top run 9 sign-off |
 | DRC, LVS, antennas | clean | DRC and LVS pass, antennas not judged (the kit has no rules) | DRC passes on the deck's sample of 163 of 814 windows, LVS passes (metal traced to the pins; the kit has no LVS deck), antennas not judged | partition run 16 sign-off, top run 9 sign-off |
-| clock-pin slew at TT | <= 60 ps | passes | the clocks check passes on run 9 (13 of 13 items); on run 7 it read 59.8 ps at most, no pin of 26,162 over (C4; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 9; figure of top run 7 after its first ECO round |
+| clock-pin slew at TT | <= 60 ps | passes | 51.6 ps at most, no pin of 26,237 over, the clocks check passing 13 of 13 items on run 9 (run 7: 59.8 ps; run 6: 188.8 ps on 41 pins) | sign-off clocks, top run 9 |
 | dense throughput | <= 2.0 cycles a beat | | 1.061 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
 | gather throughput | <= 12.0 cycles a beat | | 6.07 on the mended RTL, as before the mends | top bench `+test=workload`, CI's sign-off bench on commit `43f9565` |
-| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the mended RTL and on the netlists of top run 9 (after its ECO round) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
-| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 9 (after its ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
+| beat latency at the partition's return port | <= 12 core cycles | 8 | 7 in the wander run, 30,736 beats on all eight lanes, on the mended RTL and on the netlists of top run 9 (after its second ECO round) and partition run 17 | partition bench, `make wander` and `make wander-netlist` |
+| elastic buffer overflow or underflow under wander | none | none, writer-seen peak 7 of 12 | none, peak 6, on the RTL and on the netlists of top run 9 (after its second ECO round) and partition run 17 | partition bench `offsets`, `make wander`, `make wander-netlist` |
 | coverage, lines / branches | >= 90% | 100% / 100% | 99.90% / 99.36% | sign-off coverage, mended RTL (commits `43f9565` and `49dbfc9`) |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 default draw, 29 / 20 draw 2, 28 / 20 draw 3 (bench of `e42887d`) | 28 / 20 default draw on the mended RTL with the bench of commit `49dbfc9` (28 / 20 on top run 7's RTL), 27 / 18 draw 2, 30 / 20 draw 3 (bench of `fd72625`, RTL before the mends) | sign-off mutants |
-| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,279 and 3,278 flops and 8 through the partitions (top run 9 after its ECO round, mended RTL; 3,270 and 3,269 on top run 7) | `make scan-sim` on partition run 17 and top run 9's ECO database |
+| scan shift through every chain | all chains | 2 chains of 1,577 and 1,576 flops, every data input at random in every shift cycle | 8 own chains of 3,279 and 3,278 flops and 8 through the partitions (top run 9 after its second ECO round, mended RTL; 3,270 and 3,269 on top run 7) | `make scan-sim` on partition run 17 and top run 9's ECO database |
 | four-state simulation, no unknown control output or gate output after reset | none | pass, 41 gates | pass, 726 gates | `make xprop`, mended RTL |
-| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.5 mW (run 7: 130.6 mW; 185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 9 |
+| power on the workload at TT | | 6.87 mW (10.69 mW before the gates) | 130.6 mW (first ECO round 130.5 mW; run 7: 130.6 mW; 185 mW in run 2, before the gates) | sign-off power, partition run 17 and top run 9 |
 | cells | 20,000 / 18,000 planned, bar 1.5 x 150,000 at the top | 11,138 synthesized (19,441 before the gates) | 110,228 synthesized on the mended RTL, the command's figure on top run 9 (110,242 in the flow's synthesis; 110,489 on the RTL before the mends; 152,056 before the gates) | flow synthesis, partition run 16, top run 9 sign-off |
-| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.8% (placed at 48.2%; run 7: 51.97%) | `make signoff-scripts` on partition run 17 and top run 9 after its ECO round |
+| utilization | 58% / 52% on the final database | run 17: 57.2% (50% at placement; run 16: 71.2%) | 51.8% (placed at 48.2%; run 7: 51.97%) | `make signoff-scripts` on partition run 17 and top run 9 after its second ECO round |
 | die area | 4,925 / 91,500 um2 | run 17: 45.36 x 88.56 um, 4,017 um2 | 216.05 x 361.80 um, 78,168 um2 | floorplans of partition run 17 and top run 9 |
 
 The top's size stays far above the plan's estimate of 18,000 cells, because its fill state, beat
@@ -110,14 +111,32 @@ Closed:
   57.2% of its core with 513 hold buffers) signed off with its figures recorded (SIGNOFF PASS);
 - the top's clock-pin slew at TT (C4): the tree feeds the SRAM clock buffers from trunks of
   their own and splits the leaves that the tree builder spread over small gated groups into runs
-  of at most 30 um; the command's clocks check passes on top run 9 (13 of 13 items), and on top
-  run 7 it read 59.8 ps at most, no pin over 60 ps in either mode (run 6: 188.8 ps on 41 pins);
+  of at most 30 um; the command's clocks check passes on top run 9 (13 of 13 items, 51.6 ps at
+  most at TT; top run 7: 59.8 ps; run 6: 188.8 ps on 41 pins);
 - the partitions' chain heads in shift, flat through both levels: top run 9, on the flow of top
-  run 8 that aims the partitions' scan clock at their scan-entry lead, meets shift hold at SS
-  (+13.9 ps at the worst endpoint) and at FF everywhere but on one scan link of the top's own
-  (below), where top run 7 missed by 85.4 ps at SS and 40.5 ps at FF at the chain heads;
-- setup at the top: +10.3 ps on top run 9 after its ECO round, met in both modes at every corner
-  in the command's run, and +8.0 ps flat through both levels (func/SS);
+  run 8 that aims the partitions' scan clock at their scan-entry lead, meets shift hold
+  (+12.7 ps at SS, +4.0 ps at FF at the worst endpoints), where top run 7 missed by 85.4 ps at SS
+  and 40.5 ps at FF at the chain heads;
+- setup and hold at the top (C3): +10.3 ps and +4.0 ps on top run 9 after its second ECO round,
+  met in both modes at every corner in the command's run, and setup +8.0 ps flat through both
+  levels (func/SS). The ECO stage mends hold by threshold flavours alone, with no net routed
+  again: data-path cells one flavour slower, a launching flop one flavour slower where its path
+  has no slower cell left, and for a path from a port, a partition pin or a register that still
+  misses, the capturing flop's clock earlier (the gated branch's own delay buffers, then the tree
+  buffers below the gate and the gate, then the shared leaf above the branch), each swap kept
+  only where the moved flops keep a 40 ps setup floor and at least 5 ps of output hold. Its first
+  round left the scan link from `u_regs.prdata[2]` into the tag table at -2.1 ps in shift at FF,
+  which the capture step for links now takes to +7.2 ps in the flow;
+- core_clk skew through both levels: 89.6 ps at SS flat on top run 9's second ECO round (first
+  round 109.1 ps), under 100 ps. The ECO stage's skew step took the delay chains ahead of the ten
+  latest gated groups (six of the tag table, four of `u_reasm.g_channel[0]`'s staging entries),
+  and then their gates, one flavour faster, 43 cells, until every top flop's late arrival at SS
+  stood within 92 ps of the earliest;
+- the gate-level simulation, read in the command's whole run on top run 9's second ECO round:
+  24 of 24 items pass, on the synthesized and the final netlist, every seed and all flops at one.
+  The first round's whole run failed all 24 on a fault of the top bench (an associative array
+  read in an arm of a conditional, which under Verilator's random initialization gave every beat
+  random flips), which commit `6ec3503` mends;
 - the top's utilization (C5): 51.8% of its core on top run 9's ECO database (placed at 48.2%;
   run 7: 51.97%, run 6: 54.3%), die 216.05 x 361.80 um within the ceiling;
 - the top's slew limits and its floorplan on the routed partition's abstract: the command's
@@ -133,7 +152,7 @@ Closed:
   shift never uses, with `make scan-sim` driving every data input at random in every shift cycle
   (before: -119.9 ps at SS from `ch*_ctl_tag` into the partitions' `post_tag` flops);
 - the hand-off: `make views` (both levels, with `files.txt`) and `doc/pin_order.rst` (unchanged)
-  made again on partition run 17 and top run 9 after its ECO round, the integration notes
+  made again on partition run 17 and top run 9 after its second ECO round, the integration notes
   (`doc/integration.rst`, of partition run 17 and top run 7's fourth ECO round) with a table of
   every exception and its reason, the wander run with every beat's latency on the RTL and on the
   netlists of top run 9 with partition run 17 (7 core cycles at most, 30,736 beats,
@@ -163,7 +182,8 @@ Closed:
   of the partition's global placement, in both modes; `make early-top-ci-fails` shows it failing
   on a false path to a pin that does not exist. CI took 12 minutes 27 seconds on a clean clone
   with an empty HOME (commit `43f9565`), 16 minutes 51 seconds on commit `39e6d8f`, with two runs
-  of the command on the same machine beside it, and 13 minutes 2 seconds on commit `2e8eff2`;
+  of the command on the same machine beside it, 13 minutes 2 seconds on commit `2e8eff2` and
+  11 minutes 40 seconds on commit `1b559e5`;
 - the control draw's survivor on the mended RTL (`open_error` in the beat former loaded outside
   its step): the `ecc` run now reads dense beats that straddle word rows with poisoned values,
   and catches it (20 of 20 in the draw, and in `make bench-fails`).
@@ -184,36 +204,15 @@ Open (each with its figure in `signoff/pending` or its record):
   7 items on top run 9, 7 of 81,486 compare points on random cycles; 7 of 7 on top run 7's
   first, second and fourth rounds, `runs/rtl_compare.rst`); the check alone stands in, and the
   whole run's equiv check (final netlist against the synthesized one) passes;
-- hold at the top (C3) on top run 9 after its ECO round: the command's run misses shift hold at
-  FF by 2.1 ps on one endpoint, the scan link from `u_regs.prdata[2]` to
-  `u_request.u_tag_table.g_bank[0].entries[263]/SI`, and meets every other hold check (a pending
-  row). The ECO stage mends hold by threshold flavours alone, with no net routed again: data-path
-  cells one flavour slower, a launching flop one flavour slower where its path has no slower cell
-  left, and for a path from a port or a partition pin the capturing flop's clock one step earlier
-  (the gated branch's own delay buffers, then the tree buffers below the gate and the gate), each
-  swap kept only where the moved flops keep a 40 ps setup floor and at least 5 ps of output hold.
-  On this link the launching flop and its two hold buffers are already at the slowest flavour and
-  the capture steps do not take scan links, so it needs one more hold buffer, which needs the
-  router, or a capture step for scan links. Top run 7 met every hold check after four rounds of
-  the same stage (`runs/closure_pass.rst`);
-- flat timing through both levels on top run 9 after its ECO round with partition run 17 (the
-  port budgets referred to the register that the command's top-level session chose, the flat
-  shift constraints of commit `6e86d90`): func/FF hold -1.6 ps, TNS -7.7 ps, on partition 2's
-  `ret_data` paths into `u_reasm.g_channel[2].u_stage.arrival_data` (the flow's report with its
-  6 ps margin reads -2.45 ps there, the command's top-level run through the partition's view
-  passes them), and shift/FF -2.1 ps on the scan link above; the core_clk skew is 109.1 ps at SS
-  against 100 ps (insertion 576.2 ps): the skew over the top's registers grew from 85.2 ps at
-  global route to 103.3 ps after routing, the latest registers being the tag table's gated entry
-  groups (bank 3 entries 136 to 152, bank 2 entries 119 to 135, bank 0 entries 510 to 526), and
-  no step of the ECO stage moves a clock for skew; why routing made them later was not read
-  (`runs/view_mend_pass.rst`);
-- the command's gate-level simulation (`gatesim`) failed all 24 items in the whole run on top run
-  9: the top bench read an associative array of forced bit flips in an arm of a conditional, and
-  under Verilator's random initialization every beat then got random flips, so every run failed
-  from its first AR, on the RTL too once it starts from random values (a read of a missing key
-  that adds it with a random value fits; Verilator's code was not read). Commit
-  `6ec3503` mends the bench, and the check alone (`--only gatesim`) then passes 24 of 24 items
-  on both netlists of top run 9. It stays open here until a whole run reads it;
+- flat timing through both levels on top run 9 after its second ECO round with partition run 17
+  (the port budgets referred to the register that the command's top-level session chose, the
+  flat shift constraints of commit `6e86d90`): func/FF hold misses by 0.8 ps on one endpoint,
+  partition 3's `u_tag_match.ret_data[5]` into `u_reasm.g_channel[3].u_stage.arrival_data[5]`,
+  which the command's top-level run passes through the partition's view; every other check of
+  the flat sessions is met. The capturing group's branch is at the fastest flavour from its gate
+  down, and the ECO step above the gate took back the shared leaf above it, which gave the
+  endpoint 3.2 ps in the flow, because 323 flops below it would have kept 3.1 ps of output hold
+  against the 5 ps floor (a pending row, `runs/view_mend_pass.rst`);
 - the integration notes (`doc/integration.rst`) name top run 9 and its verdict, but their tables
   still give the figures of top run 7 after its fourth ECO round;
 - started with every flop at one (`+verilator+rand+reset+1`), six of the top bench's twelve RTL
@@ -232,9 +231,11 @@ Open (each with its figure in `signoff/pending` or its record):
 - the `tool:` row for the partition ports that the command reads as meeting logic with no
   buffer (764 in the whole run on top run 9, 763 on top run 7), tried again on run 6's ECO
   database, also with the command's version 1.6d, with the same result; the project's own check
-  (`port_buffers`) stands in and passes on top run 9 (764 partition ports, none unbuffered);
-- the top bench's twelve runs take 63 s in the command's run on top run 9 (54 s at commit
-  `49dbfc9`) against its guidance of 40 s;
+  (`port_buffers`) stands in and passes on top run 9 (764 partition ports, none unbuffered), and
+  the whole run on its second ECO round lists the same 764;
+- the top bench's twelve runs take 76 s in the command's run on top run 9's second ECO round (63 s
+  on its first, beside other jobs both times; 54 s at commit `49dbfc9`) against its guidance of
+  40 s;
 - mutant survivors without a test, judged unobservable at the ports (`runs/closure_pass.rst`):
   the partition's draw 2 row 1 and draw 3 rows 4 and 5, the top's draw 2 rows 6 to 10, and the
   top default draw's two (the reset value of `free_valid` in `u_view.u_idx_reader.u_stream`, and
