@@ -418,3 +418,15 @@ Gray skew (22.5 ps), SLVT share (4.0% at the top) and utilization (51.8%) are as
 round. ``make wander-netlist`` reads 7 cycles at most and a buffer peak of 6, ``make scan-sim``
 passes all 16 chains, ``make pin-order`` left ``doc/pin_order.rst`` unchanged, ``make pictures``
 drew the same routed pictures, and ``make views`` wrote both levels' views again.
+
+The RTL comparison alone (``--only rtl`` with its own ``--out``, ``-j 4``) on the second round's
+database passes 7 of 7 items in 687 s, with the same 7 of 81,486 compare points resting on
+random cycles, so the ``tool:`` row stands as before.
+
+A session of the project's own on the second round's database (its 765 swaps replayed on the
+final database, outside the flow) swapped ``clkbuf_leaf_107_core_clk_root`` to the fastest
+flavour alone: the endpoint went from 0.0 to +3.2 ps in the flow's constraints and the 323
+flops' output hold from 5.4 to 3.1 ps, and three hold rounds of the ECO stage after it (41
+launching flops one flavour slower) brought that output hold back to +10.0 ps with setup
+unchanged (+10.3 ps). So the step above the gate can keep such a swap if the hold rounds follow
+it, which the stage does not yet do; no round with that order was run.

@@ -183,7 +183,7 @@ Closed:
   on a false path to a pin that does not exist. CI took 12 minutes 27 seconds on a clean clone
   with an empty HOME (commit `43f9565`), 16 minutes 51 seconds on commit `39e6d8f`, with two runs
   of the command on the same machine beside it, 13 minutes 2 seconds on commit `2e8eff2` and
-  11 minutes 40 seconds on commit `1b559e5`;
+  11 minutes 40 seconds on commit `1b559e5` and 12 minutes 28 seconds on commit `0bc6812`;
 - the control draw's survivor on the mended RTL (`open_error` in the beat former loaded outside
   its step): the `ecc` run now reads dense beats that straddle word rows with poisoned values,
   and catches it (20 of 20 in the draw, and in `make bench-fails`).
@@ -197,11 +197,12 @@ Open (each with its figure in `signoff/pending` or its record):
   17 jobs, the line streams, which read part of the dense row's 16 lines ahead and free their
   slots, and the gather output reader's read-ahead bound that phase; no other mix of gather
   reads, dense rows and controller latencies that was tried went higher;
-- the command's RTL comparison (a `tool:` row): in the whole run on top run 9 it fails 1,379 of
-  26,345 registers and lists 47 RTL registers with no partner, as the whole runs on top run 7
+- the command's RTL comparison (a `tool:` row): in the whole runs on top run 9 it fails 1,379
+  (first ECO round) and 1,380 (second) of 26,345 registers and lists 47 RTL registers with no
+  partner, as the whole runs on top run 7
   failed 1,520 to 1,523 with the 33 merged twins under `[[retimed]]` listed without partner,
   while the same check alone (`--only rtl`) on the same database and configuration passes (7 of
-  7 items on top run 9, 7 of 81,486 compare points on random cycles; 7 of 7 on top run 7's
+  7 items on both of top run 9's rounds, 7 of 81,486 compare points on random cycles; 7 of 7 on top run 7's
   first, second and fourth rounds, `runs/rtl_compare.rst`); the check alone stands in, and the
   whole run's equiv check (final netlist against the synthesized one) passes;
 - flat timing through both levels on top run 9 after its second ECO round with partition run 17
@@ -212,7 +213,9 @@ Open (each with its figure in `signoff/pending` or its record):
   the flat sessions is met. The capturing group's branch is at the fastest flavour from its gate
   down, and the ECO step above the gate took back the shared leaf above it, which gave the
   endpoint 3.2 ps in the flow, because 323 flops below it would have kept 3.1 ps of output hold
-  against the 5 ps floor (a pending row, `runs/view_mend_pass.rst`);
+  against the 5 ps floor. A session outside the flow showed that hold rounds after that swap
+  bring the flops' output hold back to 10 ps, so the next ECO round can run them after the step
+  above the gate (a pending row, `runs/view_mend_pass.rst`);
 - the integration notes (`doc/integration.rst`) name top run 9 and its verdict, but their tables
   still give the figures of top run 7 after its fourth ECO round;
 - started with every flop at one (`+verilator+rand+reset+1`), six of the top bench's twelve RTL
