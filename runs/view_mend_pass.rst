@@ -430,3 +430,7 @@ flops' output hold from 5.4 to 3.1 ps, and three hold rounds of the ECO stage af
 launching flops one flavour slower) brought that output hold back to +10.0 ps with setup
 unchanged (+10.3 ps). So the step above the gate can keep such a swap if the hold rounds follow
 it, which the stage does not yet do; no round with that order was run.
+
+The command's whole run on partition run 17 (``signoff run signoff/svu_chan.toml -j 8``, without
+``--record``, 11 minutes) ran again beside this round and ended ``SIGNOFF PASS svu_chan: 28
+passed``, its record check finding all 17 figures of ``runs/signoff.csv`` unchanged.
